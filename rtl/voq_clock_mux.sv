@@ -1,0 +1,18 @@
+// Test clock select
+
+module voq_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // Use a kit cell so that synthesis keeps one known mux on the clock path.
+  sky130_fd_sc_hd__mux2_1 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
