@@ -1,0 +1,588 @@
+===============================
+Pick pipeline and port schedule
+===============================
+
+This document gives the queue core of the block cycle by cycle: the
+linked-list manager (``u_llm``) and the eligibility and deficit round-robin
+stage of each ringlet (``u_sched0``, ``u_sched1``). It is the reference for
+the RTL of those units. The ports of the block, the word formats and the
+register map are in "VOQ add-queue scheduler interface".
+
+Edges are rising edges of ``clk``. Cycle n is the cycle that starts at edge
+n. A macro access "in cycle n" drives the address and enables during cycle
+n. The macro latches them at edge n + 1, and read data appear in cycle n + 1
+after the falling edge, valid until edge n + 2. Read data are therefore
+either registered at edge n + 2 or sent straight to another macro's address,
+which latches it at that edge.
+
+
+Phases
+======
+
+The top drives ``phase``, which is 0 in the first cycle after the core reset
+is released and toggles every cycle. Each ringlet has two kinds of cycles:
+
+* its slot cycles, in which ``phase`` differs from the ringlet number (phase
+  1 for ringlet 0, phase 0 for ringlet 1),
+* its read cycles, in which ``phase`` equals the ringlet number.
+
+A slot starts with a slot cycle and takes two cycles, so each ringlet can
+start one pick every second cycle. Both ringlets share ``u_next`` and
+``u_length`` by phase.
+
+
+Port schedule
+=============
+
+Every macro port has a fixed owner in each phase, so picks and enqueues never
+arbitrate for a port. The table gives the owner of the address in a cycle of
+each phase.
+
+.. list-table:: Port owners by phase
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Macro
+     - Port
+     - Phase 0 cycles
+     - Phase 1 cycles
+   * - ``u_llm.u_head0``
+     - 1 (read)
+     - Enqueue of ringlet 0 reads the old tail
+     - Pick of ringlet 0 reads the head entry
+   * - ``u_llm.u_head0``
+     - 0 (write)
+     - Pick of ringlet 0 writes back
+     - Enqueue of ringlet 0 writes
+   * - ``u_llm.u_head1``
+     - 1 (read)
+     - Pick of ringlet 1 reads the head entry
+     - Enqueue of ringlet 1 reads the old tail
+   * - ``u_llm.u_head1``
+     - 0 (write)
+     - Enqueue of ringlet 1 writes
+     - Pick of ringlet 1 writes back
+   * - ``u_llm.u_next``
+     - 1 (read)
+     - Pick of ringlet 0, or a free-list pop when ringlet 0 has no pick
+     - Pick of ringlet 1, or a free-list pop when ringlet 1 has no pick
+   * - ``u_llm.u_next``
+     - 0 (read, write)
+     - Enqueue link of ringlet 1, else an allocation link, an insert or a pop
+     - Enqueue link of ringlet 0, else an allocation link, an insert or a pop
+   * - ``u_llm.u_length``
+     - 1 (read)
+     - Pick of ringlet 0
+     - Pick of ringlet 1
+   * - ``u_llm.u_length``
+     - 0 (write)
+     - Enqueue of ringlet 1 writes the length
+     - Enqueue of ringlet 0 writes the length
+   * - ``u_sched0.u_occ``
+     - 1 (read)
+     -
+     - Pick of ringlet 0 reads the deficit
+   * - ``u_sched0.u_occ``
+     - 0 (write)
+     - Pick of ringlet 0 writes back, or the sweep
+     - The sweep
+   * - ``u_sched1.u_occ``
+     - 1 (read)
+     - Pick of ringlet 1 reads the deficit
+     -
+   * - ``u_sched1.u_occ``
+     - 0 (write)
+     - The sweep
+     - Pick of ringlet 1 writes back, or the sweep
+
+The enqueue does not touch ``u_occ``. Port 0 of ``u_next`` is free in a
+cycle in which the ringlet that owns it has no enqueue write, and the other
+users take it in that order: allocation link, insert (splice before free
+push), pop.
+
+
+Memory words
+============
+
+.. list-table:: Entry formats
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Table
+     - Bits
+     - Contents
+   * - Head table, one word per hop count
+     - 9:0
+     - Head block
+   * -
+     - 15:10
+     - Block count of the head block's frame
+   * -
+     - 25:16
+     - Tail block
+   * -
+     - 31:26
+     - Zero
+   * - ``u_next``, two 16-bit entries per word (entry b in half b[0] of word
+       b / 2)
+     - 9:0
+     - Next block of the chain
+   * -
+     - 15:10
+     - Block count of the next block's frame when the next block starts a
+       frame, otherwise 0
+   * - ``u_next`` entry of a block on the free list
+     - 9:0
+     - Next block of the free list
+   * -
+     - 15
+     - 1 when the block is the last of the free list
+   * - ``u_length``, two 16-bit entries per word
+     - 13:0
+     - Frame length in bytes, at the frame's first block
+   * - ``u_occ``, one word per hop count
+     - 17:0
+     - Deficit in bytes, signed
+   * -
+     - 18
+     - Round tag
+   * -
+     - 31:19
+     - Zero
+
+Writes of one entry of a shared word use the byte mask. The head table
+holds no emptiness marker. The nonempty flags of the scheduler say which
+head words hold data, so the head table needs no clearing after reset.
+
+
+Pick pipeline
+=============
+
+The table follows a pick in which the arbiter's winner q is taken. Edge 0
+registers q as the slot's candidate, so cycle 0 is a slot cycle of the
+ringlet.
+
+.. list-table:: Pick of a candidate
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge or cycle
+     - Step
+   * - Edge -2
+     - Eligibility mask registered from next-state values
+   * - Edge -1
+     - First arbiter stage registered
+   * - Edge 0
+     - Second stage registers q as the candidate. The mask bit of q clears
+       at this edge.
+   * - Cycle 0
+     - Slot decision (see "Slot decision"). When q is taken, the head
+       table and ``u_occ`` read addresses are q.
+   * - Edge 1
+     - In-flight flag of q set, round-robin pointers advanced, head entry
+       and occupancy word latched
+   * - Cycle 1
+     - The head block out of the head table drives the read address of
+       ``u_next`` and ``u_length``
+   * - Edge 2
+     - Head entry, deficit and tag registered, link reads latched
+   * - Cycle 2
+     - Next entry and length come out. The decision for the next slot is
+       taken from the registered head entry and deficit.
+   * - Edge 3
+     - Egress command, meter debit (frame starts) and ``pick_block``
+       registered. Next entry and length registered.
+   * - Cycle 3
+     - New deficit computed. When the queue's run ends, head word and
+       occupancy word are written. When it goes on, the next entry drives
+       the link read address.
+   * - Edge 4
+     - Writeback latched, nonempty, credit and in-flight flags updated, so
+       the mask at edge 4 includes q again when it is eligible
+   * - Edge 5
+     - First arbiter stage sees q
+   * - Edge 6
+     - q can be the candidate again
+
+A queue's run is the sequence of picks that it gets in consecutive slots:
+the blocks of a locked frame, and the frames that continue it. A pick that
+continues the run reads no head entry. Its link read address comes from the
+next entry registered at the edge before, so it latches at edge 4 in the
+table above, and its egress command is registered at edge 5. A run is
+written back once, after its last pick, and only then does its queue return
+to the mask. The same queue therefore gets a pick every second cycle while
+it continues, and at most 6 cycles after its previous pick when it does not.
+
+
+Slot decision
+=============
+
+In each slot cycle the scheduler decides what the slot does. The inputs are
+the previous slot's pick (its block, now registered), the candidate, the
+egress FIFO's fill level and the reach limit register.
+
+.. list-table:: Slot decision, in order of priority
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Outcome
+     - Condition
+     - Effect
+   * - Lock
+     - The previous slot's block is not the last of its frame, and the
+       egress FIFO has room
+     - The run's next block is read. The candidate is dropped.
+   * - Pause
+     - The previous slot's block is not the last of its frame, and the
+       egress FIFO has no room
+     - No pick. The run keeps its next pointer. The candidate is dropped.
+   * - Continue
+     - The previous block ends its frame, its queue holds another frame,
+       the queue is reachable, the ringlet is enabled, the FIFO has room,
+       and either the queue surely keeps credit or there is no candidate
+     - The queue's next frame starts. The candidate is dropped.
+   * - Take
+     - None of the above, the candidate is valid, the ringlet is enabled
+       and the FIFO has room
+     - The candidate's pick starts.
+   * - Idle
+     - Otherwise
+     - No pick. A previous run ends.
+
+The queue holds another frame when the previous block is not its tail. The
+tail is the one read with the head entry, updated by every enqueue to the
+queue that has committed by the edge before the slot cycle. An enqueue that
+commits at the end of the slot cycle is not seen, so the run ends and the
+queue returns to the mask with its new frame.
+
+The queue surely keeps credit when its deficit after the frame is above 0.
+For a frame that started in an earlier slot this is the deficit already
+reduced by the frame's length. For a one-block frame that starts in the
+previous slot the length is not known yet, so the deficit before the frame
+must be above 256 bytes, the most that a one-block frame can take.
+
+A dropped candidate is not in flight. Its mask bit returns at the edge after
+the slot cycle, and the round-robin pointers stay where they were.
+
+The egress FIFO has room when its fill level in the slot cycle, plus the
+command of the previous slot that enters it at the next edge, is at most 3.
+The FIFO holds 4 commands with the output register, so the command of this
+slot, which enters 3 edges later, always finds a place.
+
+Because the lock comes first, the blocks of a frame are never interleaved
+with another frame. A frame is also never cut: a cleared enable bit, a lower
+reach limit or a full FIFO only stops new frames, and the full FIFO pauses a
+locked frame without giving its slots to another queue.
+
+
+Eligibility mask and arbiter
+============================
+
+Each scheduler keeps three flags per queue (nonempty, in flight and credit),
+each array in 16 groups of 16 behind ``voq_clock_gate``. The mask is one flat
+256-bit register, loaded every cycle with::
+
+   mask[i] = nonempty_next[i] and (i <= reach) and not in_flight_next[i]
+             and not (i is granted at this edge) and not (i is the candidate)
+
+Here nonempty_next includes the enqueue commit of the cycle before and the
+emptying writeback of the current cycle, and in_flight_next includes the
+writeback that ends a run in the current cycle. The reach limit is the
+meter's registered output, so the mask at edge 3 follows a reach limit
+registered at edge 2.
+
+The first stage registers, every cycle and for each group of 16 queues, the
+round-robin winner among the masked queues that have credit, or among all
+masked queues when none has credit, with a flag that says which. The second
+stage picks one group, the groups with a credited winner ahead of the rest,
+by a round-robin pointer over the groups, and registers the candidate at
+each slot edge of its ringlet. When a candidate is taken, the group pointer
+moves to its group and that group's pointer to its queue.
+
+
+Deficits and rounds
+===================
+
+Each ringlet has a round bit, 0 after reset. A new round starts in a cycle
+in which at least one queue is nonempty and reachable, and none of those
+queues has its credit flag set. The round bit then toggles and every credit
+flag is set at the next edge.
+
+When a candidate is taken, the round bit of that slot cycle is kept with
+the pick. The deficit D and tag read from ``u_occ`` give the deficit for the
+run: min(D, 0) plus the ringlet's quantum when the tag differs from the kept
+round bit, otherwise D. Every frame start of the run takes its length from
+the deficit, down to a floor of -9,216.
+
+The writeback at the end of the run stores the deficit and the kept round
+bit as the tag. When the run's last block was the queue's tail, the deficit
+is stored as 0. The credit flag is then set when the stored deficit is above
+0 or when the stored tag differs from the round bit after that edge.
+
+A queue that is alone keeps continuing after its deficit runs out, because
+no candidate waits, and its deficit stops at the floor. Its credit flag
+keeps the value from its last writeback until the run ends. A queue that sat
+out two rounds sees a tag equal to the round bit again and keeps its old
+deficit, because the tag has one bit.
+
+The sweep after a core reset writes every occupancy word to 0. The flags and
+the round bit reset to 0, so the first nonempty queue starts a round at once.
+
+
+Egress FIFO and meter debit
+===========================
+
+Each pick registers its egress command at edge 3 of the pick: the block, the
+hop count, the frame length (from ``u_length`` for the frame's first block,
+held by the run for the others), and the start and end flags. The command
+enters the egress FIFO of the ringlet, whose output register drives
+``rN_egr_valid`` and ``rN_egr_data``. The FIFO holds 4 commands counting the
+output register. A command takes the output register straight away when the
+register is empty or is being transferred at that edge, and the FIFO has
+nothing older.
+
+``rN_egr_ready`` is the load enable of the output register. The output
+register keeps its command and valid until an edge at which ready is high.
+A registered copy of ready feeds the fill level that the slot decision uses.
+
+A pick that starts a frame registers ``debit_valid``, ``debit_hop`` and
+``debit_length`` at edge 3 for the ringlet's meter, and pulses
+``pick_frame``. Every pick pulses ``pick_block`` at edge 3.
+
+
+Enqueue
+=======
+
+Each ringlet has a two-entry descriptor buffer in ``u_llm`` that takes
+descriptors from the intake while it has room (``enq_ready``). An enqueue of
+ringlet r reads its head table in a read cycle of the ringlet and writes in
+the slot cycle that follows.
+
+.. list-table:: Enqueue of a frame (first f, last l, count c, length L) to queue h
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - Read cycle
+     - Port 1 of the head table reads word h. The queue is empty when its
+       nonempty flag is 0, no enqueue to h committed at the edge before, or
+       the writeback of this cycle empties h.
+   * - Slot cycle
+     - Empty queue: the head table word h is written whole with head f,
+       count c and tail l. Otherwise the tail half is written with l, and
+       the old tail's entry in ``u_next`` is written with f and c. In both
+       cases the ``u_length`` entry of f is written with L.
+   * - Next edge
+     - The enqueue commits. The nonempty flag of h is set one edge later,
+       and ``enqueue_frame`` pulses.
+
+An enqueue starts only when no allocation link write is waiting, so that
+every link of a frame is written before its descriptor can be enqueued. It
+takes the old tail's address straight from the head table's read data to
+the ``u_next`` write address.
+
+An enqueue is held when one of its writes would hit the word that port 1 of
+the same macro reads in that cycle (see "Word collisions"). A held enqueue
+writes nothing, stays at the head of its buffer, and repeats from its read
+in the next read cycle, two cycles later.
+
+
+Forwarding
+==========
+
+No macro word is written and read in one cycle. Where a pick and an
+enqueue of the same queue meet, the read is suppressed and the reader takes
+the word from the writer.
+
+.. list-table:: Meeting points
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Resolution
+   * - Writeback of a run and an enqueue read of the same queue (read cycle)
+     - The enqueue's read is suppressed and it takes the tail of the word
+       being written back. If the writeback empties the queue, the enqueue
+       treats it as empty.
+   * - Enqueue write and the head read of a taken candidate, same queue
+       (slot cycle)
+     - The pick's read is suppressed. It takes the word that the enqueue
+       read a cycle earlier, with the new tail when the enqueue commits and
+       the old tail when it is held.
+   * - Enqueue that links behind the block that a run has just read
+     - The link read of the tail block latched one edge before the link
+       write. The run's next pointer, tail and emptiness are corrected in
+       cycle 3 from the committed enqueue, which the link manager keeps in
+       a register for one cycle.
+   * - Enqueue while a run of the same queue is in flight
+     - The enqueue only writes the tail. The run follows the new tail from
+       the committed enqueue and writes it back with the head.
+   * - Pick read and writeback of ``u_occ``
+     - Never meet. A queue is in flight from its read to its writeback, and
+       the two use different phases.
+
+A run never writes the head table before it ends, so the tail in the head
+table is always the one of the last committed enqueue.
+
+
+Word collisions
+===============
+
+Entries 2k and 2k+1 of ``u_next`` and ``u_length`` share a word. Each of
+the two macros compares its port 0 write word address with its port 1 read
+word address in every cycle, and the write waits when they match.
+
+* An enqueue waits when its link write to the old tail's word or its length
+  write to the first block's word meets the read of the same macro. The
+  whole enqueue repeats (see "Enqueue").
+* An allocation link or an insert waits for the next free port 0 cycle.
+
+The two entries of one word never belong to one read and one write of the
+same block, so no data are forwarded between entries. The compare sits on
+the half-cycle path from the head table to the link macros.
+
+
+Allocation
+==========
+
+A request transferred at edge T is processed in cycle T. It takes the head
+of the preallocation FIFO, or, when the FIFO is empty, the next block of the
+never-used counter (``handed_out``), which then counts up. The response
+register is loaded at edge T + 2, so ``alloc_rsp_valid`` is high in the cycle
+that starts at edge T + 2 and the client samples it at edge T + 3.
+
+A request with link 1 whose previous block is below ``handed_out`` enters
+the four-entry link queue at edge T + 1. The queue writes the previous
+block's ``u_next`` entry (new block, count 0) in a free port 0 cycle, ahead
+of inserts and pops. A link whose previous block is at or above
+``handed_out`` is skipped, and ``alloc_bad`` pulses.
+
+``alloc_req_ready`` is loaded every cycle with the conjunction of:
+
+* ``core_ready``,
+* room in the link queue: L + a + r + 1 <= 4,
+* blocks: F >= a + r + 1, or the free list is empty with no pop in flight
+  and F plus the blocks left in the counter is at least a + r + 1,
+
+where L is the link queue's fill, F the preallocation FIFO's fill, a is 1
+when a request is being processed in the cycle, and r is the current value
+of ``alloc_req_ready``. The free list therefore feeds the FIFO before the
+counter is used. A block inserted onto the free list in the two cycles
+before an allocation that was promised a counter block does not delay that
+allocation, which takes the counter block.
+
+
+Free, free list and pops
+========================
+
+A free transferred at edge F with a block at or above ``handed_out`` pulses
+``free_bad`` and is dropped. Any other free enters a three-entry hold FIFO
+at edge F + 1. In each cycle the oldest held block goes into the
+preallocation FIFO when its fill is at most 7, otherwise it is pushed onto
+the free list. ``free_ready`` is loaded with ``core_ready`` and
+H - s + a + r + 1 <= 3, where H is the hold fill, s is 1 when the oldest
+held block surely enters the FIFO in this cycle, a is 1 for a free in the
+pin register and r is the current ``free_ready``.
+
+The free list is a stack in ``u_next`` with a head register and a valid
+bit. An insert of a chain (first, last) writes the last block's entry with
+the old head and the end bit (set when the list was empty), and makes first
+the new head. A free push is an insert with first equal to last, and a
+splice from the intake is an insert of the dropped chain. Inserts wait while
+a pop is in flight.
+
+A pop takes the head into the preallocation FIFO and reads its entry to find
+the next head. The free list pops while it holds blocks, the FIFO fill is at
+most 6 and no insert waits. It pops through port 1 in a read cycle of a
+ringlet with no pick read, and through port 0 in a cycle with port 0 free.
+Port 1 pops chain, one a cycle: the read data of one pop drive the address
+of the next. A chain stops at the end bit, when port 1 is busy, when the
+FIFO fills or when an insert waits, and the head register then takes the
+last read entry.
+
+``splice_ready`` is high while the splice register is empty.
+
+
+Latencies
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Cycles
+   * - Allocate request transfer to response register
+     - 2
+   * - Candidate registered to egress output register
+     - 3
+   * - Pick to pick of one queue while it continues
+     - 2
+   * - Pick to pick of one queue that returns to the arbiter
+     - 6
+   * - Reach limit register (edge 2 after the choke update) to mask
+     - 1, mask at edge 3
+   * - Choke update at the north pins to the first frame start that honors it
+       at the egress output register
+     - 8 or 9 (candidate at edge 5 or 6, by the ringlet's phase)
+   * - Continue decision to egress output register
+     - 3, so a continuation decided on the old reach limit reaches the pins
+       by edge 5
+
+Enqueues and picks of each ringlet each reach one every second cycle with
+one-block frames and descriptors alternating between the ringlets, as long
+as no enqueue is held by a word collision and egress ready stays high.
+
+
+Interface between the link manager and the schedulers
+=====================================================
+
+Signals of ``u_llm`` with a ringlet index connect to the scheduler of that
+ringlet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``slot_take``
+     - sched
+     - Slot cycle: the candidate ``cand_queue`` is taken
+   * - ``slot_next``
+     - sched
+     - Slot cycle: the run goes on with its next block (lock or continue)
+   * - ``slot_pause``
+     - sched
+     - Slot cycle: the run pauses
+   * - ``cand_queue`` [7:0]
+     - sched
+     - Candidate register
+   * - ``query_queue`` [7:0]
+     - llm
+     - Queue whose nonempty flag the enqueue looks up in this cycle
+   * - ``query_nonempty``
+     - sched
+     - Nonempty flag of ``query_queue``
+   * - ``commit_valid``, ``commit_queue`` [7:0]
+     - llm
+     - Registered enqueue commit, high in the cycle after the commit
+   * - ``run_active``
+     - llm
+     - Slot cycle: the previous slot belongs to a run (a block or a pause)
+   * - ``run_valid``
+     - llm
+     - Slot cycle: the previous slot read a block
+   * - ``run_block`` [9:0], ``run_start``, ``run_end``, ``run_tail``
+     - llm
+     - That block, whether it starts and ends its frame, and whether it is
+       the queue's tail
+   * - ``run_length`` [13:0]
+     - llm
+     - Slot cycle: the length read with the block, straight from
+       ``u_length`` (valid for a block that starts its frame)
+   * - ``run_empty``
+     - llm
+     - Read cycle: the run written back in this cycle empties its queue

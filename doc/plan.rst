@@ -1,0 +1,765 @@
+=====================================
+VOQ add-queue scheduler specification
+=====================================
+
+The VOQ add-queue scheduler holds the fairness-eligible add queues of the
+10 Gb/s RPR MAC for both ringlets. Class A traffic bypasses it. Client frames
+wait in an external buffer of 1,024 blocks of 256 bytes, and the scheduler
+owns every chain of blocks in that buffer. For each ringlet it decides which
+frame is sent next, and it holds each ringlet to the rates that the fairness
+unit advertises for its choke points. The chip has one scheduler. It is one
+hardened level (``voq``, top module ``voq``), implemented flat on sky130hd at
+77.76 MHz with seven SRAM macros and about 38,000 standard cells.
+
+Each ringlet sustains one enqueue and one pick every second cycle. That is
+38.88 million of each per second, 2.6 times the minimum-frame rate at
+10 Gb/s. What you see at the ports and registers is specified in
+"VOQ add-queue scheduler interface". The cycle-by-cycle pick pipeline and the
+use of every SRAM port are specified in "Pick pipeline and port schedule".
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Limit
+   * - Enqueue and pick rate, each ringlet
+     - One of each every second cycle with one-block frames
+       (``op_interval_x100`` at most 200)
+   * - Same queue picked again
+     - Within 6 cycles (``repick_cycles``)
+   * - Choke-point update to the first frame start that honors it
+     - At most 9 cycles (``choke_to_pick_cycles``)
+   * - Setup
+     - Every clock at ss, 1.60 V, 100 C, with 5% OCV
+   * - Hold
+     - At ss and ff
+   * - Static IR drop
+     - 3% of the supply on each rail
+   * - RC correlation on the routed block
+     - Median error of net capacitance and wire delay within 5%, and 95% of
+       nets over 100 um within 15%
+   * - Stage margins
+     - Across the 200 worst setup endpoints, the slack lost from each stage to
+       extracted sign-off stays inside that stage's margin at 95% of them
+   * - Size
+     - About 38,000 cells, with a ceiling of 76,000
+
+
+Function
+========
+
+Blocks and ownership
+--------------------
+
+At every moment each block is owned by exactly one of these:
+
+* the free list,
+* the preallocation FIFO,
+* the client, from its allocation until the descriptor of its frame is
+  accepted,
+* the scheduler, in a descriptor FIFO or a queue, until the block is
+  picked,
+* the transmitter, from the pick until the block is freed.
+
+The client builds a frame by allocating blocks one at a time on the allocate
+port. For each block after the first it names the previous block of the same
+frame, and the scheduler links the new one behind it in the next-block table.
+When the frame is complete, the client sends a descriptor that gives the
+destination station, the first and last block and the length in bytes. The
+transmitter returns each block on the free port after it has read the block
+from the buffer.
+
+The free-list handling follows the Linked List Manager of "Network Interface
+Architecture and Prototyping for Chip and Cluster Multiprocessors", section
+"NI Queue Manager", with its free-block preallocation and free-list bypass. A
+freed block goes into an eight-entry preallocation FIFO. An allocation takes
+a block from that FIFO first, then from the free list, then from a counter of
+blocks never used since reset. The counter makes it unnecessary to build the
+free list after a reset. The free list is a chain in the next-block table,
+and its head is a register.
+
+Frames and queues
+-----------------
+
+Each ringlet has 256 queues, one per hop count, and the queue index is the
+hop count. A queue is a chain of blocks in the next-block table, frame after
+frame. The intake maps the destination station to a ringlet and a hop count
+through the station table, checks the descriptor and appends the frame to its
+queue. Hop count 0 names this station, so such a descriptor is dropped. The
+chain of a dropped frame returns to the free list in one splice.
+
+A pick removes one block from a queue. Once a pick starts a frame, the
+ringlet stays on that queue until the frame's last block is picked, so frames
+never interleave on a ringlet. Every pointer to the first block of a frame
+(a head field, or the next-block entry of the previous frame's last block)
+carries the frame's block count of 1 to 36 in its six spare bits. The lock is
+therefore known as soon as the head is read. The frame length in bytes is
+stored at the frame's first block.
+
+Each ringlet has a block limit. A descriptor that would take its ringlet past
+the limit is dropped, so that one stalled ringlet or one closed choke point
+cannot take the whole pool.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 20 48
+
+   * - Unit
+     - Module
+     - Instances
+     - Function
+   * - Descriptor intake
+     - ``voq_intake``
+     - ``u_intake``
+     - Station lookup, descriptor checks and drops, held-block counts, one
+       four-entry descriptor FIFO per ringlet, splice requests, the sweep
+       after a core reset.
+   * - Linked-list manager
+     - ``voq_llm``
+     - ``u_llm``
+     - Head and tail tables, next-block and length tables, free list,
+       preallocation FIFO with free bypass, allocate and free ports, enqueue
+       and dequeue for both ringlets.
+   * - Rate meters
+     - ``voq_meter``
+     - ``u_meter0``, ``u_meter1``
+     - ``CHOKE_POINTS`` token buckets per ringlet and the reach limit.
+   * - Eligibility and DRR
+     - ``voq_sched``
+     - ``u_sched0``, ``u_sched1``
+     - Nonempty, credit and in-flight flags, eligibility mask, 256-way
+       round-robin arbiter, deficits, frame lock and continuation, egress
+       command FIFO.
+   * - Register port
+     - ``voq_csr``
+     - ``u_csr``
+     - Register clock domain, handshake into the core domain, control
+       registers, counters, station table and meter readback.
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper:
+``voq_sram_256x32`` and ``voq_sram_512x32`` (kit macros
+``sky130_sram_1kbyte_1rw1r_32x256_8`` and
+``sky130_sram_2kbyte_1rw1r_32x512_8``), ``voq_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``voq_clock_mux``, ``voq_sync`` and
+``voq_reset_sync``.
+
+The number of choke points tracked per ringlet, ``CHOKE_POINTS`` in
+``voq_pkg``, sets the size of the meters. It is 12 as planned, and you can
+set it from 8 to 16 after the first synthesis to come nearest 38,000 cells.
+Throughput and latency do not depend on it.
+
+
+Memories and port schedule
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 52
+
+   * - Instance
+     - Macro
+     - Address
+     - Word
+   * - ``u_intake.u_station``
+     - 256x32
+     - station
+     - Valid, ringlet and hop count
+   * - ``u_llm.u_head0``, ``u_llm.u_head1``
+     - 256x32
+     - hop count
+     - Head block with its frame's block count (bits 15:0), tail block
+       (bits 31:16)
+   * - ``u_llm.u_next``
+     - 512x32
+     - block / 2
+     - Two 16-bit entries, each a next block and, where that block starts a
+       frame, the frame's block count
+   * - ``u_llm.u_length``
+     - 512x32
+     - block / 2
+     - Two 16-bit entries, each the length of the frame that starts at that
+       block
+   * - ``u_sched0.u_occ``, ``u_sched1.u_occ``
+     - 256x32
+     - hop count
+     - Deficit and round tag of the queue
+
+Each macro has a read-write port 0 and a read port 1. It registers its inputs
+at a rising edge, and the read data appear after the following falling edge
+and stay valid only until the next rising edge. Read data must therefore be
+registered at that rising edge or sent straight to the address of another
+macro. Half-word writes use the byte mask.
+
+Picks and enqueues use the ports on a fixed schedule with no arbitration:
+
+* The two ringlets use the read ports of ``u_next`` and ``u_length`` in
+  alternate cycles, so each ringlet picks once every second cycle at a fixed
+  phase.
+* In the head table and the occupancy table of a ringlet, the pick uses the
+  read port in one phase and the write port in the other, and the enqueue
+  uses the complementary phases.
+* An enqueue writes port 0 of ``u_next`` (the old tail's link to the new
+  first block) and of ``u_length``. Allocation links, free-list pushes and
+  splices use port 0 of ``u_next`` only in cycles that carry no enqueue.
+* A free-list pop reads port 1 of ``u_next`` in a pick slot that carries no
+  pick, and port 0 otherwise.
+* Station lookups use port 1 of ``u_station``. Register accesses and the
+  sweep use its port 0.
+
+No macro word is read and written in one cycle. Each table compares its two
+port addresses every cycle. A read of an entry that is being written takes
+the new value from a forwarding register, and an enqueue that meets a pick on
+the other entry of a shared word waits one slot. Each memory wrapper asserts
+that port 0 never writes the word that port 1 reads in the same cycle.
+
+The sweep after a core reset clears the station and occupancy tables. Head,
+tail, next-block and length entries are never read before they are written,
+because the nonempty flags and the handed-out counter tell which entries
+hold data.
+
+
+Pick pipeline and latency budgets
+=================================
+
+Each ringlet runs this pipeline, one pick every second cycle. Edges are
+rising clock edges, counted from the edge that registers the winning queue
+q. "Pick pipeline and port schedule" gives the same steps signal by signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - -2
+     - Eligibility mask registered from next-state values (nonempty, hop at or
+       below the reach limit, not in flight)
+   * - -1
+     - Arbiter first stage registered, the winner of each group of 16, with
+       credited queues ahead of the rest
+   * - 0
+     - q registered as the slot's candidate, q's mask bit cleared
+   * - 1
+     - q taken, in-flight flag set, round-robin pointers advanced. Head entry
+       of q with its frame's block count latched by the head table, occupancy
+       word latched by ``u_occ``.
+   * - 2
+     - Head block latched by ``u_next`` and ``u_length``, head entry and
+       deficit registered. In the next cycle the following slot is decided
+       from them (lock, continuation or the arbiter's candidate).
+   * - 3
+     - Next entry and length registered, egress command registered, new
+       deficit computed, meter debit registered
+   * - 4
+     - Head and occupancy words written, q's nonempty, credit and in-flight
+       values loaded into the mask
+   * - 5
+     - Arbiter first stage registered with q eligible again
+   * - 6
+     - Earliest next pick of q through the arbiter
+
+While a frame is locked, the link macros latch each next block two edges
+after the one before, from the forwarded next pointer, so a locked frame gets
+a pick every second cycle. A queue also continues with its next frame in the
+same way while it stays nonempty, reachable and credited. That decision is
+taken from the deficit and the next frame's block count at 256 bytes a block.
+One busy queue alone therefore gets a pick every second cycle. A queue stays
+out of the mask while any pick of it is in flight, locked and continued
+frames included, and it returns at the writeback of its last pick.
+
+Same-queue loop
+---------------
+
+A queue that does not continue is written back at edge 4, enters the
+arbiter's first stage at edge 5 and can be registered again at edge 6. This
+meets the 6-cycle target with no cycle to spare.
+
+Choke update to pick
+--------------------
+
+The count runs from the north pin register to the egress pin register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - Update registered at the north pins
+   * - 1
+     - Meter state written, after one full-cycle route to the arm that holds
+       the meter
+   * - 2
+     - Reach limit registered (the blocking positions and their minimum over
+       ``CHOKE_POINTS`` entries)
+   * - 3
+     - Eligibility mask registered
+   * - 4
+     - Arbiter first stage registered
+   * - 5 or 6
+     - Pick registered, depending on the ringlet's phase
+   * - 8 or 9
+     - Frame start at the egress pin register
+
+Every frame start presented at the egress pins 9 or more cycles after the
+update honors it, which meets the limit at the worse phase with no cycle to
+spare. A continuation decided before edge 3 can still use the old reach
+limit, and its frame start reaches the pins by edge 5. The bound applies to
+frame starts only. A frame already started is never cut, and it finishes first,
+which takes at most 70 cycles for 36 blocks. The bound also assumes that the
+transmitter takes each command as it comes. Commands that already wait in
+the egress command FIFO are sent unchanged.
+
+A frame start debits the meters at edge 3 of its pick, and the debit reaches
+the reach limit about six cycles later. Up to five more frames can therefore
+cross a choke point whose bucket has just emptied. The bucket then goes
+negative, and later refills repay it.
+
+
+Rate meters
+===========
+
+Each ringlet has ``CHOKE_POINTS`` choke points. Each holds a valid bit, a hop
+position, an allowed rate and a token bucket. The rate is in bytes per cycle
+with 11 fractional bits, so a rate field R allows R / 2048 bytes per cycle,
+or R / 2048 x 77.76 x 10^6 bytes per second. The bucket is a signed
+fixed-point number with 11 fractional bits.
+
+* Every cycle each valid bucket gains its rate and saturates at the cap of
+  two maximum frames (18,432 bytes).
+* A frame start of hop count h and length L subtracts L from every valid
+  bucket whose position is below h. The bucket saturates at the floor of
+  minus five maximum frames (-46,080 bytes).
+* A bucket at or below zero is empty.
+* The reach limit is the smallest position of an empty valid choke point, or
+  255 when there is none. Queue h is reachable when h is at or below the
+  reach limit. The reach limit is a register.
+
+A set operation on a choke point that is not valid loads its bucket with the
+cap. A set on a valid choke point keeps the bucket and takes the new position
+and rate. A clear makes the choke point not valid. The cap lets a ringlet
+send two maximum frames past a choke point after it was idle, and the floor
+holds the overshoot described above.
+
+
+Deficit round robin
+===================
+
+Each queue has a deficit in bytes and a round tag, kept in the occupancy
+table. You set the quantum of each ringlet in its 16-bit quantum
+register. Its reset value and its minimum are 9,216 bytes, so that every
+credited queue can send one maximum frame in each round.
+
+* A queue has credit when its deficit is above zero.
+* A frame start subtracts the frame length from the deficit, which stops at
+  a floor of minus one maximum frame (-9,216 bytes).
+* The arbiter prefers credited queues. It is work-conserving, so when no
+  credited eligible queue is free in a slot, it picks an uncredited eligible
+  queue, which goes into debt.
+* When no reachable nonempty queue has credit, a new round starts and the
+  ringlet's round tag toggles. When a deficit D is next read with a stale tag,
+  it becomes min(D, 0) plus the quantum.
+* A pick that empties its queue clears the deficit.
+
+The round tag spares the scheduler a pass over 256 deficits at each new
+round. Because the tag has one bit, a queue that sat out two whole rounds
+sees a matching tag and keeps its old deficit. A queue alone on its ringlet
+keeps its pick every second cycle after its deficit is spent, because no
+other queue waits, and its deficit then rests at the floor.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 22 32
+
+   * - Clock
+     - Port
+     - Period
+     - Uncertainty (hold, setup)
+     - Registers
+   * - Core
+     - ``clk``
+     - 12.86 ns (77.76 MHz)
+     - 0.05 ns, 0.4 ns
+     - Everything but the register-clock half of the register port
+   * - Register
+     - ``reg_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 0.05 ns, 0.6 ns
+     - Register-clock half of the register port
+   * - Scan shift
+     - ``clk``
+     - 40 ns (25 MHz)
+     - 0.05 ns, 0.4 ns
+     - Every register
+
+The core clock is the line clock of the 128-bit OC-192 path. The two modes
+are ``func`` and ``shift``. Register accesses cross between the clock domains
+by a four-phase request and acknowledge through two-flop synchronizers
+(``voq_sync``), with the address, write-enable and data held stable while the
+request is up. The crossing's address, write-enable and data registers have
+no reset. Each side's synchronizer of the other side's handshake line resets
+to busy, so after a reset of one domain a side raises a new request, or
+accepts one, only once it has seen the other side idle.
+
+Core reset
+----------
+
+``rst_n`` is asserted asynchronously and released through ``voq_reset_sync``
+(two flops). After the release, a sweep of 256 cycles clears the station
+table and both occupancy tables. While the reset is asserted and until the
+sweep is done, no core port accepts a transfer and choke updates are ignored.
+A core reset alone does the following:
+
+* It empties every queue and descriptor FIFO.
+* It returns every block to the pool. The handed-out counter restarts at 0,
+  and the free list and the preallocation FIFO are emptied.
+* It clears the meters, so that no choke point is valid and both reach limits
+  are 255.
+* It returns the control, quantum and block-limit registers to their reset
+  values and clears every counter.
+* It clears the station table by the sweep.
+
+The register-clock half keeps running. A register access that arrives during
+the reset or the sweep waits until the sweep is done. The client and the
+transmitter share the core reset, because the blocks that they hold are free
+after it (see "Integration notes").
+
+Register reset
+--------------
+
+``reg_rst_n`` resets only the register-clock half of the register port. The
+access in flight is abandoned and ``csr_ack`` falls. Every register keeps its
+contents, and traffic goes on. A write that is in flight may or may not take
+effect, but it never writes a mixed word or a mixed address, because the
+crossing's registers that hold them have no reset.
+
+Scan
+----
+
+Every register is a scan flop in one of eight chains, balanced within one
+flop. The flops are swapped for their scan versions after the floorplan, and
+the chains are stitched by location after global placement. No chain ends on
+the first stage of a synchronizer. In the RTL, ``scan_in`` is unused and
+``scan_out`` is tied to 0.
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1. ``voq_clock_mux`` then
+clocks the register-domain flops from ``clk``, and ``voq_reset_sync`` passes
+``rst_n`` straight through. The queue-state flag arrays and the meter
+registers sit behind ``voq_clock_gate`` in groups of 16, and every clock gate
+is open while ``scan_en`` is 1.
+
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle with its northeast quarter removed, which
+leaves room for the neighboring ringlet-1 transit buffer. The first estimate
+is 2,940 by 1,960 um, with the notch above y = 980 um and east of
+x = 1,470 um. Utilization is 45% of the L, macros included. The outline is
+recomputed from the synthesized area at RTL freeze and then fixed.
+
+The regions follow the data flow. Descriptors and block traffic enter on the
+west edge, the link macros at the joint serve both ringlets, and each ringlet
+has its own arm that ends at its egress pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - Joint (southwest quarter)
+     - ``u_llm.u_next`` and ``u_llm.u_length``, oriented so that their read
+       data face the two arms and their write ports face the intake and
+       free-list logic on the west edge
+   * - West strip
+     - Intake, allocate and free logic and ``u_intake.u_station``, close to
+       the west pins
+   * - East arm (southeast quarter)
+     - ``u_llm.u_head0`` and ``u_sched0.u_occ`` at the inner end next to the
+       joint, then the rest of ``u_sched0``, ``u_meter0`` and the egress
+       registers toward the east pins
+   * - North arm (northwest quarter)
+     - ``u_llm.u_head1`` and ``u_sched1.u_occ`` at the inner end, the rest
+       of ``u_sched1`` toward the notch edge, and ``u_meter1`` near the north
+       pins
+   * - South edge
+     - Register port and its crossings
+
+Every face of both macro types carries pins. Port 0 is on the south and west
+faces, the read data of port 1 are on the north face, and the address of
+port 1 is near the east face. Each head table is mirrored so that its read
+data face the joint. Two half-cycle paths set the arrangement. One runs from
+the head tables to the link macro addresses, and the other from the link
+macro read data to the egress pin registers (the length field). The
+ringlet-0 choke updates cross from the north pins to the east arm in one full
+cycle.
+
+No macro stands flush with the core edge, and the channels between macros
+are at least 60 um wide. Soft blockages keep cells out of the channel mouths.
+The pins are placed by edge as listed in "Integration notes", on met2 and
+met3.
+
+
+Power grid and IR drop
+======================
+
+Signals use met1 to met4. The block grid uses met1 rails, vertical met4
+straps and horizontal met5 straps at the chip's pitch. The block's power pins
+are on met5 and are fed at the ends of the met5 straps. Each SRAM's ring on
+met4 is reached from met5 over the macro. The cells use ``VPWR`` and
+``VGND``, and the macros ``vccd1`` and ``vssd1`` on the same nets.
+
+Static IR drop is at most 3% of the supply on each rail, which is 54 mV at
+the 1.80 V of the typical corner where power is computed. The power comes
+from the workload run of the testbench on the routed netlist, with 5 mW for
+each 256x32 and 7 mW for each 512x32 added. These macro figures are
+estimates, because the kit gives no power view. They add 39 mW, or about
+22 mA on each rail. The drop of the chip's grid down to the block's pins
+adds to the block's own, as described in "Integration notes".
+
+
+Sizes and margins
+=================
+
+Port budgets
+------------
+
+Each external delay counts from the mean clock arrival at the port
+registers. From the period, the budget takes the external delay, the setup
+uncertainty and a 5% derate of the whole period. What is left covers the
+route between the pin and its register and the register's own timing, with
+a ``sky130_fd_sc_hd__buf_4`` driving each input and 20 fF on each output.
+A ready output is held to the same figure as the inputs of its interface,
+because the sender samples it in the same environment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 12 14
+
+   * - Path
+     - Period
+     - External
+     - Uncertainty
+     - Derate
+     - Left inside
+   * - West inputs and outputs
+     - 12.86
+     - 5.1
+     - 0.4
+     - 0.64
+     - 6.7 ns
+   * - North inputs
+     - 12.86
+     - 5.8
+     - 0.4
+     - 0.64
+     - 6.0 ns
+   * - East and notch outputs, egress ready
+     - 12.86
+     - 6.4
+     - 0.4
+     - 0.64
+     - 5.4 ns
+   * - Register port
+     - 20.0
+     - 9.0
+     - 0.6
+     - 1.0
+     - 9.4 ns
+
+Every port is registered next to its pin, so these paths hold little more
+than the route between the pin and its register.
+
+Half-cycle SRAM paths
+---------------------
+
+Two paths start at SRAM read data and end half a cycle later. One runs from
+head table read data to the addresses of ``u_next`` and ``u_length``, the
+other from ``u_length`` read data to the egress pin registers. The kit gives
+the macros a typical view only, while the standard cells slow down about 2.1
+times from typical to the slow corner. These paths are therefore budgeted with
+twice the typical read delay. Every figure in this table is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Half period
+     - 6.43
+   * - Read delay after the falling edge, twice the typical 0.53 ns of the
+       512x32 at its largest load (0.48 ns for the 256x32)
+     - -1.06
+   * - Address setup of the receiving macro, twice the typical 0.10 ns
+     - -0.21
+   * - Setup uncertainty
+     - -0.40
+   * - 5% derate of the half period
+     - -0.32
+   * - Left for route and logic
+     - about 4.4
+
+Sign-off times the macros from their typical view with a 10% derate, so it
+reports more slack on these paths than the budget allows. The run records
+give the placed and routed timing of both paths at the slow corner, and the
+logic on them is kept to a multiplexer or two.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Size
+     - Area
+   * - 256x32 macro (5)
+     - 479.78 x 397.50 um
+     - 0.954 mm²
+   * - 512x32 macro (2)
+     - 683.10 x 416.54 um
+     - 0.569 mm²
+   * - Standard cells, about 38,000 (estimate)
+     -
+     - about 0.40 mm²
+   * - Total
+     -
+     - 1.92 mm²
+   * - L at 45% utilization
+     -
+     - 4.27 mm²
+
+An L made from a W by 2W/3 rectangle without its northeast quarter has an
+area of W²/2, so 4.27 mm² gives W = 2,920 um. The first estimate rounds this
+to 2,940 by 1,960 um, an L of 4.32 mm² at 44.5%. Each quarter is then
+1,470 by 980 um. The joint holds the two 512x32 macros, side by side
+(1,366 um with a 60 um channel between them leaves 44 um for the edges) or
+stacked (893 um of 980 um). Each arm holds two 256x32 macros at its inner end,
+which take 855 um of 980 um when stacked with a 60 um channel. At RTL freeze
+you repeat the same arithmetic with the synthesized cell area, and the
+outline is then fixed.
+
+The cell estimate by unit, at 12 choke points, is listed below. About 4,500
+registers are expected, which makes each scan chain about 560 flops long and
+one scan load 22.5 us at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Unit
+     - Cells (estimate)
+   * - Intake
+     - 1,500
+   * - Linked-list manager
+     - 4,000
+   * - Two meters
+     - 11,000 (about 450 for each choke point and ringlet)
+   * - Two eligibility and DRR stages
+     - 17,000
+   * - Register port and crossings
+     - 3,500
+   * - Total
+     - about 37,000
+
+FIFO depths
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - FIFO
+     - Entries
+     - Reason
+   * - Descriptor FIFO, one per ringlet
+     - 4
+     - With descriptors at one a cycle in the pattern R0, R0, R1, R1, a
+       ringlet receives two descriptors in two cycles and then none for two,
+       while it enqueues one every second cycle. Two entries hold the pair,
+       and the rest cover the descriptors that are between the pins and the
+       FIFO when ``desc_ready``, a register, falls.
+   * - Preallocation FIFO
+     - 8
+     - At full load with one-block frames, port 0 of both link macros
+       carries an enqueue every cycle, so allocations and frees meet only in
+       this FIFO and its bypass. Both run at one block a cycle on average,
+       and the FIFO absorbs the difference from cycle to cycle, as in the
+       reference's free-block preallocation.
+   * - Egress command FIFO, one per ringlet
+     - 4
+     - A pick's command enters the FIFO three edges after the slot decision
+       that starts it. The decision therefore counts the fill and the
+       command of the previous slot, and starts a pick only when they come
+       to at most 3. Four entries, the output register included, then hold
+       every command in flight and keep one pick every second cycle while
+       egress ready stays high.
+
+Field and counter widths
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Field
+     - Bits
+     - Range and reason
+   * - Block number
+     - 10
+     - 0 to 1,023
+   * - Handed-out count, held blocks
+     - 11
+     - 0 to 1,024
+   * - Block limit
+     - 11
+     - 0 to 2,047, so a value of 1,024 or more sets no limit
+   * - Frame block count
+     - 6
+     - 1 to 36
+   * - Frame length
+     - 14
+     - 64 to 9,216 bytes
+   * - Hop count, position, reach limit
+     - 8
+     - 0 to 255
+   * - Deficit
+     - 18, signed
+     - -9,216 to 65,535 bytes, from the floor to the largest quantum
+   * - Quantum
+     - 16
+     - 9,216 to 65,535 bytes
+   * - Round tag
+     - 1
+     - One toggle per round
+   * - Rate
+     - 16, 11 fractional
+     - Up to 32 bytes per cycle, 2.49 GB/s, twice the 16.08 bytes per
+       cycle of a 10 Gb/s line
+   * - Bucket
+     - 28, signed, 11 fractional
+     - 17 integer bits, -65,536 to 65,535 bytes, which hold the floor and
+       the cap with a cycle's rate added
+   * - Sweep counter
+     - 8
+     - 256 entries of the station and occupancy tables
+   * - Event counters
+     - 16
+     - Saturate at 65,535
