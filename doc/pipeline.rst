@@ -123,8 +123,8 @@ Memory words
    * -
      - 31:26
      - Zero
-   * - ``u_next``, two 16-bit entries per word (entry b in half b[0] of word
-       b / 2)
+   * - ``u_next``, two 16-bit entries per word (entry b in half b[9] of word
+       b[8:0])
      - 9:0
      - Next block of the chain
    * -
@@ -150,7 +150,10 @@ Memory words
      - 31:19
      - Zero
 
-Writes of one entry of a shared word use the byte mask. The head table
+Entries b and b + 512 share a word, and writes of one entry use the byte
+mask. The pairing keeps the blocks that the never-used counter hands out
+one after the other, which often travel through the two ringlets side by
+side, in different words. The head table
 holds no emptiness marker. The nonempty flags of the scheduler say which
 head words hold data, so the head table needs no clearing after reset.
 
@@ -261,8 +264,8 @@ reduced by the frame's length. For a one-block frame that starts in the
 previous slot the length is not known yet, so the deficit before the frame
 must be above 256 bytes, the most that a one-block frame can take.
 
-A dropped candidate is not in flight. Its mask bit returns at the edge after
-the slot cycle, and the round-robin pointers stay where they were.
+A dropped candidate is not in flight. Its mask bit returns at edge 2, and
+the round-robin pointers stay where they were.
 
 The egress FIFO has room when its fill level in the slot cycle, plus the
 command of the previous slot that enters it at the next edge, is at most 3.
@@ -303,10 +306,11 @@ moves to its group and that group's pointer to its queue.
 Deficits and rounds
 ===================
 
-Each ringlet has a round bit, 0 after reset. A new round starts in a cycle
-in which at least one queue is nonempty and reachable, and none of those
-queues has its credit flag set. The round bit then toggles and every credit
-flag is set at the next edge.
+Each ringlet has a round bit, 0 after reset. A new round is found in a cycle
+in which at least one queue is nonempty and reachable and none of those
+queues has its credit flag set. The finding is registered, and at the edge
+after that register the round bit toggles and every credit flag is set. The
+search does not run in the cycle between, so one finding gives one round.
 
 When a candidate is taken, the round bit of that slot cycle is kept with
 the pick. The deficit D and tag read from ``u_occ`` give the deficit for the
@@ -341,9 +345,10 @@ output register. A command takes the output register straight away when the
 register is empty or is being transferred at that edge, and the FIFO has
 nothing older.
 
-``rN_egr_ready`` is the load enable of the output register. The output
-register keeps its command and valid until an edge at which ready is high.
-A registered copy of ready feeds the fill level that the slot decision uses.
+``rN_egr_ready`` is the load enable of the output register, so the first
+flops after that pin are the output register and the FIFO pointers. The
+output register keeps its command and valid until an edge at which ready is
+high. The fill level that the slot decision uses comes from registers.
 
 A pick that starts a frame registers ``debit_valid``, ``debit_hop`` and
 ``debit_length`` at edge 3 for the ringlet's meter, and pulses
@@ -375,7 +380,8 @@ the slot cycle that follows.
        cases the ``u_length`` entry of f is written with L.
    * - Next edge
      - The enqueue commits. The nonempty flag of h is set one edge later,
-       and ``enqueue_frame`` pulses.
+       the descriptor leaves the buffer at that edge, and ``enqueue_frame``
+       pulses in the cycle between.
 
 An enqueue starts only when no allocation link write is waiting, so that
 every link of a frame is written before its descriptor can be enqueued. It
@@ -385,7 +391,10 @@ the ``u_next`` write address.
 An enqueue is held when one of its writes would hit the word that port 1 of
 the same macro reads in that cycle (see "Word collisions"). A held enqueue
 writes nothing, stays at the head of its buffer, and repeats from its read
-in the next read cycle, two cycles later.
+in the next read cycle, two cycles later. Whether the enqueue commits is
+known late in its slot cycle, so the commit only enables the writes and
+loads one register (``commit_valid``). Everything else that follows from
+the commit is driven by that register in the next cycle.
 
 
 Forwarding
@@ -429,18 +438,29 @@ table is always the one of the last committed enqueue.
 Word collisions
 ===============
 
-Entries 2k and 2k+1 of ``u_next`` and ``u_length`` share a word. Each of
-the two macros compares its port 0 write word address with its port 1 read
-word address in every cycle, and the write waits when they match.
+Entries b and b + 512 of ``u_next`` and ``u_length`` share a word. Each
+write on port 0 of these macros is compared with the port 1 read word of
+the same cycle, and the write waits when they match.
 
 * An enqueue waits when its link write to the old tail's word or its length
   write to the first block's word meets the read of the same macro. The
   whole enqueue repeats (see "Enqueue").
-* An allocation link or an insert waits for the next free port 0 cycle.
+* An allocation link or an insert waits for the next free port 0 cycle. The
+  link queue or the free list takes the result from a register at the next
+  edge, and no other insert or pop uses the free list head in between.
 
 The two entries of one word never belong to one read and one write of the
-same block, so no data are forwarded between entries. The compare sits on
-the half-cycle path from the head table to the link macros.
+same block, so no data are forwarded between entries. While the never-used
+counter has handed out at most 512 blocks, no two blocks in use share a word
+and no write ever waits.
+
+The compare sits on the half-cycle path from the head table to the link
+macros. It compares the write address with each source of the read address
+on its own (head table, forwarded head word, next pointer, free list head,
+chained pop), so that no multiplexer stands in front of it. A write that the
+compare may still cancel also raises its port's read enable, so the macro's
+select is early and only its write enable is late. A cancelled write then
+reads port 0, which is harmless.
 
 
 Allocation
@@ -462,8 +482,8 @@ of inserts and pops. A link whose previous block is at or above
 
 * ``core_ready``,
 * room in the link queue: L + a + r + 1 <= 4,
-* blocks: F >= a + r + 1, or the free list is empty with no pop in flight
-  and F plus the blocks left in the counter is at least a + r + 1,
+* blocks: F >= a + r + 1, or the free list is empty with no pop or insert in
+  flight and F plus the blocks left in the counter is at least a + r + 1,
 
 where L is the link queue's fill, F the preallocation FIFO's fill, a is 1
 when a request is being processed in the cycle, and r is the current value
@@ -479,8 +499,8 @@ Free, free list and pops
 A free transferred at edge F with a block at or above ``handed_out`` pulses
 ``free_bad`` and is dropped. Any other free enters a three-entry hold FIFO
 at edge F + 1. In each cycle the oldest held block goes into the
-preallocation FIFO when its fill is at most 7, otherwise it is pushed onto
-the free list. ``free_ready`` is loaded with ``core_ready`` and
+preallocation FIFO when that holds at most 7 blocks (counting a chained pop
+on its way), otherwise it is pushed onto the free list. ``free_ready`` is loaded with ``core_ready`` and
 H - s + a + r + 1 <= 3, where H is the hold fill, s is 1 when the oldest
 held block surely enters the FIFO in this cycle, a is 1 for a free in the
 pin register and r is the current ``free_ready``.
@@ -493,13 +513,15 @@ splice from the intake is an insert of the dropped chain. Inserts wait while
 a pop is in flight.
 
 A pop takes the head into the preallocation FIFO and reads its entry to find
-the next head. The free list pops while it holds blocks, the FIFO fill is at
-most 6 and no insert waits. It pops through port 1 in a read cycle of a
-ringlet with no pick read, and through port 0 in a cycle with port 0 free.
-Port 1 pops chain, one a cycle: the read data of one pop drive the address
-of the next. A chain stops at the end bit, when port 1 is busy, when the
-FIFO fills or when an insert waits, and the head register then takes the
-last read entry.
+the next head. The free list pops while it holds blocks, the FIFO holds at
+most 6 (counting a chained pop on its way) and no insert waits. It pops
+through port 1 in a read cycle of a ringlet with no pick read, and through
+port 0 in a cycle with port 0 free. Port 1 pops chain, one a cycle: the read
+data of one pop drive the address of the next. A chained block enters the
+FIFO one edge after its read, from a register, because its end bit arrives
+late. A chain stops at the end bit, when port 1 is busy, when the FIFO fills
+or when an insert waits, and the head register then takes the last read
+entry.
 
 ``splice_ready`` is high while the splice register is empty.
 
