@@ -21,27 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "voq_tb",
-    "files": ["tb/voq_ref_pkg.sv", "tb/voq_tb.sv"],
+    "files": [
+      "tb/voq_ref_pkg.sv",
+      "tb/voq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=lone",
+      "+test=choke",
+      "+test=rate",
+      "+test=unreachable",
+      "+test=limit",
+      "+test=errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/voq_ref_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/voq_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/voq_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Network Interface Architecture and Prototyping for Chip and Cluster Multiprocessors, section NI Queue Manager"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Network Interface Architecture and Prototyping for Chip and Cluster Multiprocessors, section NI Queue Manager"
+    ]
+  }
 }

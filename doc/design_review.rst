@@ -114,14 +114,14 @@ latency budgets".
      - ``+test=workload`` (alternating descriptors), ``+test=frames``
        (paired pattern)
    * - DR-12
-     - A pick reads block p while an enqueue writes block p xor 1 of another
-       queue. Both entries share a word, and the macro gives undefined read
-       data.
+     - A pick reads block p while an enqueue writes the other entry of the
+       same word, in another queue. The macro gives undefined read data.
      - Moderate
      - Each table compares its two port word addresses every cycle, forwards
        a write to the same entry, and holds an enqueue one slot on the other
-       entry.
-     - ``+test=frames`` (blocks 2k and 2k+1 in different queues), the
+       entry. Entries b and b + 512 share a word, so collisions need more than
+       512 blocks in use.
+     - ``+test=frames`` (blocks b and b + 512 in different queues), the
        memory wrapper assertion in every run
    * - DR-13
      - The read address of a link macro is up to 1,500 um from ``u_head1``,

@@ -653,9 +653,10 @@ Requests that meet
        be returned by this allocation or by a later one, and the order is
        free. No block is handed out twice without a free in between.
    * - A link write of an allocation and an enqueue on the link table
-     - Enqueues have port 0 of the link table first. An allocation whose
-       link write finds no slot is held off by ``alloc_req_ready``, and no
-       request is lost.
+     - Allocation links have port 0 of the link table first, and an enqueue
+       does not start while a link waits, so a frame's links are written
+       before it can be picked. The link queue holds four writes. When it is
+       full, ``alloc_req_ready`` is low, and no request is lost.
    * - Register write to ``STATION[n]`` during lookups
      - A descriptor accepted after ``csr_ack`` rose uses the new entry. One
        accepted while the write is in flight uses either the old or the new

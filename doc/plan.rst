@@ -180,14 +180,14 @@ Memories and port schedule
        (bits 31:16)
    * - ``u_llm.u_next``
      - 512x32
-     - block / 2
-     - Two 16-bit entries, each a next block and, where that block starts a
-       frame, the frame's block count
+     - block mod 512
+     - Two 16-bit entries, blocks b and b + 512, each a next block and,
+       where that block starts a frame, the frame's block count
    * - ``u_llm.u_length``
      - 512x32
-     - block / 2
-     - Two 16-bit entries, each the length of the frame that starts at that
-       block
+     - block mod 512
+     - Two 16-bit entries, blocks b and b + 512, each the length of the
+       frame that starts at that block
    * - ``u_sched0.u_occ``, ``u_sched1.u_occ``
      - 256x32
      - hop count
@@ -209,7 +209,9 @@ Picks and enqueues use the ports on a fixed schedule with no arbitration:
   uses the complementary phases.
 * An enqueue writes port 0 of ``u_next`` (the old tail's link to the new
   first block) and of ``u_length``. Allocation links, free-list pushes and
-  splices use port 0 of ``u_next`` only in cycles that carry no enqueue.
+  splices use port 0 of ``u_next`` only in cycles that carry no enqueue
+  write. An enqueue does not start while an allocation link waits, so every
+  link of a frame is written before the frame can be picked.
 * A free-list pop reads port 1 of ``u_next`` in a pick slot that carries no
   pick, and port 0 otherwise.
 * Station lookups use port 1 of ``u_station``. Register accesses and the
@@ -218,7 +220,9 @@ Picks and enqueues use the ports on a fixed schedule with no arbitration:
 No macro word is read and written in one cycle. Each table compares its two
 port addresses every cycle. A read of an entry that is being written takes
 the new value from a forwarding register, and an enqueue that meets a pick on
-the other entry of a shared word waits one slot. Each memory wrapper asserts
+the other entry of a shared word waits one slot. Blocks b and b + 512 share a
+word, so blocks handed out one after the other by the counter never share
+one, and no enqueue waits while 512 or fewer blocks are in use. Each memory wrapper asserts
 that port 0 never writes the word that port 1 reads in the same cycle.
 
 The sweep after a core reset clears the station and occupancy tables. Head,
