@@ -1,0 +1,24 @@
+# Layout picture
+
+source [file join $::env(TECH_DIR) setup.tcl]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells, macros, pins and blockages over the bare rows
+set hidden {Layers/* Nets/* Tracks/* Instances/Physical/* "Misc/Instances/Pin Names"}
+set shown {Instances/StdCells/* Instances/Macro "Misc/Instances/Names" Blockages/* Layers/met2 Layers/met3}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+foreach control $shown {
+  lappend options -display_option [list $control true]
+}
+save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+  error "no picture written to $::env(PICTURE_PNG)"
+}
