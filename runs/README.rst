@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow or of the bench that decided something. A
+record of the run, with its cause and fix, is in the file named in the first
+column. Slack figures are at the slow corner (ss, 100 C, 1.60 V) with 5% OCV,
+10% on the SRAMs and the specified uncertainties. Before routing they use the
+flow's estimated wires, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01-first-synthesis (in r02)
+     - 3f12fcd
+     - synthesis, CHOKE_POINTS 12
+     - +0.02 (synthesis estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 34,926 cells
+   * - r02-synthesis-choke-points
+     - 3f12fcd
+     - synthesis, CHOKE_POINTS 8 to 16
+     - +0.007 at 15
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 38,012 cells at 15
+   * - r03-placement
+     - 4f43378
+     - detailed placement, scan stitched
+     - +0.312
+     - 0
+     - not timed
+     - none in a trial global route
+     - not routed
+     - 0.486 mm2 of cells, 48.9% of the L
+   * - r04-first-bench
+     - 4f43378
+     - RTL bench, 11 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 of 11 runs passed
