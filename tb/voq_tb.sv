@@ -1,0 +1,2681 @@
+// VOQ scheduler testbench
+
+`timescale 1ns/1ps
+
+module voq_tb;
+
+  import voq_pkg::*;
+  import voq_ref_pkg::*;
+
+  localparam real REG_HALF_NS = 10.0;
+  localparam real REG_OFFSET_NS = 3.717;
+  localparam int CSR_TIMEOUT = 3000;
+  localparam int PLAN_DEPTH = 24;
+  localparam int BUILD_WINDOW = 16;
+  localparam int HOLD_MARGIN = 16;
+  localparam int READY_SETTLE = 32;
+  localparam int ENABLE_MARGIN = 24;
+  localparam int STALL_LIMIT = 4000;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SWEEP_SLACK = 64;
+  localparam int CHOKE_BOUND = 9;
+
+  // traffic patterns
+  localparam int PAT_ALTERNATE = 0;
+  localparam int PAT_PAIRED = 1;
+  localparam int PAT_RANDOM = 2;
+  localparam int PAT_BACKLOG = 3;
+  localparam int PAT_PARITY = 4;
+
+  // transmitter ready modes
+  localparam int READY_ON = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_OFF = 2;
+
+  // register request kinds
+  localparam int CSR_PLAIN = 0;
+  localparam int CSR_EXPECT = 1;
+  localparam int CSR_RAW = 2;
+
+  // choke measurements
+  localparam int MEASURE_NONE = 0;
+  localparam int MEASURE_CLOSE = 1;
+  localparam int MEASURE_OPEN = 2;
+
+  // clocks and resets
+  real period_ns;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // client
+  logic desc_valid;
+  logic [63:0] desc_data;
+  logic desc_ready;
+  logic alloc_req_valid;
+  logic [15:0] alloc_req_data;
+  logic alloc_req_ready;
+  logic alloc_rsp_valid;
+  logic [15:0] alloc_rsp_data;
+
+  // transmitter
+  logic free_valid;
+  logic [15:0] free_data;
+  logic free_ready;
+  logic r0_egr_valid;
+  logic [47:0] r0_egr_data;
+  logic r0_egr_ready;
+  logic r1_egr_valid;
+  logic [47:0] r1_egr_data;
+  logic r1_egr_ready;
+
+  // fairness unit
+  logic r0_choke_valid;
+  logic [31:0] r0_choke_data;
+  logic r1_choke_valid;
+  logic [31:0] r1_choke_data;
+
+  // register host
+  logic csr_req;
+  logic csr_we;
+  logic [11:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+
+  // scan
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  voq dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .reg_clk (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .desc_valid (desc_valid),
+    .desc_data (desc_data),
+    .desc_ready (desc_ready),
+    .alloc_req_valid (alloc_req_valid),
+    .alloc_req_data (alloc_req_data),
+    .alloc_req_ready (alloc_req_ready),
+    .alloc_rsp_valid (alloc_rsp_valid),
+    .alloc_rsp_data (alloc_rsp_data),
+    .free_valid (free_valid),
+    .free_data (free_data),
+    .free_ready (free_ready),
+    .r0_egr_valid (r0_egr_valid),
+    .r0_egr_data (r0_egr_data),
+    .r0_egr_ready (r0_egr_ready),
+    .r1_egr_valid (r1_egr_valid),
+    .r1_egr_data (r1_egr_data),
+    .r1_egr_ready (r1_egr_ready),
+    .r0_choke_valid (r0_choke_valid),
+    .r0_choke_data (r0_choke_data),
+    .r1_choke_valid (r1_choke_valid),
+    .r1_choke_data (r1_choke_data),
+    .csr_req (csr_req),
+    .csr_we (csr_we),
+    .csr_addr (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack (csr_ack),
+    .csr_rdata (csr_rdata),
+    .scan_en (scan_en),
+    .test_mode (test_mode),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // run state
+  string test_name;
+  int unsigned seed;
+  voq_random rng;
+  voq_model model;
+  longint cycle;
+  longint cycle_limit;
+  bit started;
+  bit finished;
+  int next_id;
+
+  // reset tracking
+  bit in_reset;
+  bit sweeping;
+  bit reset_noise;
+  longint reset_cycle;
+  longint release_cycle;
+  realtime release_time;
+  realtime ready_time;
+  bit reg_in_reset;
+
+  // traffic generator
+  bit gen_on;
+  int gen_pattern;
+  int gen_stations0[$];
+  int gen_stations1[$];
+  int gen_length_min[2];
+  int gen_length_max[2];
+  int station_length[QUEUES];
+  int station_target[QUEUES];
+  int gen_backlog;
+  int gen_side_depth;
+  longint gen_sequence;
+  longint gen_left;
+  int parity_even[2];
+  int parity_odd[2];
+  bit reserved_noise;
+
+  // client
+  voq_frame plan[$];
+  voq_frame alloc_for[$];
+  int client_blocks;
+  int client_cap;
+  int desc_gap;
+  longint last_desc_cycle;
+  bit desc_busy;
+  voq_frame desc_frame;
+  logic [63:0] desc_word;
+  bit alloc_busy;
+  voq_frame alloc_frame;
+  logic [15:0] alloc_word;
+  bit alloc_enable;
+  longint desc_accepted[2];
+
+  // pool sweep
+  bit sweep_mode;
+  bit sweep_probe;
+  int sweep_target;
+  int sweep_requested;
+  int sweep_blocks[$];
+
+  // transmitter
+  int ready_mode[2];
+  int ready_percent[2];
+  int free_block[$];
+  longint free_due[$];
+  longint last_due;
+  int free_delay_min;
+  int free_delay_max;
+  logic [15:0] free_inject[$];
+  bit free_busy;
+  logic [15:0] free_word;
+  bit free_enable;
+  longint both_transfers;
+
+  // egress monitor
+  bit egr_wait[2];
+  logic [47:0] egr_prev[2];
+  longint ready_low_last[2];
+  longint last_activity[2];
+  longint presented[2];
+
+  // fairness unit
+  logic [31:0] choke_words0[$];
+  logic [31:0] choke_words1[$];
+  int choke_kinds0[$];
+  int choke_kinds1[$];
+  bit update_valid[2];
+  logic [31:0] update_word[2];
+  int update_kind[2];
+  bit update_due[2];
+  logic [31:0] update_due_word[2];
+  int update_due_kind[2];
+
+  // meter view
+  int reach_hist[2][16];
+  longint reach_hist_cycle[2][16];
+  int debit_hop[2][$];
+  int debit_length[2][$];
+
+  // choke figure
+  int measure_kind[2];
+  longint measure_cycle[2];
+  int measure_after[2];
+  bit measure_armed[2];
+  bit measure_done[2];
+  int choke_figure;
+  int choke_samples;
+
+  // repick figure
+  bit measure_repick;
+  longint last_present[2];
+  int last_present_hop[2];
+  bit last_lone[2];
+  int repick_figure;
+  longint repick_samples;
+
+  // rate window
+  bit window_on;
+  longint win_desc_count[2];
+  longint win_pick_count[2];
+  longint win_cycles;
+  longint win_desc_held;
+  longint win_alloc_held;
+  longint win_free_held;
+
+  // blocks b and b + 512 share a link-table word
+  longint first_accept_time[BLOCKS];
+  longint pick_time[BLOCKS];
+  longint pair_meets;
+
+  // control register view
+  longint enable_off_since[2];
+
+  // fairness monitor
+  bit fair_on[2];
+  int fair_hops[2][4];
+  int fair_size[2];
+  longint fair_bytes[2][4];
+  longint fair_since[2][4][4];
+  bit fair_reported;
+
+  // register host
+  int csr_phase;
+  bit csr_keep;
+  int csr_accesses;
+  int csr_kind_q[$];
+  bit csr_write_q[$];
+  int csr_address_q[$];
+  logic [31:0] csr_data_q[$];
+  int csr_issued;
+  int csr_completed;
+  logic [31:0] csr_value;
+  bit csr_ok;
+  realtime csr_acked;
+
+  // ---------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    period_ns = 12.86;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #(REG_OFFSET_NS);
+    forever begin
+      reg_clk = ~reg_clk;
+      #(REG_HALF_NS);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Progress and verdict
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL: %s (%0d errors)", first_error, error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      fail(cycle, message);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Traffic generator
+
+  function automatic int station_backlog(int station);
+    int n;
+    n = 0;
+    if (model.station_valid[station]) begin
+      n = model.backlog(model.station_ring[station], model.station_hop[station]);
+    end
+    foreach (plan[i]) begin
+      if (plan[i].station == station) begin
+        n++;
+      end
+    end
+    if (desc_busy && desc_frame.station == station) begin
+      n++;
+    end
+    return n;
+  endfunction
+
+  function automatic int pick_station(int ring);
+    if (ring == 0 && gen_stations0.size() > 0) begin
+      return gen_stations0[rng.range(0, gen_stations0.size() - 1)];
+    end
+    if (gen_stations1.size() > 0) begin
+      return gen_stations1[rng.range(0, gen_stations1.size() - 1)];
+    end
+    return gen_stations0[rng.range(0, gen_stations0.size() - 1)];
+  endfunction
+
+  function automatic int side_frames();
+    int n;
+    n = model.queued_frames(1);
+    foreach (plan[i]) begin
+      if (plan[i].station >= 0 && model.station_ring[plan[i].station] == 1) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic voq_frame make_frame();
+    int ring;
+    int station;
+    int length;
+    int best;
+    int level;
+    voq_frame f;
+    ring = 0;
+    station = -1;
+    case (gen_pattern)
+      PAT_ALTERNATE: ring = int'(gen_sequence % 2);
+      PAT_PAIRED: ring = int'((gen_sequence / 2) % 2);
+      PAT_RANDOM: ring = rng.range(0, 1);
+      PAT_PARITY: ring = int'(gen_sequence % 2);
+      default: ring = 0;
+    endcase
+    if (gen_pattern == PAT_BACKLOG) begin
+      best = 0;
+      foreach (gen_stations0[i]) begin
+        level = station_target[gen_stations0[i]] > 0 ? station_target[gen_stations0[i]] : gen_backlog;
+        level = level - station_backlog(gen_stations0[i]);
+        if (level > best) begin
+          best = level;
+          station = gen_stations0[i];
+        end
+      end
+      if (station < 0) begin
+        if (gen_stations1.size() == 0 || side_frames() >= gen_side_depth) begin
+          return null;
+        end
+        station = pick_station(1);
+        ring = 1;
+      end
+    end else if (gen_pattern != PAT_PARITY) begin
+      station = pick_station(ring);
+    end
+    if (station >= 0 && station_length[station] > 0) begin
+      length = station_length[station];
+    end else begin
+      length = rng.range(gen_length_min[ring], gen_length_max[ring]);
+    end
+    f = new(next_id, station, length);
+    next_id++;
+    if (gen_pattern == PAT_PARITY) begin
+      f.parity_ring = ring;
+    end
+    if (reserved_noise) begin
+      f.reserved = 22'(rng.next());
+    end
+    gen_sequence++;
+    if (gen_left > 0) begin
+      gen_left--;
+    end
+    return f;
+  endfunction
+
+  function automatic void generate_step();
+    voq_frame f;
+    if (!gen_on || sweep_mode) begin
+      return;
+    end
+    while (plan.size() < PLAN_DEPTH && gen_left != 0) begin
+      f = make_frame();
+      if (f == null) begin
+        break;
+      end
+      plan.push_back(f);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Bench state on a core reset
+
+  function automatic void drop_bench_state();
+    model.reset();
+    plan.delete();
+    alloc_for.delete();
+    client_blocks = 0;
+    desc_busy = 0;
+    alloc_busy = 0;
+    free_busy = 0;
+    free_block.delete();
+    free_due.delete();
+    last_due = 0;
+    last_desc_cycle = cycle;
+    for (int b = 0; b < BLOCKS; b++) begin
+      first_accept_time[b] = -1000;
+      pick_time[b] = -1000;
+    end
+    sweep_blocks.delete();
+    sweep_requested = 0;
+    for (int r = 0; r < 2; r++) begin
+      egr_wait[r] = 0;
+      update_valid[r] = 0;
+      update_due[r] = 0;
+      debit_hop[r].delete();
+      debit_length[r].delete();
+      measure_kind[r] = MEASURE_NONE;
+      last_present_hop[r] = -1;
+      last_lone[r] = 0;
+      enable_off_since[r] = -1;
+      for (int k = 0; k < 16; k++) begin
+        reach_hist_cycle[r][k] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void drive_idle_inputs();
+    desc_valid = reset_noise ? rng.chance(50) : 1'b0;
+    desc_data = {rng.next(), rng.next()};
+    alloc_req_valid = reset_noise ? rng.chance(50) : 1'b0;
+    alloc_req_data = 16'(rng.next());
+    free_valid = reset_noise ? rng.chance(50) : 1'b0;
+    free_data = 16'(rng.next());
+    r0_egr_ready = rng.chance(50);
+    r1_egr_ready = rng.chance(50);
+    ready_low_last[0] = cycle;
+    ready_low_last[1] = cycle;
+  endfunction
+
+  function automatic void quiet_check(string when);
+    if (desc_ready !== 1'b0 || alloc_req_ready !== 1'b0 || free_ready !== 1'b0) begin
+      fail(cycle, $sformatf("ready high %s (desc %b alloc %b free %b)", when, desc_ready, alloc_req_ready, free_ready));
+    end
+    if (alloc_rsp_valid !== 1'b0 || r0_egr_valid !== 1'b0 || r1_egr_valid !== 1'b0) begin
+      fail(cycle, $sformatf("valid high %s (alloc_rsp %b r0 %b r1 %b)", when, alloc_rsp_valid, r0_egr_valid, r1_egr_valid));
+    end
+  endfunction
+
+  function automatic void reset_step();
+    if (!in_reset) begin
+      in_reset = 1;
+      reset_cycle = cycle;
+      drop_bench_state();
+    end
+    if (reset_cycle > 1 || cycle >= 3) begin
+      quiet_check("during core reset");
+    end
+    drive_idle_inputs();
+    choke_step(0);
+  endfunction
+
+  function automatic void sweep_step();
+    bit all_ready;
+    all_ready = desc_ready === 1'b1 && alloc_req_ready === 1'b1 && free_ready === 1'b1;
+    if (all_ready) begin
+      sweeping = 0;
+      ready_time = $realtime;
+      if (cycle - release_cycle < SWEEP_CYCLES) begin
+        fail(cycle, $sformatf("ports ready %0d cycles after the core reset, the sweep takes %0d", cycle - release_cycle, SWEEP_CYCLES));
+      end
+      note($sformatf("core ready %0d cycles after reset release", cycle - release_cycle));
+      return;
+    end
+    quiet_check("during the sweep");
+    if (cycle - release_cycle == SWEEP_CYCLES + SWEEP_SLACK) begin
+      fail(cycle, "ports still not ready after the sweep");
+    end
+    drive_idle_inputs();
+    choke_step(0);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Meter view, one step per cycle
+
+  function automatic bit opening_armed(int r, int low, int high);
+    int first;
+    int last;
+    model.backlog_span(r, first, last);
+    return last >= 0 && first > low && last <= high && model.lock[r] == null;
+  endfunction
+
+  // The meter state takes an update one edge after the pins sample it.
+  function automatic void meter_step();
+    int earlier;
+    int later;
+    int slot;
+    for (int r = 0; r < 2; r++) begin
+      slot = int'((cycle - 1) % 16);
+      earlier = (reach_hist_cycle[r][slot] == cycle - 1) ? reach_hist[r][slot] : model.meter[r].reach_lagged(cycle);
+      if (update_due[r]) begin
+        model.choke_update(r, cycle, update_due_word[r]);
+        update_due[r] = 0;
+        if (update_due_kind[r] != MEASURE_NONE) begin
+          later = model.meter[r].reach_lagged(cycle);
+          measure_cycle[r] = cycle - 1;
+          measure_after[r] = later;
+          measure_done[r] = 0;
+          measure_armed[r] = 0;
+          if (later < earlier) begin
+            measure_kind[r] = MEASURE_CLOSE;
+          end else if (later > earlier) begin
+            measure_kind[r] = MEASURE_OPEN;
+            measure_armed[r] = opening_armed(r, earlier, later);
+          end else begin
+            measure_kind[r] = MEASURE_NONE;
+          end
+        end else begin
+          measure_kind[r] = MEASURE_NONE;
+        end
+      end
+      if (update_valid[r]) begin
+        update_due[r] = 1;
+        update_due_word[r] = update_word[r];
+        update_due_kind[r] = update_kind[r];
+        update_valid[r] = 0;
+      end
+      model.meter[r].refill();
+      while (debit_hop[r].size() > 0) begin
+        model.meter[r].debit(cycle, debit_hop[r].pop_front(), debit_length[r].pop_front());
+      end
+      slot = int'(cycle % 16);
+      reach_hist[r][slot] = model.meter[r].reach_lagged(cycle);
+      reach_hist_cycle[r][slot] = cycle;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Port agents
+
+  function automatic void known_check();
+    if ($isunknown({desc_ready, alloc_req_ready, free_ready, alloc_rsp_valid, r0_egr_valid, r1_egr_valid})) begin
+      fail(cycle, "control output unknown after reset");
+    end
+  endfunction
+
+  function automatic void alloc_response_step();
+    int block;
+    voq_frame f;
+    if (alloc_rsp_valid !== 1'b1) begin
+      return;
+    end
+    block = model.alloc_response(cycle, alloc_rsp_data);
+    if (alloc_for.size() == 0) begin
+      return;
+    end
+    f = alloc_for.pop_front();
+    if (block < 0) begin
+      return;
+    end
+    if (f == null) begin
+      sweep_blocks.push_back(block);
+    end else begin
+      f.blocks.push_back(block);
+      f.pending = 0;
+      client_blocks++;
+    end
+  endfunction
+
+  function automatic void alloc_step();
+    bit link;
+    int previous;
+    int committed;
+    voq_frame f;
+    if (alloc_busy && alloc_frame == null && !sweep_probe && (!sweep_mode || sweep_requested >= sweep_target)) begin
+      alloc_busy = 0;
+    end
+    if (!alloc_busy && alloc_enable) begin
+      if (sweep_mode) begin
+        if (sweep_requested < sweep_target || sweep_probe) begin
+          alloc_busy = 1;
+          alloc_frame = null;
+          alloc_word = {1'b0, 5'(rng.next()), 10'(rng.next())};
+        end
+      end else begin
+        // A frame other than the first is started only when the blocks of
+        // every started frame fit under the cap, so that partly built frames
+        // cannot take it all.
+        committed = 0;
+        for (int i = 0; i < plan.size() && i < BUILD_WINDOW; i++) begin
+          if (!plan[i].raw && (plan[i].blocks.size() > 0 || plan[i].pending > 0)) begin
+            committed += plan[i].count;
+          end
+        end
+        for (int i = 0; i < plan.size() && i < BUILD_WINDOW; i++) begin
+          f = plan[i];
+          if (!f.raw && f.pending == 0 && f.blocks.size() < f.count) begin
+            if (f.blocks.size() == 0 && i > 0 && committed > 0 && committed + f.count > client_cap) begin
+              continue;
+            end
+            if (f.blocks.size() == 0) begin
+              link = f.bad_link;
+              previous = f.bad_link ? f.bad_link_prev : int'(rng.next() % BLOCKS);
+            end else begin
+              link = 1;
+              previous = f.blocks[f.blocks.size() - 1];
+            end
+            alloc_busy = 1;
+            alloc_frame = f;
+            alloc_word = {link, 5'd0, 10'(previous)};
+            break;
+          end
+        end
+      end
+    end
+    alloc_req_valid = alloc_busy;
+    alloc_req_data = alloc_busy ? alloc_word : 16'(rng.next());
+    if (alloc_busy && alloc_req_ready === 1'b1) begin
+      if (sweep_mode && sweep_requested >= sweep_target) begin
+        fail(cycle, "allocate request accepted with the pool empty");
+      end
+      void'(model.alloc_accept(cycle + 1, alloc_word[15], int'(alloc_word[14:0])));
+      alloc_for.push_back(alloc_frame);
+      if (alloc_frame != null) begin
+        alloc_frame.pending = 1;
+      end else begin
+        sweep_requested++;
+      end
+      alloc_busy = 0;
+    end
+  endfunction
+
+  // Frames leave in plan order, except in backlog mode, where a long
+  // frame still being built must not hold up the short ones behind it.
+  function automatic void desc_step();
+    voq_frame f;
+    int fate;
+    int ring;
+    int ready_index;
+    ready_index = -1;
+    for (int i = 0; i < plan.size() && i < BUILD_WINDOW; i++) begin
+      if (plan[i].built()) begin
+        ready_index = i;
+        break;
+      end
+      if (gen_pattern != PAT_BACKLOG) begin
+        break;
+      end
+    end
+    if (!desc_busy && ready_index >= 0 && cycle - last_desc_cycle >= desc_gap) begin
+      f = plan[ready_index];
+      plan.delete(ready_index);
+      if (f.parity_ring >= 0) begin
+        f.station = f.blocks[0][9] ? parity_odd[f.parity_ring] : parity_even[f.parity_ring];
+      end
+      desc_busy = 1;
+      desc_frame = f;
+      desc_word = f.word();
+    end
+    desc_valid = desc_busy;
+    desc_data = desc_busy ? desc_word : {rng.next(), rng.next()};
+    if (desc_busy && desc_ready === 1'b1) begin
+      f = desc_frame;
+      desc_busy = 0;
+      last_desc_cycle = cycle;
+      client_blocks -= f.blocks.size();
+      fate = model.desc_accept(cycle + 1, f);
+      if (fate == FATE_ENQUEUE) begin
+        note_pair(f.blocks[0], first_accept_time, pick_time, cycle + 1);
+      end
+      ring = model.station_ring[desc_word[41:34]];
+      desc_accepted[ring]++;
+      if (window_on) begin
+        win_desc_count[ring]++;
+      end
+    end
+  endfunction
+
+  function automatic void free_step();
+    bit accepted;
+    if (!free_busy) begin
+      if (free_inject.size() > 0) begin
+        free_word = free_inject.pop_front();
+        free_busy = 1;
+      end else if (free_enable && free_block.size() > 0 && free_due[0] <= cycle) begin
+        free_word = {6'd0, 10'(free_block.pop_front())};
+        void'(free_due.pop_front());
+        free_busy = 1;
+      end
+    end
+    free_valid = free_busy;
+    free_data = free_busy ? free_word : 16'(rng.next());
+    accepted = free_busy && free_ready === 1'b1;
+    if (accepted) begin
+      model.free_accept(cycle + 1, free_word);
+      free_busy = 0;
+    end
+    if (accepted && alloc_req_valid && alloc_req_ready === 1'b1) begin
+      both_transfers++;
+    end
+  endfunction
+
+  function automatic void transmit_block(int block);
+    longint due;
+    due = cycle + 1 + rng.range(free_delay_min, free_delay_max);
+    if (due < last_due) begin
+      due = last_due;
+    end
+    last_due = due;
+    free_block.push_back(block);
+    free_due.push_back(due);
+  endfunction
+
+  // count a pick and an enqueue of the two blocks of one link-table word
+  // that come within a few cycles of each other at the pins
+  function automatic void note_pair(int block, ref longint mine[BLOCKS], ref longint other[BLOCKS], input longint at);
+    longint gap;
+    mine[block] = at;
+    gap = at - other[block ^ 512];
+    if (gap >= -4 && gap <= 4) begin
+      pair_meets++;
+    end
+  endfunction
+
+  // reach limit allowed by the choke state of the last CHOKE_BOUND cycles
+  function automatic void reach_check(int r, int hop, longint at);
+    bit seen;
+    bit allowed;
+    int slot;
+    seen = 0;
+    allowed = 0;
+    for (longint k = at - CHOKE_BOUND + 1; k <= at; k++) begin
+      slot = int'(k % 16);
+      if (k >= 0 && reach_hist_cycle[r][slot] == k) begin
+        seen = 1;
+        if (hop <= reach_hist[r][slot]) begin
+          allowed = 1;
+        end
+      end
+    end
+    if (seen && !allowed) begin
+      fail(cycle, $sformatf("ringlet %0d frame start of queue %0d beyond reach limit %0d held for %0d cycles", r, hop, reach_hist[r][int'(at % 16)], CHOKE_BOUND));
+      for (int i = 0; i < CHOKE_POINTS; i++) begin
+        if (model.meter[r].valid[i] && error_count <= ERROR_LIMIT) begin
+          $display("  choke point %0d: position %0d rate %0d bucket %0d", i, model.meter[r].position[i], model.meter[r].rate[i], model.meter[r].bucket[i]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void fairness_start(int r, int hop, int length);
+    int index;
+    int other;
+    longint bound;
+    index = -1;
+    for (int i = 0; i < fair_size[r]; i++) begin
+      if (fair_hops[r][i] == hop) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      return;
+    end
+    bound = 2 * longint'(model.quantum[r]) + 4 * MAX_LENGTH;
+    fair_bytes[r][index] += length;
+    for (int j = 0; j < fair_size[r]; j++) begin
+      if (j != index) begin
+        other = fair_hops[r][j];
+        if (model.backlog(r, other) > 0 && other <= model.meter[r].reach()) begin
+          fair_since[r][j][index] += length;
+          if (fair_since[r][j][index] > bound && !fair_reported) begin
+            fair_reported = 1;
+            fail(cycle, $sformatf("ringlet %0d queue %0d sent %0d bytes while queue %0d waited, the bound is %0d", r, hop, fair_since[r][j][index], other, bound));
+          end
+        end else begin
+          fair_since[r][j][index] = 0;
+        end
+      end
+    end
+    for (int j = 0; j < fair_size[r]; j++) begin
+      fair_since[r][index][j] = 0;
+    end
+  endfunction
+
+  function automatic void present_command(int r, logic [47:0] data);
+    int hop;
+    int length;
+    int count;
+    hop = data[17:10];
+    length = data[31:18];
+    note_pair(data[9:0], pick_time, first_accept_time, cycle);
+    last_activity[r] = cycle;
+    presented[r]++;
+    if (window_on) begin
+      win_pick_count[r]++;
+    end
+    if (measure_repick && last_lone[r] && last_present_hop[r] == hop && ready_low_last[r] < last_present[r]) begin
+      repick_samples++;
+      if (cycle - last_present[r] > repick_figure) begin
+        repick_figure = int'(cycle - last_present[r]);
+      end
+    end
+    last_present[r] = cycle;
+    last_present_hop[r] = hop;
+    last_lone[r] = 0;
+    if (!data[32]) begin
+      return;
+    end
+    if (cycle - ready_low_last[r] > READY_SETTLE) begin
+      reach_check(r, hop, cycle);
+    end
+    if (!model.control[r] && enable_off_since[r] >= 0 && cycle > enable_off_since[r] + ENABLE_MARGIN) begin
+      fail(cycle, $sformatf("ringlet %0d frame start of queue %0d while its picks are disabled", r, hop));
+    end
+    debit_hop[r].push_back(hop);
+    debit_length[r].push_back(length);
+    if (measure_kind[r] == MEASURE_CLOSE && hop > measure_after[r] && cycle >= measure_cycle[r]) begin
+      count = int'(cycle - measure_cycle[r]) + 1;
+      if (count > choke_figure) begin
+        choke_figure = count;
+      end
+      choke_samples++;
+    end
+    if (measure_kind[r] == MEASURE_OPEN && measure_armed[r] && !measure_done[r]) begin
+      count = int'(cycle - measure_cycle[r]);
+      if (count > choke_figure) begin
+        choke_figure = count;
+      end
+      choke_samples++;
+      measure_done[r] = 1;
+    end
+    if (fair_on[r]) begin
+      fairness_start(r, hop, length);
+    end
+  endfunction
+
+  function automatic bit lone_after(int r, int hop);
+    voq_frame next;
+    if (model.queued_frames(r) != model.backlog(r, hop) || hop > model.meter[r].reach()) begin
+      return 0;
+    end
+    if (model.lock[r] != null) begin
+      return 1;
+    end
+    if (model.backlog(r, hop) == 0) begin
+      return 0;
+    end
+    next = model.fifo[r][hop].item[0];
+    return next.accepted <= cycle - HOLD_MARGIN;
+  endfunction
+
+  function automatic void egress_step(int r);
+    logic valid;
+    logic [47:0] data;
+    bit present;
+    bit ready;
+    valid = (r == 0) ? r0_egr_valid : r1_egr_valid;
+    data = (r == 0) ? r0_egr_data : r1_egr_data;
+    present = 0;
+    if (egr_wait[r]) begin
+      if (valid !== 1'b1) begin
+        fail(cycle, $sformatf("ringlet %0d egress valid fell before its command was taken", r));
+      end else if (data !== egr_prev[r]) begin
+        fail(cycle, $sformatf("ringlet %0d egress command changed while waiting: %h to %h", r, egr_prev[r], data));
+      end
+    end else begin
+      present = valid === 1'b1;
+    end
+    if (present && $isunknown(data)) begin
+      fail(cycle, $sformatf("ringlet %0d egress command unknown: %h", r, data));
+      present = 0;
+    end
+    if (present) begin
+      present_command(r, data);
+    end
+    case (ready_mode[r])
+      READY_ON: ready = 1;
+      READY_RANDOM: ready = rng.chance(ready_percent[r]);
+      default: ready = 0;
+    endcase
+    if (r == 0) begin
+      r0_egr_ready = ready;
+    end else begin
+      r1_egr_ready = ready;
+    end
+    if (!ready) begin
+      ready_low_last[r] = cycle;
+    end
+    if (valid === 1'b1 && ready) begin
+      model.egress(r, cycle + 1, data);
+      transmit_block(data[9:0]);
+      if (present) begin
+        last_lone[r] = lone_after(r, data[17:10]);
+      end
+    end
+    egr_wait[r] = valid === 1'b1 && !ready;
+    egr_prev[r] = data;
+  endfunction
+
+  function automatic void choke_step(bit apply);
+    logic [31:0] word;
+    int kind;
+    for (int r = 0; r < 2; r++) begin
+      word = 32'(rng.next());
+      kind = MEASURE_NONE;
+      if (r == 0 && choke_words0.size() > 0) begin
+        word = choke_words0.pop_front();
+        kind = choke_kinds0.pop_front();
+        r0_choke_valid = 1'b1;
+      end else if (r == 1 && choke_words1.size() > 0) begin
+        word = choke_words1.pop_front();
+        kind = choke_kinds1.pop_front();
+        r1_choke_valid = 1'b1;
+      end else if (r == 0) begin
+        r0_choke_valid = 1'b0;
+      end else begin
+        r1_choke_valid = 1'b0;
+      end
+      if (r == 0) begin
+        r0_choke_data = word;
+      end else begin
+        r1_choke_data = word;
+      end
+      if (apply && ((r == 0) ? r0_choke_valid : r1_choke_valid)) begin
+        update_valid[r] = 1;
+        update_word[r] = word;
+        update_kind[r] = kind;
+      end
+    end
+  endfunction
+
+  function automatic bit reachable_backlog(int r);
+    int limit;
+    limit = model.meter[r].reach();
+    for (int q = 0; q <= limit; q++) begin
+      if (model.fifo[r][q].item.size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void watch_step();
+    if (cycle >= cycle_limit) begin
+      fail(cycle, $sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+    if (error_count >= ERROR_LIMIT) begin
+      finish_run();
+    end
+    if (model.alloc_cycle.size() > 0 && cycle > model.alloc_cycle[0] + ALLOC_LATENCY) begin
+      fail(cycle, $sformatf("no allocate response for the request taken at edge %0d", model.alloc_cycle[0]));
+      void'(model.alloc_cycle.pop_front());
+    end
+    if (cycle % 64 != 0) begin
+      return;
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (cycle - last_activity[r] > STALL_LIMIT && ready_mode[r] == READY_ON && model.control[r] && reachable_backlog(r)) begin
+        fail(cycle, $sformatf("ringlet %0d sent nothing for %0d cycles with reachable frames queued", r, cycle - last_activity[r]));
+        last_activity[r] = cycle;
+      end
+      if (!reachable_backlog(r) || ready_mode[r] != READY_ON || !model.control[r]) begin
+        last_activity[r] = cycle;
+      end
+      if (measure_kind[r] == MEASURE_OPEN && measure_armed[r] && !measure_done[r] && cycle - measure_cycle[r] > 100) begin
+        fail(cycle, $sformatf("ringlet %0d started no frame within 100 cycles of an opening update", r));
+        measure_done[r] = 1;
+      end
+    end
+    if (plan.size() == 0 && !desc_busy) begin
+      last_desc_cycle = cycle;
+    end
+    if (plan.size() > 0 && cycle - last_desc_cycle > STALL_LIMIT && model.pool_count > 64) begin
+      fail(cycle, $sformatf("client sent no descriptor for 4000 cycles with blocks in the pool (frame %0d has %0d of %0d blocks, pending %0d, %0d requests open, alloc_req_ready %b)", plan[0].id, plan[0].blocks.size(), plan[0].count, plan[0].pending, alloc_for.size(), alloc_req_ready));
+      last_desc_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void step();
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      reset_step();
+      watch_step();
+      return;
+    end
+    if (in_reset) begin
+      in_reset = 0;
+      sweeping = 1;
+      release_cycle = cycle;
+    end
+    if (sweeping) begin
+      sweep_step();
+      if (sweeping) begin
+        watch_step();
+        return;
+      end
+    end
+    known_check();
+    meter_step();
+    alloc_response_step();
+    egress_step(0);
+    egress_step(1);
+    free_step();
+    generate_step();
+    desc_step();
+    alloc_step();
+    choke_step(1);
+    if (window_on) begin
+      win_cycles++;
+      win_desc_held += desc_valid && desc_ready !== 1'b1;
+      win_alloc_held += alloc_req_valid && alloc_req_ready !== 1'b1;
+      win_free_held += free_valid && free_ready !== 1'b1;
+    end
+    watch_step();
+  endfunction
+
+  always @(negedge clk) begin
+    if (started && !finished) begin
+      step();
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Register host
+
+  // csr_ack must stay low while no access is open
+  always @(negedge reg_clk) begin
+    #0.5;
+    if (started && !finished) begin
+      if (reg_rst_n !== 1'b1) begin
+        if (reg_in_reset && csr_ack !== 1'b0) begin
+          fail(cycle, "csr_ack high during the register reset");
+        end
+        reg_in_reset = 1;
+      end else begin
+        if (reg_in_reset && $isunknown(csr_ack)) begin
+          fail(cycle, "csr_ack unknown after the register reset");
+        end
+        if (csr_phase == 0 && csr_ack === 1'b1) begin
+          fail(cycle, "csr_ack high with no access open");
+        end
+      end
+    end
+  end
+
+  task automatic csr_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] value, output bit ok);
+    int waited;
+    ok = 0;
+    value = '0;
+    @(negedge reg_clk);
+    while (reg_rst_n !== 1'b1) begin
+      @(negedge reg_clk);
+    end
+    csr_we = write;
+    csr_addr = 12'(address);
+    csr_wdata = data;
+    csr_req = 1'b1;
+    csr_phase = 1;
+    csr_accesses++;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1 && !csr_keep) begin
+        csr_req = 1'b0;
+        csr_phase = 0;
+        return;
+      end
+      if (reg_rst_n === 1'b1 && csr_ack === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail(cycle, $sformatf("register access to %h got no acknowledge", address));
+        csr_req = 1'b0;
+        csr_phase = 0;
+        return;
+      end
+    end
+    value = csr_rdata;
+    csr_req = 1'b0;
+    csr_phase = 2;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (csr_ack === 1'b0 || reg_rst_n !== 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail(cycle, $sformatf("csr_ack stayed high after the access to %h", address));
+        break;
+      end
+    end
+    csr_phase = 0;
+    csr_we = rng.chance(50);
+    csr_addr = 12'(rng.next());
+    csr_wdata = rng.next();
+    ok = 1;
+  endtask
+
+  function automatic void apply_write(int address, logic [31:0] data);
+    int value;
+    if (address == 12'h001) begin
+      for (int r = 0; r < 2; r++) begin
+        if (!data[r]) begin
+          enable_off_since[r] = cycle;
+        end
+      end
+      model.control = data[1:0];
+    end else if (address == 12'h004 || address == 12'h005) begin
+      value = data[15:0];
+      model.quantum[address - 12'h004] = value < MAX_LENGTH ? MAX_LENGTH : value;
+    end else if (address == 12'h006 || address == 12'h007) begin
+      model.limit[address - 12'h006] = data[10:0];
+    end else if (address >= 12'h010 && address < 12'h010 + COUNTERS) begin
+      model.counter[address - 12'h010] = 0;
+    end else if (address >= 12'h100 && address < 12'h200) begin
+      model.station_write_done(address - 12'h100);
+    end
+  endfunction
+
+  // compare a read taken in a quiet period with the model
+  function automatic void expect_value(int address, logic [31:0] value);
+    logic [31:0] expected;
+    longint tolerance;
+    longint difference;
+    void'(model.expect_read(address, expected, tolerance));
+    if (address >= 12'h210 && address < 12'h240 && address[4] == 1 && address[3:0] < CHOKE_POINTS) begin
+      if (!model.meter[address[5]].valid[address[3:0]]) begin
+        return;
+      end
+    end
+    if (tolerance == 0) begin
+      check(value === expected, $sformatf("register %h reads %h, %h expected", address, value, expected));
+    end else begin
+      difference = longint'($signed(value)) - longint'($signed(expected));
+      if (difference < 0) begin
+        difference = -difference;
+      end
+      check(!$isunknown(value) && difference <= tolerance, $sformatf("register %h reads %0d, %0d expected within %0d", address, $signed(value), $signed(expected), tolerance));
+    end
+  endfunction
+
+  // Accesses are served one at a time by this process, so that the
+  // handshake code exists once.
+  initial begin : csr_server
+    int kind;
+    bit write;
+    int address;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit ok;
+    wait (started);
+    forever begin
+      wait (csr_address_q.size() > 0);
+      kind = csr_kind_q.pop_front();
+      write = csr_write_q.pop_front();
+      address = csr_address_q.pop_front();
+      data = csr_data_q.pop_front();
+      if (kind != CSR_RAW && write && address >= 12'h100 && address < 12'h200) begin
+        model.station_write_start(address - 12'h100, data);
+      end
+      if (kind != CSR_RAW && write && address == 12'h001) begin
+        model.control = model.control | data[1:0];
+      end
+      csr_access(write, address, data, value, ok);
+      csr_value = value;
+      csr_ok = ok;
+      csr_acked = $realtime;
+      if (kind != CSR_RAW && ok && write) begin
+        apply_write(address, data);
+      end
+      if (kind == CSR_EXPECT && ok) begin
+        expect_value(address, value);
+      end
+      csr_completed++;
+    end
+  end
+
+  // Scenarios run as methods of this class, so that the simulator keeps one
+  // copy of each routine instead of one at every call.
+  class voq_scenario;
+
+    task csr_op(int kind, bit write, int address, logic [31:0] data);
+      int ticket;
+      csr_kind_q.push_back(kind);
+      csr_write_q.push_back(write);
+      csr_address_q.push_back(address);
+      csr_data_q.push_back(data);
+      csr_issued++;
+      ticket = csr_issued;
+      wait (csr_completed >= ticket);
+    endtask
+
+    task csr_write(int address, logic [31:0] data);
+      csr_op(CSR_PLAIN, 1, address, data);
+    endtask
+
+    task csr_read(int address, output logic [31:0] value);
+      csr_op(CSR_PLAIN, 0, address, '0);
+      value = csr_value;
+    endtask
+
+    task csr_expect(int address);
+      csr_op(CSR_EXPECT, 0, address, '0);
+    endtask
+
+    // an access with no model bookkeeping, for the reset cases
+    task csr_raw(bit write, int address, logic [31:0] data, output logic [31:0] value, output bit ok);
+      csr_op(CSR_RAW, write, address, data);
+      value = csr_value;
+      ok = csr_ok;
+    endtask
+
+    task check_registers();
+      for (int a = 0; a < 12; a++) begin
+        csr_expect(a);
+      end
+      for (int a = 12'h010; a < 12'h010 + COUNTERS; a++) begin
+        csr_expect(a);
+      end
+    endtask
+
+    task check_meters();
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < CHOKE_POINTS; i++) begin
+          csr_expect(12'h200 + 12'h20 * r + i);
+          csr_expect(12'h210 + 12'h20 * r + i);
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------
+    // Scenario steps
+
+    task wait_cycles(int n);
+      repeat (n) @(posedge clk);
+    endtask
+
+    task phase(string name);
+      @(posedge clk);
+      note(name);
+    endtask
+
+    task wait_ready(int limit);
+      int waited;
+      waited = 0;
+      while (in_reset || sweeping || rst_n !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail(cycle, "core never became ready");
+          finish_run();
+        end
+      end
+    endtask
+
+    function bit bench_idle();
+      return plan.size() == 0 && !desc_busy && alloc_for.size() == 0 && !alloc_busy && model.idle()
+          && free_block.size() == 0 && !free_busy && free_inject.size() == 0
+          && choke_words0.size() == 0 && choke_words1.size() == 0;
+    endfunction
+
+    task wait_idle(int limit);
+      int waited;
+      int settled;
+      gen_on = 0;
+      waited = 0;
+      settled = 0;
+      while (settled < 40) begin
+        @(posedge clk);
+        settled = bench_idle() ? settled + 1 : 0;
+        waited++;
+        if (waited > limit) begin
+          fail(cycle, $sformatf("traffic did not drain in %0d cycles (%0d frames queued on ringlet 0, %0d on ringlet 1, %0d planned)", limit, model.queued_frames(0), model.queued_frames(1), plan.size()));
+          finish_run();
+        end
+      end
+    endtask
+
+    task wait_plan(int limit);
+      int waited;
+      waited = 0;
+      while (plan.size() > 0 || desc_busy) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail(cycle, "client could not send its planned frames");
+          finish_run();
+        end
+      end
+    endtask
+
+    function void send_choke(int r, bit set, int index, int position, int rate, int kind = MEASURE_NONE);
+      logic [31:0] word;
+      word = '0;
+      word[31] = set;
+      word[30:28] = 3'(rng.next());
+      word[27:24] = 4'(index);
+      word[23:16] = 8'(position);
+      word[15:0] = 16'(rate);
+      if (r == 0) begin
+        choke_words0.push_back(word);
+        choke_kinds0.push_back(kind);
+      end else begin
+        choke_words1.push_back(word);
+        choke_kinds1.push_back(kind);
+      end
+    endfunction
+
+    task wait_choke_sent();
+      while (choke_words0.size() > 0 || choke_words1.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(2);
+    endtask
+
+    function voq_frame frame(int station, int length);
+      voq_frame f;
+      f = new(next_id, station, length);
+      next_id++;
+      return f;
+    endfunction
+
+    function void send_frame(int station, int length);
+      plan.push_back(frame(station, length));
+    endfunction
+
+    task map_station(int station, int ring, int hop, bit valid = 1);
+      logic [31:0] word;
+      word = rng.next();
+      word[31] = valid;
+      word[8] = ring[0];
+      word[7:0] = 8'(hop);
+      csr_write(12'h100 + station, word);
+    endtask
+
+    int default_hops[16] = '{1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 120, 144, 180, 200, 233, 255};
+
+    // stations 1 to 16 on ringlet 0 and 17 to 32 on ringlet 1
+    task map_default();
+      gen_stations0.delete();
+      gen_stations1.delete();
+      for (int i = 0; i < 16; i++) begin
+        map_station(1 + i, 0, default_hops[i]);
+        map_station(17 + i, 1, default_hops[i]);
+        gen_stations0.push_back(1 + i);
+        gen_stations1.push_back(17 + i);
+      end
+    endtask
+
+    task open_window();
+      @(posedge clk);
+      for (int r = 0; r < 2; r++) begin
+        win_desc_count[r] = 0;
+        win_pick_count[r] = 0;
+      end
+      win_cycles = 0;
+      win_desc_held = 0;
+      win_alloc_held = 0;
+      win_free_held = 0;
+      window_on = 1;
+    endtask
+
+    // mean interval over the whole window, in hundredths of a cycle
+    function int interval_x100(longint cycles, longint count);
+      if (count < 1) begin
+        return 99999;
+      end
+      return int'((cycles * 200 + count) / (2 * count));
+    endfunction
+
+    task close_window(output int desc_interval[2], output int pick_interval[2]);
+      @(posedge clk);
+      window_on = 0;
+      for (int r = 0; r < 2; r++) begin
+        desc_interval[r] = interval_x100(win_cycles, win_desc_count[r]);
+        pick_interval[r] = interval_x100(win_cycles, win_pick_count[r]);
+      note($sformatf("ringlet %0d: %0d enqueues at %0d.%02d cycles, %0d picks at %0d.%02d cycles", r,
+          win_desc_count[r], desc_interval[r] / 100, desc_interval[r] % 100,
+          win_pick_count[r], pick_interval[r] / 100, pick_interval[r] % 100));
+      end
+      note($sformatf("in %0d cycles a descriptor waited %0d, an allocation %0d and a free %0d cycles for ready", win_cycles, win_desc_held, win_alloc_held, win_free_held));
+    endtask
+
+    task fairness_begin(int r, int hops[$]);
+      @(posedge clk);
+      fair_size[r] = hops.size();
+      for (int i = 0; i < 4; i++) begin
+        fair_hops[r][i] = (i < hops.size()) ? hops[i] : -1;
+        fair_bytes[r][i] = 0;
+        for (int j = 0; j < 4; j++) begin
+          fair_since[r][i][j] = 0;
+        end
+      end
+      fair_on[r] = 1;
+    endtask
+
+    // bytes per queue over a window in which every queue stayed backlogged
+    task fairness_end(int r);
+      longint low;
+      longint high;
+      longint bound;
+      string line;
+      @(posedge clk);
+      fair_on[r] = 0;
+      low = fair_bytes[r][0];
+      high = fair_bytes[r][0];
+      line = "";
+      for (int i = 0; i < fair_size[r]; i++) begin
+        if (fair_bytes[r][i] < low) begin
+          low = fair_bytes[r][i];
+        end
+        if (fair_bytes[r][i] > high) begin
+          high = fair_bytes[r][i];
+        end
+        line = {line, $sformatf(" queue %0d %0d bytes", fair_hops[r][i], fair_bytes[r][i])};
+      end
+      bound = 2 * (longint'(model.quantum[r]) + MAX_LENGTH) + MAX_LENGTH;
+      note($sformatf("ringlet %0d service:%s", r, line));
+      check(high - low <= bound, $sformatf("ringlet %0d bytes per queue differ by %0d, the bound is %0d", r, high - low, bound));
+    endtask
+
+    // a backlog watch for the fairness windows
+    task keep_backlogged(int r, int hops[$], int cycles);
+      for (int c = 0; c < cycles; c++) begin
+        @(posedge clk);
+        foreach (hops[i]) begin
+          if (model.backlog(r, hops[i]) == 0 && model.lock[r] == null) begin
+            fail(cycle, $sformatf("ringlet %0d queue %0d ran empty in the fairness window", r, hops[i]));
+            return;
+          end
+        end
+      end
+    endtask
+
+    // allocate every block left in the pool, prove it empty, then free them all
+    task pool_sweep();
+      int expected;
+      int waited;
+      logic [31:0] value;
+      wait_idle(20000);
+      expected = model.pool_count;
+      note($sformatf("pool sweep of %0d blocks", expected));
+      sweep_blocks.delete();
+      sweep_requested = 0;
+      sweep_target = expected;
+      sweep_probe = 0;
+      sweep_mode = 1;
+      waited = 0;
+      while (sweep_blocks.size() < expected) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 4 * BLOCKS + 1000) begin
+          fail(cycle, $sformatf("pool sweep got %0d of %0d blocks", sweep_blocks.size(), expected));
+          finish_run();
+        end
+      end
+      sweep_probe = 1;
+      wait_cycles(40);
+      sweep_probe = 0;
+      wait_cycles(4);
+      check(model.pool_count == 0, "pool not empty after the sweep");
+      csr_expect(12'h003);
+      foreach (sweep_blocks[i]) begin
+        model.owner[sweep_blocks[i]] = OWN_TRANSMIT;
+        free_block.push_back(sweep_blocks[i]);
+        free_due.push_back(cycle);
+      end
+      sweep_blocks.delete();
+      sweep_mode = 0;
+      wait_idle(4 * BLOCKS + 1000);
+    endtask
+
+    task final_checks();
+      phase("drain and final checks");
+      wait_idle(30000);
+      wait_cycles(20);
+      check_registers();
+      pool_sweep();
+      check(model.owned(OWN_LEAKED) == model.leaked, "leaked block count");
+    endtask
+
+    function void defaults();
+      gen_on = 0;
+      gen_pattern = PAT_ALTERNATE;
+      gen_length_min[0] = 64;
+      gen_length_max[0] = 256;
+      gen_length_min[1] = 64;
+      gen_length_max[1] = 256;
+      gen_backlog = 4;
+      gen_side_depth = 8;
+      gen_left = -1;
+      reserved_noise = 1;
+      client_cap = 96;
+      desc_gap = 0;
+      alloc_enable = 1;
+      free_enable = 1;
+      free_delay_min = 2;
+      free_delay_max = 8;
+      for (int s = 0; s < QUEUES; s++) begin
+        station_length[s] = 0;
+        station_target[s] = 0;
+      end
+      for (int r = 0; r < 2; r++) begin
+        ready_mode[r] = READY_ON;
+        ready_percent[r] = 100;
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------
+    // Runs
+
+    task test_workload();
+      int desc_interval[2];
+      int pick_interval[2];
+      int worst;
+      int hops0[$];
+      logic [31:0] value;
+
+      phase("map stations");
+      map_default();
+
+      phase("full load, one-block frames alternating between ringlets");
+      gen_pattern = PAT_ALTERNATE;
+      client_cap = 64;
+      gen_on = 1;
+      wait_cycles(800);
+      open_window();
+      wait_cycles(4000);
+      close_window(desc_interval, pick_interval);
+      worst = 0;
+      for (int r = 0; r < 2; r++) begin
+        worst = desc_interval[r] > worst ? desc_interval[r] : worst;
+        worst = pick_interval[r] > worst ? pick_interval[r] : worst;
+      end
+      $display("FIGURE op_interval_x100 %0d", worst);
+      wait_idle(5000);
+
+      phase("mixed frame sizes, deficit round robin on ringlet 0");
+      map_station(40, 0, 6);
+      map_station(41, 0, 23);
+      map_station(42, 0, 91);
+      station_length[40] = 64;
+      station_length[41] = 1500;
+      station_length[42] = 9216;
+      station_target[40] = 96;
+      station_target[41] = 12;
+      station_target[42] = 4;
+      gen_stations0 = '{40, 41, 42};
+      gen_length_min[1] = 64;
+      gen_length_max[1] = 512;
+      gen_pattern = PAT_BACKLOG;
+      gen_backlog = 6;
+      gen_side_depth = 4;
+      client_cap = 128;
+      csr_write(12'h001, 32'h2);
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < CHOKE_POINTS; i += 3) begin
+          send_choke(r, 1, i, 255, rng.range(1, 65535));
+        end
+      end
+      gen_on = 1;
+      wait_cycles(1200);
+      csr_write(12'h001, 32'h3);
+      wait_cycles(300);
+      hops0 = '{6, 23, 91};
+      fairness_begin(0, hops0);
+      fork
+        keep_backlogged(0, hops0, 5000);
+        begin
+          for (int i = 0; i < 20; i++) begin
+            csr_read(12'h000, value);
+            check(value === 32'h564F5101, $sformatf("ID reads %h during traffic", value));
+            csr_read(12'h019 + rng.range(0, 3), value);
+            send_choke(1, 1, rng.range(0, CHOKE_POINTS - 1), 255, rng.range(0, 65535));
+            wait_cycles(150);
+          end
+        end
+      join
+      fairness_end(0);
+      gen_on = 0;
+
+      final_checks();
+    endtask
+
+    task test_frames();
+      int desc_interval[2];
+      int pick_interval[2];
+      int lengths[6] = '{256, 512, 600, 2048, 9000, 9216};
+
+      phase("map stations");
+      map_default();
+      map_station(40, 0, 3);
+      map_station(41, 0, 4);
+      map_station(42, 1, 3);
+      map_station(43, 1, 4);
+      map_station(44, 0, 77);
+      map_station(45, 1, 177);
+
+      phase("two-block and 36-block frames in two queues of each ringlet");
+      for (int i = 0; i < 48; i++) begin
+        send_frame(40 + (i % 4), (i % 3 == 0) ? rng.range(8961, 9216) : rng.range(257, 512));
+      end
+      client_cap = 200;
+      ready_mode[0] = READY_RANDOM;
+      ready_percent[0] = 70;
+      wait_plan(20000);
+      wait_idle(20000);
+      ready_mode[0] = READY_ON;
+      for (int i = 0; i < 48; i++) begin
+        send_frame(40 + rng.range(0, 3), (i % 2 == 0) ? 9216 : rng.range(257, 512));
+      end
+      wait_idle(20000);
+
+      phase("single frames in an idle queue");
+      foreach (lengths[i]) begin
+        send_frame(44, lengths[i]);
+        send_frame(45, lengths[5 - i]);
+        wait_idle(2000);
+        wait_cycles(rng.range(0, 30));
+      end
+      for (int i = 0; i < 24; i++) begin
+        send_frame(44 + (i % 2), rng.range(64, 768));
+        if (rng.chance(50)) begin
+          send_frame(44 + (i % 2), rng.range(64, 768));
+        end
+        wait_idle(2000);
+      end
+
+      phase("descriptors paired R0, R0, R1, R1 at one a cycle");
+      client_cap = 64;
+      gen_pattern = PAT_PAIRED;
+      gen_on = 1;
+      wait_cycles(500);
+      open_window();
+      wait_cycles(2500);
+      close_window(desc_interval, pick_interval);
+      for (int r = 0; r < 2; r++) begin
+        check(desc_interval[r] <= 205, $sformatf("paired pattern: ringlet %0d enqueue interval %0d/100 cycles", r, desc_interval[r]));
+        check(pick_interval[r] <= 205, $sformatf("paired pattern: ringlet %0d pick interval %0d/100 cycles", r, pick_interval[r]));
+      end
+      wait_idle(5000);
+
+      phase("blocks b and b+512 in different queues, mixed traffic");
+      map_station(46, 0, 7);
+      map_station(47, 0, 9);
+      map_station(48, 1, 7);
+      map_station(49, 1, 9);
+      parity_even[0] = 46;
+      parity_odd[0] = 47;
+      parity_even[1] = 48;
+      parity_odd[1] = 49;
+      gen_pattern = PAT_PARITY;
+      gen_length_max[0] = 1024;
+      gen_length_max[1] = 1024;
+      client_cap = 160;
+      csr_write(12'h001, 32'h0);
+      gen_on = 1;
+      wait_cycles(700);
+      csr_write(12'h001, 32'h3);
+      wait_cycles(2500);
+      wait_idle(8000);
+
+      // After a reset the counter hands out blocks in order, so queue 7 of
+      // ringlet 0 gets blocks 0 to 511 and the frames that follow get 512
+      // and up while those are picked. Frees are held back meanwhile.
+      for (int round = 0; round < 3; round++) begin
+        phase($sformatf("blocks k and 512+k picked and enqueued together, round %0d", round));
+        rst_n = 1'b0;
+        wait_cycles(4);
+        rst_n = 1'b1;
+        wait_ready(2000);
+        map_station(46, 0, 7);
+        map_station(47, 0, 9);
+        map_station(48, 1, 7);
+        csr_write(12'h001, 32'h2);
+        for (int i = 0; i < 512; i++) begin
+          send_frame(46, 64);
+        end
+        wait_plan(4000);
+        free_delay_min = 1500;
+        free_delay_max = 1500;
+        gen_stations0 = '{47};
+        gen_stations1 = '{48};
+        gen_pattern = PAT_ALTERNATE;
+        gen_length_max[0] = 256;
+        gen_length_max[1] = 256;
+        gen_left = 512;
+        fork
+          csr_write(12'h001, 32'h3);
+          begin
+            wait_cycles(round + 4);
+            gen_on = 1;
+          end
+        join
+        wait_plan(4000);
+        wait_idle(8000);
+        free_delay_min = 2;
+        free_delay_max = 8;
+        gen_left = -1;
+      end
+      note($sformatf("%0d picks and enqueues of blocks b and b+512 met within 4 cycles", pair_meets));
+      check(pair_meets > 0, "no pick met an enqueue of the other block of its link-table word");
+
+      final_checks();
+    endtask
+
+    task test_lone();
+      int desc_interval[2];
+      int pick_interval[2];
+      int lengths[4] = '{64, 700, 9216, 256};
+
+      phase("map stations");
+      map_station(1, 0, 17);
+      map_station(2, 1, 230);
+      gen_stations0 = '{1};
+      gen_stations1 = '{2};
+      measure_repick = 1;
+
+      phase("one busy queue on each ringlet, 64-byte frames");
+      station_length[1] = 64;
+      station_length[2] = 64;
+      gen_pattern = PAT_ALTERNATE;
+      client_cap = 64;
+      csr_write(12'h001, 32'h0);
+      gen_on = 1;
+      wait_cycles(400);
+      csr_write(12'h001, 32'h3);
+      wait_cycles(100);
+      open_window();
+      wait_cycles(2500);
+      close_window(desc_interval, pick_interval);
+      for (int r = 0; r < 2; r++) begin
+        check(pick_interval[r] <= 205, $sformatf("lone queue: ringlet %0d pick interval %0d/100 cycles", r, pick_interval[r]));
+      end
+      wait_idle(5000);
+
+      foreach (lengths[i]) begin
+        phase($sformatf("one busy queue on each ringlet, %0d-byte frames", lengths[i]));
+        station_length[1] = lengths[i];
+        station_length[2] = lengths[i];
+        gen_pattern = PAT_BACKLOG;
+        gen_stations0 = '{1, 2};
+        gen_stations1.delete();
+        gen_backlog = 12;
+        client_cap = 160;
+        gen_on = 1;
+        wait_cycles(2500);
+        wait_idle(8000);
+      end
+
+      phase("one block at a time in an idle queue");
+      for (int i = 0; i < 30; i++) begin
+        send_frame(1 + (i % 2), rng.range(64, 256));
+        if (i % 3 == 0) begin
+          send_frame(1 + (i % 2), rng.range(64, 600));
+        end
+        wait_idle(2000);
+        wait_cycles(rng.range(0, 12));
+      end
+      measure_repick = 0;
+      note($sformatf("%0d same-queue gaps measured", repick_samples));
+      $display("FIGURE repick_cycles %0d", repick_figure);
+
+      final_checks();
+    endtask
+
+    task close_by_traffic(int index, int position, int station0, int station1);
+      send_choke(0, 1, index, position, 0);
+      send_choke(1, 1, index, position, 0);
+      wait_choke_sent();
+      send_frame(station0, MAX_LENGTH);
+      send_frame(station1, MAX_LENGTH);
+      send_frame(station0, MAX_LENGTH);
+      send_frame(station1, MAX_LENGTH);
+      wait_idle(3000);
+    endtask
+
+    task test_choke();
+      logic [31:0] value;
+      int hops[$];
+
+      phase("map stations");
+      for (int i = 0; i < 10; i++) begin
+        map_station(1 + i, 0, 21 + i);
+        map_station(17 + i, 1, 21 + i);
+      end
+      map_station(11, 0, 5);
+      map_station(12, 0, 10);
+      map_station(13, 0, 40);
+      map_station(14, 0, 50);
+      map_station(15, 0, 51);
+      map_station(27, 1, 50);
+      map_station(28, 1, 51);
+
+      phase("updates beyond CHOKE_POINTS are ignored");
+      for (int i = CHOKE_POINTS; i < 16; i++) begin
+        send_choke(0, 1, i, 0, 0);
+        send_choke(1, 1, i, 0, 0);
+      end
+      wait_choke_sent();
+      wait_cycles(20);
+      csr_expect(12'h017);
+      csr_expect(12'h018);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      phase("choke point at hop 20 emptied by two maximum frames");
+      close_by_traffic(3, 20, 1, 17);
+      check_meters();
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      phase("opening and closing updates with one-block frames behind the choke point");
+      for (int i = 0; i < 10; i++) begin
+        send_frame(1 + i, 64);
+        send_frame(17 + i, 64);
+      end
+      gen_stations0 = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26};
+      gen_stations1.delete();
+      station_length = '{default: 64};
+      gen_pattern = PAT_BACKLOG;
+      gen_backlog = 3;
+      client_cap = 96;
+      gen_on = 1;
+      wait_cycles(400);
+      for (int i = 0; i < 16; i++) begin
+        wait_cycles(rng.range(0, 3));
+        send_choke(0, 1, 3, 100, 0, MEASURE_OPEN);
+        wait_cycles(i % 2);
+        send_choke(1, 1, 3, 100, 0, MEASURE_OPEN);
+        wait_cycles(rng.range(30, 60));
+        send_choke(0, 1, 3, 20, 0, MEASURE_CLOSE);
+        wait_cycles((i / 2) % 2);
+        send_choke(1, 1, 3, 20, 0, MEASURE_CLOSE);
+        wait_cycles(80);
+      end
+      note($sformatf("%0d frame starts measured against updates", choke_samples));
+      gen_on = 0;
+      send_choke(0, 1, 3, 100, 0);
+      send_choke(1, 1, 3, 100, 0);
+      wait_idle(5000);
+
+      phase("closing updates during 36-block frames");
+      gen_stations0 = '{14, 15, 27, 28};
+      station_length[14] = 9216;
+      station_length[15] = 9216;
+      station_length[27] = 9216;
+      station_length[28] = 9216;
+      gen_backlog = 2;
+      client_cap = 160;
+      gen_on = 1;
+      for (int i = 0; i < 8; i++) begin
+        wait_cycles(rng.range(150, 260));
+        send_choke(0, 1, 3, 40, 0, MEASURE_CLOSE);
+        send_choke(1, 1, 3, 40, 0, MEASURE_CLOSE);
+        wait_cycles(rng.range(100, 200));
+        send_choke(0, 1, 3, 100, 0, MEASURE_OPEN);
+        send_choke(1, 1, 3, 100, 0, MEASURE_OPEN);
+      end
+      gen_on = 0;
+      wait_idle(8000);
+      $display("FIGURE choke_to_pick_cycles %0d", choke_figure);
+
+      phase("queue held behind a choke point for many rounds, then opened");
+      send_choke(0, 1, 3, 20, 0);
+      wait_choke_sent();
+      gen_stations0 = '{11, 12, 13};
+      station_length[11] = 64;
+      station_length[12] = 9216;
+      station_length[13] = 1500;
+      gen_backlog = 5;
+      gen_on = 1;
+      hops = '{5, 10};
+      wait_cycles(400);
+      fairness_begin(0, hops);
+      keep_backlogged(0, hops, 5000);
+      fairness_end(0);
+      hops = '{5, 10, 40};
+      fairness_begin(0, hops);
+      send_choke(0, 0, 3, 0, 0);
+      for (int i = 0; i < 1500 && fair_bytes[0][2] == 0; i++) begin
+        @(posedge clk);
+      end
+      check(fair_bytes[0][2] > 0, "queue 40 not served after its choke point cleared");
+      keep_backlogged(0, hops, 3000);
+      fairness_end(0);
+      gen_on = 0;
+      wait_idle(8000);
+
+      phase("set and clear of one choke point in consecutive cycles");
+      send_choke(0, 1, 5, 7, 100);
+      send_choke(0, 0, 5, 9, 300);
+      send_choke(1, 0, 6, 0, 0);
+      send_choke(1, 1, 6, 33, 5);
+      send_choke(0, 1, 7, 60, 10);
+      send_choke(0, 1, 7, 61, 20);
+      send_choke(1, 1, 5, 200, 0);
+      send_choke(1, 0, 5, 0, 0);
+      send_choke(1, 1, 5, 201, 7);
+      wait_choke_sent();
+      wait_cycles(20);
+      check_meters();
+
+      phase("set on a valid choke point keeps its bucket");
+      send_choke(0, 1, 8, 2, 0);
+      wait_choke_sent();
+      send_frame(11, 5000);
+      wait_idle(2000);
+      send_choke(0, 1, 8, 3, 0);
+      wait_choke_sent();
+      csr_expect(12'h218);
+      send_choke(0, 1, 8, 3, 3000);
+      wait_choke_sent();
+      csr_expect(12'h218);
+      csr_expect(12'h208);
+      check_meters();
+
+      for (int i = 0; i < CHOKE_POINTS; i++) begin
+        send_choke(0, 0, i, 0, 0);
+        send_choke(1, 0, i, 0, 0);
+      end
+      wait_choke_sent();
+      final_checks();
+    endtask
+
+    task test_rate();
+      longint start_crossed[3];
+      longint crossed;
+      longint allowed;
+      longint window;
+      longint start_cycle;
+      int rates[3] = '{49152, 12288, 40960};
+      int rings[3] = '{0, 0, 1};
+      int points[3] = '{0, 1, 2};
+
+      phase("map stations");
+      map_station(1, 0, 5);
+      map_station(2, 0, 20);
+      map_station(3, 0, 60);
+      map_station(17, 1, 30);
+      map_station(18, 1, 3);
+
+      phase("choke points at hops 10 and 50 on ringlet 0 and 15 on ringlet 1");
+      send_choke(0, 1, 0, 10, rates[0]);
+      send_choke(0, 1, 1, 50, rates[1]);
+      send_choke(1, 1, 2, 15, rates[2]);
+      wait_choke_sent();
+      gen_stations0 = '{1, 2, 3, 17, 18};
+      gen_stations1.delete();
+      gen_pattern = PAT_BACKLOG;
+      gen_backlog = 4;
+      gen_length_min[0] = 64;
+      gen_length_max[0] = 9216;
+      client_cap = 200;
+      gen_on = 1;
+      wait_cycles(2000);
+
+      phase("long-run rate through each choke point");
+      start_cycle = cycle;
+      for (int i = 0; i < 3; i++) begin
+        start_crossed[i] = model.meter[rings[i]].crossed[points[i]];
+      end
+      wait_cycles(16000);
+      window = cycle - start_cycle;
+      for (int i = 0; i < 3; i++) begin
+        crossed = model.meter[rings[i]].crossed[points[i]] - start_crossed[i];
+        allowed = window * rates[i] / UNIT;
+        note($sformatf("ringlet %0d choke point %0d: %0d bytes in %0d cycles, %0d allowed", rings[i], points[i], crossed, window, allowed));
+        check(crossed <= allowed + BUCKET_CAP - BUCKET_FLOOR, $sformatf("ringlet %0d choke point %0d passed %0d bytes, at most %0d allowed", rings[i], points[i], crossed, allowed + BUCKET_CAP - BUCKET_FLOOR));
+        check(i == 1 || crossed >= allowed - BUCKET_CAP + BUCKET_FLOOR, $sformatf("ringlet %0d choke point %0d passed only %0d bytes of %0d allowed", rings[i], points[i], crossed, allowed));
+      end
+
+      phase("buckets after the picks stop");
+      gen_on = 0;
+      csr_write(12'h001, 32'h0);
+      wait_cycles(200);
+      check_meters();
+      csr_write(12'h001, 32'h3);
+      for (int i = 0; i < 3; i++) begin
+        send_choke(rings[i], 0, points[i], 0, 0);
+      end
+      wait_choke_sent();
+      final_checks();
+    endtask
+
+    task test_unreachable();
+      int desc_interval[2];
+      int pick_interval[2];
+      int waited;
+
+      phase("map stations");
+      map_default();
+
+      phase("every block through the pool once");
+      pool_sweep();
+
+      phase("choke point at hop 0 on both ringlets, emptied by traffic");
+      close_by_traffic(0, 0, 1, 17);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      phase("enqueues at full rate with every queue unreachable");
+      gen_pattern = PAT_ALTERNATE;
+      client_cap = 48;
+      gen_on = 1;
+      wait_cycles(100);
+      open_window();
+      waited = 0;
+      while (model.pool_count > 96 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      close_window(desc_interval, pick_interval);
+      gen_on = 0;
+      for (int r = 0; r < 2; r++) begin
+        check(desc_interval[r] <= 205, $sformatf("unreachable queues: ringlet %0d enqueue interval %0d/100 cycles", r, desc_interval[r]));
+        check(win_pick_count[r] == 0, $sformatf("unreachable queues: ringlet %0d sent %0d commands", r, win_pick_count[r]));
+      end
+      wait_plan(2000);
+      wait_cycles(50);
+      csr_expect(12'h008);
+      csr_expect(12'h009);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      phase("choke points cleared, queues drain");
+      send_choke(0, 0, 0, 0, 0);
+      send_choke(1, 0, 0, 0, 0);
+      wait_choke_sent();
+      final_checks();
+    endtask
+
+    task test_limit();
+      int desc_interval[2];
+      int pick_interval[2];
+      logic [31:0] first;
+      logic [31:0] second;
+
+      phase("map stations");
+      map_default();
+
+      phase("ringlet 1 egress stalled with 40 frames");
+      ready_mode[1] = READY_OFF;
+      gen_pattern = PAT_RANDOM;
+      gen_stations0.delete();
+      gen_left = 40;
+      gen_on = 1;
+      wait_plan(4000);
+      wait_cycles(300);
+      gen_on = 0;
+      csr_read(12'h009, first);
+      wait_cycles(100);
+      csr_read(12'h009, second);
+      check(first === second, "HELD1 still moving with ringlet 1 stalled");
+      model.held_offset[1] = model.held[1] - int'(second);
+      note($sformatf("ringlet 1 holds %0d blocks, %0d more are picked and wait at the egress", second, model.held_offset[1]));
+      check(model.held_offset[1] >= 1, "no command waits at the stalled egress");
+      csr_write(12'h007, second + 40);
+
+      phase("ringlet 0 at full rate while ringlet 1 sits at its block limit");
+      for (int i = 0; i < 16; i++) begin
+        gen_stations0.push_back(1 + i);
+      end
+      gen_pattern = PAT_ALTERNATE;
+      gen_left = -1;
+      client_cap = 64;
+      gen_on = 1;
+      wait_cycles(600);
+      open_window();
+      wait_cycles(3000);
+      close_window(desc_interval, pick_interval);
+      check(desc_interval[0] <= 205, $sformatf("block limit: ringlet 0 enqueue interval %0d/100 cycles", desc_interval[0]));
+      check(pick_interval[0] <= 205, $sformatf("block limit: ringlet 0 pick interval %0d/100 cycles", pick_interval[0]));
+      check(model.counter[CNT_DROP_LIMIT1] > 0, "no descriptor reached the block limit");
+
+      phase("frames of 1 to 8 blocks against the limit");
+      gen_pattern = PAT_RANDOM;
+      gen_length_max[1] = 2048;
+      wait_cycles(1500);
+      gen_on = 0;
+      wait_plan(2000);
+      wait_cycles(300);
+      csr_expect(12'h009);
+      csr_expect(12'h014);
+      csr_expect(12'h013);
+
+      phase("limit lowered below the held count");
+      csr_write(12'h007, 10);
+      send_frame(17, 64);
+      send_frame(1, 64);
+      send_frame(18, 300);
+      wait_plan(1000);
+      wait_cycles(50);
+      csr_expect(12'h014);
+
+      phase("ringlet 1 released");
+      ready_mode[1] = READY_ON;
+      wait_idle(8000);
+      model.held_offset[1] = 0;
+      csr_write(12'h007, 1024);
+      csr_expect(12'h007);
+      final_checks();
+    endtask
+
+    task test_errors();
+      voq_frame f;
+
+      phase("map stations");
+      map_default();
+      map_station(50, 0, 0);
+      map_station(52, 1, 9, 0);
+
+      phase("light traffic with frees of blocks never handed out");
+      gen_pattern = PAT_RANDOM;
+      gen_length_max[0] = 1024;
+      gen_length_max[1] = 1024;
+      client_cap = 24;
+      desc_gap = 3;
+      gen_on = 1;
+      wait_cycles(300);
+      check(model.handed_out < 800, "too many blocks handed out for the range cases");
+      for (int i = 0; i < 12; i++) begin
+        free_inject.push_back({6'(rng.next()), 10'(1000 + i)});
+      end
+
+      // A free of 1,024 plus a handed-out block must not alias to that block.
+      check(model.handed_out > 0, "no block handed out for the alias case");
+      free_inject.push_back(16'(BLOCKS + model.handed_out / 2));
+      free_inject.push_back(16'hffff);
+      wait_cycles(100);
+
+      phase("descriptors with bad blocks, lengths and stations");
+      gen_on = 0;
+      wait_plan(2000);
+      f = frame(1, 300);
+      f.last_override = 1003;
+      plan.push_back(f);
+      f = frame(2, 100);
+      f.raw = 1;
+      f.raw_word = {22'h0, 8'd2, 10'd1004, 10'd1004, 14'd100};
+      plan.push_back(f);
+      f = frame(3, 100);
+      f.raw = 1;
+      f.raw_word = {22'h3FFFFF, 8'd51, 10'd5, 10'd1005, 14'd10};
+      plan.push_back(f);
+      f = frame(4, 63);
+      plan.push_back(f);
+      f = new(next_id, 5, 9217);
+      f.count = 3;
+      next_id++;
+      plan.push_back(f);
+      f = new(next_id, 6, 0);
+      f.count = 1;
+      next_id++;
+      plan.push_back(f);
+      f = new(next_id, 7, 16383);
+      f.count = 2;
+      next_id++;
+      plan.push_back(f);
+      f = new(next_id, 51, 20);
+      f.count = 1;
+      next_id++;
+      plan.push_back(f);
+      plan.push_back(frame(51, 700));
+      plan.push_back(frame(50, 64));
+      plan.push_back(frame(52, 512));
+      plan.push_back(frame(0, 64));
+      f = frame(8, 200);
+      f.bad_link = 1;
+      f.bad_link_prev = 1010;
+      plan.push_back(f);
+      f = frame(20, 64);
+      f.reserved = '1;
+      plan.push_back(f);
+      wait_plan(4000);
+      wait_idle(4000);
+      check_registers();
+
+      phase("traffic after the errors");
+      gen_on = 1;
+      desc_gap = 0;
+      client_cap = 96;
+      gen_length_max[0] = 9216;
+      gen_length_max[1] = 9216;
+      wait_cycles(3000);
+      gen_on = 0;
+      note($sformatf("%0d cycles with an allocation and a free together", both_transfers));
+      check(both_transfers > 0, "no allocation and free in one cycle");
+
+      final_checks();
+    endtask
+
+    task test_registers();
+      logic [31:0] value;
+      int unused[$] = '{12'h00C, 12'h00F, 12'h01D, 12'h020, 12'h0FF, 12'h20F, 12'h21F, 12'h22C, 12'h23F, 12'h240, 12'h300, 12'h7FF, 12'hFFF};
+
+      phase("reset values");
+      check_registers();
+      check_meters();
+      for (int s = 0; s < QUEUES; s += 17) begin
+        csr_expect(12'h100 + s);
+      end
+      foreach (unused[i]) begin
+        csr_expect(unused[i]);
+      end
+
+      phase("writes");
+      csr_write(12'h001, 32'hFFFF_FFFC);
+      csr_expect(12'h001);
+      csr_write(12'h001, 32'h0000_0003);
+      csr_write(12'h004, 100);
+      csr_write(12'h005, 32'h0001_2345);
+      csr_expect(12'h004);
+      csr_expect(12'h005);
+      csr_write(12'h004, 40000);
+      csr_write(12'h005, 32'hFFFF_FFFF);
+      csr_expect(12'h004);
+      csr_expect(12'h005);
+      csr_write(12'h004, 9216);
+      csr_write(12'h005, 9216);
+      csr_write(12'h006, 32'hFFFF_FFFF);
+      csr_write(12'h007, 0);
+      csr_expect(12'h006);
+      csr_expect(12'h007);
+      csr_write(12'h006, 1024);
+      csr_write(12'h007, 1024);
+      for (int a = 0; a < 12; a++) begin
+        if (a != 1 && !(a >= 4 && a <= 7)) begin
+          csr_write(a, rng.next());
+        end
+      end
+      foreach (unused[i]) begin
+        csr_write(unused[i], rng.next());
+        csr_expect(unused[i]);
+      end
+      csr_write(12'h200, 32'h8012_3456);
+      csr_write(12'h231, 32'h0000_1000);
+      check_registers();
+      check_meters();
+      for (int s = 0; s < 6; s++) begin
+        map_station(rng.range(0, 255), rng.range(0, 1), rng.range(0, 255), rng.chance(50));
+      end
+      for (int s = 0; s < QUEUES; s++) begin
+        csr_expect(12'h100 + s);
+      end
+
+      phase("counters count, clear on write and saturate");
+      map_default();
+      for (int i = 0; i < 3; i++) begin
+        if (CHOKE_POINTS < 16) begin
+          send_choke(0, 1, 15 - i % (16 - CHOKE_POINTS), 0, 0);
+          send_choke(1, 0, 15, 0, 0);
+        end
+        free_inject.push_back(16'(1000 + i));
+      end
+      gen_pattern = PAT_RANDOM;
+      gen_left = 30;
+      gen_on = 1;
+      wait_plan(3000);
+      wait_idle(3000);
+      check_registers();
+      for (int a = 12'h010; a < 12'h010 + COUNTERS; a++) begin
+        csr_write(a, rng.next());
+        csr_expect(a);
+      end
+      for (int i = 0; i < 65540 && CHOKE_POINTS < 16; i++) begin
+        send_choke(1, 1, 15, 0, 0);
+      end
+      wait_choke_sent();
+      csr_expect(12'h018);
+      csr_write(12'h018, 0);
+      csr_expect(12'h018);
+
+      phase("station entry rewritten during lookups");
+      map_station(60, 0, 3);
+      map_station(61, 1, 3);
+      gen_stations0 = '{60};
+      gen_stations1 = '{61};
+      gen_pattern = PAT_ALTERNATE;
+      gen_left = -1;
+      gen_on = 1;
+      wait_cycles(200);
+      for (int i = 0; i < 8; i++) begin
+        map_station(60, 1, 9);
+        wait_cycles(rng.range(0, 40));
+        map_station(60, 0, 3);
+        wait_cycles(rng.range(0, 40));
+        map_station(61, 0, 8 + i);
+        wait_cycles(rng.range(0, 20));
+      end
+      gen_on = 0;
+      wait_idle(5000);
+      check_registers();
+
+      phase("picks disabled per ringlet by CONTROL");
+      map_default();
+      gen_pattern = PAT_RANDOM;
+      gen_length_max[0] = 2048;
+      gen_length_max[1] = 2048;
+      gen_on = 1;
+      wait_cycles(300);
+      csr_write(12'h001, 32'h2);
+      wait_cycles(600);
+      csr_write(12'h004, 20000);
+      csr_write(12'h001, 32'h1);
+      wait_cycles(600);
+      gen_on = 0;
+      wait_plan(3000);
+      while (model.queued_frames(0) > 0 || model.lock[0] != null) begin
+        @(posedge clk);
+      end
+      wait_cycles(50);
+      csr_expect(12'h008);
+      csr_expect(12'h009);
+      csr_write(12'h001, 32'h3);
+      wait_idle(8000);
+      csr_write(12'h004, 9216);
+
+      final_checks();
+    endtask
+
+    // One core reset in mid-traffic. Mode 0 and 1 have a read or a write in
+    // flight, mode 2 starts a read in the first reg_clk cycle after release.
+    task core_reset_round(int mode, int delay);
+      logic [31:0] value;
+      bit ok;
+      realtime acked;
+      fork
+        begin
+          if (mode == 0) begin
+            csr_raw(0, 12'h005, '0, value, ok);
+          end else if (mode == 1) begin
+            csr_raw(1, 12'h004, 30000, value, ok);
+          end else begin
+            @(posedge rst_n);
+            csr_raw(0, 12'h105, '0, value, ok);
+          end
+          acked = csr_acked;
+        end
+        begin
+          if (mode < 2) begin
+            repeat (delay) @(negedge reg_clk);
+            #(rng.range(1, 9));
+          end else begin
+            wait_cycles(delay);
+            #(rng.range(1, 5));
+          end
+          gen_on = 0;
+          reset_noise = 1;
+          rst_n = 1'b0;
+          repeat (rng.range(3, 40)) @(posedge clk);
+          #(rng.range(1, 5));
+          rst_n = 1'b1;
+          release_time = $realtime;
+        end
+      join
+      check(ok, "register access around the core reset did not complete");
+      if (acked < release_time) begin
+        note("register access completed before the reset took it");
+        check(mode != 0 || value === 32'd20000, $sformatf("QUANTUM1 read %h before the reset", value));
+        check(mode != 2, "access started after the reset completed during it");
+      end else begin
+        check(acked >= ready_time && !sweeping, "register access completed before the sweep was done");
+        check(mode != 0 || value === 32'd9216, $sformatf("QUANTUM1 read %h after the reset, the reset value expected", value));
+        check(mode != 2 || value === 32'd0, $sformatf("STATION[5] read %h after the reset", value));
+      end
+      if (mode == 1) begin
+        csr_read(12'h004, value);
+        if (acked < release_time) begin
+          check(value === 32'd9216, $sformatf("QUANTUM0 reads %0d, the write before the reset must be lost", value));
+        end else begin
+          check(value === 32'd30000, $sformatf("QUANTUM0 reads %0d, the write after the sweep must hold", value));
+        end
+        model.quantum[0] = value;
+      end
+      if (mode != 2) begin
+        csr_read(12'h105, value);
+        check(value === 32'h0, $sformatf("STATION[5] reads %h after a core reset", value));
+      end
+      reset_noise = 0;
+    endtask
+
+    task test_core_reset();
+      for (int round = 0; round < 3; round++) begin
+        phase($sformatf("traffic before core reset %0d", round));
+        map_default();
+        csr_write(12'h005, 20000);
+        csr_write(12'h007, 700);
+        gen_pattern = PAT_RANDOM;
+        gen_length_max[0] = 4096;
+        gen_length_max[1] = 9216;
+        ready_mode[0] = READY_RANDOM;
+        ready_percent[0] = 85;
+        client_cap = 96;
+        send_choke(0, 1, 2, 150, 30000);
+        gen_on = 1;
+        wait_cycles(rng.range(600, 1200));
+
+        phase($sformatf("core reset %0d in mid-traffic", round));
+        core_reset_round(round, round == 2 ? rng.range(1, 20) : rng.range(0, 3));
+        wait_ready(2000);
+        ready_mode[0] = READY_ON;
+        check_registers();
+        check_meters();
+
+        phase("blocks held across the reset are out of range");
+        free_inject.push_back(16'd900);
+        free_inject.push_back(16'd1023);
+        wait_cycles(20);
+        csr_expect(12'h015);
+      end
+
+      phase("updates during the sweep are lost");
+      rst_n = 1'b0;
+      wait_cycles(5);
+      rst_n = 1'b1;
+      wait_cycles(100);
+      send_choke(0, 1, 0, 0, 0);
+      send_choke(1, 1, 1, 0, 0);
+      wait_ready(2000);
+      wait_cycles(20);
+      csr_expect(12'h200);
+      csr_expect(12'h221);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+      csr_expect(12'h017);
+
+      phase("traffic after the resets");
+      map_default();
+      gen_pattern = PAT_RANDOM;
+      gen_on = 1;
+      wait_cycles(1500);
+      gen_on = 0;
+      final_checks();
+    endtask
+
+    task test_reg_reset();
+      logic [31:0] value;
+      logic [31:0] old_quantum;
+      logic [31:0] new_quantum;
+      bit ok;
+      longint earlier;
+
+      phase("map stations and registers");
+      map_default();
+      csr_write(12'h005, 32'h3333);
+      csr_write(12'h006, 900);
+      gen_pattern = PAT_RANDOM;
+      gen_length_max[0] = 2048;
+      gen_length_max[1] = 2048;
+      gen_on = 1;
+      wait_cycles(500);
+
+      for (int round = 0; round < 10; round++) begin
+        phase($sformatf("register reset %0d in the middle of an access", round));
+        old_quantum = model.quantum[0];
+        new_quantum = (round % 2 == 0) ? 32'h5A5A : 32'hA5A5;
+        csr_keep = round % 3 == 2;
+        earlier = presented[0] + presented[1];
+        fork
+          begin
+            if (round % 4 == 1) begin
+              csr_raw(0, 12'h000, '0, value, ok);
+            end else begin
+              csr_raw(1, 12'h004, new_quantum, value, ok);
+            end
+          end
+          begin
+            repeat (1 + round / 3) @(negedge reg_clk);
+            #(rng.range(0, 19));
+            reg_rst_n = 1'b0;
+            repeat (rng.range(2, 6)) @(posedge reg_clk);
+            #(rng.range(1, 9));
+            reg_rst_n = 1'b1;
+          end
+        join
+        if (csr_keep && round % 4 != 1) begin
+          check(ok, "request held through a register reset was not served");
+        end
+        csr_keep = 0;
+        csr_read(12'h005, value);
+        check(value === 32'h3333, $sformatf("QUANTUM1 reads %h in the first access after a register reset", value));
+        csr_read(12'h004, value);
+        check(value === old_quantum || value === new_quantum, $sformatf("QUANTUM0 reads %h after a write cut by a register reset", value));
+        model.quantum[0] = value;
+        csr_expect(12'h006);
+        csr_expect(12'h007);
+        csr_expect(12'h001);
+        for (int s = 1; s <= 4; s++) begin
+          csr_expect(12'h100 + s);
+        end
+        check(presented[0] + presented[1] > earlier, "traffic stopped during the register reset");
+      end
+
+      gen_on = 0;
+      final_checks();
+    endtask
+
+  endclass
+
+  voq_scenario scenario;
+
+  // ---------------------------------------------------------------------
+  // Main
+
+  initial begin
+    cycle = 0;
+    started = 0;
+    finished = 0;
+    next_id = 0;
+    in_reset = 0;
+    sweeping = 0;
+    reset_noise = 0;
+    reset_cycle = 0;
+    release_cycle = 0;
+    release_time = 0;
+    ready_time = 0;
+    reg_in_reset = 0;
+    gen_sequence = 0;
+    last_desc_cycle = 0;
+    both_transfers = 0;
+    pair_meets = 0;
+    sweep_mode = 0;
+    sweep_probe = 0;
+    sweep_target = 0;
+    choke_figure = 0;
+    choke_samples = 0;
+    measure_repick = 0;
+    repick_figure = 0;
+    repick_samples = 0;
+    window_on = 0;
+    fair_reported = 0;
+    csr_phase = 0;
+    csr_keep = 0;
+    csr_accesses = 0;
+    csr_issued = 0;
+    csr_completed = 0;
+    csr_value = '0;
+    csr_ok = 0;
+    csr_acked = 0;
+    for (int r = 0; r < 2; r++) begin
+      ready_low_last[r] = 0;
+      last_activity[r] = 0;
+      presented[r] = 0;
+      last_present[r] = 0;
+      desc_accepted[r] = 0;
+      fair_on[r] = 0;
+      fair_size[r] = 0;
+      measure_kind[r] = MEASURE_NONE;
+    end
+
+    // pins at reset
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'h00;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    alloc_req_valid = 1'b0;
+    alloc_req_data = '0;
+    free_valid = 1'b0;
+    free_data = '0;
+    r0_egr_ready = 1'b0;
+    r1_egr_ready = 1'b0;
+    r0_choke_valid = 1'b0;
+    r0_choke_data = '0;
+    r1_choke_valid = 1'b0;
+    r1_choke_data = '0;
+    csr_req = 1'b0;
+    csr_we = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    foreach (test_name[i]) begin
+      seed = seed * 31 + test_name[i];
+    end
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    model = new();
+    scenario = new();
+    scenario.defaults();
+    drop_bench_state();
+    cycle_limit = 200000;
+    if (test_name == "registers") begin
+      cycle_limit = 400000;
+    end
+    $display("[0] %s: seed %0d, clock %0.3f ns, %0d choke points", test_name, seed, period_ns, CHOKE_POINTS);
+    started = 1;
+
+    // both resets from time zero
+    repeat (8) @(posedge clk);
+    #(1.3);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    repeat (6) @(posedge reg_clk);
+    #(2.1);
+    reg_rst_n = 1'b1;
+    reg_in_reset = 1;
+    scenario.wait_ready(1000);
+
+    case (test_name)
+      "workload": scenario.test_workload();
+      "frames": scenario.test_frames();
+      "lone": scenario.test_lone();
+      "choke": scenario.test_choke();
+      "rate": scenario.test_rate();
+      "unreachable": scenario.test_unreachable();
+      "limit": scenario.test_limit();
+      "errors": scenario.test_errors();
+      "registers": scenario.test_registers();
+      "core_reset": scenario.test_core_reset();
+      "reg_reset": scenario.test_reg_reset();
+      default: fail(cycle, $sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("done after %0d cycles, %0d register accesses", cycle, csr_accesses));
+    finish_run();
+  end
+
+endmodule
