@@ -320,14 +320,14 @@ order. The first check that fails decides the outcome.
      - Left alone, because it is unknown
    * - Length outside 64 to 9,216
      - ``DROP_LENGTH``
-     - Spliced to the free list
+     - Returned to the pool
    * - Station entry not valid, or its hop count is 0
      - ``DROP_STATION``
-     - Spliced to the free list
+     - Returned to the pool
    * - Held blocks of the ringlet plus the frame's block count above the
        ringlet's ``BLOCK_LIMIT``
      - ``DROP_LIMIT0``, ``DROP_LIMIT1``
-     - Spliced to the free list
+     - Returned to the pool
    * - None of the above
      - ``ENQUEUE0``, ``ENQUEUE1``
      - Appended to the queue (ringlet, hop count) of the station entry
@@ -338,6 +338,12 @@ a four-entry descriptor FIFO after the station lookup. ``desc_ready`` is low
 when the intake cannot take another descriptor. Because the intake works in
 order, a full descriptor FIFO of either ringlet holds ``desc_ready`` low for
 both.
+
+A returned chain of two or more blocks is spliced onto the free list. A
+single block goes into the preallocation FIFO like a freed block, and onto
+the free list only when that FIFO is nearly full. Dropped chains wait in a
+four-entry FIFO of their own, so that drops on one ringlet at up to one
+every second cycle leave the other ringlet at its full rate.
 
 
 Egress commands
@@ -684,8 +690,8 @@ Requests that meet
    * - Descriptor for a ringlet at its block limit
      - Dropped when its blocks would take the held count above the limit,
        accepted when they reach the limit exactly. A dropped frame is
-       counted in ``DROP_LIMIT0`` or ``DROP_LIMIT1``, and its chain is
-       spliced to the free list.
+       counted in ``DROP_LIMIT0`` or ``DROP_LIMIT1``, and its chain returns
+       to the pool.
    * - ``BLOCK_LIMIT`` written below the held count
      - Frames already accepted stay and are sent. New descriptors for that
        ringlet are dropped until they fit under the limit again.

@@ -234,16 +234,17 @@ egress FIFO's fill level and the reach limit register.
    * - Lock
      - The previous slot's block is not the last of its frame, and the
        egress FIFO has room
-     - The run's next block is read. The candidate is dropped.
+     - The run's next block is read. The candidate waits.
    * - Pause
      - The previous slot's block is not the last of its frame, and the
        egress FIFO has no room
-     - No pick. The run keeps its next pointer. The candidate is dropped.
+     - No pick. The run keeps its next pointer. The candidate waits.
    * - Continue
      - The previous block ends its frame, its queue holds another frame,
        the queue is reachable, the ringlet is enabled, the FIFO has room,
-       and either the queue surely keeps credit or there is no candidate
-     - The queue's next frame starts. The candidate is dropped.
+       and the queue surely keeps credit, or there is no candidate, or the
+       queue may keep credit and the candidate has none
+     - The queue's next frame starts. The candidate waits.
    * - Take
      - None of the above, the candidate is valid, the ringlet is enabled
        and the FIFO has room
@@ -262,10 +263,29 @@ The queue surely keeps credit when its deficit after the frame is above 0.
 For a frame that started in an earlier slot this is the deficit already
 reduced by the frame's length. For a one-block frame that starts in the
 previous slot the length is not known yet, so the deficit before the frame
-must be above 256 bytes, the most that a one-block frame can take.
+must be above 256 bytes, the most that a one-block frame can take. The queue
+may keep credit when that deficit is above 64 bytes, the least that a frame
+can take, and for an earlier frame when it is above 0. A run that may keep
+credit goes on rather than hand the link to a candidate without credit,
+which would only go into debt. Its next frame can then start up to 191
+bytes in debt.
 
-A dropped candidate is not in flight. Its mask bit returns at edge 2, and
-the round-robin pointers stay where they were.
+A candidate that waits is not in flight. It stays in the candidate
+register and out of the mask, and the round-robin pointers stay where they
+were. In the read cycle before each slot the register loads the arbiter's
+winner only when one of these holds:
+
+* the register is empty,
+* its candidate was taken in the slot before,
+* its candidate has no credit and the winner has,
+* the reach limit is below its candidate.
+
+A candidate that is replaced returns to the mask one edge later. The
+candidate must wait in the register because a winner stays out of the mask
+for two edges after it is registered. If the register loaded every slot, a
+candidate that is not taken could never be the next one. Two queues would
+then take turns as the candidate, and one of them could starve behind runs
+of an even number of slots, which always end in the other's turn.
 
 The egress FIFO has room when its fill level in the slot cycle, plus the
 command of the previous slot that enters it at the next edge, is at most 3.
@@ -286,7 +306,8 @@ each array in 16 groups of 16 behind ``voq_clock_gate``. The mask is one flat
 256-bit register, loaded every cycle with::
 
    mask[i] = nonempty_next[i] and (i <= reach) and not in_flight_next[i]
-             and not (i is granted at this edge) and not (i is the candidate)
+             and not (i is loaded as the candidate at this edge)
+             and not (i is the candidate)
 
 Here nonempty_next includes the enqueue commit of the cycle before and the
 emptying writeback of the current cycle, and in_flight_next includes the
@@ -298,8 +319,9 @@ The first stage registers, every cycle and for each group of 16 queues, the
 round-robin winner among the masked queues that have credit, or among all
 masked queues when none has credit, with a flag that says which. The second
 stage picks one group, the groups with a credited winner ahead of the rest,
-by a round-robin pointer over the groups, and registers the candidate at
-each slot edge of its ringlet. When a candidate is taken, the group pointer
+by a round-robin pointer over the groups. Its winner is offered to the
+candidate register at each slot edge of the ringlet, which takes it under
+the rule in "Slot decision". When a candidate is taken, the group pointer
 moves to its group and that group's pointer to its queue.
 
 
@@ -312,7 +334,16 @@ queues has its credit flag set. The finding is registered, and at the edge
 after that register the round bit toggles and every credit flag is set. The
 search does not run in the cycle between, so one finding gives one round.
 
-When a candidate is taken, the round bit of that slot cycle is kept with
+A slot also starts a round at its own edge when it takes a candidate
+without credit while no queue in the mask has credit and the run that ends
+in the slot keeps none (its round is current and its deficit cannot be
+positive). The search would find that round a few edges later, after the
+pick had been charged to the old round. A queue already at the floor would
+then send a frame at no cost, because its deficit cannot fall further. A
+finding of the search in the same cycle is dropped, so the round still
+toggles once.
+
+When a candidate is taken, the round bit after the slot's edge is kept with
 the pick. The deficit D and tag read from ``u_occ`` give the deficit for the
 run: min(D, 0) plus the ringlet's quantum when the tag differs from the kept
 round bit, otherwise D. Every frame start of the run takes its length from
@@ -512,18 +543,27 @@ the new head. A free push is an insert with first equal to last, and a
 splice from the intake is an insert of the dropped chain. Inserts wait while
 a pop is in flight.
 
+A splice of a single block goes into the preallocation FIFO instead, like a
+freed block, through the write port of the pops. That takes a cycle with no
+chained pop arriving, while the FIFO holds at most 6 blocks. Otherwise the
+block is inserted like a longer chain. If every drop were inserted, drops
+at one every second cycle would keep the free list busy with inserts, which
+take precedence, and the pops that refill the FIFO would starve.
+
 A pop takes the head into the preallocation FIFO and reads its entry to find
 the next head. The free list pops while it holds blocks, the FIFO holds at
-most 6 (counting a chained pop on its way) and no insert waits. It pops
-through port 1 in a read cycle of a ringlet with no pick read, and through
+most 6 (counting a chained pop on its way) and no splice or push waits. It
+pops through port 1 in a read cycle of a ringlet with no pick read, and through
 port 0 in a cycle with port 0 free. Port 1 pops chain, one a cycle: the read
 data of one pop drive the address of the next. A chained block enters the
 FIFO one edge after its read, from a register, because its end bit arrives
 late. A chain stops at the end bit, when port 1 is busy, when the FIFO fills
-or when an insert waits, and the head register then takes the last read
-entry.
+or when a splice or push waits, and the head register then takes the last
+read entry.
 
-``splice_ready`` is high while the splice register is empty.
+``splice_ready`` is high while the splice register is empty, and also in a
+cycle in which its single block goes into the preallocation FIFO, so that
+one-block splices are taken one a cycle.
 
 
 Latencies

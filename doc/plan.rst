@@ -91,7 +91,8 @@ hop count. A queue is a chain of blocks in the next-block table, frame after
 frame. The intake maps the destination station to a ringlet and a hop count
 through the station table, checks the descriptor and appends the frame to its
 queue. Hop count 0 names this station, so such a descriptor is dropped. The
-chain of a dropped frame returns to the free list in one splice.
+chain of a dropped frame returns to the free list in one splice, or, when it
+is a single block, to the preallocation FIFO like a freed block.
 
 A pick removes one block from a queue. Once a pick starts a frame, the
 ringlet stays on that queue until the frame's last block is picked, so frames
@@ -121,8 +122,8 @@ Units
      - ``voq_intake``
      - ``u_intake``
      - Station lookup, descriptor checks and drops, held-block counts, one
-       four-entry descriptor FIFO per ringlet, splice requests, the sweep
-       after a core reset.
+       four-entry descriptor FIFO per ringlet, a four-entry FIFO of dropped
+       chains, the sweep after a core reset.
    * - Linked-list manager
      - ``voq_llm``
      - ``u_llm``
@@ -276,9 +277,12 @@ after the one before, from the forwarded next pointer, so a locked frame gets
 a pick every second cycle. A queue also continues with its next frame in the
 same way while it stays nonempty, reachable and credited. That decision is
 taken from the deficit and the next frame's block count at 256 bytes a block.
-One busy queue alone therefore gets a pick every second cycle. A queue stays
-out of the mask while any pick of it is in flight, locked and continued
-frames included, and it returns at the writeback of its last pick.
+One busy queue alone therefore gets a pick every second cycle. The arbiter's
+candidate waits in its register while the lock or the continuation holds the
+slots, so that the queue chosen by the round robin is the one taken when the
+run ends. A queue stays out of the mask while any pick of it is in flight,
+locked and continued frames included, and it returns at the writeback of its
+last pick.
 
 Same-queue loop
 ---------------
@@ -370,9 +374,14 @@ credited queue can send one maximum frame in each round.
 * The arbiter prefers credited queues. It is work-conserving, so when no
   credited eligible queue is free in a slot, it picks an uncredited eligible
   queue, which goes into debt.
+* A queue that may still have credit goes on with its next frame rather
+  than give the slot to a candidate without credit.
 * When no reachable nonempty queue has credit, a new round starts and the
   ringlet's round tag toggles. When a deficit D is next read with a stale tag,
-  it becomes min(D, 0) plus the quantum.
+  it becomes min(D, 0) plus the quantum. A pick of an uncredited queue at a
+  moment when no other queue has credit starts the round itself and is
+  charged to it, so that a queue at the floor does not send an extra frame
+  at the end of every round.
 * A pick that empties its queue clears the deficit.
 
 The round tag spares the scheduler a pass over 256 deficits at each new
@@ -707,6 +716,14 @@ FIFO depths
        this FIFO and its bypass. Both run at one block a cycle on average,
        and the FIFO absorbs the difference from cycle to cycle, as in the
        reference's free-block preallocation.
+   * - Dropped-chain FIFO in the intake
+     - 4
+     - Drops of one ringlet, at up to one every second cycle, wait here for
+       the linked-list manager, so that the descriptors of the other ringlet
+       behind them pass on. A single-block chain is taken in the cycle it
+       reaches the manager, and a longer one at the next free port 0 cycle.
+       Its room enters ``desc_ready`` in the same way as that of a
+       descriptor FIFO.
    * - Egress command FIFO, one per ringlet
      - 4
      - A pick's command enters the FIFO three edges after the slot decision

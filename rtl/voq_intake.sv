@@ -55,6 +55,7 @@ module voq_intake
   localparam int ENTRY_RINGLET = 8;
 
   localparam int FIFO_DEPTH = 4;
+  localparam int SPLICE_DEPTH = 4;
   localparam int POINTER_BITS = 2;
   localparam int FILL_BITS = 3;
   localparam int STAGES = 3;
@@ -141,6 +142,16 @@ module voq_intake
   logic [1:0]                    room;
   logic [1:0]                    pop;
 
+  // splice FIFO
+  logic [BLOCK_BITS-1:0]         splice_first_slot [SPLICE_DEPTH];
+  logic [BLOCK_BITS-1:0]         splice_last_slot [SPLICE_DEPTH];
+  logic [POINTER_BITS-1:0]       splice_write;
+  logic [POINTER_BITS-1:0]       splice_read;
+  logic [FILL_BITS-1:0]          splice_fill;
+  logic                          splice_push;
+  logic                          splice_pop;
+  logic                          splice_room;
+
   // ready
   logic [1:0]                    occupied;
   logic [2:0]                    remaining;
@@ -166,7 +177,7 @@ module voq_intake
     end
 
   // advance the stages that have room ahead
-  assign decide_leave = decide_valid && room[decide_entry.ringlet] && !splice_valid;
+  assign decide_leave = push[0] || push[1] || splice_push || (decide_valid && decide_block_bad);
   assign look_free = !look_valid || look_move;
   assign look_move = look_valid && (!decide_valid || decide_leave);
   assign pin_move = pin_valid && look_free;
@@ -249,8 +260,8 @@ module voq_intake
   assign limit_drop = !decide_block_bad && !decide_length_bad && !station_bad && over_limit[decide_entry.ringlet];
   assign splice_drop = length_drop || station_drop || limit_drop;
   assign accepted = !decide_block_bad && !decide_length_bad && !station_bad && !over_limit[decide_entry.ringlet];
-  assign push[0] = decide_leave && accepted && !decide_entry.ringlet;
-  assign push[1] = decide_leave && accepted && decide_entry.ringlet;
+  assign push[0] = decide_valid && accepted && !decide_entry.ringlet && room[0];
+  assign push[1] = decide_valid && accepted && decide_entry.ringlet && room[1];
 
   assign push_frame.hop = decide_entry.hop;
   assign push_frame.first = decide_first;
@@ -273,19 +284,30 @@ module voq_intake
       drop_limit[1] <= decide_leave && limit_drop && decide_entry.ringlet;
     end
 
-  // return a dropped chain to the free list
+  // Queue dropped chains in a FIFO of their own, so that a drop waiting for
+  // the linked-list manager holds up no descriptor of the other ringlet.
+  assign splice_push = decide_valid && splice_drop && splice_room;
+  assign splice_pop = splice_valid && splice_ready;
+  assign splice_room = splice_fill != FILL_BITS'(SPLICE_DEPTH);
+  assign splice_valid = splice_fill != '0;
+  assign splice_first = splice_first_slot[splice_read];
+  assign splice_last = splice_last_slot[splice_read];
+
   always_ff @(posedge clk or negedge rst_n_core)
-    if (!rst_n_core)
-      splice_valid <= 1'b0;
-    else if (decide_leave && splice_drop)
-      splice_valid <= 1'b1;
-    else if (splice_ready)
-      splice_valid <= 1'b0;
+    if (!rst_n_core) begin
+      splice_write <= '0;
+      splice_read <= '0;
+      splice_fill <= '0;
+    end else begin
+      splice_write <= splice_write + POINTER_BITS'(splice_push);
+      splice_read <= splice_read + POINTER_BITS'(splice_pop);
+      splice_fill <= splice_fill + FILL_BITS'(splice_push) - FILL_BITS'(splice_pop);
+    end
 
   always_ff @(posedge clk)
-    if (decide_leave && splice_drop) begin
-      splice_first <= decide_first;
-      splice_last <= decide_last;
+    if (splice_push) begin
+      splice_first_slot[splice_write] <= decide_first;
+      splice_last_slot[splice_write] <= decide_last;
     end
 
   // descriptor FIFO and held blocks of each ringlet
@@ -332,13 +354,12 @@ module voq_intake
   // The ringlet of a descriptor is known only after its lookup, so the three stages before
   // the FIFOs are counted against both. A descriptor may arrive one cycle after ready falls,
   // so ready stays high only while the stages will have room for two more, or for one more
-  // with the last stage sure to leave because both FIFOs and the splice register have room.
+  // with the last stage sure to leave because both ringlet FIFOs and the splice FIFO have room.
   assign occupied = {1'b0, pin_valid} + {1'b0, look_valid} + {1'b0, decide_valid};
   assign remaining = {1'b0, occupied} - {2'b00, decide_leave} + {2'b00, desc_ready};
   assign certain = fill[0] + FILL_BITS'(push[0]) < FILL_BITS'(FIFO_DEPTH)
                 && fill[1] + FILL_BITS'(push[1]) < FILL_BITS'(FIFO_DEPTH)
-                && !splice_valid
-                && !(decide_leave && splice_drop);
+                && splice_fill + FILL_BITS'(splice_push) < FILL_BITS'(SPLICE_DEPTH);
   assign ready_next = core_ready && (remaining < 3'(STAGES) || (remaining == 3'(STAGES) && certain));
 
   always_ff @(posedge clk or negedge rst_n_core)

@@ -215,8 +215,8 @@ module voq_llm
   logic [2:0]             fifo_write;
   logic [3:0]             fifo_fill;
   logic [3:0]             fifo_soon;
-  logic                   fifo_push_pop;
-  logic [BLOCK_BITS-1:0]  fifo_pop_block;
+  logic                   fifo_second;
+  logic [BLOCK_BITS-1:0]  fifo_second_block;
 
   // free list
   logic                   list_valid;
@@ -238,10 +238,14 @@ module voq_llm
   // inserts
   logic                   splice_held;
   logic                   splice_now;
+  logic                   splice_single;
+  logic                   splice_direct;
+  logic                   splice_insert;
   logic [BLOCK_BITS-1:0]  splice_first_held;
   logic [BLOCK_BITS-1:0]  splice_last_held;
   logic                   push_want;
   logic                   insert_want;
+  logic                   pop_wait;
   logic [BLOCK_BITS-1:0]  insert_first;
   logic [BLOCK_BITS-1:0]  insert_last;
   logic                   insert_done;
@@ -542,7 +546,7 @@ module voq_llm
   assign slot_free = !writing[writer];
   assign link_go = slot_free && link_now != '0;
   assign insert_go = slot_free && !link_go && insert_want && !pop_pending && !insert_done;
-  assign pop0_go = slot_free && !link_go && !insert_want && !insert_done && !pop_pending && list_valid && pop_room
+  assign pop0_go = slot_free && !link_go && !pop_wait && !insert_done && !pop_pending && list_valid && pop_room
                    && !port1_free;
   assign free_addr0 = link_go ? link_prev[link_head][WORD_BITS-1:0] : insert_last[WORD_BITS-1:0];
   assign free_meets = (from_head[0] && free_addr0 == head_read[0][WORD_BITS-1:0])
@@ -767,15 +771,15 @@ module voq_llm
   assign fifo_soon = fifo_fill + 4'(chain_push);
   assign pop_room = fifo_soon <= 4'(PREALLOC - 2);
   assign pop_start = pop1_start || pop0_go;
-  assign fifo_push_pop = pop_start || chain_push;
-  assign fifo_pop_block = chain_push ? chain_block : list_head;
+  assign fifo_second = pop_start || chain_push || splice_direct;
+  assign fifo_second_block = chain_push ? chain_block : splice_direct ? splice_first_held : list_head;
 
   always_ff @(posedge clk) begin
     if (hold_to_fifo) begin
       fifo[fifo_write] <= hold_block[hold_head];
     end
-    if (fifo_push_pop) begin
-      fifo[fifo_write + 3'(hold_to_fifo)] <= fifo_pop_block;
+    if (fifo_second) begin
+      fifo[fifo_write + 3'(hold_to_fifo)] <= fifo_second_block;
     end
   end
 
@@ -786,8 +790,8 @@ module voq_llm
       fifo_fill <= '0;
     end else begin
       fifo_read <= fifo_read + 3'(alloc_now && alloc_from_fifo);
-      fifo_write <= fifo_write + 3'(hold_to_fifo) + 3'(fifo_push_pop);
-      fifo_fill <= fifo_fill + 4'(hold_to_fifo) + 4'(fifo_push_pop) - 4'(alloc_now && alloc_from_fifo);
+      fifo_write <= fifo_write + 3'(hold_to_fifo) + 3'(fifo_second);
+      fifo_fill <= fifo_fill + 4'(hold_to_fifo) + 4'(fifo_second) - 4'(alloc_now && alloc_from_fifo);
     end
   end
 
@@ -795,13 +799,13 @@ module voq_llm
 
   // splice register
   assign splice_now = splice_held && !(insert_done && insert_splice);
-  assign splice_ready = !splice_now;
+  assign splice_ready = !splice_now || splice_direct;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
       splice_held <= 1'b0;
     end else begin
-      splice_held <= splice_now || (splice_valid && splice_ready);
+      splice_held <= (splice_now && !splice_direct) || (splice_valid && splice_ready);
     end
   end
 
@@ -809,14 +813,22 @@ module voq_llm
     if (splice_valid && splice_ready) begin
       splice_first_held <= splice_first;
       splice_last_held <= splice_last;
+      splice_single <= splice_first == splice_last;
     end
   end
 
+  // Put a dropped chain of one block into the preallocation FIFO, like a freed
+  // block. Inserted onto the free list, such drops at one every second cycle
+  // would starve the pops that refill the FIFO.
+  assign splice_direct = splice_now && splice_single && fifo_soon <= 4'(PREALLOC - 2) && !chain_push;
+  assign splice_insert = splice_now && !splice_direct;
+
   // splices first, then freed blocks that find the FIFO full
   assign push_want = hold_now != '0 && !hold_to_fifo;
-  assign insert_want = splice_now || push_want;
-  assign insert_first = splice_now ? splice_first_held : hold_block[hold_head];
-  assign insert_last = splice_now ? splice_last_held : hold_block[hold_head];
+  assign insert_want = splice_insert || push_want;
+  assign pop_wait = splice_now || push_want;
+  assign insert_first = splice_insert ? splice_first_held : hold_block[hold_head];
+  assign insert_last = splice_insert ? splice_last_held : hold_block[hold_head];
   assign push_done = insert_done && !insert_splice;
 
   // An insert found collision-free late in the cycle takes effect at the
@@ -831,7 +843,7 @@ module voq_llm
 
   always_ff @(posedge clk) begin
     if (insert_go) begin
-      insert_splice <= splice_now;
+      insert_splice <= splice_insert;
       insert_head <= insert_first;
     end
   end
@@ -841,9 +853,9 @@ module voq_llm
   // of that entry arrives late, so it only stops the read and the push.
   assign pop_entry = pop_half ? (pop_port1 ? next_read1[31:16] : next_read0[31:16])
                               : (pop_port1 ? next_read1[15:0] : next_read0[15:0]);
-  assign chain_ok = pop_pending && pop_port1 && port1_free && pop_room && !insert_want;
+  assign chain_ok = pop_pending && pop_port1 && port1_free && pop_room && !pop_wait;
   assign chain = chain_ok && !pop_entry[END_BIT];
-  assign pop1_start = !pop_pending && !insert_want && !insert_done && list_valid && pop_room && port1_free;
+  assign pop1_start = !pop_pending && !pop_wait && !insert_done && list_valid && pop_room && port1_free;
   assign pop1_go = chain || pop1_start;
 
   always_ff @(posedge clk or negedge rst_n_core) begin

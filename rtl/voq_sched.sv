@@ -50,6 +50,7 @@ module voq_sched
   localparam int EGRESS_DEPTH = 4;
   localparam logic signed [DEFICIT_BITS-1:0] FLOOR = -DEFICIT_BITS'(MAX_LENGTH);
   localparam logic signed [DEFICIT_BITS-1:0] ONE_BLOCK = DEFICIT_BITS'(BLOCK_BYTES);
+  localparam logic signed [DEFICIT_BITS-1:0] SHORTEST = DEFICIT_BITS'(MIN_LENGTH);
 
   logic slot_cycle;
   logic read_cycle;
@@ -88,12 +89,16 @@ module voq_sched
   logic                    grant_valid;
   logic [HOP_BITS-1:0]     grant_queue;
   logic                    cand_valid;
+  logic                    cand_load;
 
   // rounds
   logic round;
   logic round_next;
   logic new_round;
   logic round_found;
+  logic round_force;
+  logic credit_waiting;
+  logic run_credit;
 
   // slot decision
   logic                           lock;
@@ -101,6 +106,8 @@ module voq_sched
   logic                           room;
   logic                           run_reachable;
   logic                           sure_credit;
+  logic                           some_credit;
+  logic                           cand_credit;
   logic signed [DEFICIT_BITS-1:0] refreshed;
   logic signed [DEFICIT_BITS-1:0] deficit_now;
   logic [2:0]                     egress_fill;
@@ -152,14 +159,18 @@ module voq_sched
   assign deficit_now = second_taken && second_tag != second_round ? refreshed : second_deficit;
 
   // A one-block frame that starts in this block has no length yet, so it
-  // is charged the most it can take.
+  // is charged the most it can take for sure credit and the least for some.
   assign sure_credit = run_start ? deficit_now > ONE_BLOCK : deficit_now > 0;
+  assign some_credit = run_start ? deficit_now > SHORTEST : deficit_now > 0;
+  assign cand_credit = credit[cand_queue];
 
   assign run_reachable = second_queue <= reach;
   assign room = 3'(egress_fill) + 3'(run_valid) < 3'(EGRESS_DEPTH);
   assign lock = slot_cycle && run_active && !run_end;
+
+  // A run that may still have credit keeps the link from an uncredited candidate.
   assign cont = slot_cycle && run_active && run_end && !run_tail && run_reachable && ring_enable
-                && room && (sure_credit || !cand_valid);
+                && room && (sure_credit || !cand_valid || (some_credit && !cand_credit));
 
   assign slot_next = (lock && room) || cont;
   assign slot_pause = lock && !room;
@@ -173,17 +184,17 @@ module voq_sched
       commit_hit[i] = commit_valid && commit_queue == HOP_BITS'(i);
       take_hit[i] = slot_take && cand_queue == HOP_BITS'(i);
       end_hit[i] = write_back && third_queue == HOP_BITS'(i);
-      grant_hit[i] = read_cycle && grant_valid && grant_queue == HOP_BITS'(i);
-      cand_hit[i] = slot_cycle && cand_valid && cand_queue == HOP_BITS'(i);
+      grant_hit[i] = read_cycle && cand_load && grant_valid && grant_queue == HOP_BITS'(i);
+      cand_hit[i] = cand_valid && cand_queue == HOP_BITS'(i);
     end
   end
 
   assign nonempty_next = (nonempty | commit_hit) & ~(end_hit & {QUEUES{run_empty}});
   assign in_flight_next = (in_flight | take_hit) & ~end_hit;
-  assign credit_next = {QUEUES{new_round}} | (end_hit & {QUEUES{credit_back}}) | (credit & ~end_hit);
+  assign credit_next = {QUEUES{new_round || round_force}} | (end_hit & {QUEUES{credit_back}}) | (credit & ~end_hit);
 
   // The winner leaves the mask at the edge that registers it and stays out
-  // while it is the candidate, before its in-flight flag is set.
+  // while it is the candidate, so a held candidate is never granted twice.
   assign mask_next = nonempty_next & reachable & ~(in_flight & ~end_hit) & ~grant_hit & ~cand_hit;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
@@ -201,7 +212,7 @@ module voq_sched
                              || (write_back && run_empty && third_queue[7:4] == 4'(g));
     assign flight_enable = (slot_take && cand_queue[7:4] == 4'(g))
                            || (write_back && third_queue[7:4] == 4'(g));
-    assign credit_enable = new_round || (write_back && third_queue[7:4] == 4'(g));
+    assign credit_enable = new_round || round_force || (write_back && third_queue[7:4] == 4'(g));
 
     voq_clock_gate u_nonempty_gate (
       .clk       (clk),
@@ -283,14 +294,21 @@ module voq_sched
   // The search over 256 queues is registered, and it skips the cycle in
   // which the credit flags of the round it found are being set.
   assign round_found = |(nonempty & reachable) && !(|(nonempty & reachable & credit)) && !new_round;
-  assign round_next = round ^ new_round;
+  assign round_next = round ^ (new_round || round_force);
+
+  // Open the round at the edge of an uncredited take when no other queue
+  // holds credit. Charged to the old round, the frame of a queue already at
+  // the floor would cost it nothing.
+  assign credit_waiting = |group_credit_valid;
+  assign run_credit = run_active && (second_round != round || some_credit);
+  assign round_force = slot_take && !cand_credit && !credit_waiting && !run_credit;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
       new_round <= 1'b0;
       round <= 1'b0;
     end else begin
-      new_round <= round_found;
+      new_round <= round_found && !round_force;
       round <= round_next;
     end
   end
@@ -330,12 +348,17 @@ module voq_sched
   assign grant_group = top_credit_valid ? top_credit_index : top_index;
   assign grant_queue = {grant_group, first_index[grant_group]};
 
+  // Hold a candidate that is not taken. Reloaded every slot, the candidate
+  // alternates with the slot parity, and a queue offered only in the other
+  // parity starves behind runs of an even number of slots.
+  assign cand_load = !cand_valid || take_valid || (top_credit_valid && !cand_credit) || cand_queue > reach;
+
   // load the candidate at the edge that starts a slot cycle
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
       cand_valid <= 1'b0;
       cand_queue <= '0;
-    end else if (read_cycle) begin
+    end else if (read_cycle && cand_load) begin
       cand_valid <= grant_valid;
       cand_queue <= grant_queue;
     end
@@ -365,7 +388,7 @@ module voq_sched
   always_ff @(posedge clk) begin
     if (slot_take) begin
       take_queue <= cand_queue;
-      take_round <= round;
+      take_round <= round_next;
     end
   end
 
