@@ -1927,9 +1927,17 @@ module voq_tb;
       station_length[12] = 9216;
       station_length[13] = 1500;
       gen_backlog = 5;
+
+      // Byte shares are only equal between queues that stay backlogged, and
+      // a queue of 64-byte frames needs about 144 of them per quantum, so
+      // fill the queues with ringlet 0's picks stopped first.
+      station_target[11] = 96;
+      csr_write(12'h001, 32'h2);
       gen_on = 1;
       hops = '{5, 10};
-      wait_cycles(400);
+      wait_cycles(1500);
+      csr_write(12'h001, 32'h3);
+      wait_cycles(300);
       fairness_begin(0, hops);
       keep_backlogged(0, hops, 5000);
       fairness_end(0);
