@@ -3,7 +3,7 @@
 package voq_pkg;
 
   // sizing
-  localparam int CHOKE_POINTS = 15;
+  localparam int CHOKE_POINTS = 14;
   localparam int CHOKE_BITS = 4;
 
   // block pool

@@ -50,3 +50,27 @@ of 35 and 43 logic levels.
 
 What was not checked here: the netlists at values other than 12 and 15 were
 not placed, and no bench ran on them.
+
+Second count after the scheduler and intake fixes
+-------------------------------------------------
+
+The fixes of r04 (held candidate, splice FIFO) added about 1,050 cells. Two
+more synthesis runs of the RTL at commit ac7a152 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CHOKE_POINTS``
+     - All cells
+     - Logic cells
+     - Registers
+   * - 14 (chosen)
+     - 38,108
+     - 37,872
+     - 6,808
+   * - 15
+     - 39,062
+     - 38,848
+     - 6,942
+
+The package now sets 14, which comes nearest 38,000 (108 over).
