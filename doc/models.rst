@@ -1,0 +1,452 @@
+============================
+Protocol and pipeline models
+============================
+
+The block owns every chain of the external buffer. A block passes from the
+pool to the client, to a queue, to the transmitter and back, and the
+linked-list manager reads queue state in one cycle and writes it several
+cycles later. Two Murphi models check this: a message model of the block
+ownership protocol (``model/ownership.m``) and a cycle-by-cycle model of
+the linked-list pipeline (``model/pipeline.m``). Both are checked with
+Rumur, an explicit-state model checker. Neither finds a fault in the design
+as specified. Each model also carries a set of planted faults, and every one
+of them is caught, so each check is known to fail when the rule behind it is
+broken.
+
+The models were written at the same time as the link manager's RTL, not
+before it. The first pipeline model followed the architecture plan. Once the
+pick pipeline was specified in "Pick pipeline and port schedule", the model
+was rewritten to that document, which the RTL follows, and checked again.
+
+
+Running the models
+==================
+
+You need the Debian package ``rumur`` and GCC. ``make model`` generates the
+verifier of each model, compiles it with ``gcc -O2 -mcx16`` and runs it with
+4 threads. The target fails when a verifier reports an error, when it finds
+a deadlock or a stall, or when it runs longer than 300 seconds. The logs are
+in ``build/model``. The make fragment is ``model/model.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``make model``
+     - Checks both models. A log is kept only when its model passes.
+   * - ``make model-faults``
+     - Builds each planted fault (constant ``FAULT`` set to its number) and
+       requires every one to fail. Prints the error each one raises.
+   * - ``make model-install``
+     - Installs the package ``rumur`` with ``apt-get``.
+   * - ``make model-clean``
+     - Removes ``build/model``.
+
+``make model`` runs outside CI, because the two models take about five
+minutes together.
+
+
+Message model
+=============
+
+The message model has three agents that share the core reset: the client,
+the block and the transmitter. They exchange allocate requests and
+responses, descriptors, egress commands and frees over one-entry channels,
+and a message that its receiver does not expect is an error. The client
+receives a response only while it waits for one, and the transmitter takes
+a frame start only between frames and a continuation only inside one.
+
+The block holds the preallocation FIFO, the free list, the never-used
+counter, one descriptor FIFO entry per ringlet, the queues with head, tail
+and next-block entries carrying the frame block counts, and the frame lock
+of each ringlet. The intake applies the checks of "VOQ add-queue scheduler
+interface" in their order: block range, length, station and block limit.
+A dropped chain is put on the free list in one insert. A free goes into the
+FIFO when it has room, and onto the free list otherwise. The refill moves
+the head of the free list into the FIFO. An allocation takes the FIFO head,
+or the next never-used block when the FIFO and the free list are empty, and
+waits for the refill otherwise.
+
+.. list-table:: Size of the message model
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Model
+     - Block
+   * - Blocks
+     - 4
+     - 1,024
+   * - Preallocation FIFO
+     - 2
+     - 8
+   * - Blocks per frame
+     - 1 or 2
+     - 1 to 36
+   * - Stations
+     - 4 (one invalid)
+     - 256
+   * - Queues
+     - 2 on ringlet 0, 1 on ringlet 1
+     - 256 per ringlet
+   * - Block limits
+     - 3 and 2
+     - registers
+   * - Descriptor FIFO
+     - 1 per ringlet
+     - 4 per ringlet
+   * - Core resets
+     - 1 per trace
+     - any
+
+The checks are these:
+
+* Ownership. Every handed-out block appears exactly once in the FIFO, the
+  free list, the client's frame, a channel, a descriptor FIFO, a queue or
+  the transmitter's hands, and its recorded owner matches. A block above
+  the counter appears nowhere. No two chains share a block.
+* Data. Each block carries the frame it was allocated for and its position.
+  The transmitter checks that every frame leaves whole, in order, with the
+  end flag on its last block, and never interleaved with another frame on
+  its ringlet.
+* Order. Frames leave each queue in the order their descriptors were
+  accepted.
+* Held blocks. The held count of each ringlet equals its queued blocks.
+* Deadlock. Rumur reports a state from which no rule makes progress, and a
+  liveness property requires that every block can return to the pool from
+  every state. The core reset is limited to one per trace, so that it cannot
+  hide a deadlock.
+
+
+Pipeline model
+==============
+
+The pipeline model follows "Pick pipeline and port schedule" cycle by cycle.
+One step is one clock edge. The state holds every register of the link
+manager and the two schedulers that the document names, and the port 1 read
+data of each macro for the one cycle in which they are valid.
+
+It contains both ringlets with their phases, the head tables, ``u_next`` and
+``u_length`` with entries b and b + 2 sharing a word (b and b + 512 in the
+block), the nonempty and in-flight flags, the eligibility mask and the
+candidate register with a candidate that waits, the slot decision (lock,
+pause, continue, take, idle),
+the read-cycle and slot-cycle stages of each run, the writeback once a run
+ends, the descriptor buffers, the enqueue read and write with its commit
+register, the forwarding of the meeting points, the word collision holds,
+the allocation and its link queue, the hold FIFO, the preallocation FIFO,
+the stack free list with its end bits, inserts, a dropped single block
+going straight into the preallocation FIFO, pops through port 1 with
+chaining, and pops through port 0.
+
+The inputs are free in every cycle: which masked queue the arbiter offers,
+whether the candidate register keeps a candidate that waits or loads a new
+one, whether the egress FIFO has room, and whether a finished frame may
+continue its run. In the block, credit and reach decide the last two
+choices. The client builds one frame at a time and sends
+it as soon as it can, to a queue of its choice or to the intake's drop. The
+transmitter returns each block in the order it read them, as soon as the
+hold FIFO takes it.
+
+.. list-table:: Size of the pipeline model
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Model
+     - Block
+   * - Blocks
+     - 4 (2 words per table)
+     - 1,024
+   * - Queues
+     - 2 on ringlet 0, 1 on ringlet 1
+     - 256 per ringlet
+   * - Blocks per frame
+     - 1 or 2 on queue 0, 1 elsewhere
+     - 1 to 36
+   * - Descriptor buffer
+     - 2 on ringlet 0, 1 on ringlet 1
+     - 2 per ringlet
+   * - Preallocation FIFO
+     - 3 (thresholds 2 and 1)
+     - 8 (thresholds 7 and 6)
+   * - Hold FIFO, link queue
+     - 1, 1
+     - 3, 4
+
+The checks are these:
+
+* No macro word is read and written in one cycle, on the head tables,
+  ``u_next`` and ``u_length``, for every read source (pick read, forwarded
+  head word, run pointer, pop start, chained pop).
+* Ownership and data, as in the message model, plus an explicit error when a
+  block is read for a pick while it is not queued, when an empty queue is
+  taken, when a run loses its next block, or when a writeback would write a
+  head it does not have.
+* Queue structure. For a queue with nothing in flight, the nonempty flag
+  matches its blocks, and the head word walks from a frame start through the
+  next-block entries to the tail over exactly those blocks.
+* The free list walks from its head to the end bit over exactly its blocks,
+  and the preallocation FIFO holds exactly its blocks.
+* Deadlock and lost blocks. Because the clock always ticks, the model checks
+  progress instead of a state with no move. From every state it may start to
+  drain: the client finishes and sends its frame, every slot has room and
+  may continue, and blocks are returned at once. While draining, a block
+  must change hands at least once every 16 cycles until every block is back
+  in the pool.
+
+Each read of a word keeps only the entry that its reader selects, and the
+entries of a block that has left its list are cleared in the model. A later
+read of such an entry is reported as a read of an undefined value, which
+catches a stale pointer.
+
+
+Results
+=======
+
+The figures come from ``make model`` on the development machine with 4
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 14 28
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - ``ownership``
+     - 5,779,506
+     - 25,657,209
+     - 120
+     - No error, liveness proved
+   * - ``pipeline``
+     - 4,505,200
+     - 18,602,890
+     - 159
+     - No error, every drain completes
+
+The cover points of each model report how often the cases of interest
+occur, so that a cut-down that loses one of them shows up as a cover that is
+not hit. All are hit, among them a held enqueue, a chained pop, a pop
+through port 0, a dropped block going straight into the FIFO, a candidate
+that waits and one that is replaced, a paused locked run, a continued run,
+a take in the cycle in which another run writes back, both forwarding
+directions of the head table, and the patch of a run by a commit.
+
+
+What the writer had to decide
+=============================
+
+The specification leaves these points open, and the models take them as
+follows. Each is consistent with "VOQ add-queue scheduler interface" and
+"Pick pipeline and port schedule".
+
+* The free list is a stack whose insert writes only the last entry of the
+  chain, with the old head and the end bit. A dropped chain of unknown
+  length (a length outside 64 to 9,216 bytes) therefore needs no count.
+* The block trusts block numbers below the handed-out count. A double free,
+  or a descriptor that names blocks of another frame, cannot be detected and
+  corrupts the chains. Only numbers of 1,024 or more, or at or above the
+  count, are dropped.
+* A descriptor dropped for a block number out of range leaves its chain
+  with the client until the next core reset.
+* The transmitter may return blocks in any order in the message model, and
+  in read order in the pipeline model.
+* A descriptor in a descriptor FIFO counts as queued, for ownership and for
+  the held count.
+* An allocation is promised and served in one cycle in the pipeline model.
+  The block promises it two edges ahead, and the case in which an insert
+  reaches the free list between the promise and the allocation (which then
+  takes a never-used block) is not explored.
+
+
+What the models leave out
+=========================
+
+The pipeline model was cut down to finish within five minutes. Ringlet 1
+has one queue, a one-entry descriptor buffer, one-block frames and an egress
+that never stalls, and only queue 0 takes two-block frames. The client
+sends each frame as soon as it can, and takes a new drop only while the
+splice register is empty. A configuration with the full descriptor buffer
+and two-block frames on ringlet 1 did not finish within five minutes. Both
+models leave out:
+
+* the deficits, round tags, credit flags, reach limits and ring enables,
+  which appear only as the free choices of the slot inputs, and ``u_occ``,
+* the egress FIFO, whose level appears only as the free choice of room,
+* the station table, the meters and the register port,
+* the sweep and the core reset in the pipeline model,
+* in the message model, a dropped single block going straight into the
+  preallocation FIFO (it is inserted like a longer chain, which changes no
+  owner), and the intake's splice FIFO,
+* frames of more than two blocks, and queues, FIFOs and counters at full
+  size,
+* the bit layout of the entries. The end bit of a free-list entry is bit 15,
+  which is also bit 5 of the block count of a frame start (counts 32 to 36).
+  This is safe because an entry written by an enqueue link is never read as
+  a free-list entry: free-list entries are written by inserts, and the inner
+  entries of a dropped chain by allocation links with count 0. The models
+  keep the two fields apart.
+
+The link manager also compares the address of a chained pop that its end bit
+stops, so an enqueue or an insert can wait on an address that is not read.
+That costs a slot and nothing else. The model compares only reads that take
+place.
+
+
+Planted faults
+==============
+
+``make model-faults`` builds each fault and requires it to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 42 38
+
+   * - Model
+     - Fault
+     - Change
+     - Failure
+   * - ownership
+     - 1
+     - A free into a full preallocation FIFO overwrites its newest entry
+     - "one owner per block", 7,135 states
+   * - ownership
+     - 2
+     - The core reset does not reach the transmitter
+     - "one owner per block", 134 states
+   * - pipeline
+     - 1
+     - The mask keeps the candidate and the queue loaded as candidate
+     - "block picked twice or never queued", 66 states
+   * - pipeline
+     - 2
+     - The mask takes a continuing run's queue back
+     - "pick of an empty queue", 5,968 states
+   * - pipeline
+     - 3
+     - No enqueue hold on a shared word
+     - "link word read and written in one cycle", 640 states
+   * - pipeline
+     - 4
+     - The writeback does not clear the in-flight flag
+     - "no block moved while draining", 2,359,916 states
+   * - pipeline
+     - 5
+     - The writeback does not take the tail of a commit
+     - "idle queues match their blocks", 1,081 states
+   * - pipeline
+     - 6
+     - The writeback does not take the next pointer of a commit
+     - "queue head lost at the writeback", 370 states
+   * - pipeline
+     - 7
+     - The pick reads the head word that an enqueue writes
+     - "head word read and written in one cycle", 217 states
+
+The state counts are those of one 4-thread run. Such a run stops at the
+first error that a thread finds, so the counts change a little from run to
+run.
+
+
+Counterexamples and bench runs
+==============================
+
+Each planted fault gives a counterexample, and each counterexample is the
+case that the corresponding rule of the specification handles. The traces
+below are the shortest ones (single-threaded runs). Cycle T is the slot
+cycle in which the pick is taken, as in "Pick pipeline and port schedule".
+Queue A and queue B are two hop counts of ringlet 0, and queue C is a hop
+count of ringlet 1. The bench cannot place a transfer on an internal cycle,
+so each bench run sweeps the offset of its second event over a window of
+cycles and checks the result at the ports. Every run ends with the pool
+check: stop the traffic, return every block, then allocate until
+``alloc_req_ready`` stays low, and check that exactly 1,024 distinct blocks
+come out and that HELD0 and HELD1 read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Case
+     - Event sequence in the model
+     - Bench run
+   * - Enqueue behind the last block (pipeline fault 6)
+     - Queue A holds one one-block frame F. A is taken in cycle T. The
+       enqueue of a one-block frame G to A reads A's head word in cycle
+       T + 1, the cycle of F's link read. In cycle T + 2 the slot sees F as
+       the tail and ends the run, and G's enqueue writes A's tail and F's
+       next entry. G commits at edge T + 3. The writeback in cycle T + 3
+       must take G as the head and tail from the registered commit.
+     - ``+test=meet``: with picks enabled and one frame in a hop, send a
+       second frame to the same station at each offset from 0 to 16 cycles
+       after the first descriptor. Both frames leave once, in order, and
+       a third frame to the hop leaves too.
+   * - Commit during the writeback (pipeline fault 5)
+     - Queue A holds one-block frames F1, F2 and F3, and F4 waits in the
+       descriptor buffer. A is taken in cycle T. In cycle T + 2 the egress
+       FIFO has no room, so the run ends after F1, and F4's enqueue writes
+       A's tail. The writeback in cycle T + 3 must store F4 as A's tail.
+     - ``+test=meet``: four one-block frames to one hop, with
+       ``r0_egr_ready`` low for 1 to 4 cycles starting at each offset from
+       0 to 12 cycles after the first egress command. All four frames leave
+       once, in order.
+   * - Pick meets an enqueue (pipeline fault 7)
+     - Queue A holds F1 and F2, and F3 to A waits. A is the candidate of
+       cycle T, in which F3's enqueue writes A's tail. The pick must not
+       read the head word and takes the enqueue's word instead.
+     - ``+test=meet``: a hop with two frames and ``r0_egr_ready`` low, then
+       a third frame to the hop at each offset from 0 to 8 cycles around the
+       cycle that raises ready. All frames leave once, in order.
+   * - Shared word on the other ringlet (pipeline fault 3)
+     - Queue A holds frames on blocks 0 and 1. A is taken in cycle T, and
+       its link read of block 0 is in cycle T + 1. A frame on block 2 (in
+       the block, block 512) is enqueued to queue C on ringlet 1, reading in
+       cycle T and writing its length in cycle T + 1, the same word. The
+       enqueue must be held one slot.
+     - ``+test=frames`` (blocks b and b + 512 in different queues), with
+       the second descriptor swept over offsets 0 to 16 cycles. The wrapper
+       assertion never fires and both frames leave once.
+   * - Candidate in the mask (pipeline fault 1, DR-2)
+     - Queue A holds four one-block frames. A is taken in cycle T. The slot
+       of cycle T + 2 has room but the run may not continue (no credit), so
+       the slot takes its candidate, which must not be A. A must stay out of
+       the mask from the edge that loads it as candidate.
+     - ``+test=lone`` and ``+test=frames``, with two hops of one ringlet
+       holding several frames each. Every block leaves once, and
+       ``repick_cycles`` stays at most 6.
+   * - Continuing run in the mask (pipeline fault 2, DR-3)
+     - Queues A and B each hold two one-block frames. A is taken in cycle T
+       and continues in cycle T + 2. A must stay out of the mask until the
+       run's writeback, or it is taken again while its run holds its head.
+     - ``+test=frames`` with two frames per hop and credit left, checking
+       every block once.
+   * - In-flight flag left set (pipeline fault 4)
+     - A run's writeback leaves the queue in flight, so the queue is never
+       taken again and the drain stops with its blocks queued.
+     - Covered by the pool check at the end of every run.
+   * - Free into a full FIFO (ownership fault 1)
+     - A two-block frame is dropped at the intake and put on the free list.
+       A one-block frame on another block is enqueued and picked, the
+       refill moves both free-list blocks into the two-entry FIFO, and the
+       transmitter frees the picked block while the FIFO is full. The free
+       must go onto the free list.
+     - ``+test=errors``: drop a 12-block frame at the intake (invalid
+       station) and wait for the refill. While the free list still holds
+       blocks, send, pick and free three one-block frames, so that a free
+       finds the FIFO full, and run the pool check.
+   * - Reset not shared (ownership fault 2)
+     - A block is allocated, queued, picked and sent, and the core reset
+       comes while the transmitter holds it. A block held outside the core
+       reset is counted as never used while it is still held, so it gets a
+       second owner once the counter hands it out again.
+     - ``+test=core_reset``: the bench resets its transmitter with the
+       core. A free of a block held before the reset is counted in
+       FREE_BAD while the counter is below it.
+
+The pool check also covers every run that the design review lists for the
+pipeline model.
