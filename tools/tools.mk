@@ -51,3 +51,11 @@ EQUIV_SYNTH_CMD = $(EQUIV_CMD) --work $(EQUIV_DIR)/synth --netlist $(SYNTH_NETLI
 # A netlist with the scan chains stitched is checked as $(call equiv_scan_cmd,NETLIST), with scan_en held
 # at 0 and scan_out taken off both sides.
 equiv_scan_cmd = $(EQUIV_CMD) --scan --work $(EQUIV_DIR)/scan --netlist $(1) $(RTL_FILES)
+
+# Fail early when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool not found"; exit 1; }; \
+	  echo "tools-check: $$tool found"; \
+	done
