@@ -2,7 +2,7 @@ r05: bench, coverage and mutants after the scheduler and intake fixes
 =====================================================================
 
 Run: ``signoff run signoff/voq.toml --only lock,design,bench,coverage,mutants
--j 8`` at commit b81e5a0 (``CHOKE_POINTS`` 14), 8 minutes.
+-j 8`` at commit cde1376 (``CHOKE_POINTS`` 14), 8 minutes.
 
 .. list-table::
    :header-rows: 1
