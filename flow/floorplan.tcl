@@ -11,16 +11,37 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.46
 set row_height 2.72
 
-# Measure the netlist
+# Measure the netlist as it will stand after the scan swap
+source [file join [file dirname [info script]] scan.tcl]
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set twin [scan_twin $db $master]
+  if {$twin ne ""} {
+    set master $twin
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Share of the rows that the taps take
+#
+# tapcell puts a tap every twice the tap distance in each row, offset by half
+# that in alternate rows, so the taps cover a fixed share of the free rows.
+set tap_master [$db findMaster $tap_cell]
+set tap_share [expr {[$tap_master getWidth] / double($dbu) / (2 * $tap_distance)}]
+set macro_rows_lost 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_rows_lost [expr {$macro_rows_lost + ([$master getWidth] / double($dbu) + 2 * $macro_halo) \
+      * ([$master getHeight] / double($dbu) + 2 * $macro_halo)}]
   }
 }
 
@@ -36,7 +57,8 @@ set margin_y [expr {4 * $row_height}]
 if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
   lassign $::env(FLOORPLAN_OUTLINE) die_width die_height
 } else {
-  set target [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
+  set utilization [expr {$core_utilization / 100.0}]
+  set target [expr {($cell_area + $macro_area - $tap_share * $macro_rows_lost) / ($utilization - $tap_share)}]
   set b [expr {3 * $margin_y + 2 * $margin_x}]
   set c [expr {4 * $margin_x * $margin_y - $target}]
   set die_height [expr {($b + sqrt($b * $b - 4 * 1.125 * $c)) / (2 * 1.125)}]
@@ -79,8 +101,10 @@ set l_area [expr {$core_width * $core_height - ($x1 - $xn) * ($y1 - $yn)}]
 puts [format "Outline: die %.2f x %.2f um, notch above y = %.2f and east of x = %.2f" \
   $die_x1 $die_y1 $die_yn $die_xn]
 puts [format "Outline: core %.2f x %.2f um, L area %.3f mm2" $core_width $core_height [expr {$l_area / 1e6}]]
-puts [format "Outline: cells %.3f mm2, macros %.3f mm2, %.1f%% of the L" \
-  [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+set tap_area [expr {$tap_share * ($l_area - $macro_rows_lost)}]
+puts [format "Outline: cells with scan flops %.3f mm2, taps about %.3f mm2, macros %.3f mm2, %.1f%% of the L" \
+  [expr {$cell_area / 1e6}] [expr {$tap_area / 1e6}] [expr {$macro_area / 1e6}] \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $l_area}]]
 
 # Find the macros by master and instance path
 proc find_macro {master_pattern path} {
