@@ -170,7 +170,7 @@ module voq_llm
   logic                   alloc_pin_valid;
   logic                   alloc_pin_link;
   logic [BLOCK_BITS-1:0]  alloc_pin_prev;
-  logic                   alloc_pin_range;
+  logic [14:BLOCK_BITS]   alloc_pin_high;
   logic                   alloc_offered;
   logic                   alloc_now;
   logic                   alloc_from_fifo;
@@ -197,7 +197,7 @@ module voq_llm
   // free
   logic                   free_pin_valid;
   logic [BLOCK_BITS-1:0]  free_pin_block;
-  logic                   free_pin_range;
+  logic [15:BLOCK_BITS]   free_pin_high;
   logic                   free_offered;
   logic                   free_now;
   logic                   free_good;
@@ -628,13 +628,13 @@ module voq_llm
   always_ff @(posedge clk) begin
     alloc_pin_link <= alloc_req_data[15];
     alloc_pin_prev <= alloc_req_data[BLOCK_BITS-1:0];
-    alloc_pin_range <= |alloc_req_data[14:BLOCK_BITS];
+    alloc_pin_high <= alloc_req_data[14:BLOCK_BITS];
   end
 
   assign alloc_now = alloc_pin_valid && alloc_offered;
   assign alloc_from_fifo = fifo_fill != '0;
   assign alloc_block = alloc_from_fifo ? fifo[fifo_read] : handed_out[BLOCK_BITS-1:0];
-  assign alloc_link_bad = alloc_pin_link && (alloc_pin_range || COUNT_BITS'(alloc_pin_prev) >= handed_out);
+  assign alloc_link_bad = alloc_pin_link && (|alloc_pin_high || COUNT_BITS'(alloc_pin_prev) >= handed_out);
   assign alloc_link_push = alloc_now && alloc_pin_link && !alloc_link_bad;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
@@ -719,11 +719,11 @@ module voq_llm
 
   always_ff @(posedge clk) begin
     free_pin_block <= free_data[BLOCK_BITS-1:0];
-    free_pin_range <= |free_data[15:BLOCK_BITS];
+    free_pin_high <= free_data[15:BLOCK_BITS];
   end
 
   assign free_now = free_pin_valid && free_offered;
-  assign free_good = free_now && !free_pin_range && COUNT_BITS'(free_pin_block) < handed_out;
+  assign free_good = free_now && !(|free_pin_high) && COUNT_BITS'(free_pin_block) < handed_out;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin

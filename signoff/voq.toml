@@ -59,3 +59,10 @@ name = "csr_*"
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# The kit's SRAM views limit the transition at address and mask pins to
+# 0.04 ns, which no cell of the kit can drive; the constraints hold these
+# pins to the design's own transition limit instead.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM views' 0.04 ns pin transition limit is below what any kit cell drives"
