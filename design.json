@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=frames",
       "+test=lone",
+      "+test=meet",
       "+test=choke",
       "+test=rate",
       "+test=unreachable",

@@ -116,6 +116,9 @@ package voq_ref_pkg;
     int last_override;
     logic [21:0] reserved;
 
+    // cycles after the previous descriptor transfer, or -1 for the bench's gap
+    int spacing;
+
     // destination taken at the intake
     int fate;
     int ring;
@@ -124,6 +127,7 @@ package voq_ref_pkg;
     int alt_ring;
     int alt_hop;
     longint accepted;
+    longint sent;
 
     function new(int id, int station, int length);
       this.id = id;
@@ -138,6 +142,7 @@ package voq_ref_pkg;
       parity_ring = -1;
       last_override = -1;
       reserved = '0;
+      spacing = -1;
       fate = -1;
       ring = -1;
       hop = -1;
@@ -145,6 +150,7 @@ package voq_ref_pkg;
       alt_ring = -1;
       alt_hop = -1;
       accepted = -1;
+      sent = -1;
     endfunction
 
     function bit built();
@@ -687,6 +693,7 @@ package voq_ref_pkg;
           settle(f, r, hop);
         end
         void'(fifo[r][hop].item.pop_front());
+        f.sent = cycle;
         count(r == 0 ? CNT_FRAMES0 : CNT_FRAMES1);
         sent_frames[r]++;
         lock[r] = f;

@@ -19,6 +19,17 @@ module voq_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int SWEEP_SLACK = 64;
   localparam int CHOKE_BOUND = 9;
+  localparam int REPICK_TARGET = 6;
+
+  // A descriptor transferred at edge D has its station entry registered at
+  // D + 2, since the station table is not a half-cycle SRAM path. It is
+  // checked into the descriptor FIFO at D + 3 and reaches the link manager
+  // at D + 4, and its enqueue commits by D + 7. Commits fall on the edges
+  // that start read cycles, as does edge 3 of a pick, when its command
+  // reaches the egress register. A frame transferred this many cycles or
+  // more before that command is therefore in the queue at the pick's
+  // writeback.
+  localparam int REPICK_LEAD = 6;
 
   // traffic patterns
   localparam int PAT_ALTERNATE = 0;
@@ -174,6 +185,7 @@ module voq_tb;
   int desc_gap;
   longint last_desc_cycle;
   bit desc_busy;
+  bit desc_hold;
   voq_frame desc_frame;
   logic [63:0] desc_word;
   bit alloc_busy;
@@ -202,6 +214,7 @@ module voq_tb;
   logic [15:0] free_word;
   bit free_enable;
   longint both_transfers;
+  int stale_blocks[$];
 
   // egress monitor
   bit egr_wait[2];
@@ -454,6 +467,7 @@ module voq_tb;
     desc_busy = 0;
     alloc_busy = 0;
     free_busy = 0;
+    stale_blocks = free_block;
     free_block.delete();
     free_due.delete();
     last_due = 0;
@@ -692,6 +706,7 @@ module voq_tb;
     int fate;
     int ring;
     int ready_index;
+    int gap;
     ready_index = -1;
     for (int i = 0; i < plan.size() && i < BUILD_WINDOW; i++) begin
       if (plan[i].built()) begin
@@ -702,7 +717,11 @@ module voq_tb;
         break;
       end
     end
-    if (!desc_busy && ready_index >= 0 && cycle - last_desc_cycle >= desc_gap) begin
+    gap = desc_gap;
+    if (ready_index >= 0 && plan[ready_index].spacing >= 0) begin
+      gap = plan[ready_index].spacing;
+    end
+    if (!desc_busy && !desc_hold && ready_index >= 0 && cycle - last_desc_cycle >= gap) begin
       f = plan[ready_index];
       plan.delete(ready_index);
       if (f.parity_ring >= 0) begin
@@ -1490,42 +1509,97 @@ module voq_tb;
       end
     endtask
 
-    // allocate every block left in the pool, prove it empty, then free them all
-    task pool_sweep();
-      int expected;
+    // allocate blocks straight into the client's hands, in sweep_blocks
+    task grab_blocks(int count);
       int waited;
-      logic [31:0] value;
-      wait_idle(20000);
-      expected = model.pool_count;
-      note($sformatf("pool sweep of %0d blocks", expected));
       sweep_blocks.delete();
       sweep_requested = 0;
-      sweep_target = expected;
+      sweep_target = count;
       sweep_probe = 0;
       sweep_mode = 1;
       waited = 0;
-      while (sweep_blocks.size() < expected) begin
+      while (sweep_blocks.size() < count) begin
         @(posedge clk);
         waited++;
         if (waited > 4 * BLOCKS + 1000) begin
-          fail(cycle, $sformatf("pool sweep got %0d of %0d blocks", sweep_blocks.size(), expected));
+          fail(cycle, $sformatf("allocation got %0d of %0d blocks", sweep_blocks.size(), count));
           finish_run();
         end
       end
+    endtask
+
+    // hand unused blocks back through the free port
+    task return_blocks(int blocks[$]);
+      foreach (blocks[i]) begin
+        model.owner[blocks[i]] = OWN_TRANSMIT;
+        free_block.push_back(blocks[i]);
+        free_due.push_back(cycle);
+      end
+    endtask
+
+    // allocate every block left in the pool, prove it empty, then free them all
+    task pool_sweep();
+      int expected;
+      wait_idle(20000);
+      expected = model.pool_count;
+      note($sformatf("pool sweep of %0d blocks", expected));
+      grab_blocks(expected);
       sweep_probe = 1;
       wait_cycles(40);
       sweep_probe = 0;
       wait_cycles(4);
       check(model.pool_count == 0, "pool not empty after the sweep");
       csr_expect(12'h003);
-      foreach (sweep_blocks[i]) begin
-        model.owner[sweep_blocks[i]] = OWN_TRANSMIT;
-        free_block.push_back(sweep_blocks[i]);
-        free_due.push_back(cycle);
-      end
+      return_blocks(sweep_blocks);
       sweep_blocks.delete();
       sweep_mode = 0;
       wait_idle(4 * BLOCKS + 1000);
+    endtask
+
+    // build every planned frame with its descriptor held back, and leave
+    // desc_hold set for the caller to release
+    task build_plan();
+      int waited;
+      bit built;
+      desc_hold = 1;
+      waited = 0;
+      built = 0;
+      while (!built) begin
+        built = 1;
+        foreach (plan[i]) begin
+          built &= plan[i].built();
+        end
+        if (!built) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 2000) begin
+            fail(cycle, "client could not build its planned frames");
+            finish_run();
+          end
+        end
+      end
+    endtask
+
+    function voq_frame block_frame(int station, int block);
+      voq_frame f;
+      f = frame(station, rng.range(MIN_LENGTH, BLOCK_BYTES));
+      f.blocks.push_back(block);
+      return f;
+    endfunction
+
+    // two one-block frames to one station, the second transferred spacing
+    // cycles after the first
+    task send_pair(int station, int spacing, output voq_frame first, output voq_frame second);
+      first = frame(station, rng.range(MIN_LENGTH, BLOCK_BYTES));
+      second = frame(station, rng.range(MIN_LENGTH, BLOCK_BYTES));
+      second.spacing = spacing;
+      plan.push_back(first);
+      plan.push_back(second);
+      build_plan();
+      wait_cycles(rng.range(0, 1));
+      desc_hold = 0;
+      wait_plan(500);
+      wait_idle(2000);
     endtask
 
     task final_checks();
@@ -1563,6 +1637,41 @@ module voq_tb;
         ready_percent[r] = 100;
       end
     endfunction
+
+    function void check_order(voq_frame frames[$]);
+      foreach (frames[i]) begin
+        check(frames[i].sent >= 0, $sformatf("frame %0d never left", frames[i].id));
+        if (i > 0) begin
+          check(frames[i].sent > frames[i - 1].sent, $sformatf("frame %0d left before frame %0d of the same queue", frames[i].id, frames[i - 1].id));
+        end
+      end
+    endfunction
+
+    // Two hops of one ringlet each get a frame that spends nearly a whole
+    // quantum and then one-block frames, so that runs end for lack of credit
+    // while the other hop waits as the candidate.
+    task credit_turns(int r, int station_a, int station_b, int rounds);
+      int stations[2];
+      stations = '{station_a, station_b};
+      client_cap = 128;
+      for (int round = 0; round < rounds; round++) begin
+        csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+        foreach (stations[i]) begin
+          send_frame(stations[i], MAX_LENGTH - rng.range(100, 250));
+        end
+        for (int k = 0; k < 4; k++) begin
+          foreach (stations[i]) begin
+            send_frame(stations[i], rng.range(MIN_LENGTH, 150));
+          end
+        end
+        build_plan();
+        desc_hold = 0;
+        wait_plan(4000);
+        wait_cycles(20);
+        csr_write(12'h001, 32'h3);
+        wait_idle(4000);
+      end
+    endtask
 
     // ---------------------------------------------------------------------
     // Runs
@@ -1640,10 +1749,95 @@ module voq_tb;
       final_checks();
     endtask
 
+    // Each case picks block b on one ringlet while the other ringlet
+    // enqueues a frame on the other block of b's link-table word. The client
+    // first takes the whole pool, so that it holds both blocks of every word.
+    task shared_word_sweep();
+      bit in_hand[BLOCKS];
+      int pairs[$];
+      int unused[$];
+      int latency[2][$];
+      int parity[2][$];
+      int base[2][2];
+      int held;
+      int mine;
+      int spare;
+      voq_frame first;
+      voq_frame second;
+      voq_frame third;
+      string line;
+
+      wait_idle(8000);
+      grab_blocks(model.pool_count);
+      sweep_mode = 0;
+      foreach (sweep_blocks[i]) begin
+        in_hand[sweep_blocks[i]] = 1;
+      end
+      for (int b = 0; b < BLOCKS / 2; b++) begin
+        if (in_hand[b] && in_hand[b + BLOCKS / 2]) begin
+          pairs.push_back(b);
+        end
+      end
+      check(pairs.size() >= 68, $sformatf("client holds only %0d pairs of blocks", pairs.size()));
+
+      for (int side = 0; side < 2 && pairs.size() >= 2; side++) begin
+        for (int spacing = 1; spacing <= 17 && pairs.size() >= 2; spacing++) begin
+          mine = pairs.pop_front();
+          spare = pairs.pop_front();
+          if (spacing % 2 == 0) begin
+            mine += BLOCKS / 2;
+          end
+          first = block_frame(side == 0 ? 46 : 48, mine);
+          second = block_frame(side == 0 ? 46 : 48, spare);
+          second.spacing = 1;
+          third = block_frame(side == 0 ? 48 : 46, mine ^ (BLOCKS / 2));
+          third.spacing = spacing;
+          in_hand[mine] = 0;
+          in_hand[spare] = 0;
+          in_hand[mine ^ (BLOCKS / 2)] = 0;
+          plan.push_back(first);
+          plan.push_back(second);
+          plan.push_back(third);
+          wait_plan(500);
+          wait_idle(2000);
+          latency[side].push_back(int'(pick_time[third.blocks[0]] - third.accepted));
+          parity[side].push_back(int'(third.accepted % 2));
+        end
+      end
+      for (int b = 0; b < BLOCKS; b++) begin
+        if (in_hand[b]) begin
+          unused.push_back(b);
+        end
+      end
+      return_blocks(unused);
+      wait_idle(4 * BLOCKS + 1000);
+
+      // A held enqueue shows as one slot more from descriptor to command.
+      held = 0;
+      for (int side = 0; side < 2; side++) begin
+        base[side] = '{1000, 1000};
+        foreach (latency[side][i]) begin
+          if (latency[side][i] < base[side][parity[side][i]]) begin
+            base[side][parity[side][i]] = latency[side][i];
+          end
+        end
+        line = "";
+        foreach (latency[side][i]) begin
+          line = {line, $sformatf(" %0d", latency[side][i])};
+          held += latency[side][i] >= base[side][parity[side][i]] + 2;
+        end
+        note($sformatf("picks on ringlet %0d, enqueue latency by spacing:%s", side, line));
+      end
+      note($sformatf("%0d enqueues waited for a pick of the other entry of their word", held));
+      check(held > 0, "no enqueue waited for a pick of the other entry of its word");
+    endtask
+
     task test_frames();
       int desc_interval[2];
       int pick_interval[2];
       int lengths[6] = '{256, 512, 600, 2048, 9000, 9216};
+      int hops[4];
+      voq_frame frames[$];
 
       phase("map stations");
       map_default();
@@ -1683,6 +1877,29 @@ module voq_tb;
         end
         wait_idle(2000);
       end
+
+      phase("two frames in each of two hops with credit left");
+      for (int round = 0; round < 12; round++) begin
+        case ((round / 2) % 3)
+          0: hops = '{0, 0, 1, 1};
+          1: hops = '{0, 1, 0, 1};
+          default: hops = '{1, 0, 1, 0};
+        endcase
+        frames.delete();
+        foreach (hops[i]) begin
+          frames.push_back(frame(40 + 2 * (round % 2) + hops[i], rng.range(MIN_LENGTH, BLOCK_BYTES)));
+          frames[i].spacing = rng.range(1, 3);
+          plan.push_back(frames[i]);
+        end
+        build_plan();
+        desc_hold = 0;
+        wait_plan(500);
+        wait_idle(2000);
+      end
+
+      phase("two hops, runs ending for lack of credit");
+      credit_turns(1, 42, 43, 2);
+      client_cap = 96;
 
       phase("descriptors paired R0, R0, R1, R1 at one a cycle");
       client_cap = 64;
@@ -1759,6 +1976,11 @@ module voq_tb;
       note($sformatf("%0d picks and enqueues of blocks b and b+512 met within 4 cycles", pair_meets));
       check(pair_meets > 0, "no pick met an enqueue of the other block of its link-table word");
 
+      phase("pick of block b swept against an enqueue of b+512 on the other ringlet");
+      map_station(46, 0, 7);
+      map_station(48, 1, 7);
+      shared_word_sweep();
+
       final_checks();
     endtask
 
@@ -1766,10 +1988,22 @@ module voq_tb;
       int desc_interval[2];
       int pick_interval[2];
       int lengths[4] = '{64, 700, 9216, 256};
+      voq_frame first;
+      voq_frame second;
+      longint start;
+      int gap;
+      int lead;
+      int timely;
+      int returned;
+      int idle_low;
+      int idle_high;
+      string line;
 
       phase("map stations");
       map_station(1, 0, 17);
       map_station(2, 1, 230);
+      map_station(3, 0, 40);
+      map_station(4, 1, 231);
       gen_stations0 = '{1};
       gen_stations1 = '{2};
       measure_repick = 1;
@@ -1816,8 +2050,45 @@ module voq_tb;
         wait_cycles(rng.range(0, 12));
       end
       measure_repick = 0;
-      note($sformatf("%0d same-queue gaps measured", repick_samples));
+      note($sformatf("%0d gaps of a queue that holds its next frame, largest %0d", repick_samples, repick_figure));
+
+      // Only a second frame accepted REPICK_LEAD cycles or more before the
+      // first frame's command is surely in the queue at the first pick's
+      // writeback. Later ones may find the queue idle.
+      phase("second frame of an idle queue swept around the first pick");
+      timely = 0;
+      returned = 0;
+      idle_low = 1000;
+      idle_high = 0;
+      for (int r = 0; r < 2; r++) begin
+        line = "";
+        for (int spacing = 1; spacing <= 18; spacing++) begin
+          send_pair(1 + r, spacing, first, second);
+          start = pick_time[first.blocks[0]];
+          gap = int'(pick_time[second.blocks[0]] - start);
+          lead = int'(start - second.accepted);
+          line = {line, $sformatf(" %0d:%0d", lead, gap)};
+          idle_low = int'(start - first.accepted) < idle_low ? int'(start - first.accepted) : idle_low;
+          idle_high = int'(start - first.accepted) > idle_high ? int'(start - first.accepted) : idle_high;
+          if (lead >= REPICK_LEAD) begin
+            timely++;
+            returned += gap > 2;
+            if (gap > repick_figure) begin
+              repick_figure = gap;
+            end
+          end
+        end
+        note($sformatf("ringlet %0d lead:gap%s", r, line));
+      end
+      note($sformatf("descriptor to command of an idle queue %0d to %0d cycles", idle_low, idle_high));
+      note($sformatf("%0d second frames in time for the writeback, %0d of them picked through the arbiter", timely, returned));
+      check(returned > 0, "no second frame in time for the writeback went back through the arbiter");
       $display("FIGURE repick_cycles %0d", repick_figure);
+      check(repick_figure <= REPICK_TARGET, $sformatf("a queue was picked again %0d cycles after its previous pick", repick_figure));
+
+      phase("two hops of one ringlet, runs ending for lack of credit");
+      credit_turns(0, 1, 3, 2);
+      credit_turns(1, 2, 4, 2);
 
       final_checks();
     endtask
@@ -1986,6 +2257,172 @@ module voq_tb;
         send_choke(1, 0, i, 0, 0);
       end
       wait_choke_sent();
+      final_checks();
+    endtask
+
+    // Hop A of ringlet r (station 1 + 2r) gets three frames back to back and
+    // a fourth spacing cycles later, while egress ready is low and hop B
+    // (station 2 + 2r) has put fill commands into the egress FIFO. A's run
+    // then stops for lack of room, and the fourth enqueue commits around
+    // the run's writeback.
+    task stall_case(int r, int fill, int spacing, output bit full);
+      voq_frame frames[$];
+      longint rise;
+      ready_mode[r] = READY_OFF;
+      for (int i = 0; i < fill; i++) begin
+        send_frame(2 + 2 * r, rng.range(MIN_LENGTH, BLOCK_BYTES));
+      end
+      wait_plan(500);
+      wait_cycles(30);
+      for (int i = 0; i < 4; i++) begin
+        frames.push_back(frame(1 + 2 * r, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        frames[i].spacing = (i == 3) ? spacing : 1;
+        plan.push_back(frames[i]);
+      end
+      build_plan();
+      desc_hold = 0;
+      wait_plan(500);
+      wait_cycles(40);
+      rise = cycle + 2;
+      ready_mode[r] = READY_ON;
+      wait_idle(2000);
+      check_order(frames);
+
+      // The FIFO drains one command a cycle from the rise, so it was full
+      // when A's last frame inside it leaves at the fourth edge.
+      full = frames[3 - fill].sent == rise + 3 && frames[4 - fill].sent > rise + 3;
+    endtask
+
+    // four frames to hop A with ready low for a few cycles behind the first
+    task ready_dip_case(int offset, int low);
+      voq_frame frames[$];
+      longint shown;
+      for (int i = 0; i < 4; i++) begin
+        frames.push_back(frame(1, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        frames[i].spacing = 1;
+        plan.push_back(frames[i]);
+      end
+      build_plan();
+      shown = presented[0];
+      desc_hold = 0;
+      while (presented[0] == shown) begin
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      ready_mode[0] = READY_OFF;
+      wait_cycles(low);
+      ready_mode[0] = READY_ON;
+      wait_idle(2000);
+      check_order(frames);
+    endtask
+
+    // Hop B fills the egress FIFO with ready low and hop A waits as the
+    // candidate with two frames. A third frame to A is transferred offset
+    // cycles from the first edge with ready high, so that its enqueue meets
+    // the take of A.
+    task candidate_case(int r, int offset, output bit waited);
+      voq_frame frames[$];
+      longint rise;
+      ready_mode[r] = READY_OFF;
+      for (int i = 0; i < 4; i++) begin
+        send_frame(2 + 2 * r, rng.range(MIN_LENGTH, BLOCK_BYTES));
+      end
+      wait_plan(500);
+      wait_cycles(30);
+      for (int i = 0; i < 3; i++) begin
+        frames.push_back(frame(1 + 2 * r, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+      end
+      plan.push_back(frames[0]);
+      plan.push_back(frames[1]);
+      wait_plan(500);
+      wait_cycles(20);
+      plan.push_back(frames[2]);
+      build_plan();
+
+      // both take effect at the edge after the next falling edge
+      if (offset < 0) begin
+        desc_hold = 0;
+        wait_cycles(-offset);
+      end
+      rise = cycle + 2;
+      ready_mode[r] = READY_ON;
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        desc_hold = 0;
+      end
+      wait_plan(500);
+      wait_idle(2000);
+      check(frames[2].accepted - rise == offset, $sformatf("third frame transferred %0d cycles from ready, %0d planned", frames[2].accepted - rise, offset));
+      check_order(frames);
+
+      // Taken in the first slot with room, at the rise or one cycle later
+      // by the ringlet's phase, so its command leaves right behind B's four.
+      waited = frames[0].sent - rise == 4 || frames[0].sent - rise == 5;
+    endtask
+
+    task test_meet();
+      voq_frame first;
+      voq_frame second;
+      voq_frame frames[$];
+      int returned;
+      int stops;
+      bit full;
+
+      phase("map stations");
+      map_station(1, 0, 12);
+      map_station(2, 0, 30);
+      map_station(3, 1, 12);
+      map_station(4, 1, 30);
+
+      // A second frame picked 6 cycles after the first committed in the
+      // cycle of the first run's writeback.
+      phase("enqueue behind the last block of a run");
+      returned = 0;
+      for (int r = 0; r < 2; r++) begin
+        for (int gap = 0; gap <= 16; gap++) begin
+          send_pair(1 + 2 * r, gap + 1, first, second);
+          frames = '{first, second, frame(1 + 2 * r, rng.range(MIN_LENGTH, BLOCK_BYTES))};
+          plan.push_back(frames[2]);
+          wait_plan(500);
+          wait_idle(2000);
+          check_order(frames);
+          returned += second.sent - first.sent == REPICK_TARGET;
+        end
+      end
+      note($sformatf("%0d second frames committed in the writeback of the first", returned));
+      check(returned > 0, "no second frame committed in the writeback of the first");
+
+      phase("enqueue committing in the writeback of a run stopped by a full egress FIFO");
+      stops = 0;
+      for (int r = 0; r < 2; r++) begin
+        for (int fill = 2; fill <= 3; fill++) begin
+          for (int spacing = 1; spacing <= 13; spacing++) begin
+            stall_case(r, fill, spacing, full);
+            stops += full;
+          end
+        end
+      end
+      note($sformatf("%0d of 52 runs of hop A stopped with the egress FIFO full", stops));
+      check(stops == 52, "a run of hop A did not fill the egress FIFO and stop there");
+
+      phase("egress ready low for 1 to 4 cycles behind four frames of one hop");
+      for (int low = 1; low <= 4; low++) begin
+        for (int offset = 0; offset <= 12; offset++) begin
+          ready_dip_case(offset, low);
+        end
+      end
+
+      phase("candidate taken while an enqueue writes its head word");
+      stops = 0;
+      for (int r = 0; r < 2; r++) begin
+        for (int offset = -8; offset <= 8; offset++) begin
+          candidate_case(r, offset, full);
+          stops += full;
+        end
+      end
+      note($sformatf("%0d of 34 waiting candidates taken at the first slot with room", stops));
+      check(stops == 34, "hop A was not the waiting candidate when the egress FIFO found room");
+
       final_checks();
     endtask
 
@@ -2170,6 +2607,8 @@ module voq_tb;
 
     task test_errors();
       voq_frame f;
+      voq_frame freed[$];
+      string line;
 
       phase("map stations");
       map_default();
@@ -2241,6 +2680,44 @@ module voq_tb;
       wait_plan(4000);
       wait_idle(4000);
       check_registers();
+
+      // The refill leaves the preallocation FIFO one short of full, so of
+      // three frees in a row at least two find it full and go onto the
+      // free list.
+      phase("frees into a full preallocation FIFO");
+      f = frame(52, rng.range(11 * BLOCK_BYTES + 1, 12 * BLOCK_BYTES));
+      plan.push_back(f);
+      wait_plan(2000);
+      wait_cycles(40);
+      check(f.fate == FATE_DROP_STATION, "12-block frame to an invalid station was not dropped");
+      free_delay_min = 1;
+      free_delay_max = 1;
+      freed.delete();
+      for (int i = 0; i < 3; i++) begin
+        freed.push_back(frame(1, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        plan.push_back(freed[i]);
+      end
+      wait_idle(2000);
+      free_delay_min = 2;
+      free_delay_max = 8;
+      csr_expect(12'h012);
+
+      // The order in which allocations return blocks is free, so where the
+      // three come back is only reported.
+      grab_blocks(12);
+      sweep_mode = 0;
+      line = "";
+      foreach (freed[i]) begin
+        foreach (sweep_blocks[k]) begin
+          if (sweep_blocks[k] == freed[i].blocks[0]) begin
+            line = {line, $sformatf(" %0d", k + 1)};
+          end
+        end
+      end
+      note($sformatf("the three freed blocks come back as allocations%s of 12", line));
+      return_blocks(sweep_blocks);
+      sweep_blocks.delete();
+      wait_idle(2000);
 
       phase("traffic after the errors");
       gen_on = 1;
@@ -2459,6 +2936,8 @@ module voq_tb;
         ready_percent[0] = 85;
         client_cap = 96;
         send_choke(0, 1, 2, 150, 30000);
+        free_delay_min = 150;
+        free_delay_max = 250;
         gen_on = 1;
         wait_cycles(rng.range(600, 1200));
 
@@ -2466,10 +2945,19 @@ module voq_tb;
         core_reset_round(round, round == 2 ? rng.range(1, 20) : rng.range(0, 3));
         wait_ready(2000);
         ready_mode[0] = READY_ON;
+        free_delay_min = 2;
+        free_delay_max = 8;
         check_registers();
         check_meters();
 
+        // The transmitter dropped these with the core reset, and none has
+        // been handed out since.
         phase("blocks held across the reset are out of range");
+        check(stale_blocks.size() > 0, "transmitter held no block at the core reset");
+        check(model.handed_out == 0, "blocks handed out before the stale frees");
+        for (int i = 0; i < stale_blocks.size() && i < 3; i++) begin
+          free_inject.push_back(16'(stale_blocks[i]));
+        end
         free_inject.push_back(16'd900);
         free_inject.push_back(16'd1023);
         wait_cycles(20);
@@ -2584,6 +3072,7 @@ module voq_tb;
     reg_in_reset = 0;
     gen_sequence = 0;
     last_desc_cycle = 0;
+    desc_hold = 0;
     both_transfers = 0;
     pair_meets = 0;
     sweep_mode = 0;
@@ -2672,6 +3161,7 @@ module voq_tb;
       "workload": scenario.test_workload();
       "frames": scenario.test_frames();
       "lone": scenario.test_lone();
+      "meet": scenario.test_meet();
       "choke": scenario.test_choke();
       "rate": scenario.test_rate();
       "unreachable": scenario.test_unreachable();
