@@ -10,10 +10,22 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# Read the slow corner with the macro views last
-read_liberty $lib_slow
-foreach lib $macro_libs {
-  read_liberty $lib
+# Read the corners, each with the macro views last
+#
+# Placement times the slow corner alone. Later stages load the fast one too
+# (CORNERS) for hold, and a session that writes timing views loads exactly
+# one, because several would mix their clock delays. The SRAMs have a typical
+# view only, which serves every corner with the constraints' wider derate.
+set corners slow
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [set lib_$corner]
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 set_thread_count $::env(THREADS)
@@ -25,9 +37,10 @@ set_thread_count $::env(THREADS)
 # the constraints are read is wrapped to fail instead.
 #
 # The scan enable and test mode are left free, so that placement and repair
-# see the shift paths and the register domain's clk branch too.
-proc read_constraints {files} {
-  set ::test_controls_free 1
+# see the shift paths and the register domain's clk branch too. Views of the
+# finished block take the modes as they are (free 0).
+proc read_constraints {files {free 1}} {
+  set ::test_controls_free $free
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query strict_$query
@@ -51,6 +64,44 @@ proc read_constraints {files} {
   }
   if {$status} {
     error "constraints: $message"
+  }
+
+  # Time the register port against clk as the modes do
+  #
+  # With the test mode free, the register domain is clocked from clk through
+  # the clock mux as well, and its ports were timed against clk as a crossing
+  # bounded to one core period, which neither mode has. Those setup checks
+  # are dropped. Shift mode does time the inputs' hold against clk, which the
+  # functional constraints leave out, so that check is added.
+  if {$free} {
+    set inputs [get_ports $::register_port_inputs]
+    set outputs [get_ports $::register_port_outputs]
+    set_false_path -setup -from $inputs -to [get_clocks clk]
+    set_false_path -setup -from [get_clocks clk] -to $outputs
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $inputs
+  }
+
+  # Leave the test mode's way into the resets untimed
+  #
+  # Test mode selects the reset synchronizers' bypass and holds one value in
+  # each mode, so sign-off never times a path from it. Left free here, its
+  # input delay through the bypass and the whole reset tree became the worst
+  # recovery path and drew repair away from real ones.
+  if {$free} {
+    set_false_path -from [get_ports test_mode] -to [all_registers -async_pins]
+  }
+}
+
+# Extract the routed wires at each loaded corner
+#
+# Each corner takes the kit's rules for its RC, and the timer reads the
+# result back from one SPEF file a corner.
+proc extract_corners {folder} {
+  foreach corner $::corners {
+    extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+    set spef [file join $folder $corner.spef]
+    write_spef $spef
+    read_spef -corner $corner $spef
   }
 }
 

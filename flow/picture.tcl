@@ -18,7 +18,11 @@ foreach control $hidden {
 foreach control $shown {
   lappend options -display_option [list $control true]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
   error "no picture written to $::env(PICTURE_PNG)"
 }

@@ -22,6 +22,11 @@ global_connect
 # Routability-driven spreading is left off: with the layer adjustments of
 # global routing it inflated cells and packed the rest into overflow on a
 # flat block with SRAMs. A density of 0.5 keeps room between the cells.
+# Without padding the placer still packed the logic of the SRAM ports at the
+# macros' corners and channel mouths, where global routing overflowed by a
+# few tracks whatever the layer adjustments. A site of padding on each side
+# spreads those spots at no cost in area.
+set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -density $place_density
 
 # Repair slew, load and fanout, scan enable included

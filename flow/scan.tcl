@@ -323,9 +323,10 @@ proc scan_stitch {chain_count} {
 #
 # The enable reaches every register, so repair must have built a tree of
 # buffers and inverter pairs under the port. A port that still drives the registers itself fails.
-proc scan_enable_tree {} {
+# The test mode port is checked the same way.
+proc scan_enable_tree {{port scan_en}} {
   set block [ord::get_db_block]
-  set nets [list [[$block findBTerm scan_en] getNet]]
+  set nets [list [[$block findBTerm $port] getNet]]
   set buffers 0
   set depth 0
   set widest 0
@@ -355,8 +356,8 @@ proc scan_enable_tree {} {
       incr depth
     }
   }
-  puts "Scan enable: $buffers buffers in $depth levels, widest fanout $widest"
+  puts "Tree of $port: $buffers buffers in $depth levels, widest fanout $widest"
   if {$buffers == 0} {
-    error "scan_en drives its loads unbuffered"
+    error "$port drives its loads unbuffered"
   }
 }

@@ -2,10 +2,13 @@
 
 # Floorplan
 #
-# Macros keep the channel width between them and a little more from the core
-# edge, where rows under 14 um would get no tap.
+# Macros keep the channel width between them and a little more than half of
+# it from the core edge, where rows under 14 um would get no tap. Channels of
+# 60 um left the one between the length table and the north arm's macros,
+# which carries the traffic between the west strip and the arms, short of
+# global routing tracks by 5 to 12, so they are 70 um wide.
 set core_utilization 45.0
-set macro_channel 60.0
+set macro_channel 70.0
 set macro_edge 64.0
 set macro_halo 15.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -38,8 +41,31 @@ set macro_orients {
 # routed clean after the tree where 74% did not, so a placed L over 60% leaves
 # too little for the later stages.
 set place_density 0.5
+set place_padding 1
 set max_placed_utilization 60.0
 set channel_cell_share 0.10
 
 # Scan
 set scan_chains 8
+
+# Register port, which shift times against clk
+set register_port_inputs {csr_req csr_we csr_addr[*] csr_wdata[*]}
+set register_port_outputs {csr_ack csr_rdata[*]}
+
+# Clock tree
+#
+# Sign-off holds every port register within 500 ps of its clock's mean
+# arrival, so the tree's skew stays well inside that. Hold is repaired with
+# a margin because the estimates take the maximum RC at the fast corner too.
+set cts_max_skew 0.25
+set hold_margin 0.10
+
+# Routing
+#
+# The cells' pins are on li1 and the grid's straps already block their
+# tracks on met4, so global routing keeps only a small share of met1 and met2
+# for pin access. With 0.45, 0.35 and 0.1 on met1 to met3 the routes
+# overflowed by 3,900 tracks at the SRAMs' corners and channel mouths, and a
+# route that still overflowed by 70 tracks closed in detailed routing.
+set layer_adjustments {met1 0.15 met2 0.05 met3 0.0 met4 0.0}
+set antenna_margin 30

@@ -45,6 +45,7 @@ set cells sky130_fd_sc_hd
 set tech_lef [kit_file $platform lef sky130_fd_sc_hd.tlef]
 set cell_lef [kit_file $platform lef sky130_fd_sc_hd_merged.lef]
 set cell_gds [kit_file $platform gds sky130_fd_sc_hd.gds]
+set klayout_tech [kit_file $platform sky130hd.lyt]
 set lib_folder [file join $kit libs.ref $cells lib]
 set lib_slow [kit_file $lib_folder ${cells}__ss_100C_1v60.lib]
 set lib_typical [kit_file $lib_folder ${cells}__tt_025C_1v80.lib]
@@ -209,6 +210,12 @@ foreach line [split [read_text $rules_file] \n] {
 }
 say "extraction rules: [file tail $rules_file]"
 
+# Extraction rules by corner, for the routed stages and views
+set rcx_rules {}
+foreach {corner rc} {slow max typical nom fast min} {
+    dict set rcx_rules $corner [kit_file $kit libs.tech openlane rules.openrcx.sky130A.$rc.calibre]
+}
+
 proc rule_rows {rules metal words} {
     if {![dict exists $rules "$metal $words"]} {
         error "the extraction rules lack Metal $metal $words"
@@ -338,10 +345,10 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 
 # Setup for the flow's Tcl and make
 set names {
-    tech_lef cell_lef cell_gds lib_slow lib_typical lib_fast macro_libs macro_lefs macro_gds
+    tech_lef cell_lef cell_gds klayout_tech lib_slow lib_typical lib_fast macro_libs macro_lefs macro_gds
     site tap_cell tie_cell antenna_cell fill_cells decap_cells
     dont_use cts_buffers cts_inverters cts_root_buffer signal_layers clock_layers grid_layers
-    margin_place margin_cts margin_grt
+    margin_place margin_cts margin_grt rcx_rules
 }
 set tcl_text ""
 set make_text ""
