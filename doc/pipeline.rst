@@ -302,8 +302,13 @@ Eligibility mask and arbiter
 ============================
 
 Each scheduler keeps three flags per queue (nonempty, in flight and credit),
-each array in 16 groups of 16 behind ``voq_clock_gate``. The mask is one flat
-256-bit register, loaded every cycle with::
+each array in 16 groups of 16 behind ``voq_clock_gate``. Every gate is open
+while the core reset is asserted. The flags clear without a clock in
+silicon, but a simulation from a random start can begin with the reset
+synchronizer low, so that the reset never falls and reaches a flop only at
+its clock edge. A flag behind a closed gate would then keep its start value
+and send picks of empty queues to the egress pins during the sweep. The mask
+is one flat 256-bit register, loaded every cycle with::
 
    mask[i] = nonempty_next[i] and (i <= reach) and not in_flight_next[i]
              and not (i is loaded as the candidate at this edge)
@@ -537,9 +542,12 @@ held block surely enters the FIFO in this cycle, a is 1 for a free in the
 pin register and r is the current ``free_ready``.
 
 The free list is a stack in ``u_next`` with a head register and a valid
-bit. An insert of a chain (first, last) writes the last block's entry with
-the old head and the end bit (set when the list was empty), and makes first
-the new head. A free push is an insert with first equal to last, and a
+bit, both reset to 0. An insert of a chain (first, last) writes
+the last block's entry with the old head and the end bit (set when the list
+was empty), and makes first the new head. The head must be known even while
+the list is empty, because it becomes the block field of the end entry, and
+the collision compare of a chained pop reads that field before the end bit
+stops the chain. A free push is an insert with first equal to last, and a
 splice from the intake is an insert of the dropped chain. Inserts wait while
 a pop is in flight.
 

@@ -227,9 +227,11 @@ one, and no enqueue waits while 512 or fewer blocks are in use. Each memory wrap
 that port 0 never writes the word that port 1 reads in the same cycle.
 
 The sweep after a core reset clears the station and occupancy tables. Head,
-tail, next-block and length entries are never read before they are written,
+tail, next-block and length entries are never used before they are written,
 because the nonempty flags and the handed-out counter tell which entries
-hold data.
+hold data. A pick reads both entries of every block that it takes, and
+ignores those that its block does not need, such as the link of a queue's
+tail or the length of a block that does not start a frame.
 
 
 Pick pipeline and latency budgets
@@ -473,7 +475,7 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are 1. ``voq_clock_mux`` then
 clocks the register-domain flops from ``clk``, and ``voq_reset_sync`` passes
 ``rst_n`` straight through. The queue-state flag arrays and the meter
 registers sit behind ``voq_clock_gate`` in groups of 16, and every clock gate
-is open while ``scan_en`` is 1.
+is open while ``scan_en`` is 1 or the core reset is asserted.
 
 
 Floorplan

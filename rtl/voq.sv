@@ -51,6 +51,7 @@ module voq
   // core reset and slot phase
   logic rst_n_core;
   logic phase;
+  logic gate_open;
 
   voq_reset_sync u_core_reset (
     .clk        (clk),
@@ -66,6 +67,11 @@ module voq
       phase <= !phase;
     end
   end
+
+  // Open the clock gates while the core reset is asserted. A reset that is
+  // low from power-up has no falling edge, so a simulator applies it to a flop
+  // only at a clock edge, and a gated flop otherwise keeps its start value.
+  assign gate_open = scan_en || !rst_n_core;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -224,7 +230,7 @@ module voq
   voq_meter u_meter0 (
     .clk          (clk),
     .rst_n_core   (rst_n_core),
-    .scan_en      (scan_en),
+    .scan_en      (gate_open),
     .core_ready   (core_ready),
     .choke_valid  (r0_choke_valid),
     .choke_data   (r0_choke_data),
@@ -244,7 +250,7 @@ module voq
     .clk            (clk),
     .rst_n_core     (rst_n_core),
     .phase          (phase),
-    .scan_en        (scan_en),
+    .scan_en        (gate_open),
     .egr_valid      (r0_egr_valid),
     .egr_data       (r0_egr_data),
     .egr_ready      (r0_egr_ready),
@@ -280,7 +286,7 @@ module voq
   voq_meter u_meter1 (
     .clk          (clk),
     .rst_n_core   (rst_n_core),
-    .scan_en      (scan_en),
+    .scan_en      (gate_open),
     .core_ready   (core_ready),
     .choke_valid  (r1_choke_valid),
     .choke_data   (r1_choke_data),
@@ -300,7 +306,7 @@ module voq
     .clk            (clk),
     .rst_n_core     (rst_n_core),
     .phase          (phase),
-    .scan_en        (scan_en),
+    .scan_en        (gate_open),
     .egr_valid      (r1_egr_valid),
     .egr_data       (r1_egr_data),
     .egr_ready      (r1_egr_ready),

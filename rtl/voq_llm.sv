@@ -876,12 +876,20 @@ module voq_llm
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (insert_done) begin
+  // Reset the head although the list starts empty. The first insert stores it
+  // as the end entry's next block, which the collision compare of a chained
+  // pop reads before the end bit is known.
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      list_head <= '0;
+    end else if (insert_done) begin
       list_head <= insert_head;
     end else if (pop_pending) begin
       list_head <= pop_entry[BLOCK_BITS-1:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     chain_block <= pop_entry[BLOCK_BITS-1:0];
     pop_half <= chain_ok ? pop_entry[WORD_BITS] : list_head[WORD_BITS];
   end
