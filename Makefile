@@ -398,7 +398,7 @@ clean:
 #
 # doc/layout.png is committed and written here from the final DEF.
 readme-picture: $(FINAL_DIR)/$(TOP).def
-	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 \
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 
 .PHONY: readme-picture
