@@ -283,6 +283,42 @@ module voq_tb;
   longint fair_since[2][4][4];
   bit fair_reported;
 
+  // exact deficit round robin view
+  bit drr_on[2];
+  bit drr_member[2][QUEUES];
+  int drr_set[2][$];
+  longint drr_deficit[2][QUEUES];
+  int drr_tag[2][QUEUES];
+  int drr_round[2];
+  int drr_prev[2];
+  int drr_prev_blocks[2];
+  longint drr_prev_before[2];
+  longint drr_seen[2][QUEUES];
+  int drr_served[2][QUEUES];
+  bit drr_gap[2][QUEUES];
+  bit drr_counted[2];
+  int drr_expect[2];
+  int drr_takes[2];
+  int drr_continues[2];
+  int drr_rounds[2];
+  int drr_orders[2];
+
+  // round-robin order view
+  bit rr_on[2];
+  int rr_queue[2];
+  int rr_group[2];
+  int rr_index[2][16];
+  int rr_checked[2];
+
+  // lengths per station
+  int station_low[QUEUES];
+  int station_high[QUEUES];
+  bit station_exact[QUEUES];
+  longint station_deficit[QUEUES];
+
+  // bulk counter events
+  int flood_left;
+
   // register host
   int csr_phase;
   bit csr_keep;
@@ -296,6 +332,8 @@ module voq_tb;
   logic [31:0] csr_value;
   bit csr_ok;
   realtime csr_acked;
+  realtime reg_rise;
+  realtime clk_rise;
 
   // ---------------------------------------------------------------------
   // Clocks
@@ -386,6 +424,27 @@ module voq_tb;
     return n;
   endfunction
 
+  // Lengths of several blocks that leave exactly one byte of credit once in
+  // every round, so that the queue must go on with its next frame on the
+  // least credit there is. A queue of such frames is followed from the
+  // state after a core reset.
+  function automatic int exact_length(int station);
+    longint d;
+    int length;
+    d = station_deficit[station];
+    if (d <= 0) begin
+      d = d + model.quantum[model.station_ring[station]];
+    end
+    if (d - 1 > BLOCK_BYTES && d - 1 <= MAX_LENGTH) begin
+      length = int'(d - 1);
+    end else begin
+      length = rng.range(BLOCK_BYTES + 1, MAX_LENGTH);
+    end
+    d = d - length;
+    station_deficit[station] = d < -MAX_LENGTH ? -MAX_LENGTH : d;
+    return length;
+  endfunction
+
   function automatic voq_frame make_frame();
     int ring;
     int station;
@@ -422,8 +481,12 @@ module voq_tb;
     end else if (gen_pattern != PAT_PARITY) begin
       station = pick_station(ring);
     end
-    if (station >= 0 && station_length[station] > 0) begin
+    if (station >= 0 && station_exact[station]) begin
+      length = exact_length(station);
+    end else if (station >= 0 && station_length[station] > 0) begin
       length = station_length[station];
+    end else if (station >= 0 && station_high[station] > 0) begin
+      length = rng.range(station_low[station], station_high[station]);
     end else begin
       length = rng.range(gen_length_min[ring], gen_length_max[ring]);
     end
@@ -721,6 +784,16 @@ module voq_tb;
     if (ready_index >= 0 && plan[ready_index].spacing >= 0) begin
       gap = plan[ready_index].spacing;
     end
+    if (!desc_busy && !desc_hold && ready_index < 0 && flood_left > 0) begin
+      f = new(next_id, 1, MIN_LENGTH);
+      next_id++;
+      f.raw = 1;
+      f.raw_word = {22'h0, 8'd1, 10'(BLOCKS - 1), 10'(BLOCKS - 1), 14'(MIN_LENGTH)};
+      plan.push_front(f);
+      ready_index = 0;
+      gap = 0;
+      flood_left--;
+    end
     if (!desc_busy && !desc_hold && ready_index >= 0 && cycle - last_desc_cycle >= gap) begin
       f = plan[ready_index];
       plan.delete(ready_index);
@@ -856,6 +929,250 @@ module voq_tb;
     end
   endfunction
 
+  // ---------------------------------------------------------------------
+  // Exact deficit round robin
+  //
+  // Frame starts are followed in egress order with every checked queue kept
+  // backlogged, egress ready high and no choke point. The view starts from
+  // the state after a core reset and infers a new round from the first take
+  // of a queue that has no credit left.
+
+  localparam int DRR_FLIGHT = 12;
+  localparam int DRR_SETTLE = 20;
+  localparam longint DEFICIT_FLOOR = -MAX_LENGTH;
+
+  function automatic void drr_begin(int r, int hops[$]);
+    drr_set[r] = hops;
+    for (int q = 0; q < QUEUES; q++) begin
+      drr_member[r][q] = 0;
+      drr_deficit[r][q] = 0;
+      drr_tag[r][q] = 0;
+      drr_seen[r][q] = -100000;
+      drr_served[r][q] = 0;
+      drr_gap[r][q] = 0;
+    end
+    foreach (hops[i]) begin
+      drr_member[r][hops[i]] = 1;
+    end
+    drr_round[r] = 0;
+    drr_prev[r] = -1;
+    drr_prev_blocks[r] = 0;
+    drr_prev_before[r] = 0;
+    drr_counted[r] = 0;
+    drr_expect[r] = -1;
+    drr_takes[r] = 0;
+    drr_continues[r] = 0;
+    drr_rounds[r] = 0;
+    drr_orders[r] = 0;
+    drr_on[r] = 1;
+  endfunction
+
+  function automatic longint drr_refreshed(int r, int q);
+    longint d;
+    d = drr_deficit[r][q];
+    if (drr_tag[r][q] != drr_round[r]) begin
+      d = (d < 0 ? d : 0) + longint'(model.quantum[r]);
+    end
+    return d;
+  endfunction
+
+  function automatic bit drr_credited(int r, int q);
+    return drr_refreshed(r, q) > 0;
+  endfunction
+
+  // the head frame was committed in time for a decision shown at cycle at
+  function automatic bit drr_waiting(int r, int q, longint at);
+    return model.fifo[r][q].item.size() > 0 && model.fifo[r][q].item[0].accepted <= at - DRR_SETTLE;
+  endfunction
+
+  // surely in the arbiter's mask: waiting and not picked lately
+  function automatic bit drr_settled(int r, int q, longint at);
+    return drr_waiting(r, q, at) && at - drr_seen[r][q] >= DRR_FLIGHT;
+  endfunction
+
+  function automatic int drr_credit_elsewhere(int r, int skip, longint at);
+    foreach (drr_set[r][i]) begin
+      if (drr_set[r][i] != skip && drr_settled(r, drr_set[r][i], at) && drr_credited(r, drr_set[r][i])) begin
+        return drr_set[r][i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Group of the next credited candidate, loaded right after a take from a
+  // mask without the taken queue and the run before it, or -1 when no
+  // queue surely qualifies.
+  function automatic int drr_next_group(int r, int taken, int previous, longint at);
+    bit has[16];
+    int x;
+    for (int g = 0; g < 16; g++) begin
+      has[g] = 0;
+    end
+    foreach (drr_set[r][i]) begin
+      x = drr_set[r][i];
+      if (x != taken && x != previous && model.backlog(r, x) > 0 && drr_credited(r, x)) begin
+        if (!drr_settled(r, x, at)) begin
+          return -1;
+        end
+        has[x / 16] = 1;
+      end
+    end
+    for (int g = taken / 16 + 1; g < 16; g++) begin
+      if (has[g]) begin
+        return g;
+      end
+    end
+    for (int g = 0; g <= taken / 16; g++) begin
+      if (has[g]) begin
+        return g;
+      end
+    end
+    return -1;
+  endfunction
+
+  // credit of the run after its last frame, as the slot decision sees it
+  function automatic void drr_run_credit(int r, longint d, output bit sure, output bit some);
+    if (drr_prev_blocks[r] > 1) begin
+      sure = d > 0;
+      some = d > 0;
+    end else begin
+      sure = drr_prev_before[r] > BLOCK_BYTES;
+      some = drr_prev_before[r] > MIN_LENGTH;
+    end
+  endfunction
+
+  function automatic void drr_start(int r, int q, int length, int blocks);
+    int p;
+    int other;
+    int x;
+    bit sure;
+    bit some;
+    longint effective;
+    longint d;
+    p = drr_prev[r];
+    if (!drr_member[r][q]) begin
+      fail(cycle, $sformatf("ringlet %0d frame start of queue %0d outside the checked queues", r, q));
+      drr_on[r] = 0;
+      return;
+    end
+    foreach (drr_set[r][i]) begin
+      if (drr_set[r][i] != q && model.backlog(r, drr_set[r][i]) == 0) begin
+        drr_gap[r][drr_set[r][i]] = 1;
+      end
+    end
+
+    if (q == p) begin
+      d = drr_deficit[r][q];
+      drr_run_credit(r, d, sure, some);
+      other = drr_credit_elsewhere(r, q, cycle);
+      if (!sure && !some) begin
+        fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame with no credit left (deficit %0d, %0d before its last frame)", r, q, d, drr_prev_before[r]));
+      end else if (!sure && other >= 0) begin
+        fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame past credited queue %0d (deficit %0d before its last frame)", r, q, other, drr_prev_before[r]));
+      end
+      effective = d;
+      drr_continues[r]++;
+    end else begin
+      // A run that leaves its queue empty stores no deficit.
+      if (p >= 0 && model.backlog(r, p) == 0) begin
+        drr_deficit[r][p] = 0;
+      end else if (p >= 0 && !drr_waiting(r, p, cycle)) begin
+        note($sformatf("ringlet %0d queue %0d was refilled as its run ended, exact rounds stop here", r, p));
+        drr_on[r] = 0;
+        return;
+      end
+      if (p >= 0 && drr_waiting(r, p, cycle)) begin
+        drr_run_credit(r, drr_deficit[r][p], sure, some);
+        if (sure) begin
+          fail(cycle, $sformatf("ringlet %0d queue %0d ended its run with credit left (deficit %0d) and queue %0d was taken", r, p, drr_deficit[r][p], q));
+        end else if (some && !drr_credited(r, q)) begin
+          fail(cycle, $sformatf("ringlet %0d queue %0d ended its run with some credit (deficit %0d before its last frame) for queue %0d without credit", r, p, drr_prev_before[r], q));
+        end
+      end
+      if (drr_expect[r] >= 0) begin
+        drr_orders[r]++;
+        if (q / 16 != drr_expect[r] || !drr_credited(r, q)) begin
+          fail(cycle, $sformatf("ringlet %0d took queue %0d, the round robin gives a credited queue of group %0d", r, q, drr_expect[r]));
+        end
+      end
+      if (!drr_credited(r, q)) begin
+        other = drr_credit_elsewhere(r, q, cycle);
+        if (other >= 0) begin
+          fail(cycle, $sformatf("ringlet %0d took queue %0d without credit while queue %0d holds %0d bytes", r, q, other, drr_refreshed(r, other)));
+        end
+        if (drr_counted[r]) begin
+          foreach (drr_set[r][i]) begin
+            x = drr_set[r][i];
+            if (drr_served[r][x] == 0 && !drr_gap[r][x]) begin
+              fail(cycle, $sformatf("ringlet %0d queue %0d got no frame in round %0d", r, x, drr_round[r]));
+            end
+          end
+        end
+        drr_counted[r] = 1;
+        drr_round[r]++;
+        drr_rounds[r]++;
+        foreach (drr_set[r][i]) begin
+          drr_served[r][drr_set[r][i]] = 0;
+          drr_gap[r][drr_set[r][i]] = 0;
+        end
+      end
+      effective = drr_refreshed(r, q);
+      drr_takes[r]++;
+      drr_expect[r] = drr_next_group(r, q, p, cycle);
+    end
+
+    d = effective - length;
+    drr_deficit[r][q] = d < DEFICIT_FLOOR ? DEFICIT_FLOOR : d;
+    drr_tag[r][q] = drr_round[r];
+    drr_served[r][q]++;
+    drr_prev[r] = q;
+    drr_prev_before[r] = effective;
+    drr_prev_blocks[r] = blocks;
+  endfunction
+
+  // With every queue credited and backlogged, takes visit the groups of 16
+  // in turn and the queues of a group in turn.
+  function automatic void rr_start(int r, int q);
+    int group;
+    int index;
+    int expected;
+    bit remaining[16][16];
+    for (int x = 0; x < QUEUES; x++) begin
+      remaining[x / 16][x % 16] = model.backlog(r, x) > 0;
+    end
+    group = q / 16;
+    index = q % 16;
+    if (rr_group[r] >= 0) begin
+      expected = -1;
+      for (int k = 1; k <= 16 && expected < 0; k++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (remaining[(rr_group[r] + k) % 16][i] && expected < 0) begin
+            expected = (rr_group[r] + k) % 16;
+          end
+        end
+      end
+      rr_checked[r]++;
+      if (group != expected) begin
+        fail(cycle, $sformatf("ringlet %0d took queue %0d after a take in group %0d, group %0d is next", r, q, rr_group[r], expected));
+      end
+    end
+    if (rr_index[r][group] >= 0) begin
+      expected = -1;
+      for (int k = 1; k <= 16 && expected < 0; k++) begin
+        if (remaining[group][(rr_index[r][group] + k) % 16]) begin
+          expected = 16 * group + (rr_index[r][group] + k) % 16;
+        end
+      end
+      rr_checked[r]++;
+      if (q != expected) begin
+        fail(cycle, $sformatf("ringlet %0d took queue %0d, queue %0d is next in its group", r, q, expected));
+      end
+    end
+    rr_queue[r] = q;
+    rr_group[r] = group;
+    rr_index[r][group] = index;
+  endfunction
+
   function automatic void present_command(int r, logic [47:0] data);
     int hop;
     int length;
@@ -863,6 +1180,15 @@ module voq_tb;
     hop = data[17:10];
     length = data[31:18];
     note_pair(data[9:0], pick_time, first_accept_time, cycle);
+    if (rr_on[r] && data[32] && hop != rr_queue[r]) begin
+      rr_start(r, hop);
+    end
+    if (drr_on[r]) begin
+      if (data[32]) begin
+        drr_start(r, hop, length, (length + BLOCK_BYTES - 1) / BLOCK_BYTES);
+      end
+      drr_seen[r][hop] = cycle;
+    end
     last_activity[r] = cycle;
     presented[r]++;
     if (window_on) begin
@@ -1098,6 +1424,21 @@ module voq_tb;
   // ---------------------------------------------------------------------
   // Register host
 
+  // register port outputs change only at an edge of the register clock
+  always @(posedge reg_clk) begin
+    reg_rise = $realtime;
+  end
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  always @(csr_ack or csr_rdata) begin
+    if (started && !finished && reg_rst_n === 1'b1 && $realtime != (test_mode ? clk_rise : reg_rise)) begin
+      fail(cycle, $sformatf("csr_ack or csr_rdata changed at %0t, away from a rising edge of the register clock", $realtime));
+    end
+  end
+
   // csr_ack must stay low while no access is open
   always @(negedge reg_clk) begin
     #0.5;
@@ -1200,11 +1541,6 @@ module voq_tb;
     longint tolerance;
     longint difference;
     void'(model.expect_read(address, expected, tolerance));
-    if (address >= 12'h210 && address < 12'h240 && address[4] == 1 && address[3:0] < CHOKE_POINTS) begin
-      if (!model.meter[address[5]].valid[address[3:0]]) begin
-        return;
-      end
-    end
     if (tolerance == 0) begin
       check(value === expected, $sformatf("register %h reads %h, %h expected", address, value, expected));
     end else begin
@@ -1631,6 +1967,10 @@ module voq_tb;
       for (int s = 0; s < QUEUES; s++) begin
         station_length[s] = 0;
         station_target[s] = 0;
+        station_low[s] = 0;
+        station_high[s] = 0;
+        station_exact[s] = 0;
+        station_deficit[s] = 0;
       end
       for (int r = 0; r < 2; r++) begin
         ready_mode[r] = READY_ON;
@@ -1671,6 +2011,88 @@ module voq_tb;
         csr_write(12'h001, 32'h3);
         wait_idle(4000);
       end
+    endtask
+
+    // Five queues of ringlet r stay backlogged for a number of cycles after
+    // a core reset, with frames of one block at exactly 256 bytes, of one
+    // block at random lengths, of several blocks that leave one byte of
+    // credit, of 9,216 bytes and of random lengths. The deficit round robin
+    // is followed exactly.
+    task exact_rounds(int r, int hops[5], int cycles);
+      int stations[5];
+      int targets[5] = '{48, 72, 6, 4, 8};
+      int queues[$];
+      int fair[$];
+      bit filled;
+      int waited;
+
+      wait_idle(20000);
+      note($sformatf("core reset before exact rounds on ringlet %0d", r));
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_ready(2000);
+
+      gen_stations0.delete();
+      gen_stations1.delete();
+      foreach (hops[i]) begin
+        stations[i] = 200 + i;
+        map_station(stations[i], r, hops[i]);
+        gen_stations0.push_back(stations[i]);
+        station_target[stations[i]] = targets[i];
+        queues.push_back(hops[i]);
+        if (i < 4) begin
+          fair.push_back(hops[i]);
+        end
+      end
+      station_length[stations[0]] = BLOCK_BYTES;
+      station_low[stations[1]] = MIN_LENGTH;
+      station_high[stations[1]] = BLOCK_BYTES;
+      station_exact[stations[2]] = 1;
+      station_deficit[stations[2]] = 0;
+      station_length[stations[3]] = MAX_LENGTH;
+      station_low[stations[4]] = MIN_LENGTH;
+      station_high[stations[4]] = MAX_LENGTH;
+      csr_write(12'h004 + r, 10240);
+      csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+      drr_begin(r, queues);
+
+      // fill the queues with the ringlet's picks stopped
+      gen_pattern = PAT_BACKLOG;
+      gen_side_depth = 0;
+      client_cap = 200;
+      gen_on = 1;
+      filled = 0;
+      waited = 0;
+      while (!filled && waited < 3000) begin
+        wait_cycles(10);
+        waited += 10;
+        filled = 1;
+        foreach (stations[i]) begin
+          filled &= model.backlog(r, hops[i]) >= targets[i];
+        end
+      end
+      check(filled, $sformatf("ringlet %0d queues not filled for the exact rounds", r));
+
+      csr_write(12'h001, 32'h3);
+      fairness_begin(r, fair);
+      keep_backlogged(r, queues, cycles);
+      fairness_end(r);
+      drr_on[r] = 0;
+      note($sformatf("ringlet %0d: %0d rounds, %0d takes, %0d continued frames, %0d takes in round-robin order",
+          r, drr_rounds[r], drr_takes[r], drr_continues[r], drr_orders[r]));
+      check(drr_rounds[r] >= 6, $sformatf("ringlet %0d went through only %0d rounds", r, drr_rounds[r]));
+
+      gen_on = 0;
+      foreach (stations[i]) begin
+        station_target[stations[i]] = 0;
+        station_length[stations[i]] = 0;
+        station_low[stations[i]] = 0;
+        station_high[stations[i]] = 0;
+        station_exact[stations[i]] = 0;
+      end
+      wait_idle(20000);
+      csr_write(12'h004 + r, 9216);
     endtask
 
     // ---------------------------------------------------------------------
@@ -1745,6 +2167,9 @@ module voq_tb;
       join
       fairness_end(0);
       gen_on = 0;
+
+      phase("exact deficit round robin on ringlet 0, three queues in group 4");
+      exact_rounds(0, '{66, 69, 75, 6, 150}, 5000);
 
       final_checks();
     endtask
@@ -1832,6 +2257,32 @@ module voq_tb;
       check(held > 0, "no enqueue waited for a pick of the other entry of its word");
     endtask
 
+    // Each group's round robin first grants its only queue from above the
+    // pointer and then wraps around to it, so every stage of both searches
+    // of all 16 groups decides a grant. Then each of these queues runs
+    // alone on its ringlet with three frames, so that it must stay out of
+    // the arbiter while its run lasts.
+    task group_sweep();
+      for (int g = 0; g < 16; g++) begin
+        map_station(100 + g, 0, 16 * g + 15);
+        map_station(116 + g, 1, 16 * g + 15);
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int g = 0; g < 16; g++) begin
+          send_frame(100 + g, rng.range(MIN_LENGTH, BLOCK_BYTES));
+          send_frame(116 + g, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        end
+        wait_idle(3000);
+      end
+      for (int g = 0; g < 16; g++) begin
+        for (int i = 0; i < 3; i++) begin
+          send_frame(100 + g, rng.range(MIN_LENGTH, BLOCK_BYTES));
+          send_frame(116 + g, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        end
+        wait_idle(3000);
+      end
+    endtask
+
     task test_frames();
       int desc_interval[2];
       int pick_interval[2];
@@ -1848,6 +2299,9 @@ module voq_tb;
       map_station(44, 0, 77);
       map_station(45, 1, 177);
 
+      phase("one queue at the top of every group of 16, together and then alone");
+      group_sweep();
+
       phase("two-block and 36-block frames in two queues of each ringlet");
       for (int i = 0; i < 48; i++) begin
         send_frame(40 + (i % 4), (i % 3 == 0) ? rng.range(8961, 9216) : rng.range(257, 512));
@@ -1855,9 +2309,12 @@ module voq_tb;
       client_cap = 200;
       ready_mode[0] = READY_RANDOM;
       ready_percent[0] = 70;
+      ready_mode[1] = READY_RANDOM;
+      ready_percent[1] = 40;
       wait_plan(20000);
       wait_idle(20000);
       ready_mode[0] = READY_ON;
+      ready_mode[1] = READY_ON;
       for (int i = 0; i < 48; i++) begin
         send_frame(40 + rng.range(0, 3), (i % 2 == 0) ? 9216 : rng.range(257, 512));
       end
@@ -2090,6 +2547,9 @@ module voq_tb;
       credit_turns(0, 1, 3, 2);
       credit_turns(1, 2, 4, 2);
 
+      phase("exact deficit round robin on ringlet 1, two queues in group 14");
+      exact_rounds(1, '{226, 233, 100, 12, 180}, 5000);
+
       final_checks();
     endtask
 
@@ -2257,7 +2717,100 @@ module voq_tb;
         send_choke(1, 0, i, 0, 0);
       end
       wait_choke_sent();
+
+      phase("every choke point closed at its own position, cleared from the nearest out");
+      reach_steps();
       final_checks();
+    endtask
+
+    // Ringlet 0 sets its points in the order of the position list and
+    // ringlet 1 in the reverse order, so that later points sit both above
+    // and below earlier ones. Each point has a rate of its own until the
+    // buckets have been read back, and then rate 0 keeps every emptied
+    // bucket empty. At each step a frame at the reach limit must leave and
+    // one just beyond it must wait until the nearest point clears.
+    task reach_steps();
+      int list[16] = '{127, 20, 128, 253, 3, 77, 200, 45, 12, 100, 150, 170, 219, 240, 60, 110};
+      int sorted[$];
+      int position[2][CHOKE_POINTS];
+      int point;
+      int waited;
+      bit sent;
+      voq_frame at_limit[2];
+
+      for (int i = 0; i < CHOKE_POINTS; i++) begin
+        position[0][i] = list[i];
+        position[1][i] = list[CHOKE_POINTS - 1 - i];
+        sorted.push_back(list[i]);
+      end
+      sorted.sort();
+      for (int r = 0; r < 2; r++) begin
+        map_station(62 + r, r, 255);
+        foreach (sorted[k]) begin
+          map_station(64 + 32 * r + k, r, sorted[k]);
+          map_station(80 + 32 * r + k, r, sorted[k] + 1);
+        end
+        for (int i = 0; i < CHOKE_POINTS; i++) begin
+          send_choke(r, 1, i, position[r][i], 1000 * (i + 1) + 500 * r);
+        end
+      end
+      wait_choke_sent();
+      check_meters();
+
+      // read back buckets that differ, then stop every refill
+      send_frame(62, MAX_LENGTH);
+      send_frame(63, MAX_LENGTH);
+      wait_idle(3000);
+      check_meters();
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < CHOKE_POINTS; i++) begin
+          send_choke(r, 1, i, position[r][i], 0);
+        end
+      end
+      wait_choke_sent();
+
+      // two more maximum frames beyond every point empty all buckets at once
+      for (int i = 0; i < 2; i++) begin
+        send_frame(62, MAX_LENGTH);
+        send_frame(63, MAX_LENGTH);
+      end
+      wait_idle(3000);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      foreach (sorted[k]) begin
+        for (int r = 0; r < 2; r++) begin
+          at_limit[r] = frame(64 + 32 * r + k, rng.range(MIN_LENGTH, BLOCK_BYTES));
+          plan.push_back(at_limit[r]);
+          send_frame(80 + 32 * r + k, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        end
+        waited = 0;
+        sent = 0;
+        while (!sent && waited < 400) begin
+          @(posedge clk);
+          waited++;
+          sent = at_limit[0].sent >= 0 && at_limit[1].sent >= 0;
+        end
+        for (int r = 0; r < 2; r++) begin
+          check(at_limit[r].sent >= 0, $sformatf("ringlet %0d frame of queue %0d at the reach limit not sent", r, sorted[k]));
+        end
+        wait_cycles(20);
+        csr_expect(12'h00A);
+        csr_expect(12'h00B);
+        for (int r = 0; r < 2; r++) begin
+          check(model.backlog(r, sorted[k] + 1) > 0, $sformatf("ringlet %0d queue %0d beyond the reach limit %0d ran empty", r, sorted[k] + 1, sorted[k]));
+          for (int i = 0; i < CHOKE_POINTS; i++) begin
+            if (position[r][i] == sorted[k]) begin
+              point = i;
+            end
+          end
+          send_choke(r, 0, point, 0, 0);
+        end
+        wait_choke_sent();
+      end
+      wait_idle(3000);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
     endtask
 
     // Hop A of ringlet r (station 1 + 2r) gets three frames back to back and
@@ -2530,7 +3083,91 @@ module voq_tb;
       send_choke(0, 0, 0, 0, 0);
       send_choke(1, 0, 0, 0, 0);
       wait_choke_sent();
+      wait_idle(20000);
+
+      phase("reach limit raised one hop at a time over a frame in every queue");
+      reach_sweep();
       final_checks();
+    endtask
+
+    // After a core reset every deficit is 0 and no round has been counted,
+    // so each queue is credited for one run that takes both of its frames.
+    // Each ringlet in turn first gets two frames in every queue with its
+    // picks stopped, and the round robin is followed as they leave. A choke
+    // point at hop 0 is then emptied and holds one more frame in every
+    // queue. It keeps its bucket when it moves, so each update raises the
+    // reach limit by one hop. The frame at the new limit must leave, and the
+    // one just beyond it must wait.
+    task reach_sweep();
+      voq_frame waiting[2][QUEUES];
+      int waited;
+
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_ready(2000);
+      for (int r = 0; r < 2; r++) begin
+        for (int h = 1; h < QUEUES; h++) begin
+          map_station(h, r, h);
+        end
+
+        csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+        for (int h = 1; h < QUEUES; h++) begin
+          send_frame(h, rng.range(MIN_LENGTH, BLOCK_BYTES));
+          send_frame(h, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        end
+        wait_plan(4000);
+        wait_cycles(20);
+        rr_queue[r] = -1;
+        rr_group[r] = -1;
+        rr_index[r] = '{default: -1};
+        rr_checked[r] = 0;
+        rr_on[r] = 1;
+        csr_write(12'h001, 32'h3);
+        waited = 0;
+        while ((model.queued_frames(r) > 0 || model.lock[r] != null) && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        rr_on[r] = 0;
+        note($sformatf("ringlet %0d: %0d steps in round-robin order", r, rr_checked[r]));
+        check(model.queued_frames(r) == 0 && rr_checked[r] > 400, $sformatf("ringlet %0d left its frames in %0d cycles after %0d steps in order", r, waited, rr_checked[r]));
+
+        send_choke(r, 1, 0, 0, 0);
+        wait_choke_sent();
+        send_frame(QUEUES - 1, MAX_LENGTH);
+        send_frame(QUEUES - 1, MAX_LENGTH);
+        wait_plan(2000);
+        while (model.queued_frames(r) > 0 || model.lock[r] != null) begin
+          @(posedge clk);
+        end
+        for (int h = 1; h < QUEUES; h++) begin
+          waiting[r][h] = frame(h, rng.range(MIN_LENGTH, BLOCK_BYTES));
+          plan.push_back(waiting[r][h]);
+        end
+        wait_plan(4000);
+      end
+      wait_cycles(20);
+      csr_expect(12'h008);
+      csr_expect(12'h009);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      for (int h = 1; h < QUEUES; h++) begin
+        send_choke(0, 1, 0, h, 0);
+        send_choke(1, 1, 0, h, 0);
+        waited = 0;
+        while ((waiting[0][h].sent < 0 || waiting[1][h].sent < 0) && waited < 40) begin
+          @(posedge clk);
+          waited++;
+        end
+        for (int r = 0; r < 2; r++) begin
+          check(waiting[r][h].sent >= 0, $sformatf("ringlet %0d frame of queue %0d not sent at reach limit %0d", r, h, h));
+        end
+      end
+      send_choke(0, 0, 0, 0, 0);
+      send_choke(1, 0, 0, 0, 0);
+      wait_idle(3000);
     endtask
 
     task test_limit();
@@ -2735,6 +3372,8 @@ module voq_tb;
 
     task test_registers();
       logic [31:0] value;
+      voq_frame f;
+      int saturating[$] = '{12'h010, 12'h015};
       int unused[$] = '{12'h00C, 12'h00F, 12'h01D, 12'h020, 12'h0FF, 12'h20F, 12'h21F, 12'h22C, 12'h23F, 12'h240, 12'h300, 12'h7FF, 12'hFFF};
 
       phase("reset values");
@@ -2787,8 +3426,9 @@ module voq_tb;
         csr_expect(12'h100 + s);
       end
 
-      phase("counters count, clear on write and saturate");
+      phase("every counter counts and clears on write");
       map_default();
+      map_station(50, 0, 0);
       for (int i = 0; i < 3; i++) begin
         if (CHOKE_POINTS < 16) begin
           send_choke(0, 1, 15 - i % (16 - CHOKE_POINTS), 0, 0);
@@ -2799,20 +3439,87 @@ module voq_tb;
       gen_pattern = PAT_RANDOM;
       gen_left = 30;
       gen_on = 1;
+      while (gen_left != 0) begin
+        @(posedge clk);
+      end
+      wait_plan(3000);
+      gen_on = 0;
+      check(model.handed_out < 1000, "too many blocks handed out for the range cases");
+      f = frame(1, 300);
+      f.last_override = 1003;
+      plan.push_back(f);
+      plan.push_back(frame(2, 63));
+      plan.push_back(frame(50, 64));
+      f = frame(3, 700);
+      f.bad_link = 1;
+      f.bad_link_prev = 1010;
+      plan.push_back(f);
       wait_plan(3000);
       wait_idle(3000);
+
+      // limits of 0 drop every frame of both ringlets
+      csr_write(12'h006, 0);
+      csr_write(12'h007, 0);
+      send_frame(4, 64);
+      send_frame(20, 600);
+      wait_plan(3000);
+      wait_cycles(20);
+      csr_write(12'h006, 1024);
+      csr_write(12'h007, 1024);
+      wait_idle(3000);
+      for (int c = 0; c < COUNTERS; c++) begin
+        check(model.counter[c] > 0, $sformatf("counter %h never counted", 12'h010 + c));
+      end
       check_registers();
       for (int a = 12'h010; a < 12'h010 + COUNTERS; a++) begin
         csr_write(a, rng.next());
         csr_expect(a);
       end
-      for (int i = 0; i < 65540 && CHOKE_POINTS < 16; i++) begin
-        send_choke(1, 1, 15, 0, 0);
+
+      // Four counters take one event a cycle on ports of their own, so they
+      // saturate together.
+      phase("choke, free and block-range counters saturate");
+      for (int i = 0; i < 65540; i++) begin
+        if (CHOKE_POINTS < 16) begin
+          send_choke(0, 1, 15, 0, 0);
+          send_choke(1, 1, 15, 0, 0);
+        end
+        free_inject.push_back(16'(BLOCKS + i % (65536 - BLOCKS)));
+      end
+      if (CHOKE_POINTS < 16) begin
+        saturating.push_back(12'h017);
+        saturating.push_back(12'h018);
+      end
+      flood_left = 65540;
+      while (flood_left > 0 || desc_busy || free_inject.size() > 0 || free_busy) begin
+        @(posedge clk);
       end
       wait_choke_sent();
-      csr_expect(12'h018);
-      csr_write(12'h018, 0);
-      csr_expect(12'h018);
+      wait_cycles(20);
+      foreach (saturating[i]) begin
+        csr_expect(saturating[i]);
+        check(model.counter[saturating[i] - 12'h010] == 16'hFFFF, $sformatf("counter %h did not reach saturation", saturating[i]));
+        csr_write(saturating[i], 0);
+        csr_expect(saturating[i]);
+      end
+
+      phase("register accesses in test mode, on the core clock");
+      test_mode = 1'b1;
+      csr_expect(12'h000);
+      csr_write(12'h005, 32'h0000_4D2C);
+      csr_expect(12'h005);
+      csr_write(12'h007, 333);
+      csr_expect(12'h007);
+      csr_expect(12'h002);
+      csr_expect(12'h00B);
+      csr_expect(12'h010);
+      csr_expect(12'h100 + 17);
+      csr_expect(12'h221);
+      test_mode = 1'b0;
+      csr_expect(12'h005);
+      csr_write(12'h005, 9216);
+      csr_write(12'h007, 1024);
+      csr_expect(12'h007);
 
       phase("station entry rewritten during lookups");
       map_station(60, 0, 3);
@@ -3093,6 +3800,7 @@ module voq_tb;
     csr_value = '0;
     csr_ok = 0;
     csr_acked = 0;
+    flood_left = 0;
     for (int r = 0; r < 2; r++) begin
       ready_low_last[r] = 0;
       last_activity[r] = 0;
@@ -3101,6 +3809,8 @@ module voq_tb;
       desc_accepted[r] = 0;
       fair_on[r] = 0;
       fair_size[r] = 0;
+      drr_on[r] = 0;
+      rr_on[r] = 0;
       measure_kind[r] = MEASURE_NONE;
     end
 
