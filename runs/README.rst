@@ -49,9 +49,27 @@ flow's estimated wires, so they are estimates.
    * - r04-first-bench
      - 4f43378
      - RTL bench, 11 runs
-     - 
-     - 
-     - 
-     - 
-     - 
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
      - 0 of 11 runs passed
+   * - r05-bench-mutants
+     - cde1376
+     - RTL bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 20 of 30 and 13 of 20 mutants caught
+   * - r06-first-signoff
+     - acf5f2a
+     - routed, GDS, full sign-off
+     - +0.896
+     - 0
+     - +0.124
+     - none
+     - routing check passed; the flow's own checker counted 50 markers
+     - 0.508 mm2 of cells, 47.3% of the L
