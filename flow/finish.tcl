@@ -11,13 +11,17 @@ source [file join $tech_folder rc.tcl]
 
 # Fill the rows
 #
-# Plain fill only: decap cells placed after routing can break the spacing
-# to the wires above them.
+# Only plain fill goes in, because decap cells placed after routing can
+# break the spacing to the wires above them.
 filler_placement $fill_cells
 global_connect
 check_supply_pins
 
 # Check the placement and the wires
+#
+# The router takes the notch for an obstruction and counts each ringlet 1
+# egress pin on its edge as a short against it, 50 in all. Sign-off's check
+# of the wires does not count them.
 check_placement -verbose
 set drc_report [file join $::env(RESULTS_DIR) drc.rpt]
 detailed_route -check_only -output_drc $drc_report
