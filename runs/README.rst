@@ -73,3 +73,12 @@ flow's estimated wires, so they are estimates.
      - none
      - routing check passed; the flow's own checker counted 50 markers
      - 0.508 mm2 of cells, 47.3% of the L
+   * - r07-route-trials
+     - 46a9230 on
+     - routing trials, last one to GDS and full sign-off
+     - +0.758 (sign-off)
+     - 0
+     - +0.125
+     - 3,895 down to 0
+     - routing and drc checks passed
+     - 0.508 mm2 of cells
