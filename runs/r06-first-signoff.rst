@@ -36,10 +36,14 @@ Flow figures
 Sign-off verdicts
 -----------------
 
-Passed: lock, design, size, structure, equiv, crossings, bench, gatesim,
-coverage, placement, grid, antenna, macros, parasitics, slack (45 of 45: setup
-and hold, both modes, every corner), corners, routing, power, clocks,
-constrained, exceptions, sdc, ir and lvs. Lines from the report::
+The verdict was ``SIGNOFF FAIL voq (not signed off): 27 passed; failed:
+electrical, record; open: mutants``. Passed: lock, design, size, structure,
+equiv, rtl, crossings, bench, gatesim, coverage, placement, grid, antenna,
+macros, parasitics, slack (45 of 45: setup and hold, both modes, every
+corner), corners, routing, power, clocks, constrained, exceptions, sdc, ir,
+lvs, drc and goals. Sign-off's figures: setup slack +0.879 ns, hold slack
++0.108 ns, power 100.3 mW (SRAM power estimated), 38,287 synthesized cells,
+die 5.98 mm2 as a rectangle. Lines from the report::
 
     PASS  slack        45 of 45 items passed, 675 s
     PASS  gatesim      24 of 24 items passed, 623 s
@@ -49,6 +53,9 @@ constrained, exceptions, sdc, ir and lvs. Lines from the report::
             fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_rst_n
     OPEN  mutants      0 of 2 items passed, 1484 s
             fail all: 66.667 % (at least 85), 20 of 30 caught
+    PASS  drc          3 of 3 items passed, 2612 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for voq: run once with --record, and commit it
 
 The mutant figure is from the bench of that commit. The bench of commit
 6dbcb83 catches 28 of 30 and 18 of 20, measured with
@@ -88,5 +95,6 @@ width between a ringlet 1 egress pin on the notch's inner edge and the edge
 of the L-shaped die (x = 1497.30 um, on met3). Sign-off's routing check, which
 runs the same checker afresh, passed.
 
-Not run or not finished when this record was written: the kit's DRC deck and
-the rtl check were still running.
+``record`` needs a run with ``--record`` whose figures are committed in
+``runs/signoff.csv``; that run is still to come, and the item stands in the
+pending list.
