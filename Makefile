@@ -14,6 +14,8 @@ SHELL := /bin/bash
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+# extra options of the sign-off run, such as --record
+SIGNOFF_ARGS ?=
 
 BLOCK_DIR := $(BUILD)/$(TOP)
 SYNTH_DIR := $(BLOCK_DIR)/synth
@@ -183,7 +185,7 @@ OWN_CHECKS ?= $(PROJECT_CHECKS)
 
 signoff: final views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) THREADS=$(THREADS) || status=1;) \
 	exit $$status
 
@@ -402,3 +404,30 @@ readme-picture: $(FINAL_DIR)/$(TOP).def
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 
 .PHONY: readme-picture
+
+# Bench runs of open weaknesses
+#
+# These runs stand outside the sign-off bench, which holds twelve runs, and
+# fail while their weakness stands (see tb/pending).
+OPEN_RUNS := limit_share
+OPEN_BENCH_DIR := $(BUILD)/open_bench
+VERILATOR ?= verilator
+
+open-bench:
+	@mkdir -p $(OPEN_BENCH_DIR)
+	@echo "open-bench: building the bench, log in $(OPEN_BENCH_DIR)/build.log"
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module voq_tb \
+	  -j $(THREADS) --Mdir $(OPEN_BENCH_DIR)/obj $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) \
+	  $(RTL_FILES) tb/voq_ref_pkg.sv tb/voq_tb.sv > $(OPEN_BENCH_DIR)/build.log 2>&1
+	@status=0; \
+	for run in $(OPEN_RUNS); do \
+	  $(OPEN_BENCH_DIR)/obj/Vvoq_tb +test=$$run +period_ns=12.86 > $(OPEN_BENCH_DIR)/$$run.log 2>&1; \
+	  if grep -q "BENCH PASS" $(OPEN_BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(OPEN_BENCH_DIR)/$$run.log; then \
+	    echo "PASS open-bench: $$run"; \
+	  else \
+	    echo "FAIL open-bench: $$run: $$(grep -m1 -o 'BENCH FAIL.*' $(OPEN_BENCH_DIR)/$$run.log || echo 'no verdict')"; status=1; \
+	  fi; \
+	done; exit $$status
+
+.PHONY: open-bench

@@ -68,6 +68,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {r1_egr_valid r1_egr_data[*]}]
 set north_inputs [get_ports {r0_choke_valid r0_choke_data[*] r1_choke_valid r1_choke_data[*]}]
 set_input_delay {*}$core -max 5.8 $north_inputs
 set_input_delay {*}$core -min 0.0 $north_inputs
+set north_outputs [get_ports {r0_choke_ready r1_choke_ready}]
+set_output_delay {*}$core -max 5.8 $north_outputs
+set_output_delay {*}$core -min 0.0 $north_outputs
 
 # Core clock: west edge, scan ports
 set_input_delay {*}$core -max 5.1 [get_ports {scan_en test_mode scan_in[*]}]

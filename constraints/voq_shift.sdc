@@ -60,6 +60,9 @@ set_output_delay {*}$shift -min 0.0 $egress_outputs
 set north_inputs [get_ports {r0_choke_valid r0_choke_data[*] r1_choke_valid r1_choke_data[*]}]
 set_input_delay {*}$shift -max 5.8 $north_inputs
 set_input_delay {*}$shift -min 0.0 $north_inputs
+set north_outputs [get_ports {r0_choke_ready r1_choke_ready}]
+set_output_delay {*}$shift -max 5.8 $north_outputs
+set_output_delay {*}$shift -min 0.0 $north_outputs
 
 set south_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
 set south_outputs [get_ports {csr_ack csr_rdata[*]}]

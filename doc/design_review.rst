@@ -152,3 +152,68 @@ latency budgets".
      - The bucket's negative range holds five maximum frames, and the
        specification states the overshoot.
      - ``+test=rate`` (long-run rate through each choke point)
+   * - DR-16
+     - A register read waits with ``csr_req`` high and no ``csr_ack`` when
+       the core alone is reset, or it starts during the core reset or the
+       sweep. If the core side starts an access only after it has seen the
+       register side idle, it never sees the request fall, and the host
+       waits for good.
+     - Serious
+     - None needed. The core takes a request that is still up after the
+       sweep as a new access and completes it.
+     - ``+test=core_reset`` (reads waiting at the reset, started in it and
+       in the sweep, each acknowledged with the reset value within 8 core
+       and 5 register cycles of the sweep's end)
+   * - DR-17
+     - Ringlet 0 has a block limit of 512, and a choke point at position 5
+       is closed by a set with rate 0. One-block frames alternate between
+       hop 2 and hop 10. Hop 10 grows to the limit, and from then on the
+       descriptors for hop 2 are dropped as well, although its path is idle.
+     - Moderate
+     - Open. A share per queue needs a block count per queue at the
+       intake's limit check, and no table keeps one there.
+     - ``+test=limit_share``, outside the sign-off runs, which fails with
+       the number of hop-2 descriptors dropped while the weakness stands
+   * - DR-18
+     - With a quantum of 9,216, queue A has 64-byte frames and queue B
+       9,216-byte frames, both backlogged. A's run ends with credit left,
+       and B, without credit, takes the next slot while A is in flight. If
+       A holds the round open, B's pick is charged to the old round, and
+       B's picks in debt repeat at the floor.
+     - Moderate
+     - A slot that goes to an uncredited queue starts the new round, and a
+       queue in flight does not hold the round open.
+     - ``+test=workload`` (bytes per round of A and B and the exact
+       deficits, with egress ready high, with ready low at random, and with
+       a choke point closing and opening in front of A)
+   * - DR-19
+     - ``r0_egr_ready`` stays low for 20 cycles with commands of hop 10 in
+       the egress command FIFO, and a choke point at position 5 closes.
+       When ready rises, the commands picked before the update leave later
+       than 9 cycles after it.
+     - Minor
+     - The bound is stated for picks. While ready is low, only the first
+       four commands taken at edge u + 7 or later can fail to honor the
+       update.
+     - ``+test=choke`` (ready rising from 12 edges before to 12 edges after
+       the update, at both slot phases)
+   * - DR-20
+     - A valid choke point at position 5 has a full bucket of 18,432 bytes
+       when a set of the same index and position arrives with rate 0. With
+       the bucket kept, about 288 more 64-byte frames for hop 10 cross the
+       choke point.
+     - Serious
+     - A set in place keeps a debt and drops any credit, and any other set
+       loads zero.
+     - ``+test=rate`` (a full bucket set in place with rate 0, and a debt
+       of 9,000 bytes kept by a set in place), ``+test=choke``
+   * - DR-21
+     - After a core reset the fairness unit closes position 5 during the
+       sweep. The meters ignore the update, so frames for hop 10 cross the
+       choke point once the sweep is done.
+     - Serious
+     - ``rN_choke_ready`` rises one edge after the synchronized release,
+       and the meters take updates during the sweep.
+     - ``+test=core_reset`` (one update held through the reset, one raised
+       as ready rises and two in the sweep), every run (ready low during a
+       core reset and rising at the third edge after the release)

@@ -27,9 +27,11 @@ checks catch only block numbers that have not been handed out since the
 reset, so they do not catch this case.
 
 After the release of ``rst_n`` the block clears its tables for 256 cycles and
-keeps every ready and valid output low. Choke updates sent in that time are
-ignored, so the fairness unit must send its choke state again after a core
-reset, once the ready outputs have risen. A register reset alone abandons the
+keeps every ready and valid output low, except ``r0_choke_ready`` and
+``r1_choke_ready``, which rise in the first cycle after the release: the
+meters take choke updates during the sweep. The meters are cleared by the
+reset, so the fairness unit sends its choke state again once they have
+risen. A register reset alone abandons the
 register access in flight and leaves traffic running.
 
 

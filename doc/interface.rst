@@ -72,14 +72,14 @@ Ports
      - 1, 48, 1
      - ``clk``
      - Egress commands of ringlet 1
-   * - ``r0_choke_valid``, ``r0_choke_data``
-     - in
-     - 1, 32
+   * - ``r0_choke_valid``, ``r0_choke_data``, ``r0_choke_ready``
+     - in, in, out
+     - 1, 32, 1
      - ``clk``
      - Choke-point updates of ringlet 0
-   * - ``r1_choke_valid``, ``r1_choke_data``
-     - in
-     - 1, 32
+   * - ``r1_choke_valid``, ``r1_choke_data``, ``r1_choke_ready``
+     - in, in, out
+     - 1, 32, 1
      - ``clk``
      - Choke-point updates of ringlet 1
    * - ``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``
@@ -114,10 +114,12 @@ the scheduler raises ``rN_egr_valid``, it holds the command unchanged until
 the command is transferred. Data outputs have no meaning while their valid
 is low.
 
-The choke-update inputs have no ready. An update is taken at every rising
-edge at which its valid is high, except during a core reset and the sweep
-that follows it. ``alloc_rsp_valid`` has no ready either, and the client
-must take every response.
+An update on a choke-update port is taken at every rising edge at which
+``rN_choke_valid`` and ``rN_choke_ready`` are both high. ``rN_choke_ready`` is
+low while the core reset is asserted and until the third rising edge of
+``clk`` after ``rst_n`` rises, one edge after the synchronized release, and it
+is high during the sweep. ``alloc_rsp_valid``
+has no ready, and the client must take every response.
 
 .. list-table:: Latencies and rates
    :header-rows: 1
@@ -377,9 +379,13 @@ Choke updates
 
 An update with an index at or above ``CHOKE_POINTS`` (a parameter of
 ``voq_pkg``, 12 as planned) is ignored and counted in ``CHOKE_BAD0`` or
-``CHOKE_BAD1``. A set of a choke point that is not valid loads its bucket with
-the cap. A set of a valid choke point keeps the bucket and takes the new
-position and rate. A clear makes the choke point not valid.
+``CHOKE_BAD1``. A set takes the new position and rate. A set of a valid
+choke point at the position that it already has limits the bucket to zero
+after that cycle's refill and debit: a debt stays and any credit is dropped.
+Any other set, of a choke point that is not valid or at a new position,
+loads the bucket with zero. A clear makes the choke point not valid. Because
+a bucket of zero is empty, a set blocks its choke point for at least one
+cycle, and a set with rate 0 blocks it until the next update.
 
 Each bucket gains R / 2048 bytes every cycle, where R is its rate field, up to
 a cap of 18,432 bytes. A frame start of hop count h and length L takes L from
@@ -390,10 +396,13 @@ none, and queue h is reachable when h is at or below the reach limit.
 
 A frame start of hop count h honors an update when h is at or below the reach
 limit that follows from the update. Let the scheduler sample the update at its
-pins at edge u. Every frame start that the egress pin register takes at
-edge u + 9 or later honors the update, as long as the transmitter keeps
-``rN_egr_ready`` high. A frame already started is not cut, and commands
-already in the egress FIFO are sent as they are. A debit reaches the reach
+pins at edge u (the edge at which valid and ready are both high). Every frame
+start picked at edge u + 6 or later honors the update. While the transmitter
+keeps ``rN_egr_ready`` high, every frame start that the egress pin register
+takes at edge u + 9 or later honors it. While ``rN_egr_ready`` is low,
+commands picked earlier wait in the egress FIFO: of the commands of that
+ringlet transferred at edge u + 7 or later, only the first four can fail to
+honor the update. A frame already started is not cut. A debit reaches the reach
 limit some cycles after its frame start, so up to five more frames can cross a
 choke point whose bucket has just emptied. Over any window of n cycles in
 which a choke point stays valid with rate R, the frame starts that cross it
@@ -612,8 +621,9 @@ Reset behavior at the ports
    * - ``alloc_rsp_valid``, ``r0_egr_valid``, ``r1_egr_valid``
      - Low
      - Unchanged
-   * - ``r0_choke_valid``, ``r1_choke_valid``
-     - Updates ignored
+   * - ``r0_choke_ready``, ``r1_choke_ready``
+     - Low while ``rst_n`` is low and up to the third ``clk`` edge after it
+       rises, high during the sweep
      - Unchanged
    * - ``csr_ack``
      - An access waits
@@ -621,13 +631,16 @@ Reset behavior at the ports
 
 The ready and valid outputs fall as soon as ``rst_n`` is asserted. They stay
 low through two cycles of reset synchronization and the 256-cycle sweep, so
-no core port accepts a transfer for at least 256 cycles after ``rst_n``
-rises. An allocate request accepted shortly before the reset may get no
+no descriptor, allocate, free or egress transfer takes place for at least
+256 cycles after ``rst_n`` rises. ``r0_choke_ready`` and ``r1_choke_ready``
+are the exception: they rise at the third rising edge of ``clk`` after
+``rst_n`` rises, one edge after the synchronized release, since the meters do
+not take part in the sweep. An allocate request accepted shortly before the reset may get no
 response. Every block is back in the pool after the reset, so the client and
 the transmitter must drop every block they hold, which is why they share the
-core reset. Choke updates sent before the sweep is done are lost, so the
-fairness unit must send its choke state again once the ready outputs have
-risen.
+core reset. The meters are cleared by the reset, so the fairness unit sends
+its choke state again once ``rN_choke_ready`` has risen; an update held while
+the ready is low is taken when it rises.
 
 A core reset alone leaves the register-clock half running. An access that is
 in flight, or that starts in the first cycle after the reset, completes once
@@ -671,11 +684,15 @@ Requests that meet
      - Both take effect in order, and the choke point ends cleared.
    * - Clear and set of one choke point in consecutive cycles
      - Both take effect in order. The choke point ends valid with its bucket
-       at the cap.
+       at zero, as after any set of a choke point that is not valid.
    * - Two sets of one choke point in consecutive cycles
-     - The bucket is kept, and the second set's position and rate hold.
+     - The second set finds the point valid. At the same position it limits
+       the bucket to zero, and at a new position it loads zero. The second
+       set's position and rate hold.
    * - An update and a frame-start debit of the same choke point in one cycle
-     - The order is free.
+     - A set at the position that the point already has takes the debit and
+       then limits the bucket to zero. Any other set loads zero, and the debit
+       is not kept. A clear ends the point either way.
    * - Updates of both ringlets in one cycle
      - Each takes effect as if alone.
    * - One link-table word read and written in one cycle

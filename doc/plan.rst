@@ -104,7 +104,13 @@ stored at the frame's first block.
 
 Each ringlet has a block limit. A descriptor that would take its ringlet past
 the limit is dropped, so that one stalled ringlet or one closed choke point
-cannot take the whole pool.
+cannot take the whole pool. The limit does not share a ringlet's blocks among
+its own queues. A queue behind a choke point that stays closed can grow to
+the limit, and from then on the ringlet drops descriptors for its reachable
+queues as well, until the choke point opens. A share per queue, which drops a
+descriptor when its queue already holds more blocks than its ringlet has left
+under the limit, needs a block count per queue at the intake's limit check,
+and no table keeps one there. This weakness is open (see "Design review").
 
 
 Units
@@ -321,9 +327,19 @@ The count runs from the north pin register to the egress pin register.
    * - 8 or 9
      - Frame start at the egress pin register
 
-Every frame start presented at the egress pins 9 or more cycles after the
-update honors it, which meets the limit at the worse phase with no cycle to
-spare. A continuation decided before edge 3 can still use the old reach
+The bound is stated for picks: every frame start picked at edge 6 or later
+honors the update. While the transmitter keeps ``rN_egr_ready`` high, a
+command reaches the egress pin register three edges after its pick, so every
+frame start presented there at edge 9 or later honors the update, which meets
+the limit at the worse phase with no cycle to spare. While ``rN_egr_ready`` is
+low, commands picked before edge 6 wait in the egress command FIFO and reach
+the pins later. The FIFO and the picks in flight hold four commands at most,
+because a pick is made only while the FIFO's fill plus the picks in flight is
+below four, so of the commands that the transmitter takes at edge 7 or
+later, only the first four can fail to honor the update. Four is the depth
+that keeps a pick every second cycle with the transmitter taking each
+command at once: a command is three edges from pick to pins, and a pick
+counts until its command has left. A continuation decided before edge 3 can still use the old reach
 limit, and its frame start reaches the pins by edge 5. The bound applies to
 frame starts only. A frame already started is never cut, and it finishes first,
 which takes at most 70 cycles for 36 blocks. The bound also assumes that the
@@ -355,11 +371,20 @@ fixed-point number with 11 fractional bits.
   255 when there is none. Queue h is reachable when h is at or below the
   reach limit. The reach limit is a register.
 
-A set operation on a choke point that is not valid loads its bucket with the
-cap. A set on a valid choke point keeps the bucket and takes the new position
-and rate. A clear makes the choke point not valid. The cap lets a ringlet
-send two maximum frames past a choke point after it was idle, and the floor
-holds the overshoot described above.
+A set operation takes the new position and rate and loads the bucket:
+
+* A set on a valid choke point at the position that it already has keeps a
+  debt and drops any credit. The bucket takes that cycle's refill and debit
+  as usual and is then limited to zero, so a lower rate acts at once and a
+  debt is still repaid.
+* Any other set, on a choke point that is not valid or at a new position,
+  loads zero.
+
+A bucket of zero is empty, so every set blocks the choke point for at least
+one cycle, and until its rate has refilled the bucket. A clear makes the
+choke point not valid. The cap lets a ringlet send two maximum frames past a
+choke point after it was idle, and the floor holds the overshoot described
+above.
 
 
 Deficit round robin
@@ -380,10 +405,17 @@ credited queue can send one maximum frame in each round.
   than give the slot to a candidate without credit.
 * When no reachable nonempty queue has credit, a new round starts and the
   ringlet's round tag toggles. When a deficit D is next read with a stale tag,
-  it becomes min(D, 0) plus the quantum. A pick of an uncredited queue at a
-  moment when no other queue has credit starts the round itself and is
-  charged to it, so that a queue at the floor does not send an extra frame
-  at the end of every round.
+  it becomes min(D, 0) plus the quantum.
+* A slot that goes to an uncredited queue because no credited eligible queue
+  is free starts the new round in that slot, and the pick is charged to the
+  new quantum. A queue in flight does not hold the round open, even when it
+  may still have credit: it takes the new round's credit flag at its
+  writeback, and its deficit is refreshed at its next read like any other.
+  Picks in debt therefore never repeat behind a credited queue in flight, and
+  a queue at the floor does not send an extra frame at the end of every
+  round. A pick charged to a fresh quantum, which is at least one maximum
+  frame, ends at or above minus one maximum frame by itself, so the floor's
+  clamp acts only on a debt taken in the old round.
 * A pick that empties its queue clears the deficit.
 
 The round tag spares the scheduler a pass over 256 deficits at each new
@@ -427,8 +459,14 @@ by a four-phase request and acknowledge through two-flop synchronizers
 (``voq_sync``), with the address, write-enable and data held stable while the
 request is up. The crossing's address, write-enable and data registers have
 no reset. Each side's synchronizer of the other side's handshake line resets
-to busy, so after a reset of one domain a side raises a new request, or
-accepts one, only once it has seen the other side idle.
+to busy. After a register reset, the register side raises a new request only
+once it has seen the acknowledge low, so a stale acknowledge never completes
+a new access. After a core reset, the core side starts no access until the
+sweep is done, which outlasts its synchronizer by far. A request that is then
+still up, including one that the core took or had begun to answer before the
+reset, is taken as a new access and completes, so the register side never
+waits for an acknowledge that the reset lost. A write taken again this way
+acts on the state after the reset.
 
 Core reset
 ----------
@@ -436,7 +474,9 @@ Core reset
 ``rst_n`` is asserted asynchronously and released through ``voq_reset_sync``
 (two flops). After the release, a sweep of 256 cycles clears the station
 table and both occupancy tables. While the reset is asserted and until the
-sweep is done, no core port accepts a transfer and choke updates are ignored.
+sweep is done, no core port accepts a transfer, except the choke-update
+ports: ``rN_choke_ready`` rises one edge after the synchronized release, and
+the meters take updates during the sweep, which does not touch them.
 A core reset alone does the following:
 
 * It empties every queue and descriptor FIFO.
@@ -578,7 +618,7 @@ because the sender samples it in the same environment.
      - 0.4
      - 0.64
      - 6.7 ns
-   * - North inputs
+   * - North inputs and choke readies
      - 12.86
      - 5.8
      - 0.4

@@ -32,8 +32,10 @@ module voq
 
   input  logic                       r0_choke_valid,
   input  logic [CHOKE_WORD_BITS-1:0] r0_choke_data,
+  output logic                       r0_choke_ready,
   input  logic                       r1_choke_valid,
   input  logic [CHOKE_WORD_BITS-1:0] r1_choke_data,
+  output logic                       r1_choke_ready,
 
   input  logic                       csr_req,
   input  logic                       csr_we,
@@ -67,6 +69,21 @@ module voq
       phase <= !phase;
     end
   end
+
+  // The meters take choke updates from the first cycle after the core reset,
+  // the sweep included, which does not touch them.
+  logic choke_ready;
+
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      choke_ready <= 1'b0;
+    end else begin
+      choke_ready <= 1'b1;
+    end
+  end
+
+  assign r0_choke_ready = choke_ready;
+  assign r1_choke_ready = choke_ready;
 
   // Open the clock gates while the core reset is asserted. A reset that is
   // low from power-up has no falling edge, so a simulator applies it to a flop
@@ -231,7 +248,7 @@ module voq
     .clk          (clk),
     .rst_n_core   (rst_n_core),
     .scan_en      (gate_open),
-    .core_ready   (core_ready),
+    .choke_ready  (choke_ready),
     .choke_valid  (r0_choke_valid),
     .choke_data   (r0_choke_data),
     .debit_valid  (debit_valid[0]),
@@ -287,7 +304,7 @@ module voq
     .clk          (clk),
     .rst_n_core   (rst_n_core),
     .scan_en      (gate_open),
-    .core_ready   (core_ready),
+    .choke_ready  (choke_ready),
     .choke_valid  (r1_choke_valid),
     .choke_data   (r1_choke_data),
     .debit_valid  (debit_valid[1]),

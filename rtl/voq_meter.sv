@@ -6,7 +6,7 @@ module voq_meter
   input  logic                    clk,
   input  logic                    rst_n_core,
   input  logic                    scan_en,
-  input  logic                    core_ready,
+  input  logic                    choke_ready,
 
   input  logic                    choke_valid,
   input  logic [CHOKE_WORD_BITS-1:0] choke_data,
@@ -71,12 +71,12 @@ module voq_meter
   logic [31:0]                    read_word;
   logic                           read_clk;
 
-  // register the update at the pins, ignored until the sweep is done
+  // register the update at the pins when it is transferred
   always_ff @(posedge clk or negedge rst_n_core)
     if (!rst_n_core)
       update_valid <= 1'b0;
     else
-      update_valid <= choke_valid && core_ready;
+      update_valid <= choke_valid && choke_ready;
 
   always_ff @(posedge clk) begin
     update_set <= choke_data[OPERATION_BIT];
@@ -100,6 +100,7 @@ module voq_meter
   for (genvar point = 0; point < CHOKE_POINTS; point++) begin : g_point
     logic                          target;
     logic                          load;
+    logic                          keep;
     logic                          setting_clk;
     logic                          bucket_clk;
     logic                          hit;
@@ -107,13 +108,17 @@ module voq_meter
     logic                          low;
     logic signed [BUCKET_BITS-1:0] gain;
     logic signed [BUCKET_BITS-1:0] spend;
+    logic signed [BUCKET_BITS-1:0] bucket_run;
     logic signed [BUCKET_BITS-1:0] bucket_next;
     logic [HOP_BITS-1:0]           stored_position;
     logic [RATE_BITS-1:0]          stored_rate;
     logic signed [BUCKET_BITS-1:0] stored_bucket;
 
     assign target = update_valid && update_index == CHOKE_BITS'(point);
-    assign load = target && update_set && !valid[point];
+    // Every set loads the bucket. A set of a valid point at its own position keeps a debt
+    // and drops any credit, so that a lower rate takes effect at once and a debt is still repaid.
+    assign load = target && update_set;
+    assign keep = valid[point] && not_above[point] && !below[point];
 
     always_ff @(posedge clk or negedge rst_n_core)
       if (!rst_n_core)
@@ -150,18 +155,24 @@ module voq_meter
     assign low = spend < FLOOR;
 
     always_comb
-      if (load)
-        bucket_next = CAP;
-      else if (full && hit)
-        bucket_next = top;
+      if (full && hit)
+        bucket_run = top;
       else if (full)
-        bucket_next = CAP;
+        bucket_run = CAP;
       else if (hit && low)
-        bucket_next = FLOOR;
+        bucket_run = FLOOR;
       else if (hit)
-        bucket_next = spend;
+        bucket_run = spend;
       else
-        bucket_next = gain;
+        bucket_run = gain;
+
+    always_comb
+      if (load && keep && bucket_run[BUCKET_BITS-1])
+        bucket_next = bucket_run;
+      else if (load)
+        bucket_next = '0;
+      else
+        bucket_next = bucket_run;
 
     // the bucket runs while its point is valid
     voq_clock_gate u_bucket_gate (

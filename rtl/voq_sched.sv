@@ -98,7 +98,6 @@ module voq_sched
   logic round_found;
   logic round_force;
   logic credit_waiting;
-  logic run_credit;
 
   // slot decision
   logic                           lock;
@@ -296,12 +295,13 @@ module voq_sched
   assign round_found = |(nonempty & reachable) && !(|(nonempty & reachable & credit)) && !new_round;
   assign round_next = round ^ (new_round || round_force);
 
-  // Open the round at the edge of an uncredited take when no other queue
-  // holds credit. Charged to the old round, the frame of a queue already at
-  // the floor would cost it nothing.
+  // Open the round at the edge of an uncredited take when no free eligible
+  // queue holds credit, and charge the take to the new round. A queue in flight
+  // does not hold the round open: it takes its new credit at writeback. Charged
+  // to the old round, the frame of a queue already at the floor would cost it
+  // nothing, and picks in debt behind a queue in flight would repeat.
   assign credit_waiting = |group_credit_valid;
-  assign run_credit = run_active && (second_round != round || some_credit);
-  assign round_force = slot_take && !cand_credit && !credit_waiting && !run_credit;
+  assign round_force = slot_take && !cand_credit && !credit_waiting;
 
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin

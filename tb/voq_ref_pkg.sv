@@ -186,8 +186,10 @@ package voq_ref_pkg;
     longint bucket[CHOKE_POINTS];
     longint crossed[CHOKE_POINTS];
     bit uncertain[CHOKE_POINTS];
-    longint moved[CHOKE_POINTS];
-    int moved_from[CHOKE_POINTS];
+    bit clip[CHOKE_POINTS];
+    bit clip_credit[CHOKE_POINTS];
+    bit loaded[CHOKE_POINTS];
+    longint set_cycle[CHOKE_POINTS];
     longint debit_cycle[$];
     int debit_points[$];
     int debit_length[$];
@@ -204,8 +206,10 @@ package voq_ref_pkg;
         bucket[i] = 0;
         crossed[i] = 0;
         uncertain[i] = 0;
-        moved[i] = -1000;
-        moved_from[i] = 0;
+        clip[i] = 0;
+        clip_credit[i] = 0;
+        loaded[i] = 0;
+        set_cycle[i] = -1000;
       end
       debit_cycle.delete();
       debit_points.delete();
@@ -220,12 +224,17 @@ package voq_ref_pkg;
         return 1;
       end
       if (word[31]) begin
-        if (!valid[index]) begin
-          bucket[index] = CAP_UNITS;
+        set_cycle[index] = cycle;
+        if (valid[index] && position[index] == word[23:16]) begin
+          // limited to zero once this cycle's refill and debits are in
+          clip[index] = 1;
+          clip_credit[index] = bucket[index] > 0;
+          loaded[index] = 0;
+        end else begin
+          bucket[index] = 0;
+          clip[index] = 0;
+          loaded[index] = 1;
           uncertain[index] = 0;
-        end else if (position[index] != word[23:16]) begin
-          moved[index] = cycle;
-          moved_from[index] = position[index];
         end
         valid[index] = 1;
         position[index] = word[23:16];
@@ -247,13 +256,15 @@ package voq_ref_pkg;
       end
     endfunction
 
-    // A frame start close to a position change may have been debited with
-    // either position, so the bucket is then known only roughly.
+    // The design debits a frame start before the bench sees it at the
+    // egress pins. A debit seen shortly after a set may have come before
+    // it, where a load of zero erased it or the limit to zero took it from
+    // the credit, so the bucket is then known only roughly.
     function void debit(longint cycle, int hop, int length);
       int points;
       points = 0;
       for (int i = 0; i < CHOKE_POINTS; i++) begin
-        if (valid[i] && cycle - moved[i] <= DEBIT_LAG && (moved_from[i] < hop) != (position[i] < hop)) begin
+        if (valid[i] && position[i] < hop && cycle - set_cycle[i] <= DEBIT_LAG && (loaded[i] || clip_credit[i])) begin
           uncertain[i] = 1;
         end
         if (valid[i] && position[i] < hop) begin
@@ -268,6 +279,15 @@ package voq_ref_pkg;
       debit_cycle.push_back(cycle);
       debit_points.push_back(points);
       debit_length.push_back(length);
+    endfunction
+
+    function void settle();
+      for (int i = 0; i < CHOKE_POINTS; i++) begin
+        if (clip[i] && bucket[i] > 0) begin
+          bucket[i] = 0;
+        end
+        clip[i] = 0;
+      end
     endfunction
 
     function int reach();

@@ -84,8 +84,10 @@ module voq_tb;
   // fairness unit
   logic r0_choke_valid;
   logic [31:0] r0_choke_data;
+  logic r0_choke_ready;
   logic r1_choke_valid;
   logic [31:0] r1_choke_data;
+  logic r1_choke_ready;
 
   // register host
   logic csr_req;
@@ -125,8 +127,10 @@ module voq_tb;
     .r1_egr_ready (r1_egr_ready),
     .r0_choke_valid (r0_choke_valid),
     .r0_choke_data (r0_choke_data),
+    .r0_choke_ready (r0_choke_ready),
     .r1_choke_valid (r1_choke_valid),
     .r1_choke_data (r1_choke_data),
+    .r1_choke_ready (r1_choke_ready),
     .csr_req (csr_req),
     .csr_we (csr_we),
     .csr_addr (csr_addr),
@@ -234,6 +238,19 @@ module voq_tb;
   bit update_due[2];
   logic [31:0] update_due_word[2];
   int update_due_kind[2];
+  bit choke_busy[2];
+  logic [31:0] choke_word[2];
+  int choke_kind[2];
+  bit choke_on_rise[2];
+  longint choke_edge[2];
+  longint choke_count[2];
+  int choke_release_edge[2];
+
+  // choke ready after a core reset release
+  realtime release_mark;
+  int release_edges;
+  bit release_on_edge;
+  int ready_rises;
 
   // meter view
   int reach_hist[2][16];
@@ -249,6 +266,14 @@ module voq_tb;
   bit measure_done[2];
   int choke_figure;
   int choke_samples;
+
+  // commands against one closing update, for egress ready low
+  bit rule_on[2];
+  longint rule_edge[2];
+  int rule_reach[2];
+  int rule_taken[2];
+  int rule_broken[2];
+  longint ready_rise_edge[2];
 
   // repick figure
   bit measure_repick;
@@ -302,6 +327,14 @@ module voq_tb;
   int drr_continues[2];
   int drr_rounds[2];
   int drr_orders[2];
+  int drr_run_checks[2];
+  longint drr_bytes[2][QUEUES];
+  longint drr_total[2][QUEUES];
+  bit drr_pair[2];
+  int drr_pair_hops[2][2];
+  longint drr_pair_worst[2];
+  int drr_pair_rounds[2];
+  longint drr_lowest[2];
 
   // round-robin order view
   bit rr_on[2];
@@ -332,6 +365,7 @@ module voq_tb;
   logic [31:0] csr_value;
   bit csr_ok;
   realtime csr_acked;
+  realtime csr_seen;
   realtime reg_rise;
   realtime clk_rise;
 
@@ -587,9 +621,12 @@ module voq_tb;
     end
     if (reset_cycle > 1 || cycle >= 3) begin
       quiet_check("during core reset");
+      if (r0_choke_ready !== 1'b0 || r1_choke_ready !== 1'b0) begin
+        fail(cycle, $sformatf("choke ready high during core reset (r0 %b r1 %b)", r0_choke_ready, r1_choke_ready));
+      end
     end
     drive_idle_inputs();
-    choke_step(0);
+    choke_step();
   endfunction
 
   function automatic void sweep_step();
@@ -609,7 +646,30 @@ module voq_tb;
       fail(cycle, "ports still not ready after the sweep");
     end
     drive_idle_inputs();
-    choke_step(0);
+    meter_step();
+    choke_step();
+  endfunction
+
+  // The choke readies rise at the third edge after the release. A release
+  // at an edge may count that edge or not.
+  function automatic void choke_ready_check();
+    logic ready[2];
+    bit expected;
+    ready[0] = r0_choke_ready;
+    ready[1] = r1_choke_ready;
+    for (int r = 0; r < 2; r++) begin
+      if (release_edges <= 4) begin
+        expected = release_edges >= 3;
+        if (ready[r] !== expected && !(release_on_edge && release_edges == 2 && ready[r] === 1'b1)) begin
+          fail(cycle, $sformatf("ringlet %0d choke ready %b at edge %0d after the core reset release, it rises at edge 3", r, ready[r], release_edges));
+        end
+        if (r == 0 && release_edges == 3) begin
+          ready_rises++;
+        end
+      end else if (sweeping && ready[r] !== 1'b1) begin
+        fail(cycle, $sformatf("ringlet %0d choke ready low during the sweep", r));
+      end
+    end
   endfunction
 
   // ---------------------------------------------------------------------
@@ -630,8 +690,15 @@ module voq_tb;
     for (int r = 0; r < 2; r++) begin
       slot = int'((cycle - 1) % 16);
       earlier = (reach_hist_cycle[r][slot] == cycle - 1) ? reach_hist[r][slot] : model.meter[r].reach_lagged(cycle);
+      model.meter[r].refill();
       if (update_due[r]) begin
         model.choke_update(r, cycle, update_due_word[r]);
+      end
+      while (debit_hop[r].size() > 0) begin
+        model.meter[r].debit(cycle, debit_hop[r].pop_front(), debit_length[r].pop_front());
+      end
+      model.meter[r].settle();
+      if (update_due[r]) begin
         update_due[r] = 0;
         if (update_due_kind[r] != MEASURE_NONE) begin
           later = model.meter[r].reach_lagged(cycle);
@@ -656,10 +723,6 @@ module voq_tb;
         update_due_word[r] = update_word[r];
         update_due_kind[r] = update_kind[r];
         update_valid[r] = 0;
-      end
-      model.meter[r].refill();
-      while (debit_hop[r].size() > 0) begin
-        model.meter[r].debit(cycle, debit_hop[r].pop_front(), debit_length[r].pop_front());
       end
       slot = int'(cycle % 16);
       reach_hist[r][slot] = model.meter[r].reach_lagged(cycle);
@@ -933,9 +996,11 @@ module voq_tb;
   // Exact deficit round robin
   //
   // Frame starts are followed in egress order with every checked queue kept
-  // backlogged, egress ready high and no choke point. The view starts from
-  // the state after a core reset and infers a new round from the first take
-  // of a queue that has no credit left.
+  // backlogged and no choke point. The view starts from the state after a
+  // core reset and infers a new round from the first take of a queue that
+  // has no credit left. A full egress FIFO or a lower reach limit also ends
+  // a run, so the credit left at the end of a run is not checked while
+  // egress ready has been low or a choke update has come lately.
 
   localparam int DRR_FLIGHT = 12;
   localparam int DRR_SETTLE = 20;
@@ -950,6 +1015,8 @@ module voq_tb;
       drr_seen[r][q] = -100000;
       drr_served[r][q] = 0;
       drr_gap[r][q] = 0;
+      drr_bytes[r][q] = 0;
+      drr_total[r][q] = 0;
     end
     foreach (hops[i]) begin
       drr_member[r][hops[i]] = 1;
@@ -964,6 +1031,7 @@ module voq_tb;
     drr_continues[r] = 0;
     drr_rounds[r] = 0;
     drr_orders[r] = 0;
+    drr_run_checks[r] = 0;
     drr_on[r] = 1;
   endfunction
 
@@ -990,7 +1058,28 @@ module voq_tb;
     return drr_waiting(r, q, at) && at - drr_seen[r][q] >= DRR_FLIGHT;
   endfunction
 
+  // The run-end checks need egress ready high and a steady reach limit.
+  function automatic bit drr_quiet(int r);
+    return cycle - ready_low_last[r] > DRR_SETTLE && cycle - choke_edge[r] > DRR_SETTLE;
+  endfunction
+
+  // another checked queue may have been out of reach lately
+  function automatic bit drr_blocked(int r, int skip);
+    if (cycle - choke_edge[r] <= DRR_SETTLE) begin
+      return 1;
+    end
+    foreach (drr_set[r][i]) begin
+      if (drr_set[r][i] != skip && drr_set[r][i] > model.meter[r].reach()) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int drr_credit_elsewhere(int r, int skip, longint at);
+    if (drr_blocked(r, skip)) begin
+      return -1;
+    end
     foreach (drr_set[r][i]) begin
       if (drr_set[r][i] != skip && drr_settled(r, drr_set[r][i], at) && drr_credited(r, drr_set[r][i])) begin
         return drr_set[r][i];
@@ -1041,6 +1130,26 @@ module voq_tb;
     end
   endfunction
 
+  // bytes of the two checked queues in the round that has just ended
+  function automatic void pair_round_check(int r);
+    longint a;
+    longint b;
+    longint bound;
+    a = drr_bytes[r][drr_pair_hops[r][0]];
+    b = drr_bytes[r][drr_pair_hops[r][1]];
+    bound = longint'(model.quantum[r]) + MAX_LENGTH;
+    if ((a == 0 && b == 0) || drr_gap[r][drr_pair_hops[r][0]] || drr_gap[r][drr_pair_hops[r][1]]) begin
+      return;
+    end
+    drr_pair_rounds[r]++;
+    if ((a > b ? a - b : b - a) > drr_pair_worst[r]) begin
+      drr_pair_worst[r] = a > b ? a - b : b - a;
+    end
+    if (b > a + bound || a > b + bound) begin
+      fail(cycle, $sformatf("ringlet %0d round %0d: queue %0d sent %0d bytes and queue %0d %0d, more than %0d apart", r, drr_round[r], drr_pair_hops[r][0], a, drr_pair_hops[r][1], b, bound));
+    end
+  endfunction
+
   function automatic void drr_start(int r, int q, int length, int blocks);
     int p;
     int other;
@@ -1056,7 +1165,7 @@ module voq_tb;
       return;
     end
     foreach (drr_set[r][i]) begin
-      if (drr_set[r][i] != q && model.backlog(r, drr_set[r][i]) == 0) begin
+      if (drr_set[r][i] != q && (model.backlog(r, drr_set[r][i]) == 0 || drr_blocked(r, q))) begin
         drr_gap[r][drr_set[r][i]] = 1;
       end
     end
@@ -1065,7 +1174,7 @@ module voq_tb;
       d = drr_deficit[r][q];
       drr_run_credit(r, d, sure, some);
       other = drr_credit_elsewhere(r, q, cycle);
-      if (!sure && !some) begin
+      if (!sure && !some && !drr_blocked(r, q)) begin
         fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame with no credit left (deficit %0d, %0d before its last frame)", r, q, d, drr_prev_before[r]));
       end else if (!sure && other >= 0) begin
         fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame past credited queue %0d (deficit %0d before its last frame)", r, q, other, drr_prev_before[r]));
@@ -1081,7 +1190,8 @@ module voq_tb;
         drr_on[r] = 0;
         return;
       end
-      if (p >= 0 && drr_waiting(r, p, cycle)) begin
+      if (p >= 0 && drr_waiting(r, p, cycle) && drr_quiet(r)) begin
+        drr_run_checks[r]++;
         drr_run_credit(r, drr_deficit[r][p], sure, some);
         if (sure) begin
           fail(cycle, $sformatf("ringlet %0d queue %0d ended its run with credit left (deficit %0d) and queue %0d was taken", r, p, drr_deficit[r][p], q));
@@ -1108,12 +1218,16 @@ module voq_tb;
             end
           end
         end
+        if (drr_counted[r] && drr_pair[r]) begin
+          pair_round_check(r);
+        end
         drr_counted[r] = 1;
         drr_round[r]++;
         drr_rounds[r]++;
         foreach (drr_set[r][i]) begin
           drr_served[r][drr_set[r][i]] = 0;
           drr_gap[r][drr_set[r][i]] = 0;
+          drr_bytes[r][drr_set[r][i]] = 0;
         end
       end
       effective = drr_refreshed(r, q);
@@ -1122,6 +1236,14 @@ module voq_tb;
     end
 
     d = effective - length;
+    if (drr_pair[r] && q != p && d < drr_lowest[r]) begin
+      drr_lowest[r] = d;
+    end
+    if (drr_pair[r] && q != p && d < DEFICIT_FLOOR) begin
+      fail(cycle, $sformatf("ringlet %0d queue %0d deficit %0d after its frame, below minus one maximum frame", r, q, d));
+    end
+    drr_bytes[r][q] += length;
+    drr_total[r][q] += length;
     drr_deficit[r][q] = d < DEFICIT_FLOOR ? DEFICIT_FLOOR : d;
     drr_tag[r][q] = drr_round[r];
     drr_served[r][q]++;
@@ -1209,6 +1331,9 @@ module voq_tb;
     if (cycle - ready_low_last[r] > READY_SETTLE) begin
       reach_check(r, hop, cycle);
     end
+    if (rule_on[r] && cycle >= rule_edge[r] + CHOKE_BOUND && ready_low_last[r] < rule_edge[r] - 1 && hop > rule_reach[r]) begin
+      fail(cycle, $sformatf("ringlet %0d frame start of queue %0d at the pins at edge u + %0d with egress ready high, beyond reach limit %0d", r, hop, cycle - rule_edge[r], rule_reach[r]));
+    end
     if (!model.control[r] && enable_off_since[r] >= 0 && cycle > enable_off_since[r] + ENABLE_MARGIN) begin
       fail(cycle, $sformatf("ringlet %0d frame start of queue %0d while its picks are disabled", r, hop));
     end
@@ -1285,6 +1410,18 @@ module voq_tb;
     end
     if (!ready) begin
       ready_low_last[r] = cycle;
+    end else if (ready_low_last[r] == cycle - 1) begin
+      ready_rise_edge[r] = cycle + 1;
+    end
+    if (valid === 1'b1 && ready && rule_on[r] && cycle + 1 >= rule_edge[r] + 7) begin
+      rule_taken[r]++;
+      if (data[32] && int'(data[17:10]) > rule_reach[r]) begin
+        if (rule_taken[r] > 4) begin
+          fail(cycle, $sformatf("ringlet %0d frame start of queue %0d taken at edge u + %0d as command %0d, beyond reach limit %0d from the update at edge u", r, data[17:10], cycle + 1 - rule_edge[r], rule_taken[r], rule_reach[r]));
+        end else begin
+          rule_broken[r]++;
+        end
+      end
     end
     if (valid === 1'b1 && ready) begin
       model.egress(r, cycle + 1, data);
@@ -1297,34 +1434,38 @@ module voq_tb;
     egr_prev[r] = data;
   endfunction
 
-  function automatic void choke_step(bit apply);
+  // An update is held on the pins until an edge with ready high takes it.
+  // The ready seen at the falling edge is the one that the next rising edge
+  // samples.
+  function automatic void choke_step();
+    logic ready;
     logic [31:0] word;
-    int kind;
+    bit queued;
     for (int r = 0; r < 2; r++) begin
-      word = 32'(rng.next());
-      kind = MEASURE_NONE;
-      if (r == 0 && choke_words0.size() > 0) begin
-        word = choke_words0.pop_front();
-        kind = choke_kinds0.pop_front();
-        r0_choke_valid = 1'b1;
-      end else if (r == 1 && choke_words1.size() > 0) begin
-        word = choke_words1.pop_front();
-        kind = choke_kinds1.pop_front();
-        r1_choke_valid = 1'b1;
-      end else if (r == 0) begin
-        r0_choke_valid = 1'b0;
-      end else begin
-        r1_choke_valid = 1'b0;
+      ready = (r == 0) ? r0_choke_ready : r1_choke_ready;
+      queued = (r == 0) ? choke_words0.size() > 0 : choke_words1.size() > 0;
+      if (!choke_busy[r] && queued && !(choke_on_rise[r] && ready !== 1'b1)) begin
+        choke_busy[r] = 1;
+        choke_on_rise[r] = 0;
+        choke_word[r] = (r == 0) ? choke_words0.pop_front() : choke_words1.pop_front();
+        choke_kind[r] = (r == 0) ? choke_kinds0.pop_front() : choke_kinds1.pop_front();
       end
+      word = choke_busy[r] ? choke_word[r] : 32'(rng.next());
       if (r == 0) begin
+        r0_choke_valid = choke_busy[r];
         r0_choke_data = word;
       end else begin
+        r1_choke_valid = choke_busy[r];
         r1_choke_data = word;
       end
-      if (apply && ((r == 0) ? r0_choke_valid : r1_choke_valid)) begin
+      if (choke_busy[r] && ready === 1'b1) begin
+        choke_busy[r] = 0;
         update_valid[r] = 1;
         update_word[r] = word;
-        update_kind[r] = kind;
+        update_kind[r] = choke_kind[r];
+        choke_edge[r] = cycle + 1;
+        choke_release_edge[r] = release_edges + 1;
+        choke_count[r]++;
       end
     end
   endfunction
@@ -1389,6 +1530,7 @@ module voq_tb;
       sweeping = 1;
       release_cycle = cycle;
     end
+    choke_ready_check();
     if (sweeping) begin
       sweep_step();
       if (sweeping) begin
@@ -1405,7 +1547,7 @@ module voq_tb;
     generate_step();
     desc_step();
     alloc_step();
-    choke_step(1);
+    choke_step();
     if (window_on) begin
       win_cycles++;
       win_desc_held += desc_valid && desc_ready !== 1'b1;
@@ -1431,6 +1573,18 @@ module voq_tb;
 
   always @(posedge clk) begin
     clk_rise = $realtime;
+    if ($realtime == release_mark) begin
+      release_on_edge = 1;
+    end else if (rst_n === 1'b1 && release_edges < 8) begin
+      release_edges++;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    release_time = $realtime;
+    release_mark = $realtime;
+    release_edges = 0;
+    release_on_edge = $realtime == clk_rise;
   end
 
   always @(csr_ack or csr_rdata) begin
@@ -1482,6 +1636,7 @@ module voq_tb;
         return;
       end
       if (reg_rst_n === 1'b1 && csr_ack === 1'b1) begin
+        csr_seen = $realtime;
         break;
       end
       waited++;
@@ -1669,7 +1824,7 @@ module voq_tb;
     function bit bench_idle();
       return plan.size() == 0 && !desc_busy && alloc_for.size() == 0 && !alloc_busy && model.idle()
           && free_block.size() == 0 && !free_busy && free_inject.size() == 0
-          && choke_words0.size() == 0 && choke_words1.size() == 0;
+          && choke_words0.size() == 0 && choke_words1.size() == 0 && !choke_busy[0] && !choke_busy[1];
     endfunction
 
     task wait_idle(int limit);
@@ -1720,7 +1875,7 @@ module voq_tb;
     endfunction
 
     task wait_choke_sent();
-      while (choke_words0.size() > 0 || choke_words1.size() > 0) begin
+      while (choke_words0.size() > 0 || choke_words1.size() > 0 || choke_busy[0] || choke_busy[1]) begin
         @(posedge clk);
       end
       wait_cycles(2);
@@ -2095,6 +2250,115 @@ module voq_tb;
       csr_write(12'h004 + r, 9216);
     endtask
 
+    // Queue A of 64-byte frames and queue B of 9,216-byte frames stay
+    // backlogged on ringlet r with the quantum at 9,216, from the state after
+    // a core reset. In every round the two must send within one quantum and
+    // one maximum frame of each other, and no take may leave a deficit below
+    // minus one maximum frame. The rounds run with egress ready high, then
+    // with ready low at random, then with a choke point closing and opening
+    // in front of A, which ends A's runs with credit left.
+    task pair_rounds(int r, int hop_a, int hop_b);
+      int stations[2] = '{210, 211};
+      int targets[2] = '{160, 4};
+      int queues[$];
+      bit filled;
+      int waited;
+
+      wait_idle(20000);
+      note($sformatf("core reset before the rounds on ringlet %0d", r));
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_ready(2000);
+
+      queues = '{hop_a, hop_b};
+      gen_stations0.delete();
+      gen_stations1.delete();
+      foreach (stations[i]) begin
+        map_station(stations[i], r, queues[i]);
+        gen_stations0.push_back(stations[i]);
+        station_target[stations[i]] = targets[i];
+      end
+      station_length[stations[0]] = MIN_LENGTH;
+      station_length[stations[1]] = MAX_LENGTH;
+      csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+      drr_begin(r, queues);
+      drr_pair[r] = 1;
+      drr_pair_hops[r] = '{hop_a, hop_b};
+
+      // fill the queues with the ringlet's picks stopped
+      gen_pattern = PAT_BACKLOG;
+      gen_side_depth = 0;
+      client_cap = 200;
+      gen_on = 1;
+      filled = 0;
+      waited = 0;
+      while (!filled && waited < 3000) begin
+        wait_cycles(10);
+        waited += 10;
+        filled = model.backlog(r, hop_a) >= targets[0] && model.backlog(r, hop_b) >= targets[1];
+      end
+      check(filled, $sformatf("ringlet %0d queues not filled for the rounds", r));
+
+      csr_write(12'h001, 32'h3);
+      pair_window(r, queues, 2500, 100, 0);
+      pair_window(r, queues, 1500, 60, 0);
+      pair_window(r, queues, 4500, 100, 1);
+      drr_on[r] = 0;
+      drr_pair[r] = 0;
+
+      gen_on = 0;
+      foreach (stations[i]) begin
+        station_target[stations[i]] = 0;
+        station_length[stations[i]] = 0;
+      end
+      wait_idle(20000);
+    endtask
+
+    task pair_window(int r, int queues[$], int cycles, int percent, bit toggle);
+      longint bytes[2];
+      int rounds;
+      int takes;
+      int checks;
+      longint window_end;
+      string how;
+
+      bytes = '{drr_total[r][queues[0]], drr_total[r][queues[1]]};
+      rounds = drr_pair_rounds[r];
+      takes = drr_takes[r];
+      checks = drr_run_checks[r];
+      drr_pair_worst[r] = 0;
+      drr_lowest[r] = 0;
+      window_end = cycle + cycles - 300;
+      ready_mode[r] = percent < 100 ? READY_RANDOM : READY_ON;
+      ready_percent[r] = percent;
+      fork
+        keep_backlogged(r, queues, cycles);
+        while (toggle && cycle < window_end) begin
+          send_choke(r, 1, 6, 100, 0);
+          wait_cycles(rng.range(20, 100));
+          send_choke(r, 0, 6, 0, 0);
+          wait_cycles(rng.range(100, 250));
+        end
+      join
+      ready_mode[r] = READY_ON;
+
+      rounds = drr_pair_rounds[r] - rounds;
+      takes = drr_takes[r] - takes;
+      checks = drr_run_checks[r] - checks;
+      how = toggle ? "choke point toggled" : $sformatf("egress ready %0d%%", percent);
+      note($sformatf("ringlet %0d, %s: queue %0d %0d bytes, queue %0d %0d bytes, %0d takes, %0d run ends checked",
+          r, how, queues[0], drr_total[r][queues[0]] - bytes[0],
+          queues[1], drr_total[r][queues[1]] - bytes[1], takes, checks));
+      note($sformatf("ringlet %0d: %0d rounds compared, bytes per round at most %0d apart, lowest deficit %0d after a take",
+          r, rounds, drr_pair_worst[r], drr_lowest[r]));
+      if (toggle) begin
+        check(checks >= 10, $sformatf("ringlet %0d checked only %0d run ends", r, checks));
+      end else begin
+        check(rounds >= 5, $sformatf("ringlet %0d went through only %0d rounds", r, rounds));
+      end
+    endtask
+
     // ---------------------------------------------------------------------
     // Runs
 
@@ -2170,6 +2434,9 @@ module voq_tb;
 
       phase("exact deficit round robin on ringlet 0, three queues in group 4");
       exact_rounds(0, '{66, 69, 75, 6, 150}, 5000);
+
+      phase("64-byte and 9,216-byte frames on ringlet 0, bytes per round");
+      pair_rounds(0, 140, 37);
 
       final_checks();
     endtask
@@ -2553,12 +2820,12 @@ module voq_tb;
       final_checks();
     endtask
 
+    // A set loads an empty bucket, and the lowest rate refills it enough for
+    // one frame a cycle later. The frames then take it deep into debt.
     task close_by_traffic(int index, int position, int station0, int station1);
-      send_choke(0, 1, index, position, 0);
-      send_choke(1, 1, index, position, 0);
+      send_choke(0, 1, index, position, 1);
+      send_choke(1, 1, index, position, 1);
       wait_choke_sent();
-      send_frame(station0, MAX_LENGTH);
-      send_frame(station1, MAX_LENGTH);
       send_frame(station0, MAX_LENGTH);
       send_frame(station1, MAX_LENGTH);
       wait_idle(3000);
@@ -2581,6 +2848,9 @@ module voq_tb;
       map_station(27, 1, 50);
       map_station(28, 1, 51);
 
+      phase("closing update with egress ready low, ready raised around it");
+      ready_low_updates();
+
       phase("updates beyond CHOKE_POINTS are ignored");
       for (int i = CHOKE_POINTS; i < 16; i++) begin
         send_choke(0, 1, i, 0, 0);
@@ -2593,7 +2863,7 @@ module voq_tb;
       csr_expect(12'h00A);
       csr_expect(12'h00B);
 
-      phase("choke point at hop 20 emptied by two maximum frames");
+      phase("choke point at hop 20 emptied by a maximum frame");
       close_by_traffic(3, 20, 1, 17);
       check_meters();
       csr_expect(12'h00A);
@@ -2698,11 +2968,14 @@ module voq_tb;
       wait_cycles(20);
       check_meters();
 
-      phase("set on a valid choke point keeps its bucket");
-      send_choke(0, 1, 8, 2, 0);
+      phase("sets on a valid choke point in place and moved");
+      send_choke(0, 1, 8, 2, 1);
       wait_choke_sent();
       send_frame(11, 5000);
       wait_idle(2000);
+      send_choke(0, 1, 8, 2, 0);
+      wait_choke_sent();
+      csr_expect(12'h218);
       send_choke(0, 1, 8, 3, 0);
       wait_choke_sent();
       csr_expect(12'h218);
@@ -2723,12 +2996,90 @@ module voq_tb;
       final_checks();
     endtask
 
+    // Sixteen frames for hop 10 of ringlet 0 and one for each of hops 21 to
+    // 30 wait with egress ready low, so that four of them fill the egress
+    // FIFO and the rest wait in the arbiter. A set at position 5 then closes
+    // them all at edge u, and ready rises at edge u + offset. Of the
+    // commands taken at edge u + 7 or later only the first four may start
+    // a frame beyond hop 5, and with ready high since u no such frame
+    // reaches the pins at edge u + 9 or later.
+    task ready_low_update(int offset, int parity, output int broken, output int rise, output int waiting);
+      voq_frame frames[$];
+      longint count;
+      ready_mode[0] = READY_OFF;
+      for (int i = 0; i < 16; i++) begin
+        frames.push_back(frame(12, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        plan.push_back(frames[i]);
+      end
+      for (int i = 0; i < 10; i++) begin
+        send_frame(1 + i, rng.range(MIN_LENGTH, BLOCK_BYTES));
+      end
+      wait_plan(500);
+      wait_cycles(24);
+      while (cycle % 2 != parity) begin
+        @(posedge clk);
+      end
+      count = choke_count[0];
+
+      // both take effect at the edge after the next falling edge
+      if (offset <= 0) begin
+        ready_mode[0] = READY_ON;
+        wait_cycles(-offset);
+      end
+      send_choke(0, 1, 4, 5, 0);
+      while (choke_count[0] == count) begin
+        @(posedge clk);
+      end
+      rule_edge[0] = choke_edge[0];
+      rule_reach[0] = 5;
+      rule_taken[0] = 0;
+      rule_broken[0] = 0;
+      rule_on[0] = 1;
+      if (offset > 0) begin
+        while (cycle + 2 < rule_edge[0] + offset) begin
+          @(posedge clk);
+        end
+        ready_mode[0] = READY_ON;
+      end
+      wait_cycles(4);
+      rise = int'(ready_rise_edge[0] - rule_edge[0]);
+      check(rise == offset, $sformatf("egress ready rose at edge u + %0d, u + %0d planned", rise, offset));
+      wait_cycles(60);
+      rule_on[0] = 0;
+      broken = rule_broken[0];
+      check(model.backlog(0, 10) > 0, $sformatf("ringlet 0 sent every frame of hop 10 past a closed choke point (ready at u + %0d)", offset));
+      waiting = 0;
+      for (int i = 0; i < 10; i++) begin
+        waiting += model.backlog(0, 21 + i);
+      end
+      send_choke(0, 0, 4, 0, 0);
+      wait_idle(2000);
+      check_order(frames);
+    endtask
+
+    task ready_low_updates();
+      int offsets[$] = '{-12, -4, -1, 0, 2, 4, 5, 6, 7, 8, 10};
+      int broken;
+      int rise;
+      int waiting;
+      string line;
+      for (int parity = 0; parity < 2; parity++) begin
+        line = "";
+        foreach (offsets[i]) begin
+          ready_low_update(offsets[i], parity, broken, rise, waiting);
+          line = {line, $sformatf(" %0d:%0d/%0d", rise, broken, waiting)};
+        end
+        note($sformatf("ready at u + offset, starts beyond hop 5 in the first four taken from u + 7, frames of hops 21 to 30 left:%s", line));
+      end
+    endtask
+
     // Ringlet 0 sets its points in the order of the position list and
     // ringlet 1 in the reverse order, so that later points sit both above
     // and below earlier ones. Each point has a rate of its own until the
-    // buckets have been read back, and then rate 0 keeps every emptied
-    // bucket empty. At each step a frame at the reach limit must leave and
-    // one just beyond it must wait until the nearest point clears.
+    // buckets have been read back, and then a set in place with rate 0
+    // empties every bucket and keeps it empty. At each step a frame at the
+    // reach limit must leave and one just beyond it must wait until the
+    // nearest point clears.
     task reach_steps();
       int list[16] = '{127, 20, 128, 253, 3, 77, 200, 45, 12, 100, 150, 170, 219, 240, 60, 110};
       int sorted[$];
@@ -2757,7 +3108,7 @@ module voq_tb;
       wait_choke_sent();
       check_meters();
 
-      // read back buckets that differ, then stop every refill
+      // read back buckets that differ, then empty them all at once
       send_frame(62, MAX_LENGTH);
       send_frame(63, MAX_LENGTH);
       wait_idle(3000);
@@ -2768,13 +3119,8 @@ module voq_tb;
         end
       end
       wait_choke_sent();
-
-      // two more maximum frames beyond every point empty all buckets at once
-      for (int i = 0; i < 2; i++) begin
-        send_frame(62, MAX_LENGTH);
-        send_frame(63, MAX_LENGTH);
-      end
-      wait_idle(3000);
+      wait_cycles(10);
+      check_meters();
       csr_expect(12'h00A);
       csr_expect(12'h00B);
 
@@ -2989,6 +3335,12 @@ module voq_tb;
       int rings[3] = '{0, 0, 1};
       int points[3] = '{0, 1, 2};
 
+      phase("set with rate 0 in place on a full choke point");
+      full_point_set();
+
+      phase("set in place on a choke point in debt");
+      debt_point_set();
+
       phase("map stations");
       map_station(1, 0, 5);
       map_station(2, 0, 20);
@@ -3037,6 +3389,86 @@ module voq_tb;
       end
       wait_choke_sent();
       final_checks();
+    endtask
+
+    // Choke point 5 of ringlet 0 at position 5 fills to the cap, and 64-byte
+    // frames for hop 10 stream through it. A set with rate 0 at the same
+    // position must stop them as any closing update does, instead of
+    // letting the credit of the cap through.
+    task full_point_set();
+      logic [31:0] value;
+      voq_frame frames[$];
+      longint count;
+      longint update;
+      int late;
+      int sent;
+
+      wait_idle(20000);
+      map_station(5, 0, 10);
+      send_choke(0, 1, 5, 5, 65535);
+      wait_choke_sent();
+      wait_cycles(620);
+      csr_read(12'h215, value);
+      check(value === 32'(CAP_UNITS), $sformatf("choke point 5 bucket reads %0d, the cap %0d expected", $signed(value), CAP_UNITS));
+
+      csr_write(12'h001, 32'h2);
+      for (int i = 0; i < 60; i++) begin
+        frames.push_back(frame(5, 64));
+        plan.push_back(frames[i]);
+      end
+      wait_plan(2000);
+      csr_write(12'h001, 32'h3);
+      wait_cycles(40);
+      count = choke_count[0];
+      send_choke(0, 1, 5, 5, 0);
+      while (choke_count[0] == count) begin
+        @(posedge clk);
+      end
+      update = choke_edge[0];
+      wait_cycles(300);
+
+      // A command taken at edge e reached the pins at edge e - 1.
+      late = 0;
+      sent = 0;
+      foreach (frames[i]) begin
+        if (frames[i].sent >= 0) begin
+          sent++;
+          late += frames[i].sent - 1 >= update + CHOKE_BOUND;
+        end
+      end
+      note($sformatf("%0d of 60 frames sent, %0d of them from edge u + %0d on", sent, late, CHOKE_BOUND));
+      check(late == 0, $sformatf("%0d frames of hop 10 reached the pins %0d or more cycles after a set with rate 0", late, CHOKE_BOUND));
+      csr_read(12'h215, value);
+      check($signed(value) <= 0, $sformatf("choke point 5 bucket reads %0d after a set in place, at most 0 expected", $signed(value)));
+      csr_expect(12'h215);
+      csr_expect(12'h00A);
+      send_choke(0, 0, 5, 0, 0);
+      wait_idle(3000);
+      check_order(frames);
+    endtask
+
+    // A frame of 9,000 bytes puts choke point 5 in debt, and a set in place
+    // with a new rate must keep the debt.
+    task debt_point_set();
+      logic [31:0] value;
+      longint debt;
+      send_choke(0, 1, 5, 5, 1);
+      wait_choke_sent();
+      send_frame(5, 9000);
+      wait_idle(2000);
+      csr_read(12'h215, value);
+      debt = $signed(value);
+      check(debt <= -8999 * UNIT, $sformatf("choke point 5 bucket reads %0d after a frame of 9000 bytes", debt));
+      send_choke(0, 1, 5, 5, 2048);
+      wait_choke_sent();
+      wait_cycles(10);
+      csr_read(12'h215, value);
+      note($sformatf("bucket %0d before the set in place and %0d after it", debt, $signed(value)));
+      check($signed(value) >= debt && $signed(value) <= debt + 80 * UNIT, $sformatf("choke point 5 bucket reads %0d after a set in place, the debt of %0d must stay", $signed(value), debt));
+      csr_expect(12'h215);
+      csr_expect(12'h205);
+      send_choke(0, 0, 5, 0, 0);
+      wait_choke_sent();
     endtask
 
     task test_unreachable();
@@ -3094,10 +3526,10 @@ module voq_tb;
     // so each queue is credited for one run that takes both of its frames.
     // Each ringlet in turn first gets two frames in every queue with its
     // picks stopped, and the round robin is followed as they leave. A choke
-    // point at hop 0 is then emptied and holds one more frame in every
-    // queue. It keeps its bucket when it moves, so each update raises the
-    // reach limit by one hop. The frame at the new limit must leave, and the
-    // one just beyond it must wait.
+    // point at hop 0 with rate 0 then holds one more frame in every queue.
+    // Each move loads an empty bucket, so each update raises the reach limit
+    // by one hop. The frame at the new limit must leave, and the one just
+    // beyond it must wait.
     task reach_sweep();
       voq_frame waiting[2][QUEUES];
       int waited;
@@ -3135,12 +3567,6 @@ module voq_tb;
 
         send_choke(r, 1, 0, 0, 0);
         wait_choke_sent();
-        send_frame(QUEUES - 1, MAX_LENGTH);
-        send_frame(QUEUES - 1, MAX_LENGTH);
-        wait_plan(2000);
-        while (model.queued_frames(r) > 0 || model.lock[r] != null) begin
-          @(posedge clk);
-        end
         for (int h = 1; h < QUEUES; h++) begin
           waiting[r][h] = frame(h, rng.range(MIN_LENGTH, BLOCK_BYTES));
           plan.push_back(waiting[r][h]);
@@ -3630,7 +4056,148 @@ module voq_tb;
       reset_noise = 0;
     endtask
 
+    // Ringlet 0 holds a set on its pins through the reset, ringlet 1 raises
+    // one in the cycle that its ready rises, and both send another set 50
+    // cycles into the sweep. Each closes position 5.
+    task sweep_updates();
+      longint count[2];
+      voq_frame waiting[$];
+      voq_frame passing[$];
+      logic [31:0] value;
+      int addresses[4] = '{12'h200, 12'h202, 12'h221, 12'h223};
+
+      wait_idle(8000);
+      @(posedge clk);
+      #2;
+      rst_n = 1'b0;
+      wait_cycles(3);
+      send_choke(0, 1, 0, 5, 0);
+      choke_on_rise[1] = 1;
+      send_choke(1, 1, 1, 5, 0);
+      wait_cycles(rng.range(3, 10));
+      check(r0_choke_valid === 1'b1 && r1_choke_valid === 1'b0, "choke valid not as planned during the reset");
+      count = '{choke_count[0], choke_count[1]};
+      #3;
+      rst_n = 1'b1;
+      wait_cycles(50);
+      for (int r = 0; r < 2; r++) begin
+        check(choke_count[r] == count[r] + 1 && choke_release_edge[r] == 4, $sformatf("ringlet %0d update after the reset taken at edge %0d of the release, edge 4 expected", r, choke_release_edge[r]));
+      end
+      check(sweeping, "sweep over before the updates in it");
+      send_choke(0, 1, 2, 5, 0);
+      send_choke(1, 1, 3, 5, 0);
+      wait_cycles(4);
+      check(sweeping && choke_count[0] == count[0] + 2 && choke_count[1] == count[1] + 2, "updates in the sweep not taken at once");
+      wait_ready(2000);
+      wait_cycles(20);
+
+      foreach (addresses[i]) begin
+        csr_read(addresses[i], value);
+        check(value === 32'h8005_0000, $sformatf("register %h reads %h after the sweep, a valid choke point at position 5 expected", addresses[i], value));
+      end
+      check_meters();
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+
+      map_station(70, 0, 10);
+      map_station(71, 1, 10);
+      map_station(72, 0, 3);
+      map_station(73, 1, 3);
+      for (int i = 0; i < 3; i++) begin
+        waiting.push_back(frame(70 + i % 2, rng.range(MIN_LENGTH, 2 * BLOCK_BYTES)));
+        plan.push_back(waiting[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        passing.push_back(frame(72 + i, rng.range(MIN_LENGTH, 2 * BLOCK_BYTES)));
+        plan.push_back(passing[i]);
+      end
+      wait_plan(1000);
+      wait_cycles(300);
+      foreach (waiting[i]) begin
+        check(waiting[i].sent < 0, $sformatf("frame of hop 10 on ringlet %0d crossed a choke point set during the sweep", waiting[i].ring));
+      end
+      foreach (passing[i]) begin
+        check(passing[i].sent >= 0, $sformatf("frame of hop 3 on ringlet %0d not sent", passing[i].ring));
+      end
+      send_choke(0, 0, 0, 0, 0);
+      send_choke(0, 0, 2, 0, 0);
+      send_choke(1, 0, 1, 0, 0);
+      send_choke(1, 0, 3, 0, 0);
+      wait_idle(3000);
+      note($sformatf("choke readies rose at the third edge after %0d releases", ready_rises));
+    endtask
+
+    // After the sweep the request has long been synchronized, so the core
+    // answers within a few core cycles. The acknowledge then crosses two
+    // flops and the output flop on the register clock, and the host sees it
+    // at a falling edge.
+    function realtime resume_bound();
+      return 8 * period_ns + 5 * 2 * REG_HALF_NS;
+    endfunction
+
+    // One read of QUANTUM1, which holds 20,000 before the reset. Kind 0
+    // resets the core delay cycles after csr_req rises, kind 1 starts the
+    // read delay cycles into the reset, and kind 2 delay cycles into the
+    // sweep.
+    task reset_read(int kind, int delay, output realtime latency);
+      logic [31:0] value;
+      bit ok;
+      bit waiting;
+      csr_write(12'h005, 20000);
+      wait_cycles(5);
+      waiting = 1;
+      fork
+        begin
+          if (kind == 1) begin
+            wait (rst_n === 1'b0);
+            wait_cycles(delay);
+          end else if (kind == 2) begin
+            @(posedge rst_n);
+            wait_cycles(delay);
+          end
+          csr_raw(0, 12'h005, '0, value, ok);
+        end
+        begin
+          if (kind == 0) begin
+            wait (csr_req === 1'b1);
+            repeat (delay) @(posedge clk);
+            #2;
+            waiting = csr_ack === 1'b0;
+          end
+          rst_n = 1'b0;
+          if (kind == 1) begin
+            wait (csr_req === 1'b1);
+          end
+          repeat (rng.range(3, 12)) @(posedge clk);
+          #3;
+          rst_n = 1'b1;
+        end
+      join
+      check(waiting, "csr_ack rose before the core reset");
+      latency = csr_seen - ready_time;
+      check(ok && value === 32'd9216, $sformatf("QUANTUM1 read %h across a core reset, the reset value expected", value));
+      check(csr_seen > ready_time && ready_time > release_time, "register read completed before the sweep was done");
+      check(latency <= resume_bound(), $sformatf("register read acknowledged %0.1f ns after the sweep, at most %0.1f ns expected", latency, resume_bound()));
+      wait_ready(2000);
+    endtask
+
+    task reset_reads();
+      realtime latency;
+      realtime worst;
+      int kinds[8] = '{0, 0, 0, 0, 1, 1, 2, 2};
+      int delays[8] = '{0, 1, 2, 3, 2, 6, 0, 50};
+      worst = 0;
+      foreach (kinds[i]) begin
+        reset_read(kinds[i], delays[i], latency);
+        worst = latency > worst ? latency : worst;
+      end
+      note($sformatf("register reads across a core reset acknowledged at most %0.1f ns after the sweep", worst));
+    endtask
+
     task test_core_reset();
+      phase("register reads waiting at a core reset, started in it and in the sweep");
+      reset_reads();
+
       for (int round = 0; round < 3; round++) begin
         phase($sformatf("traffic before core reset %0d", round));
         map_default();
@@ -3671,20 +4238,8 @@ module voq_tb;
         csr_expect(12'h015);
       end
 
-      phase("updates during the sweep are lost");
-      rst_n = 1'b0;
-      wait_cycles(5);
-      rst_n = 1'b1;
-      wait_cycles(100);
-      send_choke(0, 1, 0, 0, 0);
-      send_choke(1, 1, 1, 0, 0);
-      wait_ready(2000);
-      wait_cycles(20);
-      csr_expect(12'h200);
-      csr_expect(12'h221);
-      csr_expect(12'h00A);
-      csr_expect(12'h00B);
-      csr_expect(12'h017);
+      phase("choke updates held through a core reset and sent in the sweep");
+      sweep_updates();
 
       phase("traffic after the resets");
       map_default();
@@ -3692,6 +4247,60 @@ module voq_tb;
       gen_on = 1;
       wait_cycles(1500);
       gen_on = 0;
+      final_checks();
+    endtask
+
+    // Ringlet 0 has a block limit of 512 and a choke point closed at
+    // position 5. One-block frames alternate between hop 2, which stays
+    // reachable, and hop 10, which does not. The descriptors are spaced so
+    // that each hop-2 frame has left before the next limit check. Hop 10
+    // grows to the limit, and the hop-2 descriptors dropped from then on
+    // are counted.
+    task test_limit_share();
+      voq_frame frames[$];
+      int offered;
+      int dropped;
+      int served;
+
+      phase("map stations");
+      map_station(1, 0, 2);
+      map_station(2, 0, 10);
+      csr_write(12'h006, 512);
+      send_choke(0, 1, 0, 5, 0);
+      wait_choke_sent();
+
+      phase("one-block frames alternating between hop 2 and hop 10");
+      desc_gap = 24;
+      client_cap = 32;
+      for (int i = 0; i < 1300; i++) begin
+        frames.push_back(frame(1 + i % 2, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        plan.push_back(frames[i]);
+        if (plan.size() >= 8) begin
+          wait_plan(1000);
+        end
+      end
+      wait_plan(1000);
+      wait_cycles(100);
+
+      offered = 0;
+      dropped = 0;
+      served = 0;
+      foreach (frames[i]) begin
+        if (frames[i].station == 1) begin
+          offered++;
+          dropped += frames[i].fate == FATE_DROP_LIMIT;
+          served += frames[i].sent >= 0;
+        end
+      end
+      csr_expect(12'h008);
+      csr_expect(12'h013);
+      note($sformatf("hop 2: %0d descriptors, %0d sent, %0d dropped at the block limit, and hop 10 holds %0d frames", offered, served, dropped, model.backlog(0, 10)));
+      check(dropped == 0, $sformatf("ringlet 0 dropped %0d of %0d hop-2 descriptors at its block limit while hop 10 waited behind a closed choke point", dropped, offered));
+
+      phase("choke point cleared, hop 10 drains");
+      send_choke(0, 0, 0, 0, 0);
+      wait_idle(8000);
+      csr_write(12'h006, 1024);
       final_checks();
     endtask
 
@@ -3801,6 +4410,10 @@ module voq_tb;
     csr_ok = 0;
     csr_acked = 0;
     flood_left = 0;
+    release_mark = -1.0;
+    release_edges = 8;
+    release_on_edge = 0;
+    ready_rises = 0;
     for (int r = 0; r < 2; r++) begin
       ready_low_last[r] = 0;
       last_activity[r] = 0;
@@ -3810,8 +4423,14 @@ module voq_tb;
       fair_on[r] = 0;
       fair_size[r] = 0;
       drr_on[r] = 0;
+      drr_pair[r] = 0;
       rr_on[r] = 0;
+      rule_on[r] = 0;
       measure_kind[r] = MEASURE_NONE;
+      choke_busy[r] = 0;
+      choke_on_rise[r] = 0;
+      choke_edge[r] = -1000;
+      choke_count[r] = 0;
     end
 
     // pins at reset
@@ -3880,6 +4499,7 @@ module voq_tb;
       "registers": scenario.test_registers();
       "core_reset": scenario.test_core_reset();
       "reg_reset": scenario.test_reg_reset();
+      "limit_share": scenario.test_limit_share();
       default: fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done after %0d cycles, %0d register accesses", cycle, csr_accesses));

@@ -10,7 +10,7 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 4;
   localparam int WATCH_CYCLES = 400;
-  localparam int CONTROLS = 7;
+  localparam int CONTROLS = 9;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -36,8 +36,10 @@ module reset_x_tb;
   logic        r1_egr_ready = 1'b0;
   logic        r0_choke_valid = 1'b0;
   logic [31:0] r0_choke_data = '0;
+  logic        r0_choke_ready;
   logic        r1_choke_valid = 1'b0;
   logic [31:0] r1_choke_data = '0;
+  logic        r1_choke_ready;
   logic        csr_req = 1'b0;
   logic        csr_we = 1'b0;
   logic [11:0] csr_addr = '0;
@@ -59,10 +61,11 @@ module reset_x_tb;
   // The egress readies stay low, so that an unreset valid register, which
   // only loads while its ready is high, keeps its unknown value.
   string names [CONTROLS] = '{"desc_ready", "alloc_req_ready", "alloc_rsp_valid", "free_ready",
-                              "r0_egr_valid", "r1_egr_valid", "csr_ack"};
+                              "r0_egr_valid", "r1_egr_valid", "r0_choke_ready", "r1_choke_ready",
+                              "csr_ack"};
   logic [CONTROLS-1:0] controls;
-  assign controls = {csr_ack, r1_egr_valid, r0_egr_valid, free_ready, alloc_rsp_valid, alloc_req_ready,
-                     desc_ready};
+  assign controls = {csr_ack, r1_choke_ready, r0_choke_ready, r1_egr_valid, r0_egr_valid, free_ready,
+                     alloc_rsp_valid, alloc_req_ready, desc_ready};
 
   int unknown [CONTROLS];
   realtime first_unknown [CONTROLS];
