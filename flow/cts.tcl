@@ -50,6 +50,7 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_cts
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports cts
 
 # Legalize
 detailed_placement

@@ -60,6 +60,7 @@ if {$setup_slack < 0.0} {
 if {$hold_slack < 0.0} {
   repair_timing -hold
 }
+buffer_bare_ports eco
 
 # Legalize the new and resized cells alone
 set changed {}

@@ -142,3 +142,38 @@ proc check_endpoints {} {
   }
   puts "Timing setup: every endpoint constrained"
 }
+
+# Buffer input ports that meet logic directly
+#
+# Repair after buffer_ports can move a register pin back onto a port net, as
+# it did with the register reset, and sign-off wants a buffer at every port.
+# Such a net gets one more buffer at the port, which takes every load.
+proc buffer_bare_ports {stage} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match {*buf*} $master] && ![string match {*dly*} $master]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    puts "Port [$bterm getName] meets logic directly, buffered at ($x, $y)"
+    insert_buffer -net [$net getName] -buffer_cell $::port_buffer -location [list $x $y] \
+      -buffer_name port_${stage}_$count -net_name port_${stage}_net_$count
+    incr count
+  }
+  puts "Bare input ports buffered: $count"
+  return $count
+}

@@ -50,6 +50,7 @@ if {[tcl::mathop::+ {*}[dict values [limit_violations]]] > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin_grt -few_cells
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports grt
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -66,6 +66,10 @@ set hold_margin 0.10
 # tracks on met4, so global routing keeps only a small share of met1 and met2
 # for pin access. With 0.45, 0.35 and 0.1 on met1 to met3 the routes
 # overflowed by 3,900 tracks at the SRAMs' corners and channel mouths, and a
-# route that still overflowed by 70 tracks closed in detailed routing.
-set layer_adjustments {met1 0.15 met2 0.05 met3 0.0 met4 0.0}
+# route that still overflowed by 70 tracks closed in detailed routing. With
+# 0.15 and 0.05 on met1 and met2, one to four tracks overflowed where the
+# channels open beside the link macros, under clusters of repair buffers,
+# while met1 and met2 as a whole were 17% and 7% used. 0.10 and 0 give those
+# gcells their tracks, and detailed routing still finds its pin access.
+set layer_adjustments {met1 0.10 met2 0.0 met3 0.0 met4 0.0}
 set antenna_margin 30

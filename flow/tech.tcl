@@ -133,7 +133,8 @@ dict for {name class} $macro_class {
 }
 set tap_cell ${cells}__tapvpwrvgnd_1
 set tie_cell ${cells}__conb_1
-foreach name [list $tap_cell $tie_cell $antenna_cell] {
+set port_buffer ${cells}__buf_2
+foreach name [list $tap_cell $tie_cell $antenna_cell $port_buffer] {
     if {![dict exists $macro_class $name]} {
         error "the cell LEF lacks $name"
     }
@@ -301,18 +302,21 @@ write_text [file join $out rc.tcl] $text
 # Setup margins
 # Each stage repairs setup against this much more than zero slack, for what it loses on the way to
 # extracted sign-off. On routed trials of this block, across the 200 worst endpoints at sign-off, 95% lost
-# at most 0.57 ns from placement, where the clock is still ideal and the clock gates' skew and the route
-# detours are unknown, 0.49 ns from the built tree, where long nets are still estimated from placement,
-# and 0.02 ns from global routing, whose estimate reads slightly pessimistic. Each margin covers that,
-# and global routing keeps 50 ps for the detours of detailed routing on the worst nets.
+# at most 0.58 ns from placement, where the clock is still ideal and the clock gates' skew and the route
+# detours are unknown, 0.42 ns from the built tree, where long nets are still estimated from placement,
+# and 0.30 ns from global routing. Most of the last two is wire capacitance, which the estimates put about
+# 10% under extraction on the short nets of the worst paths (the meters' bucket logic), while the long
+# nets come out near it. A neighbour share of 0.35 took the loss from global routing down to 0.09 ns, but
+# moved the long nets 10% over extraction and the median wire delay out of the correlation target, so the
+# share stays fitted to the nets and the margins cover the loss, global routing's with 50 ps to spare.
 set margin_place 0.60
 set margin_cts 0.50
-set margin_grt 0.05
+set margin_grt 0.35
 set text ""
 foreach {stage reason} {
     place "clock skew and route detours, not yet known after placement"
     cts "long nets still estimated from placement after the tree"
-    grt "detours of detailed routing on the worst nets"
+    grt "wire capacitance of the worst paths, short of extraction before detailed routing"
 } {
     append text "# $reason\n"
     append text [format "set setup_margin_%s %.2f\n" $stage [set margin_$stage]]
@@ -346,7 +350,7 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 # Setup for the flow's Tcl and make
 set names {
     tech_lef cell_lef cell_gds klayout_tech lib_slow lib_typical lib_fast macro_libs macro_lefs macro_gds
-    site tap_cell tie_cell antenna_cell fill_cells decap_cells
+    site tap_cell tie_cell antenna_cell port_buffer fill_cells decap_cells
     dont_use cts_buffers cts_inverters cts_root_buffer signal_layers clock_layers grid_layers
     margin_place margin_cts margin_grt rcx_rules
 }

@@ -82,3 +82,12 @@ flow's estimated wires, so they are estimates.
      - 3,895 down to 0
      - routing and drc checks passed
      - 0.508 mm2 of cells
+   * - r08-ports-routes-correlation
+     - b436795 and 546ad76
+     - trials to GDS, own checks, sign-off slack and electrical
+     - +0.858 (sign-off)
+     - 0
+     - +0.115
+     - 1 to 4, then 0
+     - not run in the trials
+     - 38,757 cells, 47.3% of the L routed

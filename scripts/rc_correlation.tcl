@@ -15,7 +15,13 @@ set long_share 0.95
 
 puts "$check: reading $::env(ROUTED_DB)"
 read_db $::env(ROUTED_DB)
+
+# Propagate the built clock trees
+#
+# Ideal clock nets get no estimate, so the clock nets would count as misses.
+set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
 
 # Measure every routed net
 #
