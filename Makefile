@@ -31,8 +31,9 @@ CHECK_DIR := $(BLOCK_DIR)/check
 FLOW_SDC ?= $(SDC_FUNC)
 NETLIST ?= $(SYNTH_NETLIST)
 
-# Die width and height in microns once the outline is frozen; empty sizes it from the netlist
-FLOORPLAN_OUTLINE ?=
+# Die width and height in microns, fixed at RTL freeze; empty sizes the
+# outline from the netlist
+FLOORPLAN_OUTLINE ?= 3002.88 2001.92
 
 export TECH_DIR THREADS TOP FLOORPLAN_OUTLINE KLAYOUT
 

@@ -708,8 +708,30 @@ to 2,940 by 1,960 um, an L of 4.32 mm² at 44.5%. Each quarter is then
 (1,366 um with a 60 um channel between them leaves 44 um for the edges) or
 stacked (893 um of 980 um). Each arm holds two 256x32 macros at its inner end,
 which take 855 um of 980 um when stacked with a 60 um channel. At RTL freeze
-you repeat the same arithmetic with the synthesized cell area, and the
-outline is then fixed.
+the same arithmetic was repeated with the synthesized cell area, and the
+outline is now fixed.
+
+.. list-table:: Fixed outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Die
+     - 3,002.88 x 2,001.92 um
+   * - Notch (removed northeast quarter)
+     - east of x = 1,501.44 um and above y = 1,000.96 um
+   * - Area of the L (die)
+     - 4.509 mm²
+   * - Area of the L (core, inside the pin and grid margin)
+     - 4.407 mm²
+   * - Bounding box
+     - 6.012 mm²
+   * - Cells with scan flops, taps and macros at the floorplan
+     - 0.414, 0.044 and 1.523 mm², 44.9% of the core's L
+
+The synthesized netlist holds 38,757 cells; the flow takes the outline
+from ``FLOORPLAN_OUTLINE`` in the Makefile.
 
 The cell estimate by unit, at 12 choke points, is listed below. About 4,500
 registers are expected, which makes each scan chain about 560 flops long and
