@@ -409,7 +409,7 @@ readme-picture: $(FINAL_DIR)/$(TOP).def
 # Bench runs of open weaknesses
 #
 # These runs stand outside the sign-off bench, which holds twelve runs, and
-# fail while their weakness stands (see tb/pending).
+# fail while their weakness stands (see signoff/pending).
 OPEN_RUNS := limit_share
 OPEN_BENCH_DIR := $(BUILD)/open_bench
 VERILATOR ?= verilator
