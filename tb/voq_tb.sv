@@ -3519,6 +3519,9 @@ module voq_tb;
 
       phase("reach limit raised one hop at a time over a frame in every queue");
       reach_sweep();
+
+      phase("new round while the only credited queue is out of reach");
+      round_beyond_reach();
       final_checks();
     endtask
 
@@ -3594,6 +3597,95 @@ module voq_tb;
       send_choke(0, 0, 0, 0, 0);
       send_choke(1, 0, 0, 0, 0);
       wait_idle(3000);
+    endtask
+
+    // Queue B (hop 2) empties its deficit and gets a new frame while queue E
+    // (hop 9) holds 100 bytes of credit behind a closed choke point at
+    // position 5, with picks stopped. No reachable queue then has credit, so
+    // a new round starts and E's deficit is refreshed to a whole quantum when
+    // it is next read. Once the point clears and picks resume, E must send
+    // its frames of 300 and 64 bytes in one run, with no frame of B between
+    // them. Charged to the old 100 bytes, the first would end E's run.
+    task round_beyond_reach();
+      int station_b[2] = '{220, 221};
+      int station_e[2] = '{222, 223};
+      voq_frame first_e[2];
+      voq_frame frames_e[2][2];
+      voq_frame late_b[2];
+      longint resumed;
+      int waited;
+
+      // start from zero deficits and round bits after a core reset
+      wait_idle(20000);
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_ready(2000);
+      client_cap = 96;
+      for (int r = 0; r < 2; r++) begin
+        map_station(station_b[r], r, 2);
+        map_station(station_e[r], r, 9);
+      end
+
+      // empty the deficit of B in the first round
+      for (int r = 0; r < 2; r++) begin
+        send_frame(station_b[r], MIN_LENGTH);
+      end
+      wait_plan(1000);
+      wait_idle(2000);
+
+      // stop E after one frame with 100 bytes of credit left
+      for (int r = 0; r < 2; r++) begin
+        first_e[r] = frame(station_e[r], MAX_LENGTH - 100);
+        plan.push_back(first_e[r]);
+        for (int k = 0; k < 2; k++) begin
+          frames_e[r][k] = frame(station_e[r], k == 0 ? 300 : MIN_LENGTH);
+          plan.push_back(frames_e[r][k]);
+        end
+      end
+      build_plan();
+      desc_hold = 0;
+      waited = 0;
+      while ((first_e[0].sent < 0 || first_e[1].sent < 0) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(first_e[0].sent >= 0 && first_e[1].sent >= 0, "first frame of queue 9 never started");
+      csr_write(12'h001, 32'h0);
+      wait_plan(1000);
+      wait_cycles(100);
+
+      // close E off, then give B a frame with no credit
+      for (int r = 0; r < 2; r++) begin
+        send_choke(r, 1, 0, 5, 0);
+      end
+      wait_choke_sent();
+      wait_cycles(20);
+      csr_expect(12'h00A);
+      csr_expect(12'h00B);
+      for (int r = 0; r < 2; r++) begin
+        late_b[r] = frame(station_b[r], MIN_LENGTH);
+        plan.push_back(late_b[r]);
+      end
+      wait_plan(1000);
+      wait_cycles(40);
+
+      // reopen E and resume picks
+      for (int r = 0; r < 2; r++) begin
+        send_choke(r, 0, 0, 0, 0);
+      end
+      wait_choke_sent();
+      wait_cycles(20);
+      resumed = cycle;
+      csr_write(12'h001, 32'h3);
+      wait_idle(3000);
+      for (int r = 0; r < 2; r++) begin
+        note($sformatf("ringlet %0d: queue 9 frames at %0d and %0d, queue 2 frame at %0d, picks resumed at %0d",
+            r, frames_e[r][0].sent, frames_e[r][1].sent, late_b[r].sent, resumed));
+        check(frames_e[r][0].sent > resumed, $sformatf("ringlet %0d queue 9 went on past its first frame with picks stopped", r));
+        check(late_b[r].sent < frames_e[r][0].sent || late_b[r].sent > frames_e[r][1].sent,
+            $sformatf("ringlet %0d frame of queue 2 left between two frames of queue 9, whose deficit the new round refreshed", r));
+      end
     endtask
 
     task test_limit();
