@@ -91,3 +91,12 @@ flow's estimated wires, so they are estimates.
      - 1 to 4, then 0
      - not run in the trials
      - 38,757 cells, 47.3% of the L routed
+   * - r09-release-signoff
+     - d8ba5a2
+     - frozen RTL, routed, GDS, full sign-off with --record
+     - +0.870
+     - 0
+     - +0.117
+     - none
+     - DRC, LVS and routing checks passed
+     - 0.516 mm2 of cells, 47.3% of the L
