@@ -4,10 +4,12 @@ Integration notes
 
 The scheduler is one hardened block with an L-shaped outline, a 3:2
 rectangle whose northeast quarter is left to the neighboring ringlet-1
-transit buffer. The first estimate of the outline is 2,940 by 1,960 um with
-the notch above y = 980 um and east of x = 1,470 um. It is fixed at RTL
-freeze, and the hand-off LEF gives the final figures. The ports, formats and
-registers are specified in "VOQ add-queue scheduler interface".
+transit buffer. The outline was fixed at RTL freeze: the die is 3,002.88 by
+2,001.92 um, with the notch above y = 1,000.96 um and east of x = 1,501.44
+um. The hand-off LEF gives the bounding box as the macro's size and cuts
+every obstruction to the L, so the notch is free for the transit buffer. The
+ports, formats and registers are specified in "VOQ add-queue scheduler
+interface".
 
 
 Resets
@@ -49,12 +51,12 @@ The pins are on met2 and met3. Each edge faces the unit that uses its pins.
    * - West (x = 0)
      - ``desc_*``, ``alloc_req_*``, ``alloc_rsp_*``, ``free_*``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   * - East (x = 2,940 um)
+   * - East (x = 3,002.88 um)
      - ``r0_egr_*``
-   * - Notch edges (x = 1,470 um above y = 980 um, and y = 980 um east of
-       x = 1,470 um)
+   * - Notch edges (x = 1,501.44 um above y = 1,000.96 um, and
+       y = 1,000.96 um east of x = 1,501.44 um)
      - ``r1_egr_*``
-   * - North (y = 1,960 um)
+   * - North (y = 2,001.92 um)
      - ``r0_choke_*``, ``r1_choke_*``
    * - South (y = 0)
      - ``csr_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
@@ -118,7 +120,7 @@ registers.
    * - ``r0_choke_*``, ``r1_choke_*``
      - North
      - ``clk``
-     - 5.8 ns (inputs only)
+     - 5.8 ns
    * - ``r0_egr_*``
      - East
      - ``clk``

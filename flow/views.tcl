@@ -53,10 +53,45 @@ if {"sdc" in $parts} {
 # Write the abstract
 #
 # The abstract blocks every layer that the block uses over its whole
-# rectangle, the notch included, so a top level that places the neighbour's
-# transit buffer there must cut the notch out of the obstructions.
+# rectangle. Each obstruction that covers the die is then cut to the L, so
+# that the top level can place the neighbour's transit buffer in the notch.
+# The notch is the die's northeast quarter, and no pin shape lies in it.
 if {"lef" in $parts} {
-  write_abstract_lef -bloat_occupied_layers [file join $folder $::env(TOP).lef]
+  set lef [file join $folder $::env(TOP).lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set whole [format {RECT 0 0 %g %g ;} $width $height]
+  set south [format {RECT 0 0 %g %g ;} $width [expr {$height / 2}]]
+  set west [format {RECT 0 %g %g %g ;} [expr {$height / 2}] [expr {$width / 2}] $height]
+  set handle [open $lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set inside 0
+  set count 0
+  set result {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set inside 1
+    }
+    if {$inside && [join [string trim $line]] eq $whole} {
+      regexp {^\s*} $line indent
+      lappend result $indent$south $indent$west
+      incr count
+    } else {
+      lappend result $line
+    }
+  }
+  if {$count == 0} {
+    error "no obstruction of the abstract covers the die"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $result \n]
+  close $handle
+  puts "Abstract: $count obstructions cut to the L"
 }
 
 # Write the netlist without fill and taps
