@@ -97,6 +97,15 @@ Routing in detail without timing weights left the figure at 28.9%. Even nets
 that keep their layers reach only 50%, so the estimate would also need the
 detailed route's topology. The wire-delay target for long nets stays missed.
 
+As a probe, OpenROAD's own detailed router took the same global routes (DEF
+and guides written before detailed routing, revised RTL). It kept the layers
+far better: the mean difference in a long net's met1 share of horizontal
+wiring was 0.06 against 0.33, and in its met2 share of vertical wiring 0.02
+against 0.24. After its first two passes it still had 10,727 violations, and
+the extraction of the flow refuses a layout with shorts, so the correlation
+on that route was not measured. Since nets that keep their layers reached
+only half the target above, the flow keeps its router.
+
 Stage margins
 -------------
 
