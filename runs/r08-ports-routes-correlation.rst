@@ -103,8 +103,11 @@ far better: the mean difference in a long net's met1 share of horizontal
 wiring was 0.06 against 0.33, and in its met2 share of vertical wiring 0.02
 against 0.24. After its first two passes it still had 10,727 violations, and
 the extraction of the flow refuses a layout with shorts, so the correlation
-on that route was not measured. Since nets that keep their layers reached
-only half the target above, the flow keeps its router.
+on that route was not measured. The flow's router, given the 14,701 nets
+whose guides span over 80 um as nets to route first and without timing
+weights, still moved them (mean differences 0.28 and 0.23). Since nets that
+keep their layers reached only half the target above, the flow keeps its
+router as it was.
 
 Stage margins
 -------------
