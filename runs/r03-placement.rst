@@ -46,7 +46,7 @@ Every one of the five worst paths but two is a half-cycle path from an SRAM's
 read data: the head table's tail field drives the word-collision compare of
 the link tables and the write enables of the head, link and length macros in
 half a cycle. These figures rest on the SRAMs' typical-only timing view with
-the 10% derate, so they are estimates. The slack is inside the issue's bar
+the 10% derate, so they are estimates. The slack is inside the trial's bar
 (within 5% of the period, -0.64 ns or better), but below the placement
 margin of 0.60 ns that the technology setup derives, so the clock tree and
 routing stages have little room on these paths.
