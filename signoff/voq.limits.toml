@@ -72,16 +72,18 @@ modes = ["func"]
 input_ns = [0.0, 6.4]
 output_ns = [0.0, 6.4]
 
-# north edge: choke-point updates
+# north edge: choke-point updates, and their ready outputs
 [[timing.port]]
 name = "r0_choke_*"
 modes = ["func"]
 input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
 
 [[timing.port]]
 name = "r1_choke_*"
 modes = ["func"]
 input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
 
 # south edge: register port
 [[timing.port]]
@@ -110,3 +112,11 @@ max = 6
 [[goal]]
 figure = "bench_choke_to_pick_cycles"
 max = 9
+
+# outline fixed at RTL freeze: a 3,002.88 x 2,001.92 um die without its
+# northeast quarter, 45% starting utilization of the L; the figure is the
+# bounding box
+[[goal]]
+figure = "die_area_um2"
+min = 6011300
+max = 6011750

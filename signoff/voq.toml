@@ -49,16 +49,11 @@ modes = ["shift"]
 input_ns = [0.0, 6.4]
 output_ns = [0.0, 6.4]
 
+# The choke-update readies are the north edge's only outputs.
 [[timing.port]]
 name = ["r0_choke_*", "r1_choke_*"]
 modes = ["shift"]
 input_ns = [0.0, 5.8]
-
-# The choke-update readies leave on the north edge beside the updates, and
-# take the updates' budget as outputs.
-[[timing.port]]
-name = ["r0_choke_ready", "r1_choke_ready"]
-modes = ["func", "shift"]
 output_ns = [0.0, 5.8]
 
 [[timing.port]]
