@@ -2,66 +2,114 @@
 Integration notes
 =================
 
-The scheduler is one hardened block with an L-shaped outline, a 3:2
-rectangle whose northeast quarter is left to the neighboring ringlet-1
-transit buffer. The outline was fixed at RTL freeze: the die is 3,002.88 by
-2,001.92 um, with the notch above y = 1,000.96 um and east of x = 1,501.44
-um. The hand-off LEF gives the bounding box as the macro's size and cuts
-every obstruction to the L, so the notch is free for the transit buffer. The
-ports, formats and registers are specified in "VOQ add-queue scheduler
-interface".
+The scheduler is one hardened block, ``voq``, with an L-shaped outline. Its
+die is 3,002.88 by 2,001.92 um, and the northeast quarter, east of
+x = 1,501.44 um and above y = 1,000.96 um, is left to the neighbouring
+ringlet-1 transit buffer. The L covers 4.509 mm². The outline was fixed at
+RTL freeze. The ports, word formats and registers are specified in "VOQ
+add-queue scheduler interface".
+
+Every figure below names the run that made it. The block will be signed off
+again, and each figure will then be replaced by that run's. Run r09 is the
+recorded sign-off of the frozen RTL. Run r11 read the hand-off views back
+from a rebuild of the same layout.
 
 
-Resets
-======
+Hand-off views
+==============
 
-``rst_n`` resets the core domain and ``reg_rst_n`` the register-clock half
-of the register port. Both are active low, asserted asynchronously and
-released through synchronizers inside the block, so you can drive them from
-any chip reset.
+``make views`` writes the views of the routed block into
+``build/voq/views``.
 
-You must drive the client and the transmitter from the same reset as
-``rst_n``. A core reset returns every block to the pool, including the blocks
-that the client has allocated and the blocks that the transmitter has not yet
-freed. A block that either of them kept across the reset would later be
-handed out a second time, and two frames would share it. The block range
-checks catch only block numbers that have not been handed out since the
-reset, so they do not catch this case.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
-After the release of ``rst_n`` the block clears its tables for 256 cycles and
-keeps every ready and valid output low, except ``r0_choke_ready`` and
-``r1_choke_ready``, which rise in the first cycle after the release: the
-meters take choke updates during the sweep. The meters are cleared by the
-reset, so the fairness unit sends its choke state again once they have
-risen. A register reset alone abandons the
-register access in flight and leaves traffic running.
+   * - File
+     - Contents
+   * - ``voq.gds``
+     - The layout with the cells and SRAMs merged. Its boundary (235/4) is
+       the L.
+   * - ``voq.lef``
+     - The abstract. Its size is the bounding box, and its obstructions
+       (nwell to met5) cover the L alone, so the notch is free for your
+       routing.
+   * - ``voq_slow.lib``, ``voq_typical.lib``, ``voq_fast.lib``
+     - Timing models of the functional mode at ss 100 C 1.60 V, tt 25 C
+       1.80 V and ff -40 C 1.95 V, each written in a session of its own
+       corner.
+   * - ``voq.v``
+     - The netlist with the scan chains stitched, without fill, taps or
+       power connections.
+   * - ``voq_slow.spef``, ``voq_typical.spef``, ``voq_fast.spef``
+     - Parasitics extracted with the kit's maximum, nominal and minimum
+       rules.
+   * - ``voq_func.sdc``, ``voq_shift.sdc``
+     - The block's constraints of each mode as the timer read them. They
+       source no file, and need only the netlist and the kit's libraries.
+
+You can time the block in two ways. Flat, with the netlist, the SPEF of the
+corner and the SDC of the mode, you get the block's own timing, the one
+that sign-off checks. For flat timing read the kit's SRAM views as well.
+Their 0.04 ns transition limit at the address and mask pins is below what
+any cell of the kit drives, so those pins are held to the design's own
+0.75 ns instead, and the limit violations that the kit's view reports there
+are known. With the abstract and a timing model you time the ports alone,
+and the budgets must first be turned into delays at the block's pins, as
+given in "Port budgets". Note these points about the models:
+
+* Their setup and hold arcs already contain the block's derated paths.
+  Their clock-to-output arcs carry no derate, so apply your cell derate to
+  the model as to any other cell.
+* They cannot credit a clock path that the launching register shares with
+  the reference register of a budget, so output slack reads 0.03 to 0.20 ns
+  lower than in the flat timing (r11).
+* The resets and the register-domain path of ``scan_in[0]`` in the
+  functional mode are bounded by a maximum delay that ignores clock
+  latency. The models subtract the capturing clock's latency from those
+  arcs, so these paths read about one latency too loose. Take them from the
+  flat timing.
+* They hold no power data, and their area attribute (2.04 mm²) counts cells
+  and macros only.
+* The 28 reserved bits ``r0_egr_data[47:34]`` and ``r1_egr_data[47:34]``
+  are constant 0 and have no arcs.
+
+Run r11 read each view back in a small top and found the views as
+described here, with the port figures given under "Results".
 
 
 Pins
 ====
 
-The pins are on met2 and met3. Each edge faces the unit that uses its pins.
+Each edge faces the unit that uses its pins. Signal pins are on met3 on the
+west, east and notch edges, and on met2 on the north and south edges. The
+positions of every pin are listed under "Pin positions".
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
    * - Edge
      - Ports
    * - West (x = 0)
      - ``desc_*``, ``alloc_req_*``, ``alloc_rsp_*``, ``free_*``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
    * - East (x = 3,002.88 um)
      - ``r0_egr_*``
-   * - Notch edges (x = 1,501.44 um above y = 1,000.96 um, and
-       y = 1,000.96 um east of x = 1,501.44 um)
+   * - Notch, vertical edge (x = 1,501.44 um, above y = 1,000.96 um)
      - ``r1_egr_*``
    * - North (y = 2,001.92 um)
      - ``r0_choke_*``, ``r1_choke_*``
    * - South (y = 0)
-     - ``csr_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - ``csr_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
 
-The coordinates are those of the first estimate.
+The horizontal notch edge (y = 1,000.96 um) carries no pin.
+
+The notch is free for the transit buffer. No obstruction of the abstract and
+no shape of the GDS lies in it. A LEF block has no outline but its bounding
+box, though, so your placement check will report the transit buffer, or any
+cell in the notch, as overlapping ``voq``. Run r11 saw this for a buffer and
+for a macro placed there. Waive that overlap.
 
 
 Clocks
@@ -69,7 +117,7 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 22 50
+   :widths: 14 12 22 52
 
    * - Clock
      - Port
@@ -91,33 +139,76 @@ Clocks
      - Clocks every register, the register domain included, while
        ``test_mode`` is 1
 
-Every external delay below counts from the mean arrival of the clock at the
-block's port registers. The block's timing views give that arrival.
+Each clock has its own tree inside the block, from its pin. The latencies of
+the routed block from the pin to the port registers are these, in ns, with
+the reference register that the hand-off SDC counts the budgets from (r11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 44
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Reference register, early and late
+   * - ``clk``
+     - slow
+     - 3.165 to 3.369
+     - 3.159 and 3.491 (mean 3.325)
+   * - ``clk``
+     - typical
+     - 1.791 to 1.904
+     - 1.761 and 1.947 (mean 1.854)
+   * - ``clk``
+     - fast
+     - 1.202 to 1.280
+     - 1.179 and 1.303 (mean 1.241)
+   * - ``reg_clk``
+     - slow
+     - 1.181 to 1.215
+     - 1.148 and 1.268 (mean 1.208)
+   * - ``reg_clk``
+     - typical
+     - 0.656 to 0.678
+     - 0.640 and 0.707 (mean 0.674)
+   * - ``reg_clk``
+     - fast
+     - 0.441 to 0.459
+     - 0.433 and 0.479 (mean 0.456)
+
+Over all 6,749 registers on ``clk`` the latency is 3.163 to 3.453 ns at the
+slow corner (mean 3.325) and 1.193 to 1.297 ns at the fast corner (mean
+1.252). The 69 registers on ``reg_clk`` lie within 1.181 to 1.215 ns at the
+slow corner and 0.441 to 0.459 ns at the fast corner (r11). Balance the chip's tree with these latencies counted in,
+so that the block's port registers and those of its neighbours see the
+clock at the same time. The budgets below assume that they do.
 
 
 Port budgets
 ============
 
 The block assumes a ``sky130_fd_sc_hd__buf_4`` driving each input and a
-20 fF load on each output. You must deliver each input no later than its
-external delay after the clock, and capture each output allowing for its
-external delay. The minimum external delay is 0 ns for every port, so the
-chip must not change an input before the clock reaches the block's port
-registers.
+20 fF load on each output. Every external delay counts from the mean
+arrival of the clock at the block's port registers. Deliver each input no
+later than its external delay after that arrival, and capture each output
+allowing for its external delay. The minimum external delay is 0 ns for
+every port, so the chip must not change an input before the clock reaches
+the block's port registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 22 22
+   :widths: 40 16 16 28
 
    * - Ports
      - Edge
      - Clock
-     - External delay, each way
-   * - ``desc_*``, ``alloc_req_*``, ``alloc_rsp_*``, ``free_*``
+     - External delay, in and out
+   * - ``desc_*``, ``alloc_req_*``, ``alloc_rsp_*``, ``free_*``,
+       ``scan_in``, ``scan_out``
      - West
      - ``clk``
      - 5.1 ns
-   * - ``r0_choke_*``, ``r1_choke_*``
+   * - ``r0_choke_*``, ``r1_choke_*``, their readies included
      - North
      - ``clk``
      - 5.8 ns
@@ -134,44 +225,631 @@ registers.
      - ``reg_clk``
      - 9.0 ns
 
-The ready outputs are held to the same external delay as the inputs of their
-interface. The derivation of what these delays leave inside the block is in
-"VOQ add-queue scheduler specification", section "Port budgets".
+In the shift mode every port keeps its figure, timed against the 40 ns shift
+clock on ``clk``. The resets have no clock. Each reset wire is bounded to
+12.86 ns from the pin, and its release is left to the synchronizers inside.
+What these figures leave inside the block is derived in "VOQ add-queue
+scheduler specification", section "Port budgets".
+
+With the timing model, turn each budget into a delay at the block's pin.
+Add the reference register's latency to an input delay and subtract it from
+an output delay. Take the late figure for the maximum input delay and the
+minimum output delay, and the early one for the other two. At the slow corner,
+for example, the west inputs get 5.1 + 3.491 = 8.591 ns and the east
+outputs 6.4 - 3.159 = 3.241 ns. This is how r11 timed the ports, and the
+inputs then agree with the flat timing within 1 ps.
 
 
-Power
-=====
+Resets
+======
 
-The block's power pins are on met5 at the ends of its horizontal met5
-straps, and the block grid uses met4 and met5. Tie the block's met5 straps to
-the chip's met5 straps at those pins. The macros are fed from the same nets
-through their met4 rings.
+``rst_n`` resets the core domain and ``reg_rst_n`` the register-clock half
+of the register port. Both are active low, asserted asynchronously and
+released through two-flop synchronizers inside the block, so you can drive
+them from any chip reset.
 
-The block's static IR drop is held to 3% of the supply on each rail (54 mV at
-1.80 V), measured from its met5 pins at the power of its workload run with
-5 mW for each 256x32 and 7 mW for each 512x32 macro. The macro figures are
-estimates. The drop of the chip's grid down to these pins adds to the
-block's own, so the chip must budget its own share on top of the block's 3%
-and keep the sum within the chip's limit. The run records give the block's
-power and its measured drop.
+You must drive the client and the transmitter from the same reset as
+``rst_n``. A core reset returns every block to the pool, including the blocks
+that the client has allocated and the blocks that the transmitter has not yet
+freed. A block that either of them kept across the reset would later be
+handed out a second time, and two frames would share it. The block range
+checks catch only block numbers that have not been handed out since the
+reset, so they do not catch this case.
+
+A core reset alone does the following:
+
+* Every ready and valid output falls as soon as ``rst_n`` is asserted. They
+  stay low through two cycles of synchronization and the 256-cycle sweep
+  that clears the station and occupancy tables.
+* ``r0_choke_ready`` and ``r1_choke_ready`` rise at the third edge of
+  ``clk`` after ``rst_n`` rises, since the meters take no part in the
+  sweep. The meters are cleared, so the fairness unit must send its choke
+  state again once they have risen.
+* Every queue is emptied, every block returns to the pool, and the control,
+  quantum and block-limit registers return to their reset values with every
+  counter cleared. An allocate request accepted shortly before the reset
+  may get no response.
+* The register-clock half keeps running. An access in flight, or one that
+  arrives during the reset or the sweep, completes once the sweep is done.
+  A write then acts on the state after the reset, and a read returns reset
+  values.
+
+A register reset alone abandons the access in flight, drops ``csr_ack`` and
+ignores ``csr_req`` while ``reg_rst_n`` is low. Traffic and every
+register's contents are left as they were. A write in flight may or may not
+take effect, but it never writes a mixed word or a mixed address. After the
+release, the port takes its first request at the fifth edge of ``reg_clk``,
+as given edge by edge in "VOQ add-queue scheduler interface", section
+"Reset behavior at the ports".
 
 
 Scan
 ====
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, balanced
-within one flop. Each holds about 560 flops at the expected 4,500 registers.
-In functional operation hold ``test_mode`` and ``scan_en`` at 0.
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
+all on the west edge. They hold 852 to 853 registers each, 6,818 in all
+(r09), so one load takes 853 shift cycles, 34.1 us at 25 MHz. In functional
+operation hold ``test_mode`` and ``scan_en`` at 0.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``clk`` at up to
 25 MHz. ``test_mode`` clocks the register domain from ``clk`` and passes
 ``rst_n`` and ``reg_rst_n`` straight to the flops, so the tester controls
-both resets directly. ``scan_en`` opens every clock gate. The chains are
-stitched at layout, so ``scan_out`` is 0 in RTL simulation of the chip.
+both resets directly and must hold them inactive while the chains shift.
+``scan_en`` opens every clock gate. The chains are stitched at layout, so
+``scan_out`` is 0 in RTL simulation of the chip.
 
 
-Hand-off views
-==============
+Power
+=====
 
-The block's Makefile builds the GDS, LEF, Liberty, netlist, SPEF and SDC of
-the routed block for chip integration.
+The block grid uses vertical met4 straps and horizontal met5 straps. The
+met5 straps are 3.2 um wide, at a pitch of 108.8 um for each rail. The power pins
+``VPWR`` and ``VGND`` are on met5 at the ends of those straps. Tie the
+block's met5 straps to the chip's at these pins:
+
+* 18 pins of each rail on the west edge, from y = 63.68 to 1,916.48 um
+  (``VGND``) and from y = 118.08 to 1,970.88 um (``VPWR``).
+* 9 pins of each rail on the east edge, on the straps of the south half.
+
+The straps of the north arm stop 1 to 2 um short of the notch edge and
+have no pin there. The macros are fed from the same nets through their met4
+rings. The exact positions are listed under "Pin positions".
+
+The block's static IR drop is held to 3% of the supply on each rail (54 mV at
+1.80 V), measured from its met5 pins at the power of its workload run. That
+power includes 5 mW for each 256x32 and 7 mW for each 512x32 macro, 39 mW
+for the seven, which are estimates because the kit has no power view of the
+SRAMs. The drop of the chip's grid down to these pins adds to the block's
+own, so budget the chip's share on top of the block's drop and keep the sum
+within the chip's limit. Run r09 measured 0.14% (2.6 mV) on each rail at
+98.4 mW, fed at the met5 pins.
+
+
+SRAM views
+==========
+
+The kit gives the SRAMs timing views at the typical corner only (25 C,
+1.80 V) and no power views. Every corner therefore times the SRAMs from the
+typical view with a derate of 10%, twice that of the cells, and the macro
+power is the estimate above. Every figure that touches the SRAMs (the
+block's internal setup and hold, its power and its IR drop) is an
+estimate, and the slow and fast timing models contain typical SRAM delays.
+The port figures do not touch the SRAMs, because no data path from or to a
+port reaches an SRAM (r11).
+
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 30 12
+
+   * - Figure
+     - Limit
+     - Result
+     - Run
+   * - Setup slack, ss 1.60 V 100 C with 5% OCV, extracted, every mode
+     - no negative slack
+     - +0.870 ns
+     - r09
+   * - Hold slack at ss and ff, every mode
+     - no negative slack
+     - +0.117 ns
+     - r09
+   * - Worst port setup slack, slow corner, flat
+     - no negative slack
+     - +1.140 ns (``r1_egr_ready``)
+     - r11
+   * - Worst port hold slack, fast corner, flat
+     - no negative slack
+     - +0.114 ns (west inputs)
+     - r11
+   * - Worst port slack through the timing models
+     - no negative slack
+     - setup +1.141 ns slow, hold +0.114 ns fast
+     - r11
+   * - Shift mode, flat
+     - no negative slack
+     - setup +2.446 ns slow, hold +0.121 ns fast
+     - r11
+   * - Power of the workload run, SRAMs estimated
+     -
+     - 98.4 mW
+     - r09
+   * - Static IR drop, each rail
+     - 3% (54 mV)
+     - 0.14% (2.6 mV)
+     - r09
+   * - RC correlation, medians (capacitance, wire delay)
+     - within 5%
+     - -3.9%, +3.2%
+     - r09
+   * - RC correlation, nets over 100 um within 15%
+     - 95%
+     - 89.0% (capacitance), 30.0% (wire delay), missed
+     - r09
+   * - DRC, LVS and routing checks (SRAMs as black boxes)
+     - clean
+     - passed
+     - r09
+   * - Utilization of the L, routed
+     -
+     - 47.3%
+     - r09
+
+The missed long-net correlation stays open. The detailed router moves long
+nets between met1 and met2 and the layers above, away from the layers that
+global routing gave them, so the wire delay that the flow estimates for
+those nets is not reliable. Sign-off times the extracted layout, so its
+slack does not depend on those estimates.
+
+
+Pin positions
+=============
+
+The tables below were generated from the abstract of run r11 with
+``python3 scripts/pin_tables.py build/voq/views/voq.lef``, which prints this
+section. Run it again after each build of the views. Each position is the
+centre of the pin's shape along its edge. Signal pin shapes are 0.80 by
+0.30 um on met3 and 0.14 by 0.485 um on met2.
+
+West edge (x = 0)
+-----------------
+
+=======  ======================  =====  =========
+y (um)   Pin                     Layer  Direction
+=======  ======================  =====  =========
+20.74    ``scan_in[7]``          met3   input
+22.10    ``scan_in[6]``          met3   input
+23.46    ``scan_in[5]``          met3   input
+24.82    ``scan_in[4]``          met3   input
+26.18    ``scan_in[3]``          met3   input
+27.54    ``scan_in[2]``          met3   input
+28.90    ``scan_in[1]``          met3   input
+30.26    ``scan_in[0]``          met3   input
+31.62    ``desc_data[63]``       met3   input
+32.98    ``desc_data[62]``       met3   input
+34.34    ``desc_data[61]``       met3   input
+35.70    ``desc_data[60]``       met3   input
+37.06    ``desc_data[59]``       met3   input
+38.42    ``desc_data[58]``       met3   input
+39.78    ``desc_data[57]``       met3   input
+41.14    ``desc_data[56]``       met3   input
+168.98   ``test_mode``           met3   input
+330.82   ``desc_data[1]``        met3   input
+332.18   ``desc_data[4]``        met3   input
+336.26   ``desc_data[3]``        met3   input
+343.06   ``desc_data[6]``        met3   input
+344.42   ``desc_data[5]``        met3   input
+345.78   ``desc_data[7]``        met3   input
+347.14   ``desc_data[2]``        met3   input
+348.50   ``desc_data[0]``        met3   input
+349.86   ``desc_data[8]``        met3   input
+358.02   ``desc_data[9]``        met3   input
+368.90   ``desc_data[12]``       met3   input
+371.62   ``desc_data[10]``       met3   input
+374.34   ``desc_data[11]``       met3   input
+378.42   ``desc_data[13]``       met3   input
+396.10   ``desc_data[38]``       met3   input
+397.46   ``desc_data[37]``       met3   input
+398.82   ``desc_data[39]``       met3   input
+404.26   ``desc_data[41]``       met3   input
+409.70   ``desc_data[36]``       met3   input
+421.94   ``desc_data[35]``       met3   input
+443.70   ``desc_data[40]``       met3   input
+556.58   ``desc_data[16]``       met3   input
+562.02   ``desc_data[26]``       met3   input
+572.90   ``desc_data[18]``       met3   input
+590.58   ``desc_data[29]``       met3   input
+602.82   ``desc_data[21]``       met3   input
+610.98   ``desc_data[34]``       met3   input
+617.78   ``desc_data[31]``       met3   input
+630.02   ``desc_data[33]``       met3   input
+658.58   ``desc_data[17]``       met3   input
+664.02   ``alloc_req_data[8]``   met3   input
+665.38   ``alloc_req_data[6]``   met3   input
+670.82   ``alloc_req_data[0]``   met3   input
+672.18   ``alloc_req_data[9]``   met3   input
+673.54   ``alloc_req_data[1]``   met3   input
+674.90   ``alloc_req_data[2]``   met3   input
+677.62   ``alloc_req_data[5]``   met3   input
+681.70   ``alloc_rsp_data[15]``  met3   output
+683.06   ``alloc_rsp_data[10]``  met3   output
+684.42   ``alloc_rsp_data[8]``   met3   output
+685.78   ``alloc_rsp_data[14]``  met3   output
+687.14   ``alloc_rsp_data[0]``   met3   output
+688.50   ``alloc_req_data[7]``   met3   input
+689.86   ``alloc_req_data[4]``   met3   input
+691.22   ``alloc_rsp_data[1]``   met3   output
+692.58   ``alloc_rsp_data[5]``   met3   output
+693.94   ``alloc_rsp_data[9]``   met3   output
+695.30   ``alloc_rsp_data[11]``  met3   output
+696.66   ``alloc_req_data[3]``   met3   input
+698.02   ``alloc_rsp_data[4]``   met3   output
+699.38   ``alloc_rsp_data[13]``  met3   output
+702.10   ``alloc_rsp_data[3]``   met3   output
+703.46   ``alloc_rsp_valid``     met3   output
+704.82   ``alloc_rsp_data[7]``   met3   output
+706.18   ``alloc_rsp_data[6]``   met3   output
+707.54   ``alloc_rsp_data[2]``   met3   output
+708.90   ``alloc_rsp_data[12]``  met3   output
+718.42   ``alloc_req_data[10]``  met3   input
+719.78   ``alloc_req_data[11]``  met3   input
+721.14   ``free_data[11]``       met3   input
+722.50   ``desc_data[25]``       met3   input
+723.86   ``alloc_req_data[14]``  met3   input
+725.22   ``alloc_req_data[12]``  met3   input
+726.58   ``alloc_req_data[13]``  met3   input
+727.94   ``free_data[10]``       met3   input
+729.30   ``desc_valid``          met3   input
+730.66   ``alloc_req_ready``     met3   output
+732.02   ``alloc_req_valid``     met3   input
+733.38   ``desc_data[15]``       met3   input
+734.74   ``alloc_req_data[15]``  met3   input
+736.10   ``desc_data[30]``       met3   input
+737.46   ``free_valid``          met3   input
+738.82   ``desc_data[24]``       met3   input
+740.18   ``desc_ready``          met3   output
+741.54   ``free_data[12]``       met3   input
+742.90   ``free_data[15]``       met3   input
+744.26   ``free_data[14]``       met3   input
+745.62   ``free_ready``          met3   output
+746.98   ``desc_data[28]``       met3   input
+748.34   ``desc_data[14]``       met3   input
+749.70   ``free_data[13]``       met3   input
+751.06   ``desc_data[23]``       met3   input
+752.42   ``free_data[9]``        met3   input
+753.78   ``free_data[8]``        met3   input
+755.14   ``free_data[7]``        met3   input
+756.50   ``desc_data[32]``       met3   input
+757.86   ``desc_data[19]``       met3   input
+761.94   ``free_data[4]``        met3   input
+763.30   ``free_data[5]``        met3   input
+764.66   ``free_data[3]``        met3   input
+766.02   ``desc_data[22]``       met3   input
+767.38   ``free_data[6]``        met3   input
+768.74   ``desc_data[27]``       met3   input
+771.46   ``desc_data[20]``       met3   input
+775.54   ``free_data[1]``        met3   input
+776.90   ``free_data[2]``        met3   input
+778.26   ``free_data[0]``        met3   input
+779.62   ``scan_en``             met3   input
+949.62   ``scan_out[3]``         met3   output
+995.86   ``scan_out[5]``         met3   output
+997.22   ``scan_out[6]``         met3   output
+998.58   ``scan_out[7]``         met3   output
+999.94   ``scan_out[1]``         met3   output
+1001.30  ``scan_out[0]``         met3   output
+1002.66  ``scan_out[4]``         met3   output
+1004.02  ``scan_out[2]``         met3   output
+1938.34  ``desc_data[55]``       met3   input
+1939.70  ``desc_data[54]``       met3   input
+1941.06  ``desc_data[53]``       met3   input
+1942.42  ``desc_data[52]``       met3   input
+1943.78  ``desc_data[51]``       met3   input
+1945.14  ``desc_data[50]``       met3   input
+1946.50  ``desc_data[49]``       met3   input
+1947.86  ``desc_data[48]``       met3   input
+1949.22  ``desc_data[47]``       met3   input
+1950.58  ``desc_data[46]``       met3   input
+1951.94  ``desc_data[45]``       met3   input
+1953.30  ``desc_data[44]``       met3   input
+1954.66  ``desc_data[43]``       met3   input
+1956.02  ``desc_data[42]``       met3   input
+=======  ======================  =====  =========
+
+South edge (y = 0)
+------------------
+
+=======  =================  =====  =========
+x (um)   Pin                Layer  Direction
+=======  =================  =====  =========
+20.47    ``csr_wdata[16]``  met2   input
+21.39    ``csr_wdata[17]``  met2   input
+22.31    ``csr_wdata[18]``  met2   input
+23.23    ``csr_wdata[19]``  met2   input
+24.15    ``csr_wdata[20]``  met2   input
+25.07    ``csr_wdata[21]``  met2   input
+25.99    ``csr_wdata[22]``  met2   input
+26.91    ``csr_wdata[23]``  met2   input
+27.83    ``csr_wdata[24]``  met2   input
+28.75    ``csr_wdata[25]``  met2   input
+29.67    ``csr_wdata[26]``  met2   input
+30.59    ``csr_wdata[27]``  met2   input
+77.51    ``csr_rdata[31]``  met2   output
+78.43    ``csr_rdata[24]``  met2   output
+79.35    ``csr_rdata[19]``  met2   output
+80.27    ``csr_rdata[28]``  met2   output
+81.19    ``csr_rdata[26]``  met2   output
+82.11    ``csr_rdata[16]``  met2   output
+83.03    ``csr_rdata[22]``  met2   output
+83.95    ``csr_rdata[17]``  met2   output
+219.19   ``reg_rst_n``      met2   input
+221.03   ``reg_clk``        met2   input
+221.95   ``rst_n``          met2   input
+586.27   ``csr_rdata[14]``  met2   output
+589.03   ``csr_rdata[12]``  met2   output
+594.55   ``csr_wdata[31]``  met2   input
+599.15   ``csr_addr[2]``    met2   input
+607.43   ``csr_addr[4]``    met2   input
+608.35   ``csr_addr[3]``    met2   input
+612.03   ``csr_wdata[1]``   met2   input
+612.95   ``csr_rdata[6]``   met2   output
+613.87   ``csr_wdata[0]``   met2   input
+614.79   ``csr_rdata[4]``   met2   output
+615.71   ``csr_addr[1]``    met2   input
+616.63   ``csr_wdata[2]``   met2   input
+618.47   ``csr_rdata[5]``   met2   output
+619.39   ``csr_wdata[9]``   met2   input
+620.31   ``csr_wdata[8]``   met2   input
+621.23   ``csr_rdata[23]``  met2   output
+622.15   ``csr_wdata[6]``   met2   input
+623.07   ``csr_wdata[11]``  met2   input
+623.99   ``csr_wdata[12]``  met2   input
+624.91   ``csr_wdata[3]``   met2   input
+625.83   ``csr_wdata[10]``  met2   input
+626.75   ``csr_wdata[5]``   met2   input
+627.67   ``csr_wdata[7]``   met2   input
+628.59   ``csr_wdata[4]``   met2   input
+629.51   ``csr_rdata[7]``   met2   output
+633.19   ``csr_wdata[13]``  met2   input
+634.11   ``csr_addr[7]``    met2   input
+635.03   ``csr_wdata[14]``  met2   input
+636.87   ``csr_wdata[15]``  met2   input
+644.23   ``csr_rdata[2]``   met2   output
+651.59   ``csr_rdata[9]``   met2   output
+654.35   ``csr_rdata[11]``  met2   output
+656.19   ``csr_rdata[10]``  met2   output
+658.95   ``csr_rdata[13]``  met2   output
+659.87   ``csr_addr[8]``    met2   input
+660.79   ``csr_addr[6]``    met2   input
+661.71   ``csr_addr[11]``   met2   input
+662.63   ``csr_rdata[15]``  met2   output
+663.55   ``csr_addr[10]``   met2   input
+664.47   ``csr_rdata[8]``   met2   output
+665.39   ``csr_rdata[3]``   met2   output
+667.23   ``csr_addr[9]``    met2   input
+668.15   ``csr_addr[0]``    met2   input
+669.99   ``csr_addr[5]``    met2   input
+670.91   ``csr_we``         met2   input
+703.11   ``csr_req``        met2   input
+709.55   ``csr_ack``        met2   output
+727.03   ``csr_rdata[1]``   met2   output
+727.95   ``csr_rdata[0]``   met2   output
+747.27   ``csr_rdata[18]``  met2   output
+751.87   ``csr_rdata[29]``  met2   output
+753.71   ``csr_rdata[30]``  met2   output
+785.91   ``csr_rdata[20]``  met2   output
+945.07   ``clk``            met2   input
+1301.11  ``csr_rdata[21]``  met2   output
+1417.95  ``csr_rdata[25]``  met2   output
+1442.79  ``csr_rdata[27]``  met2   output
+2975.51  ``csr_wdata[28]``  met2   input
+2976.43  ``csr_wdata[29]``  met2   input
+2977.35  ``csr_wdata[30]``  met2   input
+=======  =================  =====  =========
+
+East edge (x = 3,002.88 um)
+---------------------------
+
+======  ===================  =====  =========
+y (um)  Pin                  Layer  Direction
+======  ===================  =====  =========
+555.22  ``r0_egr_data[8]``   met3   output
+556.58  ``r0_egr_data[5]``   met3   output
+557.94  ``r0_egr_data[6]``   met3   output
+559.30  ``r0_egr_data[7]``   met3   output
+560.66  ``r0_egr_data[4]``   met3   output
+564.74  ``r0_egr_data[1]``   met3   output
+572.90  ``r0_egr_data[0]``   met3   output
+575.62  ``r0_egr_data[3]``   met3   output
+576.98  ``r0_egr_data[2]``   met3   output
+583.78  ``r0_egr_data[9]``   met3   output
+594.66  ``r0_egr_ready``     met3   input
+597.38  ``r0_egr_valid``     met3   output
+612.34  ``r0_egr_data[33]``  met3   output
+877.54  ``r0_egr_data[32]``  met3   output
+895.22  ``r0_egr_data[16]``  met3   output
+907.46  ``r0_egr_data[11]``  met3   output
+915.62  ``r0_egr_data[13]``  met3   output
+923.78  ``r0_egr_data[15]``  met3   output
+931.94  ``r0_egr_data[12]``  met3   output
+938.74  ``r0_egr_data[17]``  met3   output
+940.10  ``r0_egr_data[44]``  met3   output
+941.46  ``r0_egr_data[45]``  met3   output
+942.82  ``r0_egr_data[39]``  met3   output
+944.18  ``r0_egr_data[14]``  met3   output
+945.54  ``r0_egr_data[36]``  met3   output
+946.90  ``r0_egr_data[41]``  met3   output
+948.26  ``r0_egr_data[47]``  met3   output
+949.62  ``r0_egr_data[40]``  met3   output
+950.98  ``r0_egr_data[43]``  met3   output
+952.34  ``r0_egr_data[10]``  met3   output
+953.70  ``r0_egr_data[38]``  met3   output
+955.06  ``r0_egr_data[34]``  met3   output
+956.42  ``r0_egr_data[31]``  met3   output
+957.78  ``r0_egr_data[30]``  met3   output
+959.14  ``r0_egr_data[21]``  met3   output
+960.50  ``r0_egr_data[42]``  met3   output
+961.86  ``r0_egr_data[26]``  met3   output
+963.22  ``r0_egr_data[28]``  met3   output
+964.58  ``r0_egr_data[27]``  met3   output
+965.94  ``r0_egr_data[20]``  met3   output
+967.30  ``r0_egr_data[25]``  met3   output
+968.66  ``r0_egr_data[18]``  met3   output
+970.02  ``r0_egr_data[29]``  met3   output
+971.38  ``r0_egr_data[22]``  met3   output
+972.74  ``r0_egr_data[23]``  met3   output
+974.10  ``r0_egr_data[24]``  met3   output
+975.46  ``r0_egr_data[19]``  met3   output
+976.82  ``r0_egr_data[46]``  met3   output
+978.18  ``r0_egr_data[37]``  met3   output
+979.54  ``r0_egr_data[35]``  met3   output
+======  ===================  =====  =========
+
+North edge (y = 2,001.92 um)
+----------------------------
+
+=======  =====================  =====  =========
+x (um)   Pin                    Layer  Direction
+=======  =====================  =====  =========
+20.47    ``r1_choke_data[30]``  met2   input
+21.39    ``r1_choke_data[29]``  met2   input
+22.31    ``r1_choke_data[28]``  met2   input
+23.23    ``r0_choke_data[30]``  met2   input
+24.15    ``r0_choke_data[29]``  met2   input
+25.07    ``r0_choke_data[28]``  met2   input
+686.55   ``r1_choke_data[17]``  met2   input
+687.47   ``r1_choke_data[18]``  met2   input
+688.39   ``r1_choke_data[16]``  met2   input
+689.31   ``r1_choke_data[19]``  met2   input
+694.83   ``r1_choke_data[20]``  met2   input
+696.67   ``r1_choke_data[21]``  met2   input
+699.43   ``r1_choke_data[22]``  met2   input
+760.15   ``r1_choke_data[23]``  met2   input
+767.51   ``r1_choke_data[26]``  met2   input
+768.43   ``r1_choke_data[27]``  met2   input
+769.35   ``r1_choke_data[24]``  met2   input
+770.27   ``r1_choke_data[25]``  met2   input
+775.79   ``r1_choke_data[31]``  met2   input
+893.55   ``r1_choke_data[15]``  met2   input
+905.51   ``r1_choke_data[14]``  met2   input
+924.83   ``r1_choke_data[13]``  met2   input
+935.87   ``r1_choke_data[12]``  met2   input
+943.23   ``r1_choke_data[11]``  met2   input
+949.67   ``r1_choke_data[10]``  met2   input
+960.71   ``r1_choke_data[9]``   met2   input
+969.91   ``r1_choke_data[8]``   met2   input
+980.03   ``r1_choke_data[7]``   met2   input
+988.31   ``r1_choke_data[6]``   met2   input
+1000.27  ``r1_choke_data[5]``   met2   input
+1010.39  ``r1_choke_data[4]``   met2   input
+1025.11  ``r1_choke_data[3]``   met2   input
+1030.63  ``r1_choke_data[0]``   met2   input
+1031.55  ``r1_choke_data[2]``   met2   input
+1035.23  ``r1_choke_data[1]``   met2   input
+1091.35  ``r0_choke_data[1]``   met2   input
+1093.19  ``r0_choke_data[2]``   met2   input
+1094.11  ``r0_choke_data[0]``   met2   input
+1097.79  ``r0_choke_data[3]``   met2   input
+1120.79  ``r0_choke_data[4]``   met2   input
+1128.15  ``r0_choke_data[5]``   met2   input
+1138.27  ``r0_choke_data[6]``   met2   input
+1142.87  ``r1_choke_valid``     met2   input
+1150.23  ``r0_choke_data[7]``   met2   input
+1160.35  ``r0_choke_data[8]``   met2   input
+1169.55  ``r0_choke_data[9]``   met2   input
+1174.15  ``r1_choke_ready``     met2   output
+1180.59  ``r0_choke_data[10]``  met2   input
+1184.27  ``r0_choke_ready``     met2   output
+1188.87  ``r0_choke_data[11]``  met2   input
+1197.15  ``r0_choke_data[12]``  met2   input
+1206.35  ``r0_choke_data[13]``  met2   input
+1224.75  ``r0_choke_data[14]``  met2   input
+1238.55  ``r0_choke_valid``     met2   input
+1240.39  ``r0_choke_data[15]``  met2   input
+1364.59  ``r0_choke_data[31]``  met2   input
+1373.79  ``r0_choke_data[27]``  met2   input
+1374.71  ``r0_choke_data[26]``  met2   input
+1375.63  ``r0_choke_data[25]``  met2   input
+1376.55  ``r0_choke_data[24]``  met2   input
+1382.99  ``r0_choke_data[23]``  met2   input
+1392.19  ``r0_choke_data[22]``  met2   input
+1441.87  ``r0_choke_data[21]``  met2   input
+1448.31  ``r0_choke_data[20]``  met2   input
+1457.51  ``r0_choke_data[16]``  met2   input
+1458.43  ``r0_choke_data[19]``  met2   input
+1460.27  ``r0_choke_data[17]``  met2   input
+1461.19  ``r0_choke_data[18]``  met2   input
+=======  =====================  =====  =========
+
+Notch, vertical edge (x = 1,501.44 um, y above 1,000.96 um)
+-----------------------------------------------------------
+
+=======  ===================  =====  =========
+y (um)   Pin                  Layer  Direction
+=======  ===================  =====  =========
+1040.74  ``r1_egr_data[0]``   met3   output
+1046.18  ``r1_egr_data[1]``   met3   output
+1051.62  ``r1_egr_data[2]``   met3   output
+1057.06  ``r1_egr_data[3]``   met3   output
+1062.50  ``r1_egr_data[4]``   met3   output
+1067.94  ``r1_egr_data[5]``   met3   output
+1073.38  ``r1_egr_data[6]``   met3   output
+1078.82  ``r1_egr_data[7]``   met3   output
+1084.26  ``r1_egr_data[8]``   met3   output
+1089.70  ``r1_egr_data[9]``   met3   output
+1095.14  ``r1_egr_data[10]``  met3   output
+1100.58  ``r1_egr_data[11]``  met3   output
+1106.02  ``r1_egr_data[12]``  met3   output
+1111.46  ``r1_egr_data[13]``  met3   output
+1116.90  ``r1_egr_data[14]``  met3   output
+1122.34  ``r1_egr_data[15]``  met3   output
+1127.78  ``r1_egr_data[16]``  met3   output
+1133.22  ``r1_egr_data[17]``  met3   output
+1138.66  ``r1_egr_data[18]``  met3   output
+1144.10  ``r1_egr_data[19]``  met3   output
+1149.54  ``r1_egr_data[20]``  met3   output
+1154.98  ``r1_egr_data[21]``  met3   output
+1160.42  ``r1_egr_data[22]``  met3   output
+1165.86  ``r1_egr_data[23]``  met3   output
+1171.30  ``r1_egr_data[24]``  met3   output
+1176.74  ``r1_egr_data[25]``  met3   output
+1182.18  ``r1_egr_data[26]``  met3   output
+1187.62  ``r1_egr_data[27]``  met3   output
+1193.06  ``r1_egr_data[28]``  met3   output
+1198.50  ``r1_egr_data[29]``  met3   output
+1203.94  ``r1_egr_data[30]``  met3   output
+1209.38  ``r1_egr_data[31]``  met3   output
+1214.82  ``r1_egr_data[32]``  met3   output
+1220.26  ``r1_egr_data[33]``  met3   output
+1225.70  ``r1_egr_data[34]``  met3   output
+1231.14  ``r1_egr_data[35]``  met3   output
+1236.58  ``r1_egr_data[36]``  met3   output
+1242.02  ``r1_egr_data[37]``  met3   output
+1247.46  ``r1_egr_data[38]``  met3   output
+1252.90  ``r1_egr_data[39]``  met3   output
+1258.34  ``r1_egr_data[40]``  met3   output
+1263.78  ``r1_egr_data[41]``  met3   output
+1269.22  ``r1_egr_data[42]``  met3   output
+1274.66  ``r1_egr_data[43]``  met3   output
+1280.10  ``r1_egr_data[44]``  met3   output
+1285.54  ``r1_egr_data[45]``  met3   output
+1290.98  ``r1_egr_data[46]``  met3   output
+1296.42  ``r1_egr_data[47]``  met3   output
+1301.86  ``r1_egr_ready``     met3   input
+1307.30  ``r1_egr_valid``     met3   output
+=======  ===================  =====  =========
+
+Power pins (met5)
+-----------------
+
+========  ====  ====  =================  ==========  ==========
+Rail      Edge  Pins  y (um)             Width (um)  Pitch (um)
+========  ====  ====  =================  ==========  ==========
+``VPWR``  west  18    118.08 to 1970.88  3.20        108.80
+``VPWR``  east  9     118.08 to 991.68   3.20        108.80
+``VGND``  west  18    63.68 to 1916.48   3.20        108.80
+``VGND``  east  9     63.68 to 937.28    3.20        108.80
+========  ====  ====  =================  ==========  ==========

@@ -100,3 +100,13 @@ flow's estimated wires, so they are estimates.
      - none
      - DRC, LVS and routing checks passed
      - 0.516 mm2 of cells, 47.3% of the L
+   * - r11-views-read-back
+     - 3eea2df
+     - hand-off views of the r09 layout, read back as a chip top at the
+       slow, typical and fast corners
+     - +0.802 (flat views, slow)
+     - 0
+     - +0.114 (flat views, fast)
+     - not routed again
+     - not run
+     - 0.516 mm2 of cells, as r09
