@@ -111,6 +111,13 @@ box, though, so your placement check will report the transit buffer, or any
 cell in the notch, as overlapping ``voq``. Run r11 saw this for a buffer and
 for a macro placed there. Waive that overlap.
 
+The ringlet 1 egress pins end exactly on the notch edge, so keep the met3
+shapes of whatever you place in the notch at the kit's met3 spacing from
+them, as for any abutting block. A router that models the notch as an
+obstruction reports each of the 50 pins as a zero-width short against it.
+Run r12 shows that no shape of the block has area in the notch, so these
+markers are no violation.
+
 
 Clocks
 ======

@@ -110,3 +110,12 @@ flow's estimated wires, so they are estimates.
      - not routed again
      - not run
      - 0.516 mm2 of cells, as r09
+   * - r12-notch-pin-markers
+     - 3eea2df
+     - router markers at the ringlet 1 pins read against the GDS
+     - as r09
+     - 0
+     - as r09
+     - none
+     - 50 router markers at the notch edge, none a violation
+     - as r09
