@@ -7,317 +7,60 @@ TOP := voq
 include tools/tools.mk
 include model/model.mk
 
-SHELL := /bin/bash
-.SHELLFLAGS := -o pipefail -c
-.DELETE_ON_ERROR:
-
-OPENROAD ?= openroad
-KLAYOUT ?= klayout
-SIGNOFF ?= signoff
-# extra options of the sign-off run, such as --record
-SIGNOFF_ARGS ?=
-
-BLOCK_DIR := $(BUILD)/$(TOP)
-SYNTH_DIR := $(BLOCK_DIR)/synth
-FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
-PLACE_DIR := $(BLOCK_DIR)/place
-CTS_DIR := $(BLOCK_DIR)/cts
-ROUTE_DIR := $(BLOCK_DIR)/route
-ECO_DIR := $(BLOCK_DIR)/eco
-FINAL_DIR := $(BLOCK_DIR)/final
-VIEWS_DIR := $(BLOCK_DIR)/views
-CHECK_DIR := $(BLOCK_DIR)/check
-
-FLOW_SDC ?= $(SDC_FUNC)
+# Block facts for the layout flow
+#
+# The flow in flow/lib takes these and the block's own files, and names
+# nothing of the block itself.
+SDC_FUNC := constraints/voq_func.sdc
+SDC_SHIFT := constraints/voq_shift.sdc
+SDC_MODES := func:$(SDC_FUNC) shift:$(SDC_SHIFT)
 NETLIST ?= $(SYNTH_NETLIST)
+TECH_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_HOOK := flow/floorplan.tcl
+CLOCK_HOOK := flow/clock.tcl
+ECO_HOOK := flow/eco.tcl
+MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
+RESET_PORTS := rst_n reg_rst_n
+SCAN_BENCH := tests/scan_shift_tb.sv
+RESET_BENCH := tests/reset_x_tb.sv
 
 # Die width and height in microns, fixed at RTL freeze; empty sizes the
 # outline from the netlist
 FLOORPLAN_OUTLINE ?= 3002.88 2001.92
 
-export TECH_DIR THREADS TOP FLOORPLAN_OUTLINE KLAYOUT
+include flow/lib/flow.mk
 
-LAYOUT_SCRIPTS := flow/library.tcl flow/settings.tcl flow/scan.tcl
-FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl
-PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/place.tcl flow/picture.tcl
-CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/reports.tcl flow/cts.tcl
-ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/reports.tcl flow/route.tcl
-ECO_SCRIPTS := $(LAYOUT_SCRIPTS) flow/reports.tcl flow/eco.tcl
-FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) flow/reports.tcl flow/finish.tcl flow/gds.py flow/picture.tcl
-VIEWS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/views.tcl
+.PHONY: ci-flow check-floorplan-fails checks-fails $(addsuffix -fails,$(PROJECT_CHECKS))
 
-# Stages from the clock tree on time hold at the fast corner too
-LATE_CORNERS := slow fast
-
-.PHONY: all tech synth floorplan place cts route eco final views signoff check-floorplan check-floorplan-fails early equiv ci-flow clean FORCE
-
-all: place
-
-# Stamp each stage with the content of its inputs
-#
-# A stage reruns when the hash of its input files and settings changes, not
-# when a file is only touched. The stamp is rewritten only on a change, so make
-# sees the old date otherwise.
-define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
-endef
-
-# Time a stage and keep its log
-define run_stage
-	@echo "$(1): started"
-	@start=$$(date +%s); \
-	$(2) 2>&1 | tee $(@D)/$(1).log || { echo "$(1): failed, see $(@D)/$(1).log"; exit 1; }; \
-	echo "$(1): done in $$(( $$(date +%s) - start )) s"
-endef
-
-# Technology setup
-tech: $(TECH_DIR)/setup.tcl
-
-$(TECH_DIR)/inputs.sha: $(TECH_INPUTS) FORCE
-	$(call stamp,$(PDK_ROOT) $(FLOW_HOME))
-
-$(TECH_OUTPUTS) &: $(TECH_DIR)/inputs.sha
-	$(call run_stage,tech,$(TECH_CMD))
-
-# Synthesis
-synth: $(SYNTH_NETLIST)
-
-$(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	$(call run_stage,synth,$(SYNTH_CMD))
-
-# Floorplan, power grid, pins and scan swap
-floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
-
-$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(FLOORPLAN_OUTLINE))
-
-$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
-	$(call run_stage,floorplan,NETLIST=$(NETLIST) SDC_FILES="$(FLOW_SDC)" RESULTS_DIR=$(@D) \
-	  $(PNR_RUN) flow/floorplan.tcl)
-
-# Placement, scan stitch and the placed timing
-place: $(PLACE_DIR)/$(TOP).odb
-
-$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb $(FLOW_SDC) $(PLACE_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
-	$(call run_stage,place,FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(TOP).odb SDC_FILES="$(FLOW_SDC)" RESULTS_DIR=$(@D) \
-	  $(PNR_RUN) flow/place.tcl)
-	$(call run_stage,picture,PICTURE_DEF=$(@D)/$(TOP).def PICTURE_PNG=$(@D)/$(TOP).png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl)
-
-# Clock trees, port budgets from the trees, and timing repair
-cts: $(CTS_DIR)/$(TOP).odb
-
-$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).odb $(FLOW_SDC) $(CTS_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
-	$(call run_stage,cts,PLACE_DB=$(PLACE_DIR)/$(TOP).odb SDC_FILES="$(FLOW_SDC)" CORNERS="$(LATE_CORNERS)" \
-	  RESULTS_DIR=$(@D) $(PNR_RUN) flow/cts.tcl)
-
-# Global routing, which stops on overflow, repair, antennas and detailed routing
-route: $(ROUTE_DIR)/$(TOP).odb
-
-$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb $(FLOW_SDC) $(ROUTE_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.sha
-	$(call run_stage,route,CTS_DB=$(CTS_DIR)/$(TOP).odb SDC_FILES="$(FLOW_SDC)" CORNERS="$(LATE_CORNERS)" \
-	  RESULTS_DIR=$(@D) $(PNR_RUN) flow/route.tcl)
-
-# Timing ECO on the routed block, which keeps the block as it is when nothing fails
-eco: $(ECO_DIR)/$(TOP).odb
-
-$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).odb $(FLOW_SDC) $(ECO_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	$(call run_stage,eco,ROUTE_DB=$(ROUTE_DIR)/$(TOP).odb SDC_FILES="$(FLOW_SDC)" CORNERS="$(LATE_CORNERS)" \
-	  RESULTS_DIR=$(@D) $(PNR_RUN) flow/eco.tcl)
-
-# Fill, final checks, the GDS and its picture
-final: $(FINAL_DIR)/$(TOP).gds
-
-$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb $(FLOW_SDC) $(FINAL_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
-	$(call run_stage,finish,ECO_DB=$(ECO_DIR)/$(TOP).odb SDC_FILES="$(FLOW_SDC)" CORNERS="$(LATE_CORNERS)" \
-	  RESULTS_DIR=$(@D) $(PNR_RUN) flow/finish.tcl)
-	$(call run_stage,picture,PICTURE_DEF=$(@D)/$(TOP).def PICTURE_PNG=$(@D)/$(TOP).png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl)
-
-# Hand-off views: GDS, abstract, timing models and SPEF by corner, netlist, constraints by mode
-#
-# Each timing model is written in a session of its own corner, since one
-# session with several corners gives every model the slow clock-to-output.
-views: $(VIEWS_DIR)/$(TOP).gds
-
-$(VIEWS_DIR)/inputs.sha: $(FINAL_DIR)/$(TOP).gds $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_SCRIPTS) $(TECH_OUTPUTS) FORCE
-	$(call stamp,$(THREADS))
-
-$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/inputs.sha
-	$(call run_stage,views-slow,CORNERS=slow VIEW_PARTS="spef lib lef netlist" VIEW_MODE=func \
-	  FINAL_DB=$(FINAL_DIR)/$(TOP).odb SDC_FILES="$(SDC_FUNC)" RESULTS_DIR=$(@D) $(PNR_RUN) flow/views.tcl)
-	$(call run_stage,views-typical,CORNERS=typical VIEW_PARTS="spef lib" VIEW_MODE=func \
-	  FINAL_DB=$(FINAL_DIR)/$(TOP).odb SDC_FILES="$(SDC_FUNC)" RESULTS_DIR=$(@D) $(PNR_RUN) flow/views.tcl)
-	$(call run_stage,views-fast,CORNERS=fast VIEW_PARTS="spef lib" VIEW_MODE=func \
-	  FINAL_DB=$(FINAL_DIR)/$(TOP).odb SDC_FILES="$(SDC_FUNC)" RESULTS_DIR=$(@D) $(PNR_RUN) flow/views.tcl)
-	$(call run_stage,views-func,CORNERS=slow VIEW_PARTS=sdc VIEW_MODE=func \
-	  FINAL_DB=$(FINAL_DIR)/$(TOP).odb SDC_FILES="$(SDC_FUNC)" RESULTS_DIR=$(@D) $(PNR_RUN) flow/views.tcl)
-	$(call run_stage,views-shift,CORNERS=slow VIEW_PARTS=sdc VIEW_MODE=shift \
-	  FINAL_DB=$(FINAL_DIR)/$(TOP).odb SDC_FILES="$(SDC_SHIFT)" RESULTS_DIR=$(@D) $(PNR_RUN) flow/views.tcl)
-	cp $(FINAL_DIR)/$(TOP).gds $@
-
-# Sign-off
-#
-# Run it in a clean checkout, so that every stage is built afresh from the
-# committed files. It builds the design to GDS and the hand-off views, then
-# runs the sign-off command and the project's own checks (OWN_CHECKS, make
-# targets). Every check runs even when an earlier one fails.
-OWN_CHECKS ?= $(PROJECT_CHECKS)
-
-signoff: final views
-	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) THREADS=$(THREADS) || status=1;) \
-	exit $$status
-
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PLACE_DIR)/$(TOP).odb
-	@mkdir -p $(CHECK_DIR)
-	PLACED_DEF=$(PLACE_DIR)/$(TOP).def RESULTS_DIR=$(CHECK_DIR) $(PNR_RUN) scripts/check_floorplan.tcl
+ci-flow: place check-floorplan check-floorplan-fails equiv early
 
 # Show the check failing on a pin moved to the wrong edge
 check-floorplan-fails: $(PLACE_DIR)/$(TOP).odb
 	@mkdir -p $(CHECK_DIR)
 	@if PLACED_DEF=$(PLACE_DIR)/$(TOP).def CHANGE_DEF=tests/cases/pin_wrong_edge.def RESULTS_DIR=$(CHECK_DIR) \
-	  $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/wrong_edge.log 2>&1; then \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/check_floorplan.tcl > $(CHECK_DIR)/wrong_edge.log 2>&1; then \
 	  cat $(CHECK_DIR)/wrong_edge.log; echo "check-floorplan passed a pin on the wrong edge"; exit 1; \
 	else \
 	  grep -E "^(FAIL|PASS)" $(CHECK_DIR)/wrong_edge.log; echo "check-floorplan rejected the pin on the wrong edge"; \
 	fi
 
-# Constraints and taps on the placed design
-early: $(PLACE_DIR)/$(TOP).odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACE_DIR)/$(TOP).def
-
-# Placed netlist, scan stitched, against the RTL
-equiv: $(PLACE_DIR)/$(TOP).odb
-	$(call equiv_scan_cmd,$(PLACE_DIR)/$(TOP).v)
-
-ci-flow: place check-floorplan check-floorplan-fails equiv early
-
-# Project checks
+# Own checks on bad inputs
 #
-# These cover the targets that sign-off does not measure. Each check shows its
-# progress, ends on a line that starts with PASS or FAIL and gives its figure,
-# and exits non-zero when it fails or cannot run. Each NAME-fails target feeds
-# its check a bad input from tests/cases and passes only when the check
-# rejects that input.
-
-OWN_CHECK_DIR := $(BLOCK_DIR)/checks
-OWN_CHECK_LIMIT ?= 1800
-PROJECT_CHECKS := scan-shift reset-x rc-correlation stage-margins utilization
-
-KIT_FOLDER := $(PDK_ROOT)/sky130A
-CELL_MODELS := $(KIT_FOLDER)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-    $(KIT_FOLDER)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-MACRO_MODELS := $(sort $(wildcard tb/models/*.v))
-EXTRACTION_RULES := $(KIT_FOLDER)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-KIT_TECH_LEF := $(KIT_FOLDER)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-
-# Databases of the later stages
-#
-# Sign-off reads the last routed database, after the ECO stage where there
-# is one.
-CHECK_CTS_DB ?= $(BLOCK_DIR)/cts/$(TOP).odb
-CHECK_ROUTED_DB ?= $(BLOCK_DIR)/route/$(TOP).odb
-CHECK_SIGNOFF_DB ?= $(firstword $(wildcard $(BLOCK_DIR)/final/$(TOP).odb $(BLOCK_DIR)/eco/$(TOP).odb) $(CHECK_ROUTED_DB))
-
-# Netlists with stitched chains, the routed one once it exists
-ROUTED_NETLIST := $(OWN_CHECK_DIR)/routed/$(TOP).v
-SCAN_NETLISTS ?= $(PLACE_DIR)/$(TOP).v $(if $(wildcard $(CHECK_SIGNOFF_DB)),$(ROUTED_NETLIST))
-
-SIM_SETTINGS = SIM_RUN="$(SIM_RUN)" CELL_MODELS="$(CELL_MODELS)" MACRO_MODELS="$(MACRO_MODELS)"
-EXTRACTION_SETTINGS = EXTRACTION_RULES=$(EXTRACTION_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) CORNERS=slow
-
-# Run a check and end on its verdict
-#
-# $(call own_check,NAME,FOLDER,COMMAND) keeps the whole output in
-# FOLDER/NAME.log and shows the lines that start with the check's name.
-define own_check
-	@mkdir -p $(2)
-	@echo "$(1): started, log in $(2)/$(1).log"
-	@start=$$(date +%s); \
-	{ timeout $(OWN_CHECK_LIMIT) env RESULTS_DIR=$(2) $(3); echo "exit status $$?"; } 2>&1 | tee $(2)/$(1).log | \
-	  grep --line-buffered -E "^$(1): "; \
-	status=$$(sed -n 's/^exit status //p' $(2)/$(1).log | tail -n 1); \
-	verdict=$$(grep -E "^(PASS|FAIL) $(1): " $(2)/$(1).log | tail -n 1); \
-	echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-	if [ -z "$$verdict" ]; then echo "FAIL $(1): no verdict (exit status $$status), see $(2)/$(1).log"; exit 1; fi; \
-	echo "$$verdict"; \
-	[ "$$status" = 0 ] && [ "$${verdict%% *}" = PASS ]
-endef
-
-# Run a check on a bad input and pass only on its failure
-#
-# $(call own_check_fails,NAME,FOLDER,COMMAND,PATTERN) wants a FAIL line that
-# matches PATTERN, so a check that only stopped does not count.
-define own_check_fails
-	@mkdir -p $(2)
-	@echo "$(1)-fails: started, log in $(2)/$(1).log"
-	@if timeout $(OWN_CHECK_LIMIT) env RESULTS_DIR=$(2) $(3) > $(2)/$(1).log 2>&1; then \
-	  tail -n 20 $(2)/$(1).log; echo "FAIL $(1)-fails: the check passed the bad input"; exit 1; \
-	fi; \
-	verdict=$$(grep -E "^(PASS|FAIL) $(1): " $(2)/$(1).log | tail -n 1); \
-	echo "$$verdict"; \
-	if echo "$$verdict" | grep -Eq "^FAIL $(1): .*$(4)"; then \
-	  echo "PASS $(1)-fails: the check rejected the bad input"; \
-	else \
-	  tail -n 20 $(2)/$(1).log; echo "FAIL $(1)-fails: the check stopped without the expected failure"; exit 1; \
-	fi
-endef
-
-.PHONY: checks checks-fails $(PROJECT_CHECKS) $(addsuffix -fails,$(PROJECT_CHECKS)) stage-slacks
-
-checks: $(PROJECT_CHECKS)
-
+# Each NAME-fails target feeds its check a bad input from tests/cases and
+# passes only when the check rejects that input.
 checks-fails: $(addsuffix -fails,$(PROJECT_CHECKS))
 
-# Scan shift through the chains of the placed and routed netlists
-scan-shift: CHECK_RUN = $(SIM_SETTINGS) SCAN_NETLISTS="$(SCAN_NETLISTS)" $(TCLSH) scripts/scan_shift.tcl
-scan-shift: $(PLACE_DIR)/$(TOP).odb $(filter-out $(PLACE_DIR)/$(TOP).v,$(SCAN_NETLISTS))
-	$(call own_check,scan-shift,$(OWN_CHECK_DIR)/scan_shift,$(CHECK_RUN))
-
-$(ROUTED_NETLIST): $(CHECK_SIGNOFF_DB)
-	@mkdir -p $(@D)
-	STAGE_DB=$< NETLIST_FILE=$@ $(PNR_RUN) scripts/stage_netlist.tcl > $(@D)/netlist.log 2>&1 || \
-	  { tail -n 20 $(@D)/netlist.log; exit 1; }
-
 # A copy of the placed netlist with chain 3 cut 400 registers before its end
-scan-shift-fails: CHECK_RUN = $(SIM_SETTINGS) SCAN_NETLISTS=$(OWN_CHECK_DIR)/scan_broken/$(TOP).v \
-    $(TCLSH) scripts/scan_shift.tcl
+scan-shift-fails: CHECK_RUN = SCAN_NETLISTS=$(OWN_CHECK_DIR)/scan_broken/$(TOP).v $(SCAN_SHIFT)
 scan-shift-fails: $(PLACE_DIR)/$(TOP).odb
 	@mkdir -p $(OWN_CHECK_DIR)/scan_broken
 	$(TCLSH) tests/cases/break_scan_chain.tcl $(PLACE_DIR)/$(TOP).v $(OWN_CHECK_DIR)/scan_broken/$(TOP).v 3 400
 	$(call own_check_fails,scan-shift,$(OWN_CHECK_DIR)/scan_broken,$(CHECK_RUN),1 of 8 chains wrong)
 
-# Control outputs after reset, RTL and synthesized netlist
-reset-x: CHECK_RUN = $(SIM_SETTINGS) RTL_FILES="$(RTL_FILES)" RESET_NETLIST=$(SYNTH_NETLIST) $(TCLSH) scripts/reset_x.tcl
-reset-x: $(SYNTH_NETLIST)
-	$(call own_check,reset-x,$(OWN_CHECK_DIR)/reset_x,$(CHECK_RUN))
-
 # A patched copy of the RTL whose egress valid register has no reset
-reset-x-fails: CHECK_RUN = $(SIM_SETTINGS) RTL_FILES="$(addprefix $(OWN_CHECK_DIR)/reset_unreset/,$(RTL_FILES))" \
-    RESET_NETLIST= $(TCLSH) scripts/reset_x.tcl
+reset-x-fails: CHECK_RUN = RTL_FILES="$(addprefix $(OWN_CHECK_DIR)/reset_unreset/,$(RTL_FILES))" \
+    RESET_NETLIST= $(RESET_X)
 reset-x-fails:
 	@rm -rf $(OWN_CHECK_DIR)/reset_unreset
 	@mkdir -p $(OWN_CHECK_DIR)/reset_unreset
@@ -325,61 +68,13 @@ reset-x-fails:
 	patch -p1 -d $(OWN_CHECK_DIR)/reset_unreset < tests/cases/egress_valid_unreset.patch
 	$(call own_check_fails,reset-x,$(OWN_CHECK_DIR)/reset_unreset,$(CHECK_RUN),2 of 7 control outputs unknown)
 
-# Estimated against extracted RC on the routed block
-RC_RUN = ROUTED_DB=$(CHECK_ROUTED_DB) SDC_FILES="$(SDC_FUNC)" $(EXTRACTION_SETTINGS) $(PNR_RUN) scripts/rc_correlation.tcl
-
-rc-correlation: $(CHECK_ROUTED_DB) $(TECH_OUTPUTS)
-	$(call own_check,rc-correlation,$(OWN_CHECK_DIR)/rc,RC_FILE=$(TECH_DIR)/rc.tcl $(RC_RUN))
-
 # The flow's RC with every capacitance doubled
 rc-correlation-fails: $(CHECK_ROUTED_DB) $(TECH_OUTPUTS)
 	$(call own_check_fails,rc-correlation,$(OWN_CHECK_DIR)/rc_doubled,RC_FILE=tests/cases/rc_doubled.tcl $(RC_RUN),net capacitance median)
 
-# Slack lost from each stage to extracted sign-off
-#
-# Every stage is timed afresh from its database, the global route from the
-# guides that the routed database keeps.
-MARGIN_DIR := $(OWN_CHECK_DIR)/margins
-MARGIN_STAGES := place cts grt
-MARGIN_DATABASES = place:$(PLACE_DIR)/$(TOP).odb cts:$(CHECK_CTS_DB) grt:$(CHECK_ROUTED_DB) signoff:$(CHECK_SIGNOFF_DB)
-
-stage-slacks: $(PLACE_DIR)/$(TOP).odb $(CHECK_CTS_DB) $(CHECK_ROUTED_DB) $(CHECK_SIGNOFF_DB) $(TECH_OUTPUTS)
-	@mkdir -p $(MARGIN_DIR)
-	@for entry in $(MARGIN_DATABASES); do \
-	  stage=$${entry%%:*}; \
-	  STAGE=$$stage STAGE_DB=$${entry#*:} SDC_FILES="$(SDC_FUNC)" RC_FILE=$(TECH_DIR)/rc.tcl $(EXTRACTION_SETTINGS) \
-	    RESULTS_DIR=$(MARGIN_DIR) timeout $(OWN_CHECK_LIMIT) $(PNR_RUN) scripts/endpoint_slacks.tcl \
-	    > $(MARGIN_DIR)/$$stage.log 2>&1 || \
-	    { tail -n 20 $(MARGIN_DIR)/$$stage.log; echo "FAIL stage-margins: no $$stage timing, see $(MARGIN_DIR)/$$stage.log"; \
-	      exit 1; }; \
-	  grep "^stage-margins: " $(MARGIN_DIR)/$$stage.log; \
-	done
-
-MARGIN_RUN = STAGES="$(MARGIN_STAGES)" SLACKS_DIR=$(MARGIN_DIR) $(TCLSH) scripts/stage_margins.tcl
-
-stage-margins: stage-slacks
-	$(call own_check,stage-margins,$(MARGIN_DIR),MARGINS_FILE=$(TECH_DIR)/margins.tcl $(MARGIN_RUN))
-
 # Margins of zero for every stage
 stage-margins-fails: stage-slacks
 	$(call own_check_fails,stage-margins,$(MARGIN_DIR)/zero,MARGINS_FILE=tests/cases/margins_zero.tcl $(MARGIN_RUN),within 0.00 ns)
-
-# Utilization of the L at the floorplan and at each later stage
-#
-# The floorplan check measures it. On stages before the chains are stitched
-# its other items fail, so only its utilization line is taken.
-UTILIZATION_STAGES := floorplan place cts route final
-
-utilization: $(FLOORPLAN_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).odb
-	@mkdir -p $(OWN_CHECK_DIR)/utilization
-	@for stage in $(UTILIZATION_STAGES); do \
-	  if [ -f $(BLOCK_DIR)/$$stage/$(TOP).def ]; then \
-	    PLACED_DEF=$(BLOCK_DIR)/$$stage/$(TOP).def RESULTS_DIR=$(OWN_CHECK_DIR)/utilization \
-	      timeout $(OWN_CHECK_LIMIT) $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN_CHECK_DIR)/utilization/$$stage.log 2>&1; \
-	    echo "$$stage $(OWN_CHECK_DIR)/utilization/$$stage.log"; \
-	  fi; \
-	done > $(OWN_CHECK_DIR)/utilization/stages.txt
-	$(call own_check,utilization,$(OWN_CHECK_DIR)/utilization,$(TCLSH) scripts/utilization.tcl $$(cat $(OWN_CHECK_DIR)/utilization/stages.txt))
 
 # A floorplan on a frozen outline that is too large
 #
@@ -389,20 +84,17 @@ utilization-fails: $(NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) $(TECH_OUTPUTS)
 	@mkdir -p $(OWN_CHECK_DIR)/utilization_wide
 	NETLIST=$(NETLIST) SDC_FILES="$(FLOW_SDC)" RESULTS_DIR=$(OWN_CHECK_DIR)/utilization_wide \
 	  FLOORPLAN_OUTLINE="$$(cat tests/cases/outline_wide.txt)" \
-	  $(PNR_RUN) flow/floorplan.tcl > $(OWN_CHECK_DIR)/utilization_wide/floorplan_run.log 2>&1
+	  $(PNR_RUN) $(FLOW_LIB)/floorplan.tcl > $(OWN_CHECK_DIR)/utilization_wide/floorplan_run.log 2>&1
 	PLACED_DEF=$(OWN_CHECK_DIR)/utilization_wide/$(TOP).def RESULTS_DIR=$(OWN_CHECK_DIR)/utilization_wide \
-	  $(PNR_RUN) scripts/check_floorplan.tcl > $(OWN_CHECK_DIR)/utilization_wide/floorplan.log 2>&1 || true
-	$(call own_check_fails,utilization,$(OWN_CHECK_DIR)/utilization_wide,$(TCLSH) scripts/utilization.tcl floorplan $(OWN_CHECK_DIR)/utilization_wide/floorplan.log,floorplan [0-9.]+%)
-
-clean:
-	rm -rf $(BLOCK_DIR) $(TECH_DIR) $(EQUIV_DIR)
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/check_floorplan.tcl > $(OWN_CHECK_DIR)/utilization_wide/floorplan.log 2>&1 || true
+	$(call own_check_fails,utilization,$(OWN_CHECK_DIR)/utilization_wide,$(UTILIZATION_RUN) floorplan $(OWN_CHECK_DIR)/utilization_wide/floorplan.log,floorplan [0-9.]+%)
 
 # Picture of the finished layout for the README
 #
 # doc/layout.png is committed and written here from the final DEF.
 readme-picture: $(FINAL_DIR)/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_LIB)/picture.tcl
 
 .PHONY: readme-picture
 

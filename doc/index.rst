@@ -20,3 +20,6 @@ describe it.
   their fixes and the runs that cover them.
 * `Integration notes <integration.html>`_ tells you how to connect, clock,
   reset, power and scan the block on the chip.
+* `Layout flow library <library.html>`_ tells you what a block gives the
+  layout flow, what the flow generates from the kit, how its fitted figures
+  were fitted, and how to run its checks.

@@ -14,15 +14,19 @@ set macro_halo 15.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
 
-# Pins by edge, notch meaning the two inner edges of the L
+# Pins by edge, inner meaning the two edges of the notch
 set pin_edges {
   west  {desc_* alloc_* free_* scan_* test_mode}
   east  {r0_egr_*}
-  notch {r1_egr_*}
+  inner {r1_egr_*}
   north {r0_choke_* r1_choke_*}
   south {csr_* clk rst_n reg_clk reg_rst_n}
 }
 set pin_layers {met2 met3}
+
+# Supply pins of the cells and SRAMs
+set power_pins {VPWR VPB vccd1}
+set ground_pins {VGND VNB vssd1}
 
 # Macro orientations
 set macro_orients {
@@ -47,6 +51,7 @@ set channel_cell_share 0.10
 
 # Scan
 set scan_chains 8
+set test_controls {scan_en test_mode}
 
 # Register port, which shift times against clk
 set register_port_inputs {csr_req csr_we csr_addr[*] csr_wdata[*]}
@@ -54,11 +59,19 @@ set register_port_outputs {csr_ack csr_rdata[*]}
 
 # Clock tree
 #
-# Sign-off holds every port register within 500 ps of its clock's mean
-# arrival, so the tree's skew stays well inside that. Hold is repaired with
-# a margin because the estimates take the maximum RC at the fast corner too.
+# The core tree reaches the SRAM clock pins too, and the register domain
+# hangs behind the clock mux, whose output tree is balanced as part of clk
+# for shift and is reached from reg_clk in function. Sign-off holds every
+# port register within 500 ps of its clock's mean arrival, so the tree's
+# skew stays well inside that. Hold is repaired with a margin because the
+# estimates take the maximum RC at the fast corner too.
 set cts_max_skew 0.25
 set hold_margin 0.10
+
+# Clock report, the register port on reg_clk and every other port on clk
+set report_clocks {clk reg_clk}
+set report_inputs {desc_* alloc_* free_* r0_* r1_* csr_* scan_in*}
+set port_clocks {csr_* reg_clk * clk}
 
 # Routing
 #
@@ -73,3 +86,8 @@ set hold_margin 0.10
 # gcells their tracks, and detailed routing still finds its pin access.
 set layer_adjustments {met1 0.10 met2 0.0 met3 0.0 met4 0.0}
 set antenna_margin 30
+
+# Floorplan check, the plan's targets
+set target_utilization 45.0
+set target_channel 60.0
+set target_chains 8

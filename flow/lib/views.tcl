@@ -1,6 +1,7 @@
-# Hand-off views of the voq block
+# Hand-off views
 
-source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 
 read_db $::env(FINAL_DB)
 set corner [lindex $corners 0]
@@ -53,9 +54,9 @@ if {"sdc" in $parts} {
 # Write the abstract
 #
 # The abstract blocks every layer that the block uses over its whole
-# rectangle. Each obstruction that covers the die is then cut to the L, so
-# that the top level can place the neighbour's transit buffer in the notch.
-# The notch is the die's northeast quarter, and no pin shape lies in it.
+# rectangle. Each obstruction that covers the die's bounding box is then cut
+# to the die's own outline, so that the top level can use the area outside
+# it. The pins stand on the outline's edges, so no pin shape is cut off.
 if {"lef" in $parts} {
   set lef [file join $folder $::env(TOP).lef]
   write_abstract_lef -bloat_occupied_layers $lef
@@ -65,8 +66,10 @@ if {"lef" in $parts} {
   set width [expr {[$die xMax] / double($dbu)}]
   set height [expr {[$die yMax] / double($dbu)}]
   set whole [format {RECT 0 0 %g %g ;} $width $height]
-  set south [format {RECT 0 0 %g %g ;} $width [expr {$height / 2}]]
-  set west [format {RECT 0 %g %g %g ;} [expr {$height / 2}] [expr {$width / 2}] $height]
+  set pieces {}
+  foreach rectangle [polygon_rectangles [[$block getDieAreaPolygon] getPoints]] {
+    lappend pieces [format {RECT %g %g %g %g ;} {*}[lmap value $rectangle {expr {$value / double($dbu)}}]]
+  }
   set handle [open $lef]
   set lines [split [read $handle] \n]
   close $handle
@@ -79,7 +82,9 @@ if {"lef" in $parts} {
     }
     if {$inside && [join [string trim $line]] eq $whole} {
       regexp {^\s*} $line indent
-      lappend result $indent$south $indent$west
+      foreach piece $pieces {
+        lappend result $indent$piece
+      }
       incr count
     } else {
       lappend result $line
@@ -91,7 +96,7 @@ if {"lef" in $parts} {
   set handle [open $lef w]
   puts -nonewline $handle [join $result \n]
   close $handle
-  puts "Abstract: $count obstructions cut to the L"
+  puts "Abstract: $count obstructions cut to the die outline"
 }
 
 # Write the netlist without fill and taps

@@ -1,7 +1,7 @@
 # Setup slack of every endpoint at one stage
 
 set script_folder [file dirname [info script]]
-source [file join $script_folder .. flow library.tcl]
+source [file join $script_folder .. common.tcl]
 source [file join $script_folder parasitics.tcl]
 
 set stage $::env(STAGE)

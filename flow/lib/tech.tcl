@@ -1,12 +1,24 @@
 #!/usr/bin/env tclsh
 # Technology setup for sky130hd
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh flow/tech.tcl OUTPUT_FOLDER"
+if {[llength $argv] < 1} {
+    puts stderr "usage: tclsh tech.tcl OUTPUT_FOLDER \[MACRO ...\] \[NAME=VALUE ...\]"
     exit 2
 }
 set out [file normalize [lindex $argv 0]]
 file mkdir $out
+
+# Take the block's macros and refitted figures
+set macros {}
+set refits {}
+set fitted_names {}
+foreach word [lrange $argv 1 end] {
+    if {[regexp {^(\w+)=(.+)$} $word -> name value]} {
+        dict set refits $name $value
+    } else {
+        lappend macros $word
+    }
+}
 
 proc say {text} {
     puts "tech: $text"
@@ -33,6 +45,16 @@ proc write_text {path text} {
     puts -nonewline $channel $text
     close $channel
     say "wrote [file tail $path]"
+}
+
+# Return a fitted figure, or the block's refit of it
+proc fitted {name value} {
+    lappend ::fitted_names $name
+    if {[dict exists $::refits $name]} {
+        set value [dict get $::refits $name]
+        say "$name $value, refitted by the block"
+    }
+    return $value
 }
 
 set kit [file join $env(PDK_ROOT) sky130A]
@@ -151,7 +173,7 @@ set decap_cells [lsearch -all -inline -regexp $lib_cells "^${cells}__decap_\\d+$
 
 # Don't-use list
 # Probe cells carry shapes on every layer. The lpflow cells serve power domains (isolation, level shifters,
-# keepers, kapwr clock buffers), which this block doesn't have, and the spare-cell macro is no logic. The drive-0
+# keepers, kapwr clock buffers), which the flow doesn't build, and the spare-cell macro is no logic. The drive-0
 # variants take the same area as drive 1 with about 60% of its output limit at the slow corner, and clkinvlp
 # has a third of the drive of clkinv at the same area, so dropping them costs no area. Drive 1 stays,
 # because it is the smallest footprint of most functions and repair upsizes it where a path needs it.
@@ -253,13 +275,13 @@ proc wire_resistance {rules metal} {
 }
 
 # Fitted figures
-# Fitted on routed trials of this block against extraction with these rules. With a neighbour and cover
-# along 27% of each wire, net capacitance after global routing came within a median error of 2% of
-# extraction. Resistance is taken 15% above the rules' straight wire, for the jogs and via stacks of
-# detailed routes that global routing doesn't show, which moved the median error of the wire delays from
-# -8% to within 2%.
-set neighbour_share 0.27
-set resistance_factor 1.15
+# Fitted on routed trials of the first block built with this setup, against extraction with these rules.
+# With a neighbour and cover along 27% of each wire, net capacitance after global routing came within a
+# median error of 2% of extraction. Resistance is taken 15% above the rules' straight wire, for the jogs and
+# via stacks of detailed routes that global routing doesn't show, which moved the median error of the wire
+# delays from -8% to within 2%.
+set neighbour_share [fitted neighbour_share 0.27]
+set resistance_factor [fitted resistance_factor 1.15]
 
 # Via resistance per cut in ohm, from the PDK's technology LEF
 set via_layers [lef_blocks [read_text [kit_file $kit libs.ref $cells techlef ${cells}__nom.tlef]] LAYER]
@@ -278,10 +300,10 @@ foreach cut $cut_layers {
 
 # Wire RC before routing
 # Placement knows no layer. Horizontal wires take met1 and met3, and vertical ones met2 and met4, each by its
-# share of the routed length on the trial. Routes also ran 15% longer than the placer's Steiner trees there,
+# share of the routed length on the trials. Routes also ran 15% longer than the placer's Steiner trees there,
 # so both values per um carry that detour.
-set detour 1.15
-set layer_share {met1 0.57 met3 0.43 met2 0.68 met4 0.32}
+set detour [fitted detour 1.15]
+set layer_share [fitted layer_share {met1 0.57 met3 0.43 met2 0.68 met4 0.32}]
 foreach axis {h v} layers {{met1 met3} {met2 met4}} {
     set rc_r($axis) 0.0
     set rc_c($axis) 0.0
@@ -301,17 +323,17 @@ write_text [file join $out rc.tcl] $text
 
 # Setup margins
 # Each stage repairs setup against this much more than zero slack, for what it loses on the way to
-# extracted sign-off. On routed trials of this block, across the 200 worst endpoints at sign-off, 95% lost
-# at most 0.58 ns from placement, where the clock is still ideal and the clock gates' skew and the route
-# detours are unknown, 0.42 ns from the built tree, where long nets are still estimated from placement,
-# and 0.30 ns from global routing. Most of the last two is wire capacitance, which the estimates put about
-# 10% under extraction on the short nets of the worst paths (the meters' bucket logic), while the long
-# nets come out near it. A neighbour share of 0.35 took the loss from global routing down to 0.09 ns, but
-# moved the long nets 10% over extraction and the median wire delay out of the correlation target, so the
-# share stays fitted to the nets and the margins cover the loss, global routing's with 50 ps to spare.
-set margin_place 0.60
-set margin_cts 0.50
-set margin_grt 0.35
+# extracted sign-off. On the same trials, across the 200 worst endpoints at sign-off, 95% lost at most
+# 0.58 ns from placement, where the clock is still ideal and the clock gates' skew and the route detours
+# are unknown, 0.42 ns from the built tree, where long nets are still estimated from placement, and
+# 0.30 ns from global routing. Most of the last two is wire capacitance, which the estimates put about 10%
+# under extraction on the short nets of the worst paths, while the long nets come out near it. A neighbour
+# share of 0.35 took the loss from global routing down to 0.09 ns, but moved the long nets 10% over
+# extraction and the median wire delay out of the correlation target, so the share stays fitted to the
+# nets and the margins cover the loss, global routing's with 50 ps to spare.
+set margin_place [fitted margin_place 0.60]
+set margin_cts [fitted margin_cts 0.50]
+set margin_grt [fitted margin_grt 0.35]
 set text ""
 foreach {stage reason} {
     place "clock skew and route detours, not yet known after placement"
@@ -331,7 +353,7 @@ set sram_folder [file join $kit libs.ref sky130_sram_macros]
 set macro_libs {}
 set macro_lefs {}
 set macro_gds {}
-foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+foreach macro $macros {
     set lib [kit_file $sram_folder lib ${macro}_TT_1p8V_25C.lib]
     set text [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} [read_text $lib] ""]
     set copy [file join $out [file tail $lib]]
@@ -345,6 +367,13 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
     lappend macro_lefs $copy
 
     lappend macro_gds [kit_file $sram_folder gds $macro.gds]
+}
+
+# Stop on a refit that names no fitted figure
+foreach name [dict keys $refits] {
+    if {$name ni $fitted_names} {
+        error "$name is no fitted figure, which are: $fitted_names"
+    }
 }
 
 # Setup for the flow's Tcl and make

@@ -1,9 +1,11 @@
-# Floorplan and scan check of the placed voq block
+# Floorplan and scan check of a placed block
 
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set lib_folder [file normalize [file join [file dirname [info script]] ..]]
 source [file join $::env(TECH_DIR) setup.tcl]
-source [file join $flow_dir settings.tcl]
-source [file join $flow_dir scan.tcl]
+source $::env(FLOW_SETTINGS)
+source $::env(FLOORPLAN_HOOK)
+source [file join $lib_folder scan.tcl]
+source [file join $lib_folder geometry.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -17,11 +19,8 @@ if {[info exists ::env(CHANGE_DEF)] && $::env(CHANGE_DEF) ne ""} {
   read_def -incremental $::env(CHANGE_DEF)
 }
 
-# Take the plan's targets, and the routing limit from the locked limits
-set target_utilization 45.0
-set target_channel 60.0
-set target_chains 8
-set limits_file [file join $flow_dir .. signoff voq.limits.toml]
+# Take the routing limit from the locked limits
+set limits_file $::env(SIGNOFF_LIMITS)
 set handle [open $limits_file]
 set limits [read $handle]
 close $handle
@@ -50,7 +49,10 @@ proc overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
   expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}
 }
 
-# Check the outline: a 3:2 rectangle less its northeast quarter
+# Check the outline, as the block's floorplan hook wants it
+check_outline
+
+# Measure the core, the die's outline moved in by the core's margins
 set points {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign $point x y
@@ -61,38 +63,14 @@ set die_x0 [microns [$die xMin]]
 set die_y0 [microns [$die yMin]]
 set die_x1 [microns [$die xMax]]
 set die_y1 [microns [$die yMax]]
-set inner {}
-foreach point $points {
-  lassign $point x y
-  if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} {
-    lappend inner $point
-  }
-}
-set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-if {[llength $points] == 6 && [llength $inner] == 1} {
-  lassign [lindex $inner 0] die_xn die_yn
-  set share_x [expr {($die_xn - $die_x0) / ($die_x1 - $die_x0)}]
-  set share_y [expr {($die_yn - $die_y0) / ($die_y1 - $die_y0)}]
-  report_check outline [expr {abs($ratio - 1.5) < 0.01 && abs($share_x - 0.5) < 0.01 && abs($share_y - 0.5) < 0.01}] \
-    [format "%.1f x %.1f um, ratio %.3f, notch corner at (%.1f, %.1f)" \
-      [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio $die_xn $die_yn]
-} else {
-  report_check outline 0 "die is not an L ([llength $points] corners)"
-  set die_xn $die_x1
-  set die_yn $die_y1
-}
-
-# Measure the L's core
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set core_xn [expr {$die_xn - ($core_x0 - $die_x0)}]
-set core_yn [expr {$die_yn - ($core_y0 - $die_y0)}]
-set l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $core_xn) * ($core_y1 - $core_yn)}]
+set core_area [expr {abs([polygon_area [inset_polygon $points [expr {$core_x0 - $die_x0}] [expr {$core_y0 - $die_y0}]]])}]
 
-# Check the utilization of the L
+# Check the utilization of the core
 #
 # Cells, taps and macros count. The outline is sized for the netlist at the
 # starting figure, and the placed figure must keep room for the clock tree and
@@ -112,13 +90,14 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set placed [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report_check utilization [expr {$core_utilization == $target_utilization && $placed <= $max_placed_utilization}] \
-  [format "%.1f%% of the L (%.3f mm2) placed, limit %.0f%%, sized at %.0f%% for a target of %.0f%%" $placed \
-    [expr {$l_area / 1e6}] $max_placed_utilization $core_utilization $target_utilization]
+  [format "%.1f%% of the core (%.3f mm2) placed, limit %.0f%%, sized at %.0f%% for a target of %.0f%%" $placed \
+    [expr {$core_area / 1e6}] $max_placed_utilization $core_utilization $target_utilization]
 
-# Check the keep-outs: notch, macro halos and channel blockages
-set in_notch 0
+# Check the keep-outs: outside the die, macro halos and channel blockages
+set die_rectangles [polygon_rectangles $points]
+set outside 0
 set in_halo 0
 foreach inst $cells {
   set box [$inst getBBox]
@@ -126,8 +105,8 @@ foreach inst $cells {
   set y0 [microns [$box yMin]]
   set x1 [microns [$box xMax]]
   set y1 [microns [$box yMax]]
-  if {$x1 > $die_xn && $y1 > $die_yn} {
-    incr in_notch
+  if {($x1 - $x0) * ($y1 - $y0) - [covered_area $x0 $y0 $x1 $y1 $die_rectangles] > 1e-6} {
+    incr outside
   }
   foreach macro $macros {
     set halo [$macro getBBox]
@@ -138,7 +117,7 @@ foreach inst $cells {
     }
   }
 }
-report_check notch [expr {$in_notch == 0}] "$in_notch cells in the notch"
+report_check outside [expr {$outside == 0}] "$outside cells outside the die"
 report_check halos [expr {$in_halo == 0}] "$in_halo cells within $macro_halo um of a macro"
 
 set channels 0
@@ -171,8 +150,32 @@ report_check channels [expr {$channels > 0 && $crowded == 0}] \
     [expr {100.0 * $worst_share}] [expr {100.0 * $channel_cell_share}]]
 
 # Check the pin edges and layers
+#
+# A pin belongs to the edge of the die's outline that its outer side lies on,
+# within the edge's length. Edges on the die's bounding box are named by
+# their side, and the others are inner edges.
+proc die_edges {points} {
+  global die_x0 die_y0 die_x1 die_y1
+  set turn [expr {[polygon_area $points] > 0 ? 1 : -1}]
+  set count [llength $points]
+  set edges {}
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $points $index] ax ay
+    lassign [lindex $points [expr {($index + 1) % $count}]] bx by
+    if {$ax == $bx} {
+      set inward [expr {($by > $ay ? -$turn : $turn)}]
+      set name [expr {$ax == $die_x0 ? "west" : $ax == $die_x1 ? "east" : "inner"}]
+      lappend edges [list $name x $ax [expr {min($ay, $by)}] [expr {max($ay, $by)}] $inward]
+    } else {
+      set inward [expr {($bx > $ax ? $turn : -$turn)}]
+      set name [expr {$ay == $die_y0 ? "south" : $ay == $die_y1 ? "north" : "inner"}]
+      lappend edges [list $name y $ay [expr {min($ax, $bx)}] [expr {max($ax, $bx)}] $inward]
+    }
+  }
+  return $edges
+}
+
 proc pin_edge {bterm} {
-  global die_x0 die_y0 die_x1 die_y1 die_xn die_yn
   set tolerance 0.01
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -181,22 +184,28 @@ proc pin_edge {bterm} {
       set x1 [microns [$box xMax]]
       set y1 [microns [$box yMax]]
       set layer [[$box getTechLayer] getName]
-      if {abs($x0 - $die_x0) < $tolerance} {
-        return [list west $layer]
-      } elseif {abs($x1 - $die_x1) < $tolerance && $y1 <= $die_yn} {
-        return [list east $layer]
-      } elseif {abs($y1 - $die_y1) < $tolerance && $x1 <= $die_xn} {
-        return [list north $layer]
-      } elseif {abs($y0 - $die_y0) < $tolerance} {
-        return [list south $layer]
-      } elseif {(abs($x1 - $die_xn) < $tolerance && $y0 >= $die_yn) || (abs($y1 - $die_yn) < $tolerance && $x0 >= $die_xn)} {
-        return [list notch $layer]
+      foreach edge $::edges {
+        lassign $edge name axis at from to inward
+        if {$axis eq "x"} {
+          set side [expr {$inward > 0 ? $x0 : $x1}]
+          set low $y0
+          set high $y1
+        } else {
+          set side [expr {$inward > 0 ? $y0 : $y1}]
+          set low $x0
+          set high $x1
+        }
+        if {abs($side - $at) < $tolerance && $low >= $from - $tolerance && $high <= $to + $tolerance} {
+          return [list $name $layer]
+        }
       }
       return [list none $layer]
     }
   }
   return [list unplaced ""]
 }
+
+set edges [die_edges $points]
 
 set misplaced {}
 set pins 0
@@ -353,7 +362,7 @@ report_check scan_chains [expr {$faults eq ""}] \
 # Check the routing layers
 #
 # Signals stay on met1 to the limits' top layer, their pins included, and the
-# supply pins sit on met5.
+# supply pins sit on the grid's top layer.
 set supply_layers {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
@@ -368,7 +377,7 @@ foreach bterm [$block getBTerms] {
 set supply_layers [lsort -unique $supply_layers]
 set pin_top [lindex [lsort [concat $pin_layers [lindex $signal_layers 1]]] end]
 report_check routing_layers [expr {$signal_layers eq [list met1 $target_top_layer] && $pin_top eq $target_top_layer &&
-    $supply_layers eq {met5}}] \
+    $supply_layers eq [lrange $grid_layers end end]}] \
   "signals on [join $signal_layers -], signal pins on [join $pin_layers { }], supply pins on [join $supply_layers { }]"
 
 if {$failures > 0} {

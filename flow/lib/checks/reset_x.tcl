@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] simulation.tcl]
 
 set check reset-x
-set bench [file join [file dirname [info script]] .. tests reset_x_tb.sv]
+set bench $::env(RESET_BENCH)
 set results {}
 set failures {}
 

@@ -1,11 +1,11 @@
-# Utilization of the L at each stage
+# Utilization of the core at each stage
 
 # Read the figures that the floorplan check printed for each stage. The
 # floorplan must come within a point of the starting utilization, and every
 # later stage keeps within the check's own limit.
 set check utilization
 set tolerance 1.0
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source $::env(FLOW_SETTINGS)
 
 set failures {}
 set figures {}
@@ -20,12 +20,12 @@ foreach {stage log} $argv {
     }
     close $handle
   }
-  if {![regexp {^(PASS|FAIL) utilization: ([0-9.]+)% of the L \(([0-9.]+) mm2\) placed, limit ([0-9.]+)%} $line \
+  if {![regexp {^(PASS|FAIL) utilization: ([0-9.]+)% of the core \(([0-9.]+) mm2\) placed, limit ([0-9.]+)%} $line \
       -> verdict figure area limit]} {
     lappend failures "$stage: no utilization figure in $log"
     continue
   }
-  puts [format "%s: %-9s %5.1f%% of the L (%s mm2)" $check $stage $figure $area]
+  puts [format "%s: %-9s %5.1f%% of the core (%s mm2)" $check $stage $figure $area]
   if {$stage eq "floorplan"} {
     lappend figures [format "%s %.1f%% (%.0f%% wanted within %.0f point)" $stage $figure $core_utilization $tolerance]
     if {abs($figure - $core_utilization) > $tolerance} {

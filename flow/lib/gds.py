@@ -1,4 +1,4 @@
-# GDS merge of the voq block
+# GDS merge
 
 import sys
 

@@ -1,7 +1,7 @@
-# RC correlation of the routed voq block
+# RC correlation of a routed block
 
 set script_folder [file dirname [info script]]
-source [file join $script_folder .. flow library.tcl]
+source [file join $script_folder .. common.tcl]
 source [file join $script_folder parasitics.tcl]
 
 set check rc-correlation

@@ -1,6 +1,6 @@
-# Clock trees of the voq block
+# Clock tree stage
 
-source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
@@ -14,21 +14,19 @@ set_dont_use $dont_use
 # Buffer the ports
 #
 # Every switching port gets a buffer of its own, since sign-off rejects a
-# port that meets logic directly, such as the block-number range checks.
+# port that meets logic directly.
 # The buffers go in after placement, where they leave the placement as it
 # was; put in before it, they moved the worst paths by half a nanosecond.
 buffer_ports -inputs -outputs
 
 # Build the trees from the kit's clock cells
 #
-# The core tree reaches every register, clock gate and SRAM clock pin of
-# clk, so the SRAMs are balanced against the registers and macros that take
-# their read data in half a cycle. Each clock gate is reached early by the
-# delay of its own branch, which keeps gated registers level with the rest.
-# The register domain hangs behind the clock mux, whose output tree is
-# balanced as part of clk for shift and is reached from reg_clk in function.
-# The clock nets get no wider routing rule, since timing repair after the
-# tree and global routing have stopped on such rules (ODB-0445, GRT-0183).
+# Each tree reaches every register, clock gate and SRAM clock pin of its
+# clock, so the SRAMs are balanced against the registers and macros that take
+# their read data. Each clock gate is reached early by the delay of its own
+# branch, which keeps gated registers level with the rest. The clock nets get
+# no wider routing rule, since timing repair after the tree and global routing
+# have stopped on such rules (ODB-0445, GRT-0183).
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -buf_list [concat $cts_buffers $cts_inverters] -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -apply_ndr none
@@ -58,9 +56,10 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-# Check the scan enable and test mode trees
-scan_enable_tree
-scan_enable_tree test_mode
+# Check the trees of the test controls
+foreach port $test_controls {
+  scan_enable_tree $port
+}
 
 # Report timing and the trees
 estimate_parasitics -placement

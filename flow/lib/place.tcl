@@ -1,6 +1,6 @@
-# Placement of the voq block
+# Placement stage
 
-source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] common.tcl]
 
 read_db $::env(FLOORPLAN_DB)
 read_constraints $::env(SDC_FILES)
@@ -21,11 +21,11 @@ global_connect
 #
 # Routability-driven spreading is left off: with the layer adjustments of
 # global routing it inflated cells and packed the rest into overflow on a
-# flat block with SRAMs. A density of 0.5 keeps room between the cells.
+# flat block with SRAMs. A low target density keeps room between the cells.
 # Without padding the placer still packed the logic of the SRAM ports at the
 # macros' corners and channel mouths, where global routing overflowed by a
-# few tracks whatever the layer adjustments. A site of padding on each side
-# spreads those spots at no cost in area.
+# few tracks whatever the layer adjustments. Padding of a site or so on each
+# side spreads those spots at no cost in area.
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -density $place_density
 
@@ -34,7 +34,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,6 +1,6 @@
-# Routing of the voq block
+# Routing stage
 
-source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 read_db $::env(CTS_DB)

@@ -1,7 +1,8 @@
 # Libraries and design loading
 
 source [file join $::env(TECH_DIR) setup.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_SETTINGS)
+source $::env(CLOCK_HOOK)
 
 # Read the technology, cells and macros
 read_lef $tech_lef
@@ -36,9 +37,10 @@ set_thread_count $::env(THREADS)
 # register or port would drop its constraint quietly. Each query used while
 # the constraints are read is wrapped to fail instead.
 #
-# The scan enable and test mode are left free, so that placement and repair
-# see the shift paths and the register domain's clk branch too. Views of the
-# finished block take the modes as they are (free 0).
+# The test controls are left free (test_controls_free), so that placement and
+# repair see the shift paths too, and the block's clock hook then times what
+# the modes would (free_mode_constraints). Views of the finished block take
+# the modes as they are (free 0).
 proc read_constraints {files {free 1}} {
   set ::test_controls_free $free
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
@@ -65,30 +67,8 @@ proc read_constraints {files {free 1}} {
   if {$status} {
     error "constraints: $message"
   }
-
-  # Time the register port against clk as the modes do
-  #
-  # With the test mode free, the register domain is clocked from clk through
-  # the clock mux as well, and its ports were timed against clk as a crossing
-  # bounded to one core period, which neither mode has. Those setup checks
-  # are dropped. Shift mode does time the inputs' hold against clk, which the
-  # functional constraints leave out, so that check is added.
   if {$free} {
-    set inputs [get_ports $::register_port_inputs]
-    set outputs [get_ports $::register_port_outputs]
-    set_false_path -setup -from $inputs -to [get_clocks clk]
-    set_false_path -setup -from [get_clocks clk] -to $outputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0.0 -add_delay $inputs
-  }
-
-  # Leave the test mode's way into the resets untimed
-  #
-  # Test mode selects the reset synchronizers' bypass and holds one value in
-  # each mode, so sign-off never times a path from it. Left free here, its
-  # input delay through the bypass and the whole reset tree became the worst
-  # recovery path and drew repair away from real ones.
-  if {$free} {
-    set_false_path -from [get_ports test_mode] -to [all_registers -async_pins]
+    free_mode_constraints
   }
 }
 
@@ -146,7 +126,7 @@ proc check_endpoints {} {
 # Buffer input ports that meet logic directly
 #
 # Repair after buffer_ports can move a register pin back onto a port net, as
-# it did with the register reset, and sign-off wants a buffer at every port.
+# it did with a reset synchronizer, and sign-off wants a buffer at every port.
 # Such a net gets one more buffer at the port, which takes every load.
 proc buffer_bare_ports {stage} {
   set block [ord::get_db_block]

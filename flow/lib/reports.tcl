@@ -5,7 +5,7 @@
 # The latency of the rising edge is taken midway between its early and late
 # arrival, as the port budgets take it. A pin that the clock does not reach
 # returns an empty string.
-proc clock_latency {pin corner {clock clk}} {
+proc clock_latency {pin corner clock} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
   set head "($clock ^) r "
   set at [string first $head $text]
@@ -27,6 +27,8 @@ proc mean {values} {
 }
 
 # Find the clock pin of the register or macro port behind an endpoint
+#
+# The kit's SRAMs clock port 0 from clk0 and port 1 from clk1.
 proc endpoint_clock_pin {pin} {
   if {[$pin is_top_level_port]} {
     return ""
@@ -43,20 +45,21 @@ proc endpoint_clock_pin {pin} {
 # Report the figures of the built trees
 #
 # Each clock's latency at its registers, their spread, the SRAM clock pins
-# against the registers and macros that take their read data in half a
-# cycle, and the port registers against the clock's mean arrival, which is
-# what the port budgets count from.
+# against the registers and macros that take their read data, and the port
+# registers against their clock's mean arrival, which is what the port
+# budgets count from. The SRAMs are taken on the first of the report's
+# clocks.
 #
-# The figures are those of the functional mode, so both test controls are
-# held at 0 while they are taken. Left free, the test mode input's delay
-# reaches the register domain's clock pins through the clock mux and reads
-# as a late arrival of clk there.
+# The figures are those of the functional mode, so the test controls are
+# held at 0 while they are taken. Left free, a test control's delay can reach
+# clock pins through a clock mux and read as a late arrival there.
 proc report_clock_figures {file} {
-  set controls [get_ports {scan_en test_mode}]
+  set controls [get_ports $::test_controls]
   set_case_analysis 0 $controls
   set lines {}
   set corners [lmap scene [sta::scenes] {$scene name}]
-  foreach clock {clk reg_clk} {
+  set sram_clock [lindex $::report_clocks 0]
+  foreach clock $::report_clocks {
     foreach corner $corners {
       set latencies {}
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -94,8 +97,8 @@ proc report_clock_figures {file} {
         continue
       }
       foreach corner $corners {
-        set own [clock_latency [get_pins $name/clk$port] $corner]
-        set others [lmap pin $captures {clock_latency [get_pins $pin] $corner}]
+        set own [clock_latency [get_pins $name/clk$port] $corner $sram_clock]
+        set others [lmap pin $captures {clock_latency [get_pins $pin] $corner $sram_clock}]
         set others [lsearch -all -inline -not -exact $others ""]
         lappend lines [format "sram %-28s clk%d %-4s latency %.3f ns, its %3d captures %.3f to %.3f (mean %.3f), offset %+.3f" \
           $name $port $corner $own [llength $others] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others] \
@@ -105,7 +108,7 @@ proc report_clock_figures {file} {
   }
 
   # Hold the port registers against the mean arrival
-  set inputs [get_ports -quiet {desc_* alloc_* free_* r0_* r1_* csr_* scan_in*}]
+  set inputs [get_ports -quiet $::report_inputs]
   set outputs [all_outputs]
   set worst {}
   foreach corner $corners {
@@ -123,7 +126,7 @@ proc report_clock_figures {file} {
           if {$clock_pin eq "" || [is_block [$clock_pin instance]]} {
             continue
           }
-          set clock [expr {[string match csr_* [get_full_name $port]] ? "reg_clk" : "clk"}]
+          set clock [port_clock [get_full_name $port]]
           set latency [clock_latency $clock_pin $corner $clock]
           if {$latency eq ""} {
             continue
@@ -145,6 +148,16 @@ proc report_clock_figures {file} {
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
+}
+
+# Find the clock of a port register by the port's name
+proc port_clock {name} {
+  foreach {pattern clock} $::port_clocks {
+    if {[string match $pattern $name]} {
+      return $clock
+    }
+  }
+  error "no clock for port $name in port_clocks"
 }
 
 # Count the slew, capacitance and fanout violations

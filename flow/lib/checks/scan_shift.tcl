@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] simulation.tcl]
 
 set check scan-shift
-set bench [file join [file dirname [info script]] .. tests scan_shift_tb.sv]
+set bench $::env(SCAN_BENCH)
 set results {}
 set failures {}
 

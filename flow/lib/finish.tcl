@@ -1,6 +1,6 @@
-# Final database of the voq block
+# Final stage
 
-source [file join [file dirname [info script]] library.tcl]
+source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 read_db $::env(ECO_DB)
@@ -19,9 +19,9 @@ check_supply_pins
 
 # Check the placement and the wires
 #
-# The router takes the notch for an obstruction and counts each ringlet 1
-# egress pin on its edge as a short against it, 50 in all. Sign-off's check
-# of the wires does not count them.
+# On a die that is not a rectangle, the router takes the area outside it for
+# an obstruction and counts each pin on an inner edge as a short against it.
+# Sign-off's check of the wires does not count them.
 check_placement -verbose
 set drc_report [file join $::env(RESULTS_DIR) drc.rpt]
 detailed_route -check_only -output_drc $drc_report
