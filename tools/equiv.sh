@@ -2,8 +2,8 @@
 # Equivalence of a netlist with the RTL
 set -euo pipefail
 
-usage="usage: tools/equiv.sh --work DIR --netlist FILE --tech DIR [--hints DIR] [--scan] [--top NAME] [--threads N] [--wall SECONDS] RTL..."
-work="" netlist="" tech="" hints="" scan=0 top=voq threads=4 wall=3600
+usage="usage: tools/equiv.sh --work DIR --netlist FILE --tech DIR [--hints DIR] [--scan] --top NAME [--threads N] [--wall SECONDS] RTL..."
+work="" netlist="" tech="" hints="" scan=0 top="" threads=4 wall=3600
 while [ $# -gt 0 ]; do
     case "$1" in
         --work) work=$2; shift 2 ;;
@@ -19,7 +19,7 @@ while [ $# -gt 0 ]; do
         *) break ;;
     esac
 done
-if [ -z "$work" ] || [ -z "$netlist" ] || [ -z "$tech" ] || [ $# -eq 0 ]; then
+if [ -z "$work" ] || [ -z "$netlist" ] || [ -z "$tech" ] || [ -z "$top" ] || [ $# -eq 0 ]; then
     echo "$usage" >&2
     exit 2
 fi

@@ -1,4 +1,4 @@
-# Synthesis of the VOQ block
+# Synthesis of a block
 
 # Read the settings (NAME=VALUE) and the RTL files from the command line
 set files {}
@@ -62,12 +62,12 @@ puts "synth: [llength $clock_gates] clock gates kept"
 puts "synth: synthesizing"
 synthesize -stages [file join $out stages]
 report_results
-report_results > [file join $out voq.results]
-report_checks -path_count 20 > [file join $out voq.paths]
-report_estimate -path_count 4 > [file join $out voq.estimate]
-report_cell_usage > [file join $out voq.usage]
-write_netlist [file join $out voq.v]
-puts "synth: wrote [file join $out voq.v]"
+report_results > [file join $out $setting(top).results]
+report_checks -path_count 20 > [file join $out $setting(top).paths]
+report_estimate -path_count 4 > [file join $out $setting(top).estimate]
+report_cell_usage > [file join $out $setting(top).usage]
+write_netlist [file join $out $setting(top).v]
+puts "synth: wrote [file join $out $setting(top).v]"
 
 # Count cells: all of them, and logic without buffers and ties
 set counts [dict create cells 0 logic_cells 0 buffers 0 ties 0 inverters 0 registers 0 clock_gates 0 macros 0]
@@ -97,7 +97,7 @@ foreach cell [all_registers -cells] {
     }
 }
 dict set counts registers $registers
-set channel [open [file join $out voq.counts] w]
+set channel [open [file join $out $setting(top).counts] w]
 dict for {name value} $counts {
     puts $channel "$name $value"
     puts "synth: $name $value"

@@ -10,31 +10,16 @@ TCLSH ?= tclsh
 # Run settings
 THREADS ?= 4
 BUILD ?= build
-TOP ?= voq
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-# Technology setup, generated from the installed kit
-TECH_DIR = $(BUILD)/tech
-TECH_SETUP = $(TECH_DIR)/setup.mk $(TECH_DIR)/setup.tcl
-TECH_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-TECH_OUTPUTS = $(TECH_SETUP) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/routing.tcl $(TECH_DIR)/rc.tcl \
-    $(TECH_DIR)/margins.tcl $(TECH_DIR)/dont_use.txt \
-    $(foreach macro,$(TECH_MACROS),$(TECH_DIR)/$(macro).lef $(TECH_DIR)/$(macro)_TT_1p8V_25C.lib)
-TECH_INPUTS = flow/tech.tcl
-TECH_CMD = $(TCLSH) flow/tech.tcl $(TECH_DIR)
-
-# Constraints by mode
-SDC_FUNC = constraints/voq_func.sdc
-SDC_SHIFT = constraints/voq_shift.sdc
 
 # Synthesis
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/voq.v
-SYNTH_COUNTS = $(SYNTH_DIR)/voq.counts
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_COUNTS = $(SYNTH_DIR)/$(TOP).counts
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_INPUTS = tools/synth.tcl $(SDC_FUNC) $(RTL_FILES) $(TECH_OUTPUTS)
 SYNTH_CMD = $(SYNTH) tools/synth.tcl top=$(TOP) tech=$(TECH_DIR) sdc=$(SDC_FUNC) out=$(SYNTH_DIR) \
-    threads=$(THREADS) resets="rst_n reg_rst_n" $(RTL_FILES)
+    threads=$(THREADS) resets="$(RESET_PORTS)" $(RTL_FILES)
 
 # Place and route
 # A flow script runs as $(PNR_RUN) SCRIPT and takes its settings from the environment.
