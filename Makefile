@@ -66,7 +66,7 @@ reset-x-fails:
 	@mkdir -p $(OWN_CHECK_DIR)/reset_unreset
 	cp --parents $(RTL_FILES) $(OWN_CHECK_DIR)/reset_unreset
 	patch -p1 -d $(OWN_CHECK_DIR)/reset_unreset < tests/cases/egress_valid_unreset.patch
-	$(call own_check_fails,reset-x,$(OWN_CHECK_DIR)/reset_unreset,$(CHECK_RUN),2 of 7 control outputs unknown)
+	$(call own_check_fails,reset-x,$(OWN_CHECK_DIR)/reset_unreset,$(CHECK_RUN),2 of 9 control outputs unknown)
 
 # The flow's RC with every capacitance doubled
 rc-correlation-fails: $(CHECK_ROUTED_DB) $(TECH_OUTPUTS)
@@ -93,7 +93,7 @@ utilization-fails: $(NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) $(TECH_OUTPUTS)
 #
 # doc/layout.png is committed and written here from the final DEF.
 readme-picture: $(FINAL_DIR)/$(TOP).def
-	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 PICTURE_STYLE=routed \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_LIB)/picture.tcl
 
 .PHONY: readme-picture

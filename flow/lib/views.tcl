@@ -22,6 +22,10 @@ read_spef $spef
 # A timing model would count the port driver into every arc, so it is made
 # from a copy of the constraints without set_driving_cell. The budgets still
 # count from the built tree.
+#
+# The copy is deleted once read. It still sources the sign-off command's
+# sdc.tcl, so left in the views folder it would pass for a hand-off
+# constraint file that does not stand alone.
 set constraints $::env(SDC_FILES)
 if {"lib" in $parts} {
   set constraints {}
@@ -39,6 +43,9 @@ if {"lib" in $parts} {
 set ::clock_tree_built 1
 read_constraints $constraints 0
 set_propagated_clock [all_clocks]
+if {"lib" in $parts} {
+  file delete {*}$constraints
+}
 
 # Write the timing model of this corner
 if {"lib" in $parts} {
