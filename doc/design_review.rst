@@ -170,10 +170,18 @@ latency budgets".
        hop 2 and hop 10. Hop 10 grows to the limit, and from then on the
        descriptors for hop 2 are dropped as well, although its path is idle.
      - Moderate
-     - Open. A share per queue needs a block count per queue at the
-       intake's limit check, and no table keeps one there.
-     - ``+test=limit_share``, outside the sign-off runs, which fails with
-       the number of hop-2 descriptors dropped while the weakness stands
+     - Each queue's held count is kept in its occupancy word. A limit stage
+       per ringlet after the descriptor FIFO reads it in the ringlet's read
+       cycle and writes it in the slot cycle, and a descriptor is dropped at
+       its queue's share when the queue would hold more than the ringlet has
+       left under the limit. Hop 10 is beyond the reach limit, so the half
+       bound of DR-25 applies, and it stops at 128 blocks when hop 2 holds
+       at most one block at each of its checks, and at 127 blocks with one
+       descriptor in every read cycle (DR-33).
+     - ``+test=limit_share``: no hop-2 descriptor dropped behind hop 10,
+       and eligible queues of a ringlet whose picks are stopped filled to
+       their shares, with the drops counted in ``DROP_SHARE0`` and
+       ``DROP_SHARE1``
    * - DR-18
      - With a quantum of 9,216, queue A has 64-byte frames and queue B
        9,216-byte frames, both backlogged. A's run ends with credit left,
@@ -217,3 +225,405 @@ latency budgets".
      - ``+test=core_reset`` (one update held through the reset, one raised
        as ready rises and two in the sweep), every run (ready low during a
        core reset and rising at the third edge after the release)
+   * - DR-22
+     - With a quantum of 9,216, queue A has 64-byte frames and queue B
+       9,216-byte frames, both backlogged, and ``r0_egr_ready`` is high 60%
+       of the time. A full egress FIFO ends A's run with credit left, and
+       B, held as the candidate without credit, takes the slot after A's
+       writeback in the old round at the floor, at no cost. In 1,500 cycles A
+       sends 22,976 bytes and B 92,160.
+     - Moderate
+     - A full egress FIFO pauses a run at a frame boundary as within a
+       frame, and the run keeps the decision of its first slot at that
+       boundary. Only the reach limit and the enable bit are checked again.
+     - ``+test=workload`` (bytes per round of A and B, equal with egress
+       ready high and with ready low at random)
+
+
+Review of the queue share and the paused run
+============================================
+
+A later change gives each queue a share of its ringlet's block limit, keeps
+the queue's held count in its occupancy word and takes both limit checks in
+a limit stage after the descriptor FIFO. It also lets a full egress command
+FIFO pause a run at a frame boundary, where the run keeps its decision. This
+change was reviewed like the plan, by a reviewer who had no part in it and
+was given only the requirements, the changed "VOQ add-queue scheduler
+specification", "VOQ add-queue scheduler interface" and "Pick pipeline and
+port schedule", and the rows above. No RTL or testbench was read and nothing
+was simulated. The cases were worked by hand, cycle by cycle where the
+pipeline matters: both ringlets in the same cycles, a queue at its share,
+several queues of one ringlet filling, the case of DR-17, frames of 36
+blocks near the limit, descriptors for a queue in flight and for one queue
+in consecutive read cycles, a core reset in mid-traffic, writes of
+``BLOCK_LIMIT``, deficit round robin with egress ready toggling, every
+cycle of ``u_occ``, the three rate and latency targets and the widths and
+depths that the change touches. Findings DR-23 to DR-30 come from this
+review. The Fix column gives the outcome of each, with the figures of
+simulations of the RTL where a case was measured.
+
+Several cases found nothing. Each limit stage uses only the ``u_occ`` of its
+own ringlet in its own phases, and the dropped-chain FIFO takes at most two
+chains in a cycle, so the two ringlets meet only in the pattern of DR-24. In
+the case of DR-17 with one-block frames, hop 10 stops at 255 or 256 blocks,
+depending on the count of hop 2 at each check, and no hop-2 descriptor is
+dropped. A descriptor for a queue whose run is in flight, or for one queue
+in consecutive read cycles, sees every block accepted before it, and the
+forwarding table covers every order of take, writeback and accept apart from
+DR-27. A core reset clears H, the stage and the run's count, and the sweep
+clears every queue's count before a descriptor can arrive. Writes of
+``BLOCK_LIMIT`` below the held count, to 1,024 and back, and while
+descriptors are in flight give the outcomes that the interface states. With
+64-byte frames in A, 9,216-byte frames in B and a quantum of 9,216, every
+round charges A 144 frames and B one, with egress ready high and with ready
+toggling at frame boundaries, because each decision that depends on the
+candidate finds B in the candidate register. A choke point that closes
+during a pause ends the run in the first slot that sees the new reach limit,
+which keeps the 9-cycle bound. Both ports of ``u_occ`` have one owner in
+every cycle, the two meetings on one word are forwarded, and the sweep has
+port 0 alone. Picks keep their rate and the same-queue loop its 6 cycles.
+The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
+``add_blocks`` and the two new 16-bit counters hold their ranges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - One-block frames reach ringlet 0 at one descriptor every second
+       cycle, with every stage free. A descriptor accepted in read cycle D
+       enters the link manager's two-entry descriptor buffer at edge D + 1
+       and leaves it at edge D + 5, one edge after its commit. At the
+       decision in cycle D + 4 the buffer still holds the descriptors
+       accepted at D and D + 2, and the first of them leaves at the edge at
+       which the new one enters. If room (``enq_ready``) means fewer than
+       two descriptors, decisions pass at D, D + 2, D + 6, D + 8 and so on,
+       and the ringlet enqueues one frame every third cycle.
+     - Serious
+     - Not a fault of the RTL. ``enq_ready`` already counts the
+       descriptor whose ``commit_valid`` is high as gone, so the decision in
+       cycle D + 4 passes. Measured with one-block frames, ringlet 0 alone
+       at one descriptor every second cycle and both ringlets alternating,
+       each at both phases: 1,000 enqueues and 1,000 picks in 2,000 cycles
+       on each ringlet, and no decision waited for the buffer. "Pick
+       pipeline and port schedule", section "Enqueue", now states how the
+       room is counted.
+     - ``+test=workload`` (``op_interval_x100`` 200 with alternating
+       descriptors). A phase of ringlet 0 alone at one descriptor every
+       second cycle, at both phases, must give an enqueue interval of 2.00
+       cycles.
+   * - DR-24
+     - Descriptors arrive at one a cycle in the pattern R0, R0, R1, R1, and
+       each ringlet-0 pair reaches its descriptor FIFO at the edge that
+       starts a ringlet-0 slot cycle. A descriptor now stays in the FIFO
+       from its read through its decision two cycles later. In every fourth
+       cycle the FIFO holds the second descriptor of one pair and both of
+       the next, three entries, where the depth derivation in the
+       specification keeps two for the pair and two for the descriptors
+       between the pins and the FIFO when ``desc_ready`` falls.
+     - Moderate
+     - Not a fault of the RTL. While the stages before the FIFOs are full,
+       ``desc_ready`` needs each FIFO's fill plus its push of the cycle to
+       be at most 3, which four entries give with three in use. Measured at
+       both phases of the pair: the FIFO held three descriptors in 500 of
+       2,000 cycles on the ringlet whose pairs enter at a slot cycle and at
+       most two on the other, ``desc_ready`` never fell, and each ringlet
+       made 1,000 enqueues and 1,000 picks. The derivation in "VOQ
+       add-queue scheduler specification", section "FIFO depths", is
+       rewritten with the stay until the decision.
+     - ``+test=frames`` (paired pattern, 1,250 enqueues in 2,500 cycles on
+       each ringlet). The phase must run at both phases of the pair and
+       count the cycles with ``desc_ready`` low, which must be none.
+   * - DR-25
+     - Ringlet 0 has a block limit of 512, and a choke point at position 5
+       is closed by a set with rate 0. One-block frames arrive for hop 10
+       until it is dropped at its share, then in turn for hops 11, 12 and
+       13. These stop at 256, 128, 64 and 32 blocks, 480 in all, and every
+       9,216-byte frame for the idle hop 2 is then dropped at the limit.
+       Hops 6 to 19 filled together stop at 34 or 35 blocks each, 478 in
+       all, with the same result. The bound of L / (n + 1) blocks kept for
+       reachable queues holds only for queues that fill together, and from
+       14 such queues on it is less than one maximum frame.
+     - Moderate
+     - Fixed in the RTL. A descriptor for a queue beyond the reach limit
+       is dropped at the share when H + q + c is above half the limit,
+       rounded down, so such queues never take H past L / 2 and the
+       reachable queues keep at least half. The intake copies the meter's
+       reach limit at every edge and registers the compare of the head's
+       hop one cycle before the decision. A decision in cycle D therefore
+       uses the reach limit of cycle D - 2, and one in cycle u + 4 or later
+       follows a choke update sampled at the pins at edge u.
+       Simulated at a limit of 512: hops 10 to 13 in turn stop at 128, 64,
+       32 and 16 blocks (240), hops 6 to 19 together at 17 each and one at
+       18 (239), and eight 9,216-byte frames for hop 2 are all accepted,
+       where the revision stopped at 480 and 478 and dropped all eight.
+     - ``+test=limit_share`` needs both cases, each followed by 9,216-byte
+       frames for hop 2 that are picked before the next is checked, with no
+       drop, and back-to-back frames for hop 2, of which four are accepted
+       (DR-32). Its phase of DR-17 must expect hop 10 to stop at 128
+       blocks with 12 idle cycles after each pair and at 127 with one
+       descriptor in every read cycle (DR-33).
+   * - DR-26
+     - Ringlet 0 has a block limit of 512, and hop 10 is closed behind
+       position 5. It holds 238 blocks of one-block frames, and H is 238. A
+       9,216-byte frame for hop 10 gives 238 + 238 + 36 = 512 and is
+       accepted, so hop 10 holds 274 blocks. The specification says that a
+       single queue holds at most half the limit, and a testbench that
+       checks that bound fails.
+     - Minor
+     - Text fixed. An accept leaves a queue at most (S + c) / 2 blocks,
+       where S is its share bound, so with L fixed a queue holds at most
+       (L + 36) / 2 blocks, 274 here, and (L + 1) / 2 with one-block frames.
+       A queue beyond the reach limit holds at most (L / 2 + 36) / 2, 146
+       at a limit of 512, so hop 10 of this case now stops at 128 one-block
+       frames and its 9,216-byte frame is dropped (128 + 128 + 36 > 256).
+     - ``+test=limit_share`` needs a 9,216-byte frame for a queue at 238
+       blocks on a stopped ringlet with a limit of 512 (accepted, 274
+       blocks), and for hop 10 behind position 5 at 110 blocks (accepted)
+       and at 111 (dropped at the share).
+   * - DR-27
+     - ``BLOCK_LIMIT0`` is 8. With the enable bit of ringlet 0 cleared,
+       queue 3 receives four one-block frames, so H and q are 4. The bit is
+       set, and queue 3 is taken in slot cycle D - 1. A two-block
+       descriptor for queue 3, read in cycle D - 2, is decided in cycle D.
+       The stated rule counts the pick of cycle D - 1 in both counts
+       (3 + 3 + 2 = 8) and accepts it. The limit stage takes H less that
+       pick but q from the read data, because the run is not in flight yet
+       and loads its count only at edge D + 1, and it drops the descriptor
+       at the share (3 + 4 + 2 = 9).
+     - Minor
+     - The RTL is right and the text changed. A take in slot cycle D - 1
+       is in neither count, because its first block counts only from edge
+       D + 2, and H leaves out only the pick registered at edge D. The
+       limit stage decides 4 + 4 + 2 = 10 here and drops at the share, and
+       4 + 4 + 1 = 9 with a one-block descriptor, which simulation shows
+       (H 4, q 4, c 1, limit 8, dropped at the share). "Pick pipeline and
+       port schedule", section "Limit stage", names the take as a case.
+     - ``+test=limit_share`` needs this case with the enable bit set at
+       offsets that put the take just before the check, each expected as a
+       drop at 4 + 4 + c.
+   * - DR-28
+     - The interface counts a block as picked from the cycle in which its
+       egress command is registered, three edges after its slot, so a check
+       in cycle D leaves out the pick of slot cycle D - 1. The interface's
+       table of requests that meet, the specification and the limit stage
+       count it. In the case of DR-27 with a one-block descriptor, the first
+       rule gives 4 + 4 + 1 = 9 and a drop, and the limit stage
+       3 + 4 + 1 = 8 and an accept. "Pick pipeline and port schedule",
+       section "Limit stage", counts every pick whose egress command was
+       registered by edge D, with the pick of slot cycle D - 1 included,
+       which cannot hold because that command is registered at edge D + 2.
+     - Minor
+     - Text fixed. The interface states the rule once, in "Descriptors". A
+       block counts from the edge at which its egress command is
+       registered, which with egress ready high is the edge from which the
+       command is presented at the pins, and a check in cycle D, 5 or 6
+       cycles after its transfer when nothing waits, counts the blocks
+       picked at edge D or earlier. The pipeline counts the picks of slot cycle
+       D - 3 or earlier. In about 5,000 decisions of random traffic every
+       count of the RTL met this rule.
+     - ``+test=limit_share`` needs checks at the limit and at the share
+       exactly, with egress ready high and commands of the same queue
+       presented at the pins in the cycles around the check.
+   * - DR-29
+     - A run of queue C ends in debt at -128 with a frame that empties C,
+       which a continuation can do, because its frame may start up to 191
+       bytes in debt. The Clear stores 0, so the next refresh of C gives
+       9,216. The bytes-per-round model says that E(q, k) becomes the D of
+       the next refresh, which gives 9,088, and a model built on that
+       sentence fails against the scheduler.
+     - Minor
+     - Text fixed. "Bytes per round" now says that the next refresh starts
+       from 0 when the run of the queue's last frame start in the round
+       emptied it, so C is refreshed to 9,216. The identity takes a term
+       Z(q, k) for deficits that clears drop between frame starts of one
+       round.
+     - ``+test=workload`` needs a queue that empties in debt, whose next
+       round must give it the whole quantum.
+   * - DR-30
+     - Queues A (hop 10, 64-byte frames) and B (hop 2, 9,216-byte frames)
+       share ringlet 0 at a quantum of 9,216, and a choke point at position
+       5 is closed by a set with rate 0 at a fixed cycle while A runs with
+       credit. With egress ready high, A has sent more frames by that cycle
+       than with ready low part of the time, and its run ends at the next
+       boundary either way. The credit that A has left is dropped at its
+       next refresh, so the bytes of A in that round depend on
+       ``r0_egr_ready``. The specification says that ready never changes
+       the bytes that a queue sends in a round, and the interface that the
+       order of frames and those bytes do not depend on ready.
+     - Minor
+     - Text fixed. The specification and the interface claim that ready
+       leaves the frames and bytes unchanged only while the reach limits,
+       the enable bits and the frames in the queues are the same at each
+       frame boundary, and they name this case as one where the bytes
+       differ.
+     - ``+test=workload`` needs a phase that closes position 5 in front of
+       A at one cycle, with ready high and with ready low at random, which
+       checks each round against the bytes-per-round model and not one run
+       against the other.
+
+
+Review of the reach-dependent share
+===================================
+
+A further change makes the share depend on the reach limit, so that a queue
+beyond it is held to half the block limit, and fixes the texts of DR-23 to
+DR-30. This second review covered both. Like the review of the plan, it was
+made by a reviewer who had no part in the change and was given only the
+requirements, the changed "VOQ add-queue scheduler specification", "VOQ
+add-queue scheduler interface" and "Pick pipeline and port schedule", and
+the rows above. No RTL or testbench was read, and the RTL was not simulated.
+The cases were worked by hand from the stated rules, cycle by cycle where
+the pipeline matters, and the range in DR-31 was computed from those rules
+over many windows. They were a choke point that closes and opens while
+queues beyond it fill, with the reach limit moving between a queue's
+descriptors and with descriptors decided within three cycles of an update,
+both ringlets in the same cycles, reachable queues filled to the limit
+before a choke point closes in front of them, writes of ``BLOCK_LIMIT``, a
+core reset in mid-traffic, the cases of DR-17 and DR-25, and the agreement
+of the fixed texts with each other and with the table of requests that meet.
+Findings DR-31 to DR-34 come from this review.
+
+Several cases found nothing. All three documents give a decision in cycle D
+the reach limit of cycle D - 2, so an update sampled at edge u counts from
+decision cycle u + 4, one cycle after the mask. At most two decisions fall
+in cycles u + 1 to u + 3, and they use the old share bound as stated. The
+two limit stages use their own ``u_occ``, reach limit and block limit in
+different phases, so together they add at most one chain a cycle to the
+dropped-chain FIFO. Writes of ``BLOCK_LIMIT`` give the stated outcomes at an
+odd value (511 gives a half bound of 255, and a queue beyond the reach limit
+stops at 128 one-block frames), at 1 (every descriptor beyond the reach
+limit is dropped) and 0 (every descriptor is dropped at the limit), at
+1,023, at 1,024 and back, and below the held count, where the limit check
+drops first and counts in ``DROP_LIMIT0`` or ``DROP_LIMIT1``. A core reset
+clears H, the stage and every run, the sweep clears every queue's count
+before a descriptor can arrive, and ``BLOCK_LIMIT`` returns to 1,024.
+Reachable queues filled to the limit while the ringlet is stopped keep their
+blocks after a choke point closes in front of them, and the held count stays
+above half the limit, as the specification states for a stall. The figures
+of DR-25 and DR-26 were recomputed and hold: 128, 64, 32 and 16 blocks (240)
+for hops 10 to 13 in turn, 17 blocks each and 18 for one (239) for hops 6 to
+19 together, the bounds of 274 and 146 blocks, and the 9,216-byte frame for
+hop 10 accepted at 110 blocks and dropped at 111. The fixed texts of DR-23,
+DR-24, DR-27, DR-29 and DR-30 agree with each other and with the table of
+requests that meet, and the 9 or 10 cycles from a descriptor's transfer to
+its commit follow from the stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - Ringlet 0 has a block limit of 512, and a choke point at position 5 is
+       set with rate 1,024 (0.5 byte a cycle). Hops 6 to 19 receive
+       9,216-byte frames in turn, one descriptor in every read cycle of
+       the ringlet, and egress ready stays high. While the bucket is
+       empty these hops stop at 252 blocks. Each frame start of theirs
+       empties the bucket for about 18,400 cycles. When it refills, the
+       reach limit stays above 19 from the edge r that registers it to
+       about r + 12, because the first frame start is picked at r + 3 or
+       r + 4 and its debit reaches the reach limit about nine cycles
+       later. About six decisions then use S = L while one frame of
+       these hops is sent. From the second such window on, the hops hold
+       396 to 504 blocks, depending on where the windows fall in their
+       order. The idle hop 2 can then hold at most two 9,216-byte
+       frames, and none while H is above 476. The specification says
+       that H stays above half the limit only after a stall, and the
+       interface that at least half the limit stays for the reachable
+       queues.
+     - Moderate
+     - Fixed in the RTL. Each limit stage keeps a share reach limit that
+       follows the meter's reach limit down at once and up only in the
+       256th consecutive cycle above it, to the lowest value of those
+       cycles. A fall still reaches a decision in cycle D from cycle
+       D - 2, and a rise only when it held from cycle D - 257 to D - 2.
+       256 is the first power of two above twice the 89 cycles that an
+       opening after a refill can last behind one maximum frame of another
+       queue. A queue whose choke point opens for good is held to half the
+       limit for 256 cycles more. Simulated over 120,000 cycles with 7
+       refills (openings of at most 17 cycles): hops 6 to 19 held 252, 358,
+       466, 502, 504, 468 and 502 blocks after each opening before the fix
+       (26 of their decisions at the whole limit) and at most 256 after it
+       (none). Eight 9,216-byte frames for hop 2, 70 cycles apart, went
+       from 4 accepted and 4 dropped at the share to all 8 accepted. After
+       the choke point was cleared, the first decision at the whole limit
+       came 264 cycles later, 259 being the earliest.
+     - ``+test=limit_share`` needs this case with a rate above 0, followed
+       by 9,216-byte frames for hop 2, with the blocks held beyond the
+       reach limit (at most 256) and the drops of hop 2 (none) recorded,
+       and a phase that opens the choke point for good and expects the
+       whole share from the decision 259 cycles after the update.
+       ``+test=choke`` needs the share reach limit checked cycle by cycle
+       against the rule, with random updates, debits and refills.
+   * - DR-32
+     - The specification says that the reachable queues keep at least half
+       the limit, seven maximum frames at a limit of 512. The share of a
+       reachable queue also counts its own blocks, so one queue gets much
+       less. With hops 10 to 13 at 240 blocks as in DR-25, seven 9,216-byte
+       frames for hop 2 arrive at one in every read cycle. The first four
+       checks give 276, 348, 420 and 492 and are accepted. The fifth comes
+       8 cycles after the first, before any block of hop 2 counts as picked
+       (10 cycles at the earliest), and gives 384 + 144 + 36 = 564. It and
+       the next two are dropped at the share, where DR-25 asks for hop-2
+       frames with no drop. Seven frames fit only when they go to seven or
+       more queues.
+     - Minor
+     - Text fixed. The specification now says that the reachable queues
+       together keep at least L - L / 2 blocks, seven maximum frames when
+       they go to seven or more queues, and that a single reachable queue
+       gets four back-to-back maximum frames with 240 blocks beyond the
+       reach limit. Measured after both cases of DR-25: of seven
+       back-to-back 9,216-byte frames for hop 2, four were accepted and
+       three dropped at the share.
+     - ``+test=limit_share`` needs back-to-back 9,216-byte frames for one
+       reachable queue after each case of DR-25, expecting four accepted
+   * - DR-33
+     - In the case of DR-17, descriptors alternate between hop 2 and hop 10
+       at one in every read cycle of ringlet 0. A hop-2 frame accepted in
+       cycle D0 commits at edge D0 + 4 and counts as picked from edge D0 + 8
+       at the earliest. At every check of hop 10 in cycle D, the hop-2
+       frames of D - 2 and D - 6 are therefore still held, and hop 2 holds 2
+       or 3 blocks. H + q + 1 is then 2q + 3 or 2q + 4, so hop 10 stops at
+       127 blocks and not at the 128 that DR-17 states and that DR-25 asks
+       the testbench to expect. It reaches 128 only while hop 2 holds at
+       most one block at each check.
+     - Minor
+     - Text fixed in the specification and in the rows of DR-17 and
+       DR-25. Measured: hop 10 stops at 127 blocks with one descriptor in
+       every read cycle (523 drops at the share) and at 128 with 12 idle
+       cycles after each pair (522 drops), and all 650 frames of hop 2 are
+       accepted in both.
+     - ``+test=limit_share`` needs the phase of DR-17 at one descriptor in
+       every read cycle and at a slower rate, with the stop of hop 10 taken
+       from the count of hop 2 at each check
+   * - DR-34
+     - ``BLOCK_LIMIT0`` is 8, and queue 3 alone holds blocks on ringlet 0, a
+       four-block frame whose run was taken in slot cycle D - 5 and picks
+       its blocks in slot cycles D - 5, D - 3 and D - 1. A five-block
+       descriptor for queue 3 is decided in cycle D. The interface
+       ("Descriptors") and the paragraph under the table of the limit stage
+       count the picks of slot cycle D - 3 or earlier, so H and q are 2 and
+       2 + 2 + 5 = 9 drops the descriptor at the share. The row for slot
+       cycle D - 1 in that table and the row of "Forwarding" for a count
+       read of a queue in flight take the run's count after the pick of slot
+       cycle D - 1, which gives q = 1 and 2 + 1 + 5 = 8, an accept.
+     - Minor
+     - Text fixed. The RTL follows the rule of "Descriptors": the run's
+       count registered for the decision lacks only the block whose command
+       is registered at edge D, the pick of slot cycle D - 3, so the case
+       gives 9 and a drop. The row of the limit stage's table for slot
+       cycle D - 1 and the row of "Forwarding" now say so. In about 52,000
+       decisions simulated, 395 of them with a run of their queue in
+       flight, every count met the rule.
+     - ``+test=limit_share`` needs this case, with the run's pick in slot
+       cycle D - 1 and without it

@@ -308,7 +308,10 @@ Descriptors
 -----------
 
 The intake takes descriptors in order and checks each accepted one in this
-order. The first check that fails decides the outcome.
+order. The first check that fails decides the outcome. The first three
+checks are taken in order of arrival, before the descriptor FIFO of the
+ringlet. The last two are taken by the ringlet's limit stage after that
+FIFO, one descriptor every second cycle at most.
 
 .. list-table::
    :header-rows: 1
@@ -330,16 +333,55 @@ order. The first check that fails decides the outcome.
        ringlet's ``BLOCK_LIMIT``
      - ``DROP_LIMIT0``, ``DROP_LIMIT1``
      - Returned to the pool
+   * - ``BLOCK_LIMIT`` below 1,024, and held blocks of the ringlet, plus
+       held blocks of the queue, plus the frame's block count above the
+       share bound: ``BLOCK_LIMIT`` when the queue's hop count is at or
+       below the ringlet's share reach limit, else half of ``BLOCK_LIMIT``,
+       rounded down
+     - ``DROP_SHARE0``, ``DROP_SHARE1``
+     - Returned to the pool
    * - None of the above
      - ``ENQUEUE0``, ``ENQUEUE1``
      - Appended to the queue (ringlet, hop count) of the station entry
 
-The held blocks of a ringlet are the blocks accepted for it, in its
-descriptor FIFO or its queues, minus the blocks picked on it. Each ringlet has
-a four-entry descriptor FIFO after the station lookup. ``desc_ready`` is low
-when the intake cannot take another descriptor. Because the intake works in
-order, a full descriptor FIFO of either ringlet holds ``desc_ready`` low for
-both.
+The held blocks of a ringlet are the blocks of the descriptors that passed
+its limit stage, minus the blocks picked on it, and the held blocks of a
+queue are the same count for the queue alone. Both counts at a check include
+every descriptor checked before on the ringlet, so descriptors in flight
+never pass a share.
+
+A block counts as picked from the edge at which the scheduler registers its
+egress command. That command goes to the egress output register at the same
+edge when the egress FIFO holds no older command, so while
+``rN_egr_ready`` is high every block counts from the edge at which its
+command is presented at the pins. While commands wait in the FIFO, up to
+three blocks of the ringlet count before their commands are presented.
+
+Each check is decided in one cycle D. A descriptor transferred at edge T is
+checked in cycle T + 5 or T + 6, by phase, when no stage or buffer on its
+way waits, and later otherwise. The check counts the blocks picked at edge
+D or earlier. A block whose slot is decided in the cycle just before the
+check, such as the first block of a run of the same queue taken there, is
+therefore not yet counted.
+
+The share bound uses a share reach limit per ringlet, which follows the
+reach limit (``REACH0``, ``REACH1``) down at once and up only after the
+reach limit has stayed above it for 256 consecutive cycles, and then rises
+to the lowest reach limit of those cycles. A choke point with a low rate
+opens for a few cycles at each refill of its bucket, and these openings
+leave the queues behind it at half the limit. The check in cycle D uses a
+fall of the reach limit registered for cycle D - 2, so it follows every
+choke update sampled at edge D - 4 or earlier that lowers the reach limit.
+An update sampled at edge u that raises the reach limit counts from the
+check in cycle u + 259, when the reach limit stays up that long. Changes of
+the reach limit from debits and refills follow the same rule from the cycle
+in which ``REACH0`` or ``REACH1`` shows them. After a core reset the share
+reach limit is 255.
+
+Each ringlet has a four-entry descriptor FIFO after the station lookup.
+``desc_ready`` is low when the intake cannot take another descriptor.
+Because the intake works in order, a full descriptor FIFO of either ringlet
+holds ``desc_ready`` low for both.
 
 A returned chain of two or more blocks is spliced onto the free list. A
 single block goes into the preallocation FIFO like a freed block, and onto
@@ -367,11 +409,19 @@ every ringlet these rules hold:
 
 Each ringlet has an egress command FIFO of four commands whose output register
 drives the pins. While ``rN_egr_ready`` is low, commands wait there and the
-ringlet stops picking once the FIFO is full. The other ringlet is not
+ringlet stops picking once the FIFO is full. A full FIFO pauses the queue's
+run, also between two frames, and the run goes on with the same decision
+when ready returns. The order of frames and the bytes that each queue sends
+in a round therefore do not depend on ``rN_egr_ready``, as long as the reach
+limits, the enable bits and the frames in the queues are the same at each
+frame boundary. A choke point that closes at a fixed cycle ends a run at its
+next boundary, and the frames that the run has sent by then, and so the
+bytes of that round, depend on ready. The other ringlet is not
 affected, but the held blocks of the stalled ringlet grow until they reach its
 block limit. With both limits at their reset value of 1,024, one stalled
-ringlet can take the whole pool, so set ``BLOCK_LIMIT0`` and ``BLOCK_LIMIT1``
-lower when a ringlet may stall for long.
+ringlet can take the whole pool and no share applies, so set
+``BLOCK_LIMIT0`` and ``BLOCK_LIMIT1`` lower when a ringlet may stall for
+long or a choke point may stay closed.
 
 
 Choke updates
@@ -480,17 +530,19 @@ Registers
      - ``BLOCK_LIMIT0``
      - RW
      - 1024
-     - [10:0] block limit of ringlet 0
+     - [10:0] block limit of ringlet 0. Below 1,024 it also sets the share
+       of each queue.
    * - 0x007
      - ``BLOCK_LIMIT1``
      - RW
      - 1024
-     - [10:0] block limit of ringlet 1
+     - [10:0] block limit of ringlet 1. Below 1,024 it also sets the share
+       of each queue.
    * - 0x008
      - ``HELD0``
      - RO
      - 0
-     - [10:0] held blocks of ringlet 0
+     - [10:0] held blocks of ringlet 0, as the limit stage counts them
    * - 0x009
      - ``HELD1``
      - RO
@@ -571,6 +623,16 @@ Registers
      - RC
      - 0
      - Frame starts picked on ringlet 1
+   * - 0x01D
+     - ``DROP_SHARE0``
+     - RC
+     - 0
+     - Descriptors dropped at the share of their queue on ringlet 0
+   * - 0x01E
+     - ``DROP_SHARE1``
+     - RC
+     - 0
+     - Descriptors dropped at the share of their queue on ringlet 1
    * - 0x100 + n
      - ``STATION[n]``
      - RW
@@ -650,8 +712,22 @@ returns reset values.
 A register reset alone leaves traffic and every register's contents as they
 were. A write in flight may or may not take effect, but it never writes a
 mixed word or a mixed address. While ``reg_rst_n`` is low, ``csr_req`` is
-ignored. An access that starts in the first ``reg_clk`` cycle after the
-release, or a request that is still high then, is served normally.
+ignored.
+
+Count the rising edges of ``reg_clk`` from edge 1, the first edge at which
+``reg_rst_n`` is sampled high. The reset synchronizer of the register side
+(two flops) releases the port after edge 2. At edge 3 the port samples
+``csr_req`` for the first time, and the synchronizer of the core side's
+acknowledge, which resets to busy, samples that acknowledge for the first
+time. The port takes its first request at edge 5: there it raises the
+request to the core side and freezes ``csr_we``, ``csr_addr`` and
+``csr_wdata`` as they stand at edge 5. This needs ``csr_req`` high at edge
+4 and the core side's acknowledge low at edge 3. A request that is already
+high earlier, during the reset or at edges 1 to 3, waits and is taken at
+edge 5 as well. A request first sampled high at edge 5 is taken at edge 6.
+If the core side still acknowledges an access that the reset abandoned, the
+first take moves to two edges after the first edge from edge 3 on that
+samples the acknowledge low.
 
 
 Requests that meet
@@ -709,9 +785,71 @@ Requests that meet
        accepted when they reach the limit exactly. A dropped frame is
        counted in ``DROP_LIMIT0`` or ``DROP_LIMIT1``, and its chain returns
        to the pool.
+   * - Descriptor for a queue at its share, ``BLOCK_LIMIT`` below 1,024
+     - Dropped when the ringlet's held count plus the queue's held count
+       plus its blocks exceed the share bound, accepted when they reach it
+       exactly. It is counted in ``DROP_SHARE0`` or ``DROP_SHARE1``, unless
+       the ringlet's limit already drops it, and its chain returns to the
+       pool.
+   * - Descriptors for several queues beyond the reach limit,
+       ``BLOCK_LIMIT`` below 1,024
+     - Together they never take the ringlet's held count past half the
+       limit, whether they fill together or one after another, so at least
+       half the limit stays for the reachable queues together. A single
+       reachable queue gets less, because its own blocks count twice in its
+       share: at a limit of 512 with 240 blocks beyond the reach limit,
+       four back-to-back 9,216-byte frames for one queue are accepted and
+       the next are dropped at the share.
+   * - Descriptors for one queue checked in consecutive read cycles of the
+       ringlet
+     - The second check sees the blocks of the first when that was
+       accepted. Two descriptors that would pass the share together are
+       never both accepted.
+   * - Descriptor for a queue whose run is being picked
+     - The check counts the blocks of that queue picked by its cycle, as
+       given in "Descriptors". Accepted blocks are counted from the check
+       on, whether the run is still in flight, ends in the check's cycle, or
+       is taken in the slot cycle before or after it.
+   * - Limit check while the link manager's descriptor buffer or the
+       dropped-chain FIFO is full
+     - The descriptor waits at the head of its FIFO, and it is checked
+       again in a later read cycle of the ringlet with the counts of then.
    * - ``BLOCK_LIMIT`` written below the held count
-     - Frames already accepted stay and are sent. New descriptors for that
-       ringlet are dropped until they fit under the limit again.
+     - Frames already accepted stay and are sent, and no count changes.
+       New descriptors for that ringlet are dropped at the limit, counted in
+       ``DROP_LIMIT0`` or ``DROP_LIMIT1``, until they fit under it again.
+       Queues that hold more than the new share keep their blocks, and each
+       of their descriptors is dropped until it fits.
+   * - ``BLOCK_LIMIT`` written while descriptors are on their way to the
+       limit stage
+     - Every decision uses the ``BLOCK_LIMIT`` that the core holds in the
+       decision's cycle. A descriptor accepted at the pins before
+       ``csr_ack`` rises can therefore be checked against the old or the new
+       value, and one accepted after ``csr_ack`` rose is checked against the
+       new value.
+   * - Choke update while descriptors are on their way to the limit stage
+     - A check takes the share bound of the old or the new reach limit by
+       its cycle, as given in "Descriptors". An update that raises the
+       reach limit raises the share bound 256 cycles later. Blocks that a
+       queue took while it was reachable stay counted after a choke point
+       closes in front of it.
+   * - Choke point with a low rate above 0 in front of queues that hold
+       frames, ``BLOCK_LIMIT`` below 1,024
+     - The reach limit opens at each refill of the bucket until the next
+       frame start behind the point is debited. While the ringlet picks that
+       frame start within a frame of another queue, such an opening is far
+       shorter than 256 cycles, so the queues behind the point keep half
+       the limit together.
+   * - ``BLOCK_LIMIT`` written to 1,024 or more while queues hold blocks
+     - The share no longer applies. The held counts keep running, so a
+       later write below 1,024 takes effect at once.
+   * - Core reset in mid-traffic
+     - Every held count, of the ringlets and of the queues, returns to 0,
+       because the sweep writes every occupancy word.
+   * - ``rN_egr_ready`` low when a run reaches the end of a frame
+     - The run pauses with its decision for the next frame. It goes on when
+       the FIFO has room again, and it ends meanwhile only when its queue
+       leaves the reach limit or the ringlet's enable bit is cleared.
    * - ``QUANTUM`` written during traffic
      - Each deficit refreshed after the write uses the new quantum.
    * - A ``CONTROL`` enable bit cleared

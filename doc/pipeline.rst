@@ -80,19 +80,19 @@ each phase.
      - Enqueue of ringlet 0 writes the length
    * - ``u_sched0.u_occ``
      - 1 (read)
-     -
-     - Pick of ringlet 0 reads the deficit
+     - Limit stage of ringlet 0 reads a queue's count
+     - Pick of ringlet 0 reads the deficit and count
    * - ``u_sched0.u_occ``
      - 0 (write)
      - Pick of ringlet 0 writes back, or the sweep
-     - The sweep
+     - Limit stage of ringlet 0 writes a count, or the sweep
    * - ``u_sched1.u_occ``
      - 1 (read)
-     - Pick of ringlet 1 reads the deficit
-     -
+     - Pick of ringlet 1 reads the deficit and count
+     - Limit stage of ringlet 1 reads a queue's count
    * - ``u_sched1.u_occ``
      - 0 (write)
-     - The sweep
+     - Limit stage of ringlet 1 writes a count, or the sweep
      - Pick of ringlet 1 writes back, or the sweep
 
 The enqueue does not touch ``u_occ``. Port 0 of ``u_next`` is free in a
@@ -147,7 +147,10 @@ Memory words
      - 18
      - Round tag
    * -
-     - 31:19
+     - 29:19
+     - Held blocks of the queue, 0 to 1,024
+   * -
+     - 31:30
      - Zero
 
 Entries b and b + 512 share a word, and writes of one entry use the byte
@@ -236,13 +239,16 @@ egress FIFO's fill level and the reach limit register.
        egress FIFO has room
      - The run's next block is read. The candidate waits.
    * - Pause
-     - The previous slot's block is not the last of its frame, and the
-       egress FIFO has no room
-     - No pick. The run keeps its next pointer. The candidate waits.
+     - The egress FIFO has no room, and either the run's last block is not
+       the last of its frame, or the run stands at a frame boundary where it
+       would go on (the condition of Continue, room aside)
+     - No pick. The run keeps its next pointer, and at a frame boundary its
+       decision. The candidate waits.
    * - Continue
-     - The previous block ends its frame, its queue holds another frame,
+     - The run's last block ends its frame, its queue holds another frame,
        the queue is reachable, the ringlet is enabled, the FIFO has room,
-       and the queue surely keeps credit, or there is no candidate, or the
+       and the run goes on: it paused at this boundary in the slot before,
+       or the queue surely keeps credit, or there is no candidate, or the
        queue may keep credit and the candidate has none
      - The queue's next frame starts. The candidate waits.
    * - Take
@@ -258,6 +264,16 @@ tail is the one read with the head entry, updated by every enqueue to the
 queue that has committed by the edge before the slot cycle. An enqueue that
 commits at the end of the slot cycle is not seen, so the run ends and the
 queue returns to the mask with its new frame.
+
+The run stands at a frame boundary from the slot after its frame's last
+block is read until it goes on or ends, pauses included. The credit part of
+the decision (surely keeps credit, no candidate, or may keep credit with an
+uncredited candidate) is taken in the first slot at the boundary and kept
+while the run pauses there. In every slot the queue must still be reachable
+and the ringlet enabled, or the run ends. The FIFO's room never ends a run,
+so a queue's run under backpressure is the same sequence of frames as with
+egress ready high, as long as the reach limit, the enable bit and the
+queue's frames are the same at each of its boundaries.
 
 The queue surely keeps credit when its deficit after the frame is above 0.
 For a frame that started in an earlier slot this is the deficit already
@@ -293,9 +309,10 @@ The FIFO holds 4 commands with the output register, so the command of this
 slot, which enters 3 edges later, always finds a place.
 
 Because the lock comes first, the blocks of a frame are never interleaved
-with another frame. A frame is also never cut: a cleared enable bit, a lower
-reach limit or a full FIFO only stops new frames, and the full FIFO pauses a
-locked frame without giving its slots to another queue.
+with another frame. A frame is also never cut: a cleared enable bit or a
+lower reach limit only stops new frames, and a full FIFO pauses the run,
+within a frame or at its boundary, without giving its slots to another
+queue.
 
 
 Eligibility mask and arbiter
@@ -354,8 +371,9 @@ run: min(D, 0) plus the ringlet's quantum when the tag differs from the kept
 round bit, otherwise D. Every frame start of the run takes its length from
 the deficit, down to a floor of -9,216.
 
-The writeback at the end of the run stores the deficit and the kept round
-bit as the tag. When the run's last block was the queue's tail, the deficit
+The writeback at the end of the run stores the deficit, the kept round
+bit as the tag and the run's held count (see "Limit stage"). When the run's
+last block was the queue's tail, the deficit
 is stored as 0. The credit flag is then set when the stored deficit is above
 0 or when the stored tag differs from the round bit after that edge.
 
@@ -395,9 +413,17 @@ Enqueue
 =======
 
 Each ringlet has a two-entry descriptor buffer in ``u_llm`` that takes
-descriptors from the intake while it has room (``enq_ready``). An enqueue of
-ringlet r reads its head table in a read cycle of the ringlet and writes in
-the slot cycle that follows.
+descriptors from the ringlet's limit stage while it has room
+(``enq_ready``). An enqueue of ringlet r reads its head table in a read
+cycle of the ringlet and writes in the slot cycle that follows.
+
+A descriptor leaves the buffer at the end of the cycle in which its
+``commit_valid`` is high, so the room counts it as gone: ``enq_ready`` is
+low only when the buffer holds two descriptors and ``commit_valid`` is low.
+A decision in that cycle puts its descriptor in at the edge at which the
+committed one leaves. With one-block frames at one every second cycle the
+buffer holds two descriptors in every decision cycle, and no decision
+waits.
 
 .. list-table:: Enqueue of a frame (first f, last l, count c, length L) to queue h
    :header-rows: 1
@@ -433,6 +459,88 @@ loads one register (``commit_valid``). Everything else that follows from
 the commit is driven by that register in the next cycle.
 
 
+Limit stage
+===========
+
+Each ringlet has a limit stage between its descriptor FIFO in the intake
+and the link manager's descriptor buffer. It takes the ringlet limit and the
+share checks (see "VOQ add-queue scheduler specification", section "Frames
+and queues") for the FIFO's head, one descriptor in each read cycle of the
+ringlet at most, and keeps the ringlet's held count.
+
+.. list-table:: Limit check of a descriptor of c blocks to queue h
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Step
+   * - Read cycle D - 2
+     - Port 1 of ``u_occ`` reads word h, unless the writeback of this cycle
+       writes word h.
+   * - Slot cycle D - 1
+     - The count of h is chosen and registered at edge D, in this order:
+       the count of a run of h in flight, less the block that the run holds
+       in this cycle (the pick of slot cycle D - 3, whose command is
+       registered at edge D) and plus any accept added in this cycle; the
+       count written by an accept of h in this cycle; the word written back
+       in cycle D - 2; the read data. A run of h taken in this cycle is not
+       in flight yet and is not counted. h is compared with the share reach
+       limit, and ``beyond`` is registered at edge D when h is above it.
+   * - Read cycle D
+     - Decision, when the head's read was made in cycle D - 2, the
+       descriptor buffer has room and the dropped-chain FIFO has room. H is
+       the ringlet's held count less the pick registered at edge D
+       (``pick_block`` high in this cycle), q the registered count, L the
+       ``BLOCK_LIMIT``, and S is L, or L / 2 rounded down while ``beyond``
+       is set. The descriptor is dropped at the limit when H + c > L, else
+       dropped at the share when L < 1,024 and H + q + c > S, else
+       accepted. The port 1 read of this cycle is for the next entry when
+       the head leaves, else for the head again.
+   * - Edge D + 1
+     - The head leaves the FIFO. An accepted descriptor enters the link
+       manager's buffer and H grows by c. A dropped chain enters the
+       dropped-chain FIFO, and its counter pulse is registered.
+   * - Slot cycle D + 1
+     - An accepted count q + c is written to word h through port 0, with
+       the deficit and tag of the word that q came from, or of the word
+       written back in cycle D when that was h. When a run of h is in
+       flight, nothing is written and c is added to the run's count.
+
+A decision that cannot be taken for want of room waits for the next read
+cycle and is taken again from a new read and a new compare. Both counts of a
+decision include every accept decided earlier on the ringlet and every
+block whose egress command was registered at edge D or earlier, that is
+every pick of slot cycle D - 3 or earlier. A run of h taken in slot cycle
+D - 1 loads its count at edge D + 1, and its first block counts in both
+counts from edge D + 2. A descriptor in flight therefore never passes a
+share, and neither count can fall below 0, because an accept is counted
+before its blocks can be picked.
+
+The intake registers the share reach limit from the meter's reach limit
+register at every edge. It takes the meter's value at once when that is
+lower or equal, and a higher value only in the 256th consecutive cycle
+above, then the lowest of those 256 values ("VOQ add-queue scheduler
+specification", section "Choke update to pick"). The compare in slot cycle
+D - 1 therefore follows a fall of the meter's reach limit in cycle D - 2,
+and a rise only when the meter's value was above the share reach limit in
+each of cycles D - 257 to D - 2. The register gives the route from the
+ringlet's arm to the west strip a cycle of its own, and ``beyond`` keeps
+the compare off the decision's path, which already carries the count from
+the arm. A decision therefore takes a choke update that lowers the reach
+limit one cycle after the mask does, and one that raises it 256 cycles
+after that. Changes from debits and refills take the same path from the
+meter's register. The core reset sets the share reach limit to 255 and
+clears its rise count.
+
+A run loads the word with the count at its take and removes one block for
+every pick. It writes the count back with its deficit, and a run that
+empties its queue writes back the count as it stands, because blocks that
+are accepted but not yet enqueued still count.
+
+The core reset clears H and the stage, and the sweep writes every
+``u_occ`` word to 0.
+
+
 Forwarding
 ==========
 
@@ -466,6 +574,27 @@ the word from the writer.
    * - Pick read and writeback of ``u_occ``
      - Never meet. A queue is in flight from its read to its writeback, and
        the two use different phases.
+   * - Count read of the limit stage and writeback of the same queue (read
+       cycle)
+     - The read is suppressed, and the count and word are taken from the
+       word being written back, which a register keeps for one cycle.
+   * - Count read of a queue whose run is in flight
+     - The count is taken from the run in the slot cycle between the read
+       and the decision, less the block whose command is registered at the
+       decision's edge, that is the pick of slot cycle D - 3. The pick of
+       slot cycle D - 1 is still in the count.
+   * - Count read one read cycle after an accept of the same queue
+     - The accept writes in the slot cycle between, after the read, so the
+       count is taken from that write.
+   * - Count write of the limit stage and the take read of the same queue
+       (slot cycle)
+     - The take's read is suppressed, and the run loads the word that the
+       limit stage writes.
+   * - Accept for a queue whose run is in flight
+     - No ``u_occ`` write. The accepted blocks are added to the run's count,
+       which the run writes back with its deficit. This holds from the slot
+       cycle after the take, when the run has loaded the word, to the slot
+       cycle in which the run ends.
 
 A run never writes the head table before it ends, so the tail in the head
 table is always the one of the last committed enqueue.
@@ -585,6 +714,11 @@ Latencies
      - Cycles
    * - Allocate request transfer to response register
      - 2
+   * - Descriptor transfer at the pins to ``commit_valid`` of its enqueue,
+       with every stage and buffer on its way free
+     - 9 or 10, by the phase in which it reaches its descriptor FIFO (the
+       lookup 3, the wait for the ringlet's read cycle 0 or 1, the limit
+       stage 3, the enqueue read and write 3)
    * - Candidate registered to egress output register
      - 3
    * - Pick to pick of one queue while it continues
@@ -599,6 +733,12 @@ Latencies
    * - Continue decision to egress output register
      - 3, so a continuation decided on the old reach limit reaches the pins
        by edge 5
+   * - Reach limit register to the limit stage's decision
+     - 2 for a fall, a decision in cycle D follows the reach limit of cycle
+       D - 2. 257 for a rise that holds for 256 cycles.
+   * - Choke update at the north pins (edge u) to the limit stage
+     - Decisions from cycle u + 4 on use a lower reach limit, from cycle
+       u + 259 on a higher one
 
 Enqueues and picks of each ringlet each reach one every second cycle with
 one-block frames and descriptors alternating between the ringlets, as long
@@ -647,8 +787,10 @@ ringlet.
      - Slot cycle: the previous slot read a block
    * - ``run_block`` [9:0], ``run_start``, ``run_end``, ``run_tail``
      - llm
-     - That block, whether it starts and ends its frame, and whether it is
-       the queue's tail
+     - The run's last block read, whether it starts its frame (only in the
+       slot right after its read) and ends it, and whether it is the
+       queue's tail. After a pause they still describe that block, so a run
+       paused at a frame boundary keeps ``run_end`` high.
    * - ``run_length`` [13:0]
      - llm
      - Slot cycle: the length read with the block, straight from
@@ -656,3 +798,28 @@ ringlet.
    * - ``run_empty``
      - llm
      - Read cycle: the run written back in this cycle empties its queue
+
+The limit stage of each ringlet in the intake connects to the scheduler of
+that ringlet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``limit_read``, ``limit_queue`` [7:0]
+     - intake
+     - Read cycle: read the count of this queue
+   * - ``limit_count`` [10:0]
+     - sched
+     - Read cycle: the count of the queue read two cycles earlier,
+       registered
+   * - ``limit_add``, ``add_queue`` [7:0], ``add_blocks`` [5:0]
+     - intake
+     - Slot cycle: an accept of this many blocks to this queue, registered
+       at the end of the decision's read cycle
+
+The intake also takes each ringlet's ``reach`` [7:0] from its meter and
+copies it at every edge.

@@ -102,15 +102,91 @@ carries the frame's block count of 1 to 36 in its six spare bits. The lock is
 therefore known as soon as the head is read. The frame length in bytes is
 stored at the frame's first block.
 
-Each ringlet has a block limit. A descriptor that would take its ringlet past
-the limit is dropped, so that one stalled ringlet or one closed choke point
-cannot take the whole pool. The limit does not share a ringlet's blocks among
-its own queues. A queue behind a choke point that stays closed can grow to
-the limit, and from then on the ringlet drops descriptors for its reachable
-queues as well, until the choke point opens. A share per queue, which drops a
-descriptor when its queue already holds more blocks than its ringlet has left
-under the limit, needs a block count per queue at the intake's limit check,
-and no table keeps one there. This weakness is open (see "Design review").
+Each ringlet has a block limit, and each of its queues a share of it. The
+held blocks of a ringlet (H) are the blocks of the descriptors that passed
+its limit stage, minus the blocks picked on it, and the held blocks of a
+queue (q) are the same count for that queue alone. With the ringlet's
+``BLOCK_LIMIT`` at L and a frame of c blocks:
+
+* The descriptor is dropped at the ringlet's limit when H + c > L.
+* Otherwise it is dropped at its queue's share when H + q + c > S. The
+  share bound S is L for a queue at or below the ringlet's share reach
+  limit (below) and L / 2, rounded down, for a queue beyond it. The share
+  applies only while L is below 1,024.
+
+The limit keeps one stalled ringlet from taking the whole pool. The share
+keeps the queues that the ringlet cannot serve from taking the blocks that
+its reachable queues need. A descriptor for a queue beyond the reach limit
+passes only when H + c stays at or below L / 2, so the blocks accepted for
+such queues never take the held count past half the limit, however many
+queues fill and in whatever order. The reachable queues together
+therefore keep at least L - L / 2 blocks, 256 at a limit of 512, which
+holds seven maximum frames when they go to seven or more queues. A single
+reachable queue gets less, because its own blocks count in H as well as in
+q. With 240 blocks held beyond the reach limit and L = 512, back-to-back
+9,216-byte frames for one reachable queue are accepted while 240 + 2q + 36
+stays at or below 512, which gives four frames (144 blocks) before the rest
+are dropped at the share. Frames that are picked before the next one is
+checked are all accepted.
+
+The share follows the reach limit that holds for a sustained time, not the
+meter's reach limit of the moment. Behind a choke point with a low rate the
+reach limit opens at each refill of the bucket and closes again when the
+next frame start behind the point is debited, about 12 cycles later, and
+decisions in such openings must not give the queues behind the point the
+whole limit. Each limit stage therefore keeps a share reach limit that
+follows the meter's reach limit down at once and up only after 256
+consecutive cycles above it (see "Choke update to pick" for the cycles).
+The opening after a refill lasts until the first frame start behind the
+point is debited: up to 17 cycles measured with such a frame waiting, and
+up to 72 cycles more while a 36-block frame of another queue is in flight
+on the ringlet. The rise time of 256 cycles is the first power of two
+above twice that sum of 89 cycles. The slower rise costs a queue whose
+choke point opens for good 256 cycles (3.3 us) in which it is still held
+to L / 2. An opening longer than 256 cycles, for example while long runs of
+reachable queues or egress ready low keep the frames behind the point from
+being picked, raises the share reach limit like a lasting one.
+
+Each queue is bounded on its own as well. Because H includes q, an accept
+of c blocks leaves a queue at most (S + c) / 2 blocks, rounded down. While L
+stays the same, a queue holds at most (L + 36) / 2 blocks, or (L + 1) / 2
+with one-block frames, and a queue that is accepted only beyond the reach
+limit at most (L / 2 + 36) / 2. With a limit of 512 and a choke point at
+position 5 closed by a set with rate 0, one-block frames for hop 10 stop at
+128 blocks. Hops 10 to 13 filled one after another stop at 128, 64, 32 and
+16 blocks, 240 in all, and hops 6 to 19 filled together stop at 17 blocks
+each and one of them at 18, 239 in all. Either way 9,216-byte frames for an
+idle hop 2 that arrive further apart than a frame's picks are accepted.
+When one-block frames for hop 10 alternate with one-block frames for a
+reachable hop 2 at one descriptor in every read cycle, hop 2 still holds 2
+or 3 blocks at each check of hop 10, so hop 10 stops at 127 blocks. It
+reaches 128 only when hop 2 holds at most one block at each check, as when
+12 idle cycles follow each pair of descriptors.
+
+The half applies to what queues take while they are beyond the reach limit.
+Blocks that queues took while they were reachable still count when a choke
+point closes in front of them. After a long stall of the ringlet (egress
+ready low, or the enable bit cleared) the held count can therefore stay
+above L / 2 until that choke point lets their frames through.
+
+Both checks are taken in one place, the ringlet's limit stage after its
+descriptor FIFO. The counts of a decision include every accept decided
+before it on the ringlet and every block whose egress command was
+registered by the edge that starts the decision's cycle. A decision in
+cycle D uses the share reach limit of cycle D - 1, which the limit stage
+registered from the meter's reach limit of cycle D - 2 and earlier (see
+"Limit stage" in "Pick pipeline and port schedule"). Descriptors in flight
+therefore never pass a share: at its accept a queue holds at most
+S - H blocks, with H taken before the accept. The share is dynamic, so a
+queue can later hold more than that, when other queues have grown since or
+the share reach limit has fallen below the queue. That excess is never
+added to, because the queue's next descriptor is checked against the new H
+and share reach limit.
+
+The count of each queue is kept in its occupancy word in ``u_occ``. An
+accept adds the frame's block count and every pick removes one block. While
+a run of the queue is in flight the run holds the count, so a pick costs no
+SRAM access.
 
 
 Units
@@ -127,9 +203,10 @@ Units
    * - Descriptor intake
      - ``voq_intake``
      - ``u_intake``
-     - Station lookup, descriptor checks and drops, held-block counts, one
-       four-entry descriptor FIFO per ringlet, a four-entry FIFO of dropped
-       chains, the sweep after a core reset.
+     - Station lookup, descriptor checks and drops, one four-entry
+       descriptor FIFO per ringlet, the limit stage of each ringlet with its
+       held-block count and its share reach limit, a four-entry FIFO
+       of dropped chains, the sweep after a core reset.
    * - Linked-list manager
      - ``voq_llm``
      - ``u_llm``
@@ -144,8 +221,8 @@ Units
      - ``voq_sched``
      - ``u_sched0``, ``u_sched1``
      - Nonempty, credit and in-flight flags, eligibility mask, 256-way
-       round-robin arbiter, deficits, frame lock and continuation, egress
-       command FIFO.
+       round-robin arbiter, deficits, held blocks per queue, frame lock and
+       continuation, egress command FIFO.
    * - Register port
      - ``voq_csr``
      - ``u_csr``
@@ -198,7 +275,7 @@ Memories and port schedule
    * - ``u_sched0.u_occ``, ``u_sched1.u_occ``
      - 256x32
      - hop count
-     - Deficit and round tag of the queue
+     - Deficit, round tag and held blocks of the queue
 
 Each macro has a read-write port 0 and a read port 1. It registers its inputs
 at a rising edge, and the read data appear after the following falling edge
@@ -211,9 +288,12 @@ Picks and enqueues use the ports on a fixed schedule with no arbitration:
 * The two ringlets use the read ports of ``u_next`` and ``u_length`` in
   alternate cycles, so each ringlet picks once every second cycle at a fixed
   phase.
-* In the head table and the occupancy table of a ringlet, the pick uses the
-  read port in one phase and the write port in the other, and the enqueue
-  uses the complementary phases.
+* In the head table of a ringlet, the pick uses the read port in one phase
+  and the write port in the other, and the enqueue uses the complementary
+  phases. In the occupancy table the pick does the same, and the limit stage
+  uses the complementary phases: it reads a queue's count in the ringlet's
+  read cycle and writes the count with the accepted blocks added in its slot
+  cycle.
 * An enqueue writes port 0 of ``u_next`` (the old tail's link to the new
   first block) and of ``u_length``. Allocation links, free-list pushes and
   splices use port 0 of ``u_next`` only in cycles that carry no enqueue
@@ -229,10 +309,15 @@ port addresses every cycle. A read of an entry that is being written takes
 the new value from a forwarding register, and an enqueue that meets a pick on
 the other entry of a shared word waits one slot. Blocks b and b + 512 share a
 word, so blocks handed out one after the other by the counter never share
-one, and no enqueue waits while 512 or fewer blocks are in use. Each memory wrapper asserts
-that port 0 never writes the word that port 1 reads in the same cycle.
+one, and no enqueue waits while 512 or fewer blocks are in use. In ``u_occ``
+a read that meets a write of the same word takes the written word instead,
+and a read of a queue whose run is in flight takes the count from the run
+(see "Pick pipeline and port schedule", section "Forwarding"). Each memory
+wrapper asserts that port 0 never writes the word that port 1 reads in the
+same cycle.
 
-The sweep after a core reset clears the station and occupancy tables. Head,
+The sweep after a core reset clears the station and occupancy tables, so
+every deficit and every queue's held count starts at 0. Head,
 tail, next-block and length entries are never used before they are written,
 because the nonempty flags and the handed-out counter tell which entries
 hold data. A pick reads both entries of every block that it takes, and
@@ -292,6 +377,16 @@ run ends. A queue stays out of the mask while any pick of it is in flight,
 locked and continued frames included, and it returns at the writeback of its
 last pick.
 
+A full egress command FIFO never ends a run. It pauses the run, at a frame
+boundary as within a frame, and the run goes on in the first slot with room.
+A run paused at a frame boundary keeps the continuation decided in its first
+slot at that boundary, and only the reach limit and the enable bit are
+checked again in each later slot. The transmitter's ready therefore delays
+picks, and while the reach limits, the enable bits and the frames in the
+queues stay the same, it never changes which frame is picked next. A change
+of these at a fixed cycle meets each run at a point that depends on how far
+ready has let it get, so the frames picked around that change can differ.
+
 Same-queue loop
 ---------------
 
@@ -340,11 +435,36 @@ later, only the first four can fail to honor the update. Four is the depth
 that keeps a pick every second cycle with the transmitter taking each
 command at once: a command is three edges from pick to pins, and a pick
 counts until its command has left. A continuation decided before edge 3 can still use the old reach
-limit, and its frame start reaches the pins by edge 5. The bound applies to
-frame starts only. A frame already started is never cut, and it finishes first,
+limit, and its frame start reaches the pins by edge 5. A run paused at a
+frame boundary checks the reach limit again in the slot in which it goes on,
+so its frame start honors every update that a take in that slot honors. The
+bound applies to frame starts only. A frame already started is never cut, and it finishes first,
 which takes at most 70 cycles for 36 blocks. The bound also assumes that the
 transmitter takes each command as it comes. Commands that already wait in
 the egress command FIFO are sent unchanged.
+
+The limit stage uses the share reach limit, which the intake registers
+from the meter's reach limit at every edge by this rule, with m the meter's
+reach limit and s the share reach limit of the same cycle:
+
+* When m is at or below s, s takes m at the next edge and the rise count
+  clears.
+* When m is above s, the rise count goes up by one. In the 256th such cycle
+  in a row, s takes the lowest m of those 256 cycles at the next edge and
+  the count clears, so a further rise needs another 256 cycles.
+* The core reset sets s to 255 and clears the count.
+
+The intake compares the hop of the descriptor that it decides next with s
+one cycle before the decision, so that neither the route from the arm nor
+the compare lies on the decision's path. A decision in cycle D therefore
+follows a fall of m in cycle D - 2, and a rise only when m was above s in
+each of cycles D - 257 to D - 2. For the choke update of this section, a
+decision in cycle 4 or later uses a lower reach limit, and one in cycle 3
+or earlier can still give a queue the share bound of the old one. A rise
+counts from a decision in cycle 259 when nothing lowers the reach limit in
+between. Changes of m from debits and refills follow the same rule from the
+cycle in which the meter's reach limit register takes them, so a refill
+that empties again within 256 cycles never changes a decision.
 
 A frame start debits the meters at edge 3 of its pick, and the debit reaches
 the reach limit about six cycles later. Up to five more frames can therefore
@@ -391,32 +511,92 @@ Deficit round robin
 ===================
 
 Each queue has a deficit in bytes and a round tag, kept in the occupancy
-table. You set the quantum of each ringlet in its 16-bit quantum
-register. Its reset value and its minimum are 9,216 bytes, so that every
-credited queue can send one maximum frame in each round.
+table, and each ringlet has a round bit. You set the quantum Q of each
+ringlet in its 16-bit quantum register. Its reset value and its minimum are
+9,216 bytes, so that every credited queue can send one maximum frame in each
+round. The deficit changes only at these points:
 
-* A queue has credit when its deficit is above zero.
-* A frame start subtracts the frame length from the deficit, which stops at
-  a floor of minus one maximum frame (-9,216 bytes).
+* Refresh. When a run is taken and the queue's tag differs from the round
+  bit that the take keeps, the deficit D becomes min(D, 0) + Q, with the
+  quantum of that cycle.
+* Charge. Every frame start of the run subtracts the frame length L:
+  D becomes max(D - L, -9,216).
+* Clear. A run whose last block was the queue's tail stores 0.
+* Store. The run writes back its deficit, with the round bit that its take
+  kept as the tag.
+
+A queue has credit when its deficit is above zero. The scheduling rules are
+these:
+
 * The arbiter prefers credited queues. It is work-conserving, so when no
   credited eligible queue is free in a slot, it picks an uncredited eligible
   queue, which goes into debt.
-* A queue that may still have credit goes on with its next frame rather
-  than give the slot to a candidate without credit.
+* At a frame boundary, a run goes on with its queue's next frame when the
+  queue is reachable, the ringlet is enabled and one of these holds: the
+  queue surely keeps credit, no candidate waits, or the queue may keep
+  credit and the candidate has none (see "Slot decision" in "Pick pipeline
+  and port schedule" for sure and may). Otherwise the run ends.
+* This decision is taken in the first slot in which the run stands at that
+  boundary, whether or not the egress command FIFO has room. While the FIFO
+  is full, the run pauses and keeps the decision. A run paused at a
+  boundary ends only when the queue leaves the reach limit or the ringlet's
+  enable bit is cleared.
 * When no reachable nonempty queue has credit, a new round starts and the
-  ringlet's round tag toggles. When a deficit D is next read with a stale tag,
-  it becomes min(D, 0) plus the quantum.
+  ringlet's round bit toggles.
 * A slot that goes to an uncredited queue because no credited eligible queue
   is free starts the new round in that slot, and the pick is charged to the
   new quantum. A queue in flight does not hold the round open, even when it
   may still have credit: it takes the new round's credit flag at its
-  writeback, and its deficit is refreshed at its next read like any other.
+  writeback, and its deficit is refreshed at its next take like any other.
   Picks in debt therefore never repeat behind a credited queue in flight, and
   a queue at the floor does not send an extra frame at the end of every
   round. A pick charged to a fresh quantum, which is at least one maximum
   frame, ends at or above minus one maximum frame by itself, so the floor's
   clamp acts only on a debt taken in the old round.
-* A pick that empties its queue clears the deficit.
+
+The egress FIFO's room enters none of these rules. It delays slots, but a
+full FIFO never ends a run, never changes a decision at a frame boundary and
+never changes the round to which a frame start is charged. The transmitter's
+ready therefore never changes the bytes that a queue sends in a round, as
+long as the reach limits, the enable bits and the frames in the queues are
+the same at each frame boundary. A choke point that closes at a fixed cycle
+ends a run at its next boundary, and how many frames the run has sent by
+then depends on ready. The credit that the queue has left is dropped at its
+next refresh, so its bytes in that round depend on ready too.
+
+Bytes per round
+---------------
+
+A model checks deficit round robin per queue and per round. A round k of a
+ringlet runs from one toggle of its round bit to the next. Every frame start
+is charged to the round in which its slot is decided (the take of its run,
+or the continuation). The model keeps, for each queue q:
+
+* D(q), the deficit, which follows the four points above,
+* R(q, k), the deficit at q's first take in round k, after its refresh,
+* B(q, k), the sum of the lengths of q's frame starts charged to round k,
+* E(q, k), the deficit after q's last frame start charged to round k,
+* F(q, k), the bytes that the floor removed from q's charges in round k,
+* Z(q, k), the sum of the deficits that clears replaced by 0 between two
+  frame starts of q charged to round k.
+
+These satisfy B(q, k) = R(q, k) - E(q, k) + F(q, k) - Z(q, k) exactly. Z(q, k)
+is 0 unless q emptied and was taken again in the same round. The next
+refresh of q starts from E(q, k), or from 0 when the run of q's last frame
+start in round k emptied the queue, because the clear stores 0. A run that
+empties its queue at -128 bytes is therefore refreshed to the quantum, not
+to the quantum less 128. A queue that stays nonempty and reachable
+through round k, on an enabled ringlet, ends the round with E(q, k) <= 0,
+because the round does not end while such a queue has credit. F(q, k) is 0
+for every charge of a fresh quantum.
+
+The sums are the same for every pattern of ``rN_egr_ready``, given the same
+frames in the queues, the same reach limits and enable bits, and the same
+state of the candidate register at each frame boundary. With two queues
+alone on a ringlet and both backlogged, queue A with 64-byte frames and
+queue B with 9,216-byte frames, at a quantum of 9,216, every round charges
+A exactly 144 frames (9,216 bytes) and B exactly one frame, with ready held
+high or low at random.
 
 The round tag spares the scheduler a pass over 256 deficits at each new
 round. Because the tag has one bit, a queue that sat out two whole rounds
@@ -768,11 +948,18 @@ FIFO depths
      - Reason
    * - Descriptor FIFO, one per ringlet
      - 4
-     - With descriptors at one a cycle in the pattern R0, R0, R1, R1, a
-       ringlet receives two descriptors in two cycles and then none for two,
-       while it enqueues one every second cycle. Two entries hold the pair,
-       and the rest cover the descriptors that are between the pins and the
-       FIFO when ``desc_ready``, a register, falls.
+     - A descriptor stays in the FIFO until its limit stage decides it, two
+       cycles after the read cycle that reads its count. With descriptors at
+       one a cycle in the pattern R0, R0, R1, R1, a ringlet receives two
+       descriptors in two cycles and then none for two, while its limit
+       stage takes one every second cycle. When a pair enters at the edge
+       that starts a slot cycle of the ringlet, the second descriptor of the
+       pair before it still waits, so the FIFO holds three descriptors in
+       every fourth cycle. In the other phase it holds at most two. While
+       the stages before the FIFOs are full, ``desc_ready`` stays high only
+       when each FIFO's fill plus its push of that cycle is at most 3,
+       because the decision that frees an entry comes too late in the cycle
+       to count. Four entries meet this in both phases, with none to spare.
    * - Preallocation FIFO
      - 8
      - At full load with one-block frames, port 0 of both link macros
@@ -786,8 +973,11 @@ FIFO depths
        the linked-list manager, so that the descriptors of the other ringlet
        behind them pass on. A single-block chain is taken in the cycle it
        reaches the manager, and a longer one at the next free port 0 cycle.
-       Its room enters ``desc_ready`` in the same way as that of a
-       descriptor FIFO.
+       Up to two chains arrive in one cycle, one from the checks before
+       the descriptor FIFOs and one from the limit stage that decides in
+       that cycle, since the two limit stages decide in different phases.
+       One entry is kept for that limit stage, and the rest of the room
+       enters ``desc_ready`` in the same way as that of a descriptor FIFO.
    * - Egress command FIFO, one per ringlet
      - 4
      - A pick's command enters the FIFO three edges after the slot decision
@@ -810,21 +1000,27 @@ Field and counter widths
    * - Block number
      - 10
      - 0 to 1,023
-   * - Handed-out count, held blocks
+   * - Handed-out count, held blocks of a ringlet or a queue
      - 11
-     - 0 to 1,024
+     - 0 to 1,024 (a queue's count sits in bits 29:19 of its occupancy word)
    * - Block limit
      - 11
-     - 0 to 2,047, so a value of 1,024 or more sets no limit
+     - 0 to 2,047, so a value of 1,024 or more sets no limit and no share
    * - Frame block count
      - 6
      - 1 to 36
    * - Frame length
      - 14
      - 64 to 9,216 bytes
-   * - Hop count, position, reach limit
+   * - Hop count, position, reach limit, share reach limit
      - 8
      - 0 to 255
+   * - Rise count of the share reach limit
+     - 8
+     - 256 cycles
+   * - Share sum H + q + c
+     - 13 in the compare
+     - Up to 2,084 (1,024 + 1,024 + 36), so it never wraps
    * - Deficit
      - 18, signed
      - -9,216 to 65,535 bytes, from the floor to the largest quantum

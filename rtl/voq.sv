@@ -132,6 +132,7 @@ module voq
   logic                                drop_length;
   logic                                drop_station;
   logic [1:0]                          drop_limit;
+  logic [1:0]                          drop_share;
   logic                                free_bad;
   logic                                alloc_bad;
   logic [1:0]                          choke_bad;
@@ -161,9 +162,18 @@ module voq
   logic [1:0][LENGTH_BITS-1:0]         run_length;
   logic [1:0]                          run_empty;
 
+  // limit stages to schedulers
+  logic [1:0]                          limit_read;
+  logic [1:0][HOP_BITS-1:0]            limit_queue;
+  logic [1:0][COUNT_BITS-1:0]          limit_count;
+  logic [1:0]                          limit_add;
+  logic [1:0][HOP_BITS-1:0]            add_queue;
+  logic [1:0][FRAME_BLOCK_BITS-1:0]    add_blocks;
+
   voq_intake u_intake (
     .clk           (clk),
     .rst_n_core    (rst_n_core),
+    .phase         (phase),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .desc_ready    (desc_ready),
@@ -181,7 +191,14 @@ module voq
     .handed_out    (handed_out),
     .pick_block    (pick_block),
     .block_limit   (block_limit),
+    .reach         (reach),
     .held          (held),
+    .limit_read    (limit_read),
+    .limit_queue   (limit_queue),
+    .limit_count   (limit_count),
+    .limit_add     (limit_add),
+    .add_queue     (add_queue),
+    .add_blocks    (add_blocks),
     .sweep_active  (sweep_active),
     .sweep_addr    (sweep_addr),
     .core_ready    (core_ready),
@@ -194,7 +211,8 @@ module voq
     .drop_block    (drop_block),
     .drop_length   (drop_length),
     .drop_station  (drop_station),
-    .drop_limit    (drop_limit)
+    .drop_limit    (drop_limit),
+    .drop_share    (drop_share)
   );
 
   voq_llm u_llm (
@@ -296,7 +314,13 @@ module voq
     .run_end        (run_end[0]),
     .run_tail       (run_tail[0]),
     .run_length     (run_length[0]),
-    .run_empty      (run_empty[0])
+    .run_empty      (run_empty[0]),
+    .limit_read     (limit_read[0]),
+    .limit_queue    (limit_queue[0]),
+    .limit_count    (limit_count[0]),
+    .limit_add      (limit_add[0]),
+    .add_queue      (add_queue[0]),
+    .add_blocks     (add_blocks[0])
   );
 
   // ringlet 1: north arm
@@ -352,7 +376,13 @@ module voq
     .run_end        (run_end[1]),
     .run_tail       (run_tail[1]),
     .run_length     (run_length[1]),
-    .run_empty      (run_empty[1])
+    .run_empty      (run_empty[1]),
+    .limit_read     (limit_read[1]),
+    .limit_queue    (limit_queue[1]),
+    .limit_count    (limit_count[1]),
+    .limit_add      (limit_add[1]),
+    .add_queue      (add_queue[1]),
+    .add_blocks     (add_blocks[1])
   );
 
   // register port
@@ -385,6 +415,7 @@ module voq
     .drop_length   (drop_length),
     .drop_station  (drop_station),
     .drop_limit    (drop_limit),
+    .drop_share    (drop_share),
     .free_bad      (free_bad),
     .alloc_bad     (alloc_bad),
     .choke_bad     (choke_bad),

@@ -33,6 +33,7 @@ module voq_csr_core
   input  logic                        drop_length,
   input  logic                        drop_station,
   input  logic [1:0]                  drop_limit,
+  input  logic [1:0]                  drop_share,
   input  logic                        free_bad,
   input  logic                        alloc_bad,
   input  logic [1:0]                  choke_bad,
@@ -45,7 +46,7 @@ module voq_csr_core
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h564F_5101;
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 15;
   localparam int COUNTER_BITS = 16;
   localparam logic [QUANTUM_BITS-1:0] QUANTUM_MIN = QUANTUM_BITS'(MAX_LENGTH);
   localparam logic [COUNT_BITS-1:0] BLOCK_LIMIT_RESET = COUNT_BITS'(BLOCKS);
@@ -179,7 +180,7 @@ module voq_csr_core
   end
 
   // event counters, saturating, cleared by a write
-  assign events = {pick_frame, enqueue_frame, choke_bad, alloc_bad, free_bad, drop_limit, drop_station, drop_length, drop_block};
+  assign events = {drop_share, pick_frame, enqueue_frame, choke_bad, alloc_bad, free_bad, drop_limit, drop_station, drop_length, drop_block};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic clear;

@@ -5,6 +5,7 @@ module voq_intake
 (
   input  logic                             clk,
   input  logic                             rst_n_core,
+  input  logic                             phase,
 
   input  logic                             desc_valid,
   input  logic [DESC_BITS-1:0]             desc_data,
@@ -26,7 +27,15 @@ module voq_intake
   input  logic [COUNT_BITS-1:0]            handed_out,
   input  logic [1:0]                       pick_block,
   input  logic [1:0][COUNT_BITS-1:0]       block_limit,
+  input  logic [1:0][HOP_BITS-1:0]         reach,
   output logic [1:0][COUNT_BITS-1:0]       held,
+
+  output logic [1:0]                       limit_read,
+  output logic [1:0][HOP_BITS-1:0]         limit_queue,
+  input  logic [1:0][COUNT_BITS-1:0]       limit_count,
+  output logic [1:0]                       limit_add,
+  output logic [1:0][HOP_BITS-1:0]         add_queue,
+  output logic [1:0][FRAME_BLOCK_BITS-1:0] add_blocks,
 
   output logic                             sweep_active,
   output logic [HOP_BITS-1:0]              sweep_addr,
@@ -42,7 +51,8 @@ module voq_intake
   output logic                             drop_block,
   output logic                             drop_length,
   output logic                             drop_station,
-  output logic [1:0]                       drop_limit
+  output logic [1:0]                       drop_limit,
+  output logic [1:0]                       drop_share
 );
 
   // descriptor word
@@ -59,6 +69,7 @@ module voq_intake
   localparam int POINTER_BITS = 2;
   localparam int FILL_BITS = 3;
   localparam int STAGES = 3;
+  localparam int RISE_BITS = 8;
 
   typedef struct packed {
     logic                        valid;
@@ -113,10 +124,8 @@ module voq_intake
   entry_t                        decide_entry;
   entry_t                        read_entry;
   logic                          station_bad;
-  logic [1:0]                    over_limit;
   logic                          length_drop;
   logic                          station_drop;
-  logic                          limit_drop;
   logic                          splice_drop;
   logic                          accepted;
   logic [1:0]                    push;
@@ -142,6 +151,22 @@ module voq_intake
   logic [1:0]                    room;
   logic [1:0]                    pop;
 
+  // limit stages
+  logic [1:0]                    checking;
+  logic [1:0]                    limit_go;
+  logic [1:0]                    limit_accept;
+  logic [1:0]                    limit_over;
+  logic [1:0]                    share_over;
+  logic [1:0][HOP_BITS-1:0]      share_reach;
+  logic [1:0]                    beyond;
+  logic [1:0]                    limit_splice;
+  logic [1:0][BLOCK_BITS-1:0]    limit_first;
+  logic [1:0][BLOCK_BITS-1:0]    limit_last;
+  logic                          limit_reserve;
+  logic                          limit_push;
+  logic [BLOCK_BITS-1:0]         limit_push_first;
+  logic [BLOCK_BITS-1:0]         limit_push_last;
+
   // splice FIFO
   logic [BLOCK_BITS-1:0]         splice_first_slot [SPLICE_DEPTH];
   logic [BLOCK_BITS-1:0]         splice_last_slot [SPLICE_DEPTH];
@@ -151,6 +176,7 @@ module voq_intake
   logic                          splice_push;
   logic                          splice_pop;
   logic                          splice_room;
+  logic [POINTER_BITS-1:0]       splice_second;
 
   // ready
   logic [1:0]                    occupied;
@@ -248,18 +274,13 @@ module voq_intake
       decide_entry <= read_entry;
     end
 
-  // apply the checks in order
+  // apply the checks in order, the limits after the descriptor FIFO
   assign station_bad = !decide_entry.valid || decide_entry.hop == '0;
-
-  for (genvar ring = 0; ring < 2; ring++) begin : g_limit
-    assign over_limit[ring] = {1'b0, held[ring]} + (COUNT_BITS + 1)'(decide_count) > {1'b0, block_limit[ring]};
-  end
 
   assign length_drop = !decide_block_bad && decide_length_bad;
   assign station_drop = !decide_block_bad && !decide_length_bad && station_bad;
-  assign limit_drop = !decide_block_bad && !decide_length_bad && !station_bad && over_limit[decide_entry.ringlet];
-  assign splice_drop = length_drop || station_drop || limit_drop;
-  assign accepted = !decide_block_bad && !decide_length_bad && !station_bad && !over_limit[decide_entry.ringlet];
+  assign splice_drop = length_drop || station_drop;
+  assign accepted = !decide_block_bad && !decide_length_bad && !station_bad;
   assign push[0] = decide_valid && accepted && !decide_entry.ringlet && room[0];
   assign push[1] = decide_valid && accepted && decide_entry.ringlet && room[1];
 
@@ -276,22 +297,30 @@ module voq_intake
       drop_length <= 1'b0;
       drop_station <= 1'b0;
       drop_limit <= 2'b00;
+      drop_share <= 2'b00;
     end else begin
       drop_block <= decide_leave && decide_block_bad;
       drop_length <= decide_leave && length_drop;
       drop_station <= decide_leave && station_drop;
-      drop_limit[0] <= decide_leave && limit_drop && !decide_entry.ringlet;
-      drop_limit[1] <= decide_leave && limit_drop && decide_entry.ringlet;
+      drop_limit <= limit_go & limit_over;
+      drop_share <= limit_go & ~limit_over & share_over;
     end
 
   // Queue dropped chains in a FIFO of their own, so that a drop waiting for
-  // the linked-list manager holds up no descriptor of the other ringlet.
-  assign splice_push = decide_valid && splice_drop && splice_room;
+  // the linked-list manager holds up no descriptor of the other ringlet. The
+  // limit stage that decides in this cycle has an entry kept for it, so
+  // that it never waits for a drop of the checks before it.
+  assign limit_reserve = checking[phase];
+  assign limit_push = |limit_splice;
+  assign limit_push_first = limit_first[phase];
+  assign limit_push_last = limit_last[phase];
+  assign splice_push = decide_valid && splice_drop && splice_fill + FILL_BITS'(limit_reserve) < FILL_BITS'(SPLICE_DEPTH);
   assign splice_pop = splice_valid && splice_ready;
   assign splice_room = splice_fill != FILL_BITS'(SPLICE_DEPTH);
   assign splice_valid = splice_fill != '0;
   assign splice_first = splice_first_slot[splice_read];
   assign splice_last = splice_last_slot[splice_read];
+  assign splice_second = splice_write + POINTER_BITS'(limit_push);
 
   always_ff @(posedge clk or negedge rst_n_core)
     if (!rst_n_core) begin
@@ -299,27 +328,118 @@ module voq_intake
       splice_read <= '0;
       splice_fill <= '0;
     end else begin
-      splice_write <= splice_write + POINTER_BITS'(splice_push);
+      splice_write <= splice_write + POINTER_BITS'(limit_push) + POINTER_BITS'(splice_push);
       splice_read <= splice_read + POINTER_BITS'(splice_pop);
-      splice_fill <= splice_fill + FILL_BITS'(splice_push) - FILL_BITS'(splice_pop);
+      splice_fill <= splice_fill + FILL_BITS'(limit_push) + FILL_BITS'(splice_push) - FILL_BITS'(splice_pop);
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (limit_push) begin
+      splice_first_slot[splice_write] <= limit_push_first;
+      splice_last_slot[splice_write] <= limit_push_last;
+    end
     if (splice_push) begin
-      splice_first_slot[splice_write] <= decide_first;
-      splice_last_slot[splice_write] <= decide_last;
+      splice_first_slot[splice_second] <= decide_first;
+      splice_last_slot[splice_second] <= decide_last;
     end
+  end
 
-  // descriptor FIFO and held blocks of each ringlet
+  // descriptor FIFO, limit stage and held blocks of each ringlet
   for (genvar ring = 0; ring < 2; ring++) begin : g_ringlet
     frame_t                      slot [FIFO_DEPTH];
     logic [POINTER_BITS-1:0]     write_pointer;
     logic [POINTER_BITS-1:0]     read_pointer;
+    logic [POINTER_BITS-1:0]     next_pointer;
     logic [COUNT_BITS-1:0]       added;
+    logic                        read_cycle;
+    logic [COUNT_BITS:0]         held_now;
+    logic [COUNT_BITS:0]         ringlet_total;
+    logic [COUNT_BITS+1:0]       share_total;
+    logic [COUNT_BITS-1:0]       share_limit;
+    logic                        opening;
+    logic [RISE_BITS-1:0]        rise_count;
+    logic [HOP_BITS-1:0]         rise_low;
+    logic [HOP_BITS-1:0]         rise_next;
+    frame_t                      head;
 
-    assign pop[ring] = enq_valid[ring] && enq_ready[ring];
+    assign read_cycle = phase == 1'(ring);
+    assign head = slot[read_pointer];
     assign room[ring] = fill[ring] != FILL_BITS'(FIFO_DEPTH);
-    assign enq_valid[ring] = fill[ring] != '0;
+
+    // Decide the head in the ringlet's read cycle, two cycles after its count
+    // was read, once both places that its outcome may need have room.
+    assign limit_go[ring] = read_cycle && checking[ring] && enq_ready[ring] && splice_room;
+
+    // count the pick registered at the edge before the decision, as the queue's count does
+    assign held_now = {1'b0, held[ring]} - (COUNT_BITS + 1)'(pick_block[ring]);
+    assign ringlet_total = held_now + (COUNT_BITS + 1)'(head.count);
+    assign share_total = {1'b0, ringlet_total} + (COUNT_BITS + 2)'(limit_count[ring]);
+    assign limit_over[ring] = ringlet_total > {1'b0, block_limit[ring]};
+    assign share_over[ring] = !block_limit[ring][COUNT_BITS-1] && share_total > {2'b00, share_limit};
+
+    // The share follows the meter's reach limit down at once, but up only
+    // after 256 cycles in a row above it, and then to the lowest value seen in
+    // them. A low-rate choke point opens for a few cycles at each refill,
+    // and those openings must not give the queues behind it the whole limit.
+    assign opening = reach[ring] > share_reach[ring];
+    assign rise_next = rise_count == '0 || reach[ring] < rise_low ? reach[ring] : rise_low;
+
+    always_ff @(posedge clk or negedge rst_n_core)
+      if (!rst_n_core) begin
+        share_reach[ring] <= '1;
+        rise_count <= '0;
+        rise_low <= '1;
+      end else if (!opening) begin
+        share_reach[ring] <= reach[ring];
+        rise_count <= '0;
+      end else begin
+        rise_count <= rise_count + 1'b1;
+        rise_low <= rise_next;
+        if (&rise_count)
+          share_reach[ring] <= rise_next;
+      end
+
+    // Compare the head with the share's reach limit in the cycle before its
+    // decision, so that the compare lies off the decision's path.
+    always_ff @(posedge clk or negedge rst_n_core)
+      if (!rst_n_core)
+        beyond[ring] <= 1'b0;
+      else
+        beyond[ring] <= head.hop > share_reach[ring];
+
+    // a queue beyond the reach limit shares half the limit
+    assign share_limit = beyond[ring] ? block_limit[ring] >> 1 : block_limit[ring];
+    assign limit_accept[ring] = limit_go[ring] && !limit_over[ring] && !share_over[ring];
+    assign limit_splice[ring] = limit_go[ring] && (limit_over[ring] || share_over[ring]);
+    assign limit_first[ring] = head.first;
+    assign limit_last[ring] = head.last;
+
+    assign pop[ring] = limit_go[ring];
+    assign enq_valid[ring] = limit_accept[ring];
+
+    // read the count of the entry that is decided next
+    assign next_pointer = read_pointer + POINTER_BITS'(limit_go[ring]);
+    assign limit_read[ring] = read_cycle && fill[ring] > FILL_BITS'(limit_go[ring]);
+    assign limit_queue[ring] = slot[next_pointer].hop;
+
+    always_ff @(posedge clk or negedge rst_n_core)
+      if (!rst_n_core)
+        checking[ring] <= 1'b0;
+      else if (read_cycle)
+        checking[ring] <= limit_read[ring];
+
+    // tell the scheduler the blocks that an accept adds to its queue
+    always_ff @(posedge clk or negedge rst_n_core)
+      if (!rst_n_core)
+        limit_add[ring] <= 1'b0;
+      else
+        limit_add[ring] <= limit_accept[ring];
+
+    always_ff @(posedge clk)
+      if (limit_accept[ring]) begin
+        add_queue[ring] <= head.hop;
+        add_blocks[ring] <= head.count;
+      end
 
     always_ff @(posedge clk or negedge rst_n_core)
       if (!rst_n_core) begin
@@ -336,13 +456,13 @@ module voq_intake
       if (push[ring])
         slot[write_pointer] <= push_frame;
 
-    assign enq_hop[ring] = slot[read_pointer].hop;
-    assign enq_first[ring] = slot[read_pointer].first;
-    assign enq_last[ring] = slot[read_pointer].last;
-    assign enq_length[ring] = slot[read_pointer].length;
-    assign enq_count[ring] = slot[read_pointer].count;
+    assign enq_hop[ring] = head.hop;
+    assign enq_first[ring] = head.first;
+    assign enq_last[ring] = head.last;
+    assign enq_length[ring] = head.length;
+    assign enq_count[ring] = head.count;
 
-    assign added = push[ring] ? COUNT_BITS'(decide_count) : '0;
+    assign added = limit_accept[ring] ? COUNT_BITS'(head.count) : '0;
 
     always_ff @(posedge clk or negedge rst_n_core)
       if (!rst_n_core)
@@ -354,12 +474,13 @@ module voq_intake
   // The ringlet of a descriptor is known only after its lookup, so the three stages before
   // the FIFOs are counted against both. A descriptor may arrive one cycle after ready falls,
   // so ready stays high only while the stages will have room for two more, or for one more
-  // with the last stage sure to leave because both ringlet FIFOs and the splice FIFO have room.
+  // with the last stage sure to leave because both ringlet FIFOs have room and the splice FIFO
+  // has room beside the entries that the limit stages may take.
   assign occupied = {1'b0, pin_valid} + {1'b0, look_valid} + {1'b0, decide_valid};
   assign remaining = {1'b0, occupied} - {2'b00, decide_leave} + {2'b00, desc_ready};
   assign certain = fill[0] + FILL_BITS'(push[0]) < FILL_BITS'(FIFO_DEPTH)
                 && fill[1] + FILL_BITS'(push[1]) < FILL_BITS'(FIFO_DEPTH)
-                && splice_fill + FILL_BITS'(splice_push) < FILL_BITS'(SPLICE_DEPTH);
+                && splice_fill + FILL_BITS'(splice_push) + FILL_BITS'(limit_reserve) + 1'b1 < FILL_BITS'(SPLICE_DEPTH);
   assign ready_next = core_ready && (remaining < 3'(STAGES) || (remaining == 3'(STAGES) && certain));
 
   always_ff @(posedge clk or negedge rst_n_core)

@@ -371,7 +371,9 @@ module voq_llm
     assign run_valid[r] = second_valid[r];
     assign run_block[r] = second_block[r];
     assign run_start[r] = second_valid[r] && second_start[r];
-    assign run_end[r] = second_valid[r] && second_remain[r] == FRAME_BLOCK_BITS'(1);
+    // The end flag outlives a pause, so a run paused between two frames
+    // faces the same boundary when it goes on.
+    assign run_end[r] = second_remain[r] == FRAME_BLOCK_BITS'(1);
     assign run_tail[r] = second_block[r] == second_tail[r];
     assign run_length[r] = second_block[r][WORD_BITS] ? length_read[16 +: LENGTH_BITS] : length_read[LENGTH_BITS-1:0];
 

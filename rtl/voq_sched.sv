@@ -42,7 +42,14 @@ module voq_sched
   input  logic                    run_end,
   input  logic                    run_tail,
   input  logic [LENGTH_BITS-1:0]  run_length,
-  input  logic                    run_empty
+  input  logic                    run_empty,
+
+  input  logic                    limit_read,
+  input  logic [HOP_BITS-1:0]     limit_queue,
+  output logic [COUNT_BITS-1:0]   limit_count,
+  input  logic                    limit_add,
+  input  logic [HOP_BITS-1:0]     add_queue,
+  input  logic [FRAME_BLOCK_BITS-1:0] add_blocks
 );
 
   localparam int GROUPS = QUEUES / 16;
@@ -51,6 +58,8 @@ module voq_sched
   localparam logic signed [DEFICIT_BITS-1:0] FLOOR = -DEFICIT_BITS'(MAX_LENGTH);
   localparam logic signed [DEFICIT_BITS-1:0] ONE_BLOCK = DEFICIT_BITS'(BLOCK_BYTES);
   localparam logic signed [DEFICIT_BITS-1:0] SHORTEST = DEFICIT_BITS'(MIN_LENGTH);
+  localparam int STATE_BITS = DEFICIT_BITS + 1;
+  localparam int COUNT_LSB = STATE_BITS;
 
   logic slot_cycle;
   logic read_cycle;
@@ -101,6 +110,10 @@ module voq_sched
 
   // slot decision
   logic                           lock;
+  logic                           boundary;
+  logic                           go_on;
+  logic                           boundary_wait;
+  logic                           boundary_held;
   logic                           cont;
   logic                           room;
   logic                           run_reachable;
@@ -123,6 +136,7 @@ module voq_sched
   logic                           second_tag;
   logic                           second_round;
   logic [LENGTH_BITS-1:0]         second_length;
+  logic [COUNT_BITS-1:0]          second_count;
 
   // run stage of the read cycle
   logic                           third_active;
@@ -132,6 +146,8 @@ module voq_sched
   logic signed [DEFICIT_BITS-1:0] third_deficit;
   logic                           third_round;
   logic [LENGTH_BITS-1:0]         third_length;
+  logic [COUNT_BITS-1:0]          third_count;
+  logic [COUNT_BITS-1:0]          count_next;
   logic signed [DEFICIT_BITS-1:0] spent;
   logic signed [DEFICIT_BITS-1:0] deficit_after;
   logic signed [DEFICIT_BITS-1:0] deficit_stored;
@@ -143,6 +159,27 @@ module voq_sched
   logic [HOP_BITS-1:0]     occ_addr;
   logic [31:0]             occ_data;
   logic [31:0]             occ_read;
+  logic                    occ_r1_en;
+  logic [HOP_BITS-1:0]     occ_addr1;
+  logic [31:0]             back_data;
+  logic [31:0]             count_data;
+  logic [31:0]             occ_taken;
+
+  // held blocks per queue
+  logic                    look_meets_back;
+  logic [HOP_BITS-1:0]     look_queue;
+  logic                    look_back;
+  logic                    look_run;
+  logic                    look_add;
+  logic                    back_valid;
+  logic [HOP_BITS-1:0]     back_queue;
+  logic [31:0]             back_word;
+  logic [STATE_BITS-1:0]   limit_state;
+  logic                    run_patch;
+  logic                    count_write;
+  logic                    take_meets;
+  logic                    take_forward;
+  logic [31:0]             forward_word;
 
   // egress
   logic [COMMAND_BITS-1:0] command;
@@ -168,11 +205,25 @@ module voq_sched
   assign lock = slot_cycle && run_active && !run_end;
 
   // A run that may still have credit keeps the link from an uncredited candidate.
-  assign cont = slot_cycle && run_active && run_end && !run_tail && run_reachable && ring_enable
-                && room && (sure_credit || !cand_valid || (some_credit && !cand_credit));
+  assign boundary = slot_cycle && run_active && run_end && !run_tail && run_reachable && ring_enable;
+  assign go_on = boundary_held || sure_credit || !cand_valid || (some_credit && !cand_credit);
+  assign cont = boundary && room && go_on;
+
+  // A full egress FIFO pauses the run between frames as within a frame. The
+  // decision of the first slot at the boundary is kept, so that the FIFO's
+  // room never changes which frame goes next.
+  assign boundary_wait = boundary && !room && go_on;
+
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      boundary_held <= 1'b0;
+    end else if (slot_cycle) begin
+      boundary_held <= boundary_wait;
+    end
+  end
 
   assign slot_next = (lock && room) || cont;
-  assign slot_pause = lock && !room;
+  assign slot_pause = (lock && !room) || boundary_wait;
   assign slot_take = slot_cycle && cand_valid && !lock && !cont && ring_enable && room;
 
   // Queue flags
@@ -392,6 +443,9 @@ module voq_sched
     end
   end
 
+  // A take whose read met a count write takes the written word.
+  assign occ_taken = take_forward ? forward_word : occ_read;
+
   // slot-cycle stage: a taken candidate with its occupancy word, or the run going on
   always_ff @(posedge clk) begin
     if (read_cycle && third_active && third_continue) begin
@@ -400,14 +454,20 @@ module voq_sched
       second_deficit <= deficit_after;
       second_round <= third_round;
       second_length <= third_length;
+      second_count <= third_count;
     end else if (read_cycle && take_valid) begin
       second_taken <= 1'b1;
       second_queue <= take_queue;
-      second_deficit <= occ_read[DEFICIT_BITS-1:0];
-      second_tag <= occ_read[DEFICIT_BITS];
+      second_deficit <= occ_taken[DEFICIT_BITS-1:0];
+      second_tag <= occ_taken[DEFICIT_BITS];
       second_round <= take_round;
+      second_count <= occ_taken[COUNT_LSB +: COUNT_BITS];
     end
   end
+
+  // count the pick of this slot, and an accept to the run's queue
+  assign run_patch = slot_cycle && limit_add && run_active && second_queue == add_queue;
+  assign count_next = second_count - COUNT_BITS'(run_valid) + (run_patch ? COUNT_BITS'(add_blocks) : '0);
 
   // read-cycle stage
   always_ff @(posedge clk or negedge rst_n_core) begin
@@ -428,6 +488,7 @@ module voq_sched
       third_deficit <= deficit_now;
       third_round <= second_round;
       third_length <= run_valid && run_start ? run_length : second_length;
+      third_count <= count_next;
     end
   end
 
@@ -441,9 +502,23 @@ module voq_sched
 
   // Occupancy table
 
-  assign occ_write = sweep_active || write_back;
-  assign occ_addr = sweep_active ? sweep_addr : third_queue;
-  assign occ_data = sweep_active ? '0 : 32'({third_round, deficit_stored});
+  // The pick reads in the slot cycle and writes back in the read cycle. The
+  // limit stage reads a count in the read cycle and writes it in the slot cycle.
+  assign back_data = 32'({third_count, third_round, deficit_stored});
+  assign count_write = slot_cycle && limit_add && !run_patch;
+  assign count_data = 32'({limit_count + COUNT_BITS'(add_blocks),
+                           back_valid && back_queue == add_queue ? back_word[STATE_BITS-1:0] : limit_state});
+
+  assign occ_write = sweep_active || write_back || count_write;
+  assign occ_addr = sweep_active ? sweep_addr : write_back ? third_queue : add_queue;
+  assign occ_data = sweep_active ? '0 : write_back ? back_data : count_data;
+
+  // A read of the word written in the same cycle is dropped, and the reader
+  // takes the written word from a register.
+  assign look_meets_back = write_back && third_queue == limit_queue;
+  assign take_meets = slot_take && count_write && cand_queue == add_queue;
+  assign occ_r1_en = slot_cycle ? slot_take && !take_meets : limit_read && !look_meets_back;
+  assign occ_addr1 = slot_cycle ? cand_queue : limit_queue;
 
   voq_sram_256x32 u_occ (
     .clk     (clk),
@@ -453,10 +528,60 @@ module voq_sched
     .addr0   (occ_addr),
     .w_data  (occ_data),
     .r0_data (),
-    .r1_en   (slot_take),
-    .addr1   (cand_queue),
+    .r1_en   (occ_r1_en),
+    .addr1   (occ_addr1),
     .r1_data (occ_read)
   );
+
+  always_ff @(posedge clk or negedge rst_n_core) begin
+    if (!rst_n_core) begin
+      take_forward <= 1'b0;
+      back_valid <= 1'b0;
+      look_back <= 1'b0;
+    end else begin
+      take_forward <= take_meets;
+      if (read_cycle) begin
+        back_valid <= write_back;
+        look_back <= limit_read && look_meets_back;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_meets) begin
+      forward_word <= count_data;
+    end
+    if (read_cycle) begin
+      back_queue <= third_queue;
+      back_word <= back_data;
+      look_queue <= limit_queue;
+    end
+  end
+
+  // Held blocks of the queue read by the limit stage
+
+  // Take the count from the newest holder: the run of the queue, a count
+  // written in this cycle, the word written back at the read, or the read data.
+  assign look_run = run_active && second_queue == look_queue;
+  assign look_add = count_write && add_queue == look_queue;
+
+  always_ff @(posedge clk) begin
+    if (slot_cycle) begin
+      if (look_run) begin
+        limit_count <= count_next;
+        limit_state <= occ_read[STATE_BITS-1:0];
+      end else if (look_add) begin
+        limit_count <= count_data[COUNT_LSB +: COUNT_BITS];
+        limit_state <= count_data[STATE_BITS-1:0];
+      end else if (look_back) begin
+        limit_count <= back_word[COUNT_LSB +: COUNT_BITS];
+        limit_state <= back_word[STATE_BITS-1:0];
+      end else begin
+        limit_count <= occ_read[COUNT_LSB +: COUNT_BITS];
+        limit_state <= occ_read[STATE_BITS-1:0];
+      end
+    end
+  end
 
   // Egress and meter debit
 
