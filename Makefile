@@ -98,29 +98,55 @@ readme-picture: $(FINAL_DIR)/$(TOP).def
 
 .PHONY: readme-picture
 
-# Bench runs of open weaknesses
+# Bench
 #
-# These runs stand outside the sign-off bench, which holds twelve runs, and
-# fail while their weakness stands (see signoff/pending).
-OPEN_RUNS := limit_share
-OPEN_BENCH_DIR := $(BUILD)/open_bench
+# make bench builds the testbench of the RTL and runs each run of
+# design.json as sign-off does, with the first clock's period, and ends on a
+# line with the total. make open-bench runs the bench runs of open
+# weaknesses (OPEN_RUNS), which stand outside those and fail while their
+# weakness stands (see signoff/pending). Every run prints a line that starts
+# with PASS or FAIL, and open-bench says so on such a line when no open run
+# is left.
+BENCH_DIR := $(BUILD)/bench
+BENCH_BINARY := $(BENCH_DIR)/obj/Vvoq_tb
+BENCH_PERIOD := 12.86
+BENCH_LIMIT := 300
+OPEN_RUNS :=
 VERILATOR ?= verilator
 
-open-bench:
-	@mkdir -p $(OPEN_BENCH_DIR)
-	@echo "open-bench: building the bench, log in $(OPEN_BENCH_DIR)/build.log"
+$(BENCH_BINARY): $(RTL_FILES) $(MACRO_MODELS) tb/voq_ref_pkg.sv tb/voq_tb.sv
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building the bench, log in $(BENCH_DIR)/build.log"
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module voq_tb \
-	  -j $(THREADS) --Mdir $(OPEN_BENCH_DIR)/obj $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) \
-	  $(RTL_FILES) tb/voq_ref_pkg.sv tb/voq_tb.sv > $(OPEN_BENCH_DIR)/build.log 2>&1
-	@status=0; \
-	for run in $(OPEN_RUNS); do \
-	  $(OPEN_BENCH_DIR)/obj/Vvoq_tb +test=$$run +period_ns=12.86 > $(OPEN_BENCH_DIR)/$$run.log 2>&1; \
-	  if grep -q "BENCH PASS" $(OPEN_BENCH_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(OPEN_BENCH_DIR)/$$run.log; then \
-	    echo "PASS open-bench: $$run"; \
-	  else \
-	    echo "FAIL open-bench: $$run: $$(grep -m1 -o 'BENCH FAIL.*' $(OPEN_BENCH_DIR)/$$run.log || echo 'no verdict')"; status=1; \
-	  fi; \
-	done; exit $$status
+	  -j $(THREADS) --Mdir $(BENCH_DIR)/obj $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) \
+	  $(RTL_FILES) tb/voq_ref_pkg.sv tb/voq_tb.sv > $(BENCH_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(BENCH_DIR)/build.log; echo "FAIL bench: the bench did not build"; exit 1; }
 
-.PHONY: open-bench
+# Run the bench with plusargs $(1) into log $(2) and print its verdict as $(3)
+define bench_run
+	timeout $(BENCH_LIMIT) $(BENCH_BINARY) $(1) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; \
+	if [ $$? = 0 ] && grep -q "^BENCH PASS" $(2) && ! grep -q "BENCH FAIL" $(2); then \
+	  echo "PASS $(3)"; \
+	else \
+	  echo "FAIL $(3): $$(grep -m1 -o 'BENCH FAIL.*' $(2) || echo 'no verdict')"; failed=$$((failed + 1)); \
+	fi
+endef
+
+bench: $(BENCH_BINARY)
+	@failed=0; runs=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  runs=$$((runs + 1)); \
+	  $(call bench_run,$$args,$(BENCH_DIR)/$$name.log,bench: $$name); \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	if [ $$failed = 0 ]; then echo "PASS bench: $$runs of $$runs runs"; else echo "FAIL bench: $$failed of $$runs runs failed"; exit 1; fi
+
+open-bench: $(if $(strip $(OPEN_RUNS)),$(BENCH_BINARY))
+	@failed=0; \
+	for run in $(OPEN_RUNS); do \
+	  $(call bench_run,+test=$$run,$(BENCH_DIR)/open_$$run.log,open-bench: $$run); \
+	done; \
+	$(if $(strip $(OPEN_RUNS)),[ $$failed = 0 ],echo "PASS open-bench: no open runs")
+
+.PHONY: bench open-bench

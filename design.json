@@ -62,7 +62,7 @@
       "+test=choke",
       "+test=rate",
       "+test=unreachable",
-      "+test=limit",
+      "+test=limit_share",
       "+test=errors",
       "+test=registers",
       "+test=core_reset",

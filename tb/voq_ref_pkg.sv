@@ -27,7 +27,9 @@ package voq_ref_pkg;
   localparam int CNT_ENQUEUE1 = 10;
   localparam int CNT_FRAMES0 = 11;
   localparam int CNT_FRAMES1 = 12;
-  localparam int COUNTERS = 13;
+  localparam int CNT_DROP_SHARE0 = 13;
+  localparam int CNT_DROP_SHARE1 = 14;
+  localparam int COUNTERS = 15;
 
   // intake outcomes
   localparam int FATE_ENQUEUE = 0;
@@ -35,6 +37,8 @@ package voq_ref_pkg;
   localparam int FATE_DROP_LENGTH = 2;
   localparam int FATE_DROP_STATION = 3;
   localparam int FATE_DROP_LIMIT = 4;
+  localparam int FATE_DROP_SHARE = 5;
+  localparam int FATE_WAITING = 6;
 
   // meter units are bytes with 11 fractional bits
   localparam longint UNIT = 64'd1 << FRACTION_BITS;
@@ -332,6 +336,114 @@ package voq_ref_pkg;
     endfunction
   endclass
 
+  // Deficit round robin of one ringlet, per queue and per round. The bench
+  // tells it where runs are taken and frames start, in egress order, and
+  // where rounds begin. The round bit is the low bit of the round number,
+  // so a queue that sat out two rounds keeps its old deficit.
+  class voq_drr_model;
+    int round;
+    longint deficit[QUEUES];
+    bit tag[QUEUES];
+
+    // account of the current round: R, B, E, F and Z
+    bit joined[QUEUES];
+    longint opened[QUEUES];
+    longint charged[QUEUES];
+    longint ended[QUEUES];
+    longint clamped[QUEUES];
+    longint zeroed[QUEUES];
+    longint cleared[QUEUES];
+    bit clearing[QUEUES];
+    int frames[QUEUES];
+    longint total[QUEUES];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      round = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        deficit[q] = 0;
+        tag[q] = 0;
+        total[q] = 0;
+      end
+      open_round();
+    endfunction
+
+    function void open_round();
+      for (int q = 0; q < QUEUES; q++) begin
+        joined[q] = 0;
+        opened[q] = 0;
+        charged[q] = 0;
+        ended[q] = 0;
+        clamped[q] = 0;
+        zeroed[q] = 0;
+        cleared[q] = 0;
+        clearing[q] = 0;
+        frames[q] = 0;
+      end
+    endfunction
+
+    function void next_round();
+      round++;
+      open_round();
+    endfunction
+
+    // the arbiter's credit flag of a queue that is not in flight
+    function bit credited(int q);
+      return tag[q] != round[0] || deficit[q] > 0;
+    endfunction
+
+    function longint refreshed(int q, int quantum);
+      if (tag[q] != round[0]) begin
+        return (deficit[q] < 0 ? deficit[q] : 0) + longint'(quantum);
+      end
+      return deficit[q];
+    endfunction
+
+    // a run is taken: refresh with the quantum of the moment and keep the round bit
+    function void take(int q, int quantum);
+      deficit[q] = refreshed(q, quantum);
+      tag[q] = round[0];
+      if (!joined[q]) begin
+        joined[q] = 1;
+        opened[q] = deficit[q];
+      end
+    endfunction
+
+    function void charge(int q, int length);
+      longint d;
+      if (clearing[q]) begin
+        zeroed[q] += cleared[q];
+        clearing[q] = 0;
+      end
+      d = deficit[q] - length;
+      if (d < -longint'(MAX_LENGTH)) begin
+        clamped[q] += -longint'(MAX_LENGTH) - d;
+        d = -longint'(MAX_LENGTH);
+      end
+      deficit[q] = d;
+      ended[q] = d;
+      charged[q] += length;
+      total[q] += length;
+      frames[q]++;
+    endfunction
+
+    // A run that ended on its queue's tail stores 0. The dropped deficit
+    // counts in Z only when the queue starts another frame in the round.
+    function void clear(int q);
+      cleared[q] = deficit[q];
+      clearing[q] = 1;
+      deficit[q] = 0;
+    endfunction
+
+    // B(q, k) = R(q, k) - E(q, k) + F(q, k) - Z(q, k)
+    function bit balanced(int q);
+      return !joined[q] || charged[q] == opened[q] - ended[q] + clamped[q] - zeroed[q];
+    endfunction
+  endclass
+
   // block ownership, queues, counters and registers as seen at the ports
   class voq_model;
     int owner[BLOCKS];
@@ -354,6 +466,20 @@ package voq_ref_pkg;
     int lock_index[2];
     int held[2];
     int held_offset[2];
+    int queue_held[2][QUEUES];
+    int queue_offset[2][QUEUES];
+    int pick_slack[2];
+    int reach_low[2];
+    int reach_high[2];
+    bit limit_writing[2];
+    int limit_next[2];
+    longint last_check[2];
+
+    // checks taken in their own cycle, for one descriptor at a time
+    bit exact_checks;
+    int check_parity[2];
+    voq_frame waiting[$];
+    longint check_cycle[$];
     int counter[COUNTERS];
     int quantum[2];
     int limit[2];
@@ -402,6 +528,17 @@ package voq_ref_pkg;
         lock_index[r] = 0;
         held[r] = 0;
         held_offset[r] = 0;
+        pick_slack[r] = 0;
+        reach_low[r] = QUEUES - 1;
+        reach_high[r] = QUEUES - 1;
+        limit_writing[r] = 0;
+        limit_next[r] = 0;
+        last_check[r] = -1000;
+        check_parity[r] = -1;
+        for (int q = 0; q < QUEUES; q++) begin
+          queue_held[r][q] = 0;
+          queue_offset[r][q] = 0;
+        end
         quantum[r] = MAX_LENGTH;
         limit[r] = BLOCKS;
         meter[r].reset();
@@ -412,6 +549,9 @@ package voq_ref_pkg;
         counter[c] = 0;
       end
       control = 3;
+      exact_checks = 0;
+      waiting.delete();
+      check_cycle.delete();
       alloc_cycle.delete();
       order_reported = 0;
     endfunction
@@ -442,6 +582,29 @@ package voq_ref_pkg;
         end
       end
       return n;
+    endfunction
+
+    // who holds a block, for messages
+    function string holder(int block);
+      case (owner[block])
+        OWN_POOL: return "in the pool";
+        OWN_CLIENT: return "the client holds it";
+        OWN_TRANSMIT: return "the transmitter holds it";
+        OWN_LEAKED: return "its chain was dropped for a block out of range";
+        default: ;
+      endcase
+      for (int r = 0; r < 2; r++) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          foreach (fifo[r][q].item[i]) begin
+            foreach (fifo[r][q].item[i].blocks[k]) begin
+              if (fifo[r][q].item[i].blocks[k] == block) begin
+                return $sformatf("frame %0d of ringlet %0d queue %0d holds it", fifo[r][q].item[i].id, r, q);
+              end
+            end
+          end
+        end
+      end
+      return "a queue holds it";
     endfunction
 
     // a block number the design has never handed out
@@ -486,7 +649,7 @@ package voq_ref_pkg;
         fail(cycle, $sformatf("allocate response %0d cycles after its request, %0d expected", latency, ALLOC_LATENCY));
       end
       if (owner[block] != OWN_POOL) begin
-        fail(cycle, $sformatf("block %0d handed out while owned by %0d", block, owner[block]));
+        fail(cycle, $sformatf("block %0d handed out while %s", block, holder(block)));
         return block;
       end
       if (!issued[block]) begin
@@ -558,6 +721,57 @@ package voq_ref_pkg;
       fifo[ring][hop].item.push_back(f);
     endfunction
 
+    function void hold(int ring, int hop, int blocks);
+      held[ring] += blocks;
+      queue_held[ring][hop] += blocks;
+    endfunction
+
+    // Ringlet limit first, then the queue's share while the limit is below
+    // 1,024. The share bound is the limit for a queue at or below the reach
+    // limit and half of it, rounded down, for a queue beyond.
+    function int limit_fate(int value, bit beyond, int held_ring, int held_queue, int blocks);
+      if (held_ring + blocks > value) begin
+        return FATE_DROP_LIMIT;
+      end
+      if (value < BLOCKS && held_ring + held_queue + blocks > (beyond ? value / 2 : value)) begin
+        return FATE_DROP_SHARE;
+      end
+      return FATE_ENQUEUE;
+    endfunction
+
+    // The limit stage counts a pick when its command is registered, which
+    // the bench sees only at the pins, and it takes the reach limit of two
+    // cycles before its decision. Up to pick_slack more blocks of the
+    // ringlet may be counted as picked by the time of the check, and the
+    // reach limit may lie anywhere from reach_low to reach_high, so the
+    // outcome is taken at every end of those ranges.
+    function int limit_check(longint cycle, int ring, int hop, int blocks);
+      int high_ring;
+      int high_queue;
+      int low_ring;
+      int low_queue;
+      bit beyond;
+      int fate;
+      high_ring = held[ring] - held_offset[ring];
+      high_queue = queue_held[ring][hop] - queue_offset[ring][hop];
+      low_ring = high_ring - (pick_slack[ring] < high_ring ? pick_slack[ring] : high_ring);
+      low_queue = high_queue - (pick_slack[ring] < high_queue ? pick_slack[ring] : high_queue);
+      last_check[ring] = cycle;
+      beyond = hop > reach_high[ring];
+      fate = limit_fate(limit[ring], beyond, high_ring, high_queue, blocks);
+      if (limit_writing[ring] && limit_fate(limit_next[ring], beyond, high_ring, high_queue, blocks) != fate) begin
+        fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d whose limit check depends on a BLOCK_LIMIT write in flight", ring));
+      end
+      if (hop > reach_low[ring] && hop <= reach_high[ring] && limit_fate(limit[ring], 1, high_ring, high_queue, blocks) != fate) begin
+        fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d queue %0d whose share depends on a reach limit from %0d to %0d", ring, hop, reach_low[ring], reach_high[ring]));
+      end
+      if (limit_fate(limit[ring], beyond, low_ring, low_queue, blocks) != fate) begin
+        fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d queue %0d whose limit check depends on %0d picks in flight (held %0d, queue %0d, limit %0d)",
+            ring, hop, pick_slack[ring], high_ring, high_queue, limit[ring]));
+      end
+      return fate;
+    endfunction
+
     // descriptor intake in the order of its checks
     function int desc_accept(longint cycle, voq_frame f);
       logic [63:0] w;
@@ -614,30 +828,69 @@ package voq_ref_pkg;
         f.fate = FATE_DROP_STATION;
         return f.fate;
       end
-      if (!f.ambiguous && held[ring] - held_offset[ring] + blocks > limit[ring]) begin
-        count(ring == 0 ? CNT_DROP_LIMIT0 : CNT_DROP_LIMIT1);
-        splice(f, cycle);
-        f.fate = FATE_DROP_LIMIT;
-        f.ring = ring;
-        return f.fate;
+      if (f.ambiguous && (limit[ring] < BLOCKS || limit[f.alt_ring] < BLOCKS)) begin
+        fail(cycle, "bench sent a descriptor whose limit check depends on a station write in flight");
       end
+      f.ring = ring;
+      f.hop = hop;
       if (f.blocks.size() != blocks) begin
         fail(cycle, "bench sent a descriptor whose length does not match its chain");
       end
+      if (f.ambiguous) begin
+        enqueue(f);
+        place(f, f.alt_ring, f.alt_hop);
+        return f.fate;
+      end
+
+      // A descriptor transferred at edge T is checked in the first read
+      // cycle of its ringlet from T + 5 on, when nothing waits before it.
+      if (exact_checks) begin
+        if (check_parity[ring] < 0 || cycle - last_check[ring] < 16) begin
+          fail(cycle, $sformatf("bench asked for an exact limit check on ringlet %0d without its phase or with a check in flight", ring));
+        end
+        last_check[ring] = cycle;
+        waiting.push_back(f);
+        check_cycle.push_back((cycle + 5) % 2 == check_parity[ring] ? cycle + 5 : cycle + 6);
+        f.fate = FATE_WAITING;
+        return f.fate;
+      end
+      decide(cycle, f, limit_check(cycle, f.ring, f.hop, blocks));
+      return f.fate;
+    endfunction
+
+    function void enqueue(voq_frame f);
       foreach (f.blocks[i]) begin
         owner[f.blocks[i]] = OWN_QUEUE;
       end
       f.fate = FATE_ENQUEUE;
-      f.ring = ring;
-      f.hop = hop;
-      place(f, ring, hop);
-      if (f.ambiguous) begin
-        place(f, f.alt_ring, f.alt_hop);
-      end else begin
-        held[ring] += blocks;
-        count(ring == 0 ? CNT_ENQUEUE0 : CNT_ENQUEUE1);
+      place(f, f.ring, f.hop);
+    endfunction
+
+    function void decide(longint cycle, voq_frame f, int fate);
+      if (fate == FATE_ENQUEUE) begin
+        enqueue(f);
+        hold(f.ring, f.hop, f.count);
+        count(f.ring == 0 ? CNT_ENQUEUE0 : CNT_ENQUEUE1);
+        return;
       end
-      return f.fate;
+      f.fate = fate;
+      count(fate == FATE_DROP_LIMIT ? (f.ring == 0 ? CNT_DROP_LIMIT0 : CNT_DROP_LIMIT1) : (f.ring == 0 ? CNT_DROP_SHARE0 : CNT_DROP_SHARE1));
+      splice(f, cycle);
+    endfunction
+
+    // Decide a waiting check once every pick registered by its cycle has
+    // been seen at the pins, and none later.
+    function void take_checks(longint cycle);
+      voq_frame f;
+      while (waiting.size() > 0 && check_cycle[0] <= cycle) begin
+        if (check_cycle[0] < cycle) begin
+          fail(cycle, "exact limit check decided late");
+        end
+        f = waiting.pop_front();
+        void'(check_cycle.pop_front());
+        pick_slack[f.ring] = 0;
+        decide(cycle, f, limit_check(cycle, f.ring, f.hop, f.count));
+      end
     endfunction
 
     // an ambiguous frame settles on one of its two queues
@@ -657,7 +910,7 @@ package voq_ref_pkg;
       f.ambiguous = 0;
       f.ring = ring;
       f.hop = hop;
-      held[ring] += f.count;
+      hold(ring, hop, f.count);
       count(ring == 0 ? CNT_ENQUEUE0 : CNT_ENQUEUE1);
     endfunction
 
@@ -737,16 +990,22 @@ package voq_ref_pkg;
         fail(cycle, $sformatf("ringlet %0d block %0d end flag %0d at block %0d of %0d", r, block, finish, lock_index[r] + 1, f.count));
       end
       if (owner[block] != OWN_QUEUE) begin
-        fail(cycle, $sformatf("ringlet %0d sends block %0d owned by %0d", r, block, owner[block]));
+        fail(cycle, $sformatf("ringlet %0d sends block %0d while %s", r, block, holder(block)));
       end
       owner[block] = OWN_TRANSMIT;
-      held[r]--;
       sent_blocks[r]++;
       lock_index[r]++;
       if (lock_index[r] >= f.count) begin
         lock[r] = null;
         lock_index[r] = 0;
       end
+    endfunction
+
+    // A block counts as picked once its command is registered, which the
+    // bench first sees when the command is presented at the pins.
+    function void pick(int r, int hop);
+      held[r]--;
+      queue_held[r][hop]--;
     endfunction
 
     function void choke_update(int r, longint cycle, logic [31:0] word);

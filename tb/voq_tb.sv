@@ -20,16 +20,18 @@ module voq_tb;
   localparam int SWEEP_SLACK = 64;
   localparam int CHOKE_BOUND = 9;
   localparam int REPICK_TARGET = 6;
+  localparam int LIMIT_SETTLE = 24;
 
   // A descriptor transferred at edge D has its station entry registered at
-  // D + 2, since the station table is not a half-cycle SRAM path. It is
-  // checked into the descriptor FIFO at D + 3 and reaches the link manager
-  // at D + 4, and its enqueue commits by D + 7. Commits fall on the edges
-  // that start read cycles, as does edge 3 of a pick, when its command
-  // reaches the egress register. A frame transferred this many cycles or
-  // more before that command is therefore in the queue at the pick's
-  // writeback.
-  localparam int REPICK_LEAD = 6;
+  // D + 2, since the station table is not a half-cycle SRAM path, and it
+  // enters the descriptor FIFO at D + 3. The limit stage reads its queue's
+  // count in the ringlet's next read cycle, at D + 4 at the latest, and
+  // decides two cycles later, so the descriptor reaches the link manager by
+  // D + 7 and its enqueue commits by D + 10. Commits fall on the edges that
+  // start read cycles, as does edge 3 of a pick, when its command reaches
+  // the egress register. A frame transferred this many cycles or more
+  // before that command is therefore in the queue at the pick's writeback.
+  localparam int REPICK_LEAD = 9;
 
   // traffic patterns
   localparam int PAT_ALTERNATE = 0;
@@ -300,6 +302,9 @@ module voq_tb;
   // control register view
   longint enable_off_since[2];
 
+  // picks stopped behind a full egress FIFO, with the hidden commands counted
+  bit stall_counted[2];
+
   // fairness monitor
   bit fair_on[2];
   int fair_hops[2][4];
@@ -309,17 +314,15 @@ module voq_tb;
   bit fair_reported;
 
   // exact deficit round robin view
+  voq_drr_model drr[2];
   bit drr_on[2];
   bit drr_member[2][QUEUES];
   int drr_set[2][$];
-  longint drr_deficit[2][QUEUES];
-  int drr_tag[2][QUEUES];
-  int drr_round[2];
   int drr_prev[2];
   int drr_prev_blocks[2];
   longint drr_prev_before[2];
+  bit drr_emptied[2];
   longint drr_seen[2][QUEUES];
-  int drr_served[2][QUEUES];
   bit drr_gap[2][QUEUES];
   bit drr_counted[2];
   int drr_expect[2];
@@ -328,11 +331,9 @@ module voq_tb;
   int drr_rounds[2];
   int drr_orders[2];
   int drr_run_checks[2];
-  longint drr_bytes[2][QUEUES];
-  longint drr_total[2][QUEUES];
+  int drr_exact_rounds[2];
   bit drr_pair[2];
   int drr_pair_hops[2][2];
-  longint drr_pair_worst[2];
   int drr_pair_rounds[2];
   longint drr_lowest[2];
 
@@ -585,6 +586,7 @@ module voq_tb;
       last_present_hop[r] = -1;
       last_lone[r] = 0;
       enable_off_since[r] = -1;
+      stall_counted[r] = 0;
       for (int k = 0; k < 16; k++) begin
         reach_hist_cycle[r][k] = -1;
       end
@@ -874,6 +876,12 @@ module voq_tb;
       desc_busy = 0;
       last_desc_cycle = cycle;
       client_blocks -= f.blocks.size();
+      for (int r = 0; r < 2; r++) begin
+        if (model.limit[r] < BLOCKS) begin
+          model.pick_slack[r] = pick_slack(r);
+          reach_bounds(r, model.reach_low[r], model.reach_high[r]);
+        end
+      end
       fate = model.desc_accept(cycle + 1, f);
       if (fate == FATE_ENQUEUE) begin
         note_pair(f.blocks[0], first_accept_time, pick_time, cycle + 1);
@@ -882,6 +890,69 @@ module voq_tb;
       desc_accepted[ring]++;
       if (window_on) begin
         win_desc_count[ring]++;
+      end
+    end
+  endfunction
+
+  // Blocks of ringlet r that the limit stage may count as picked before the
+  // bench sees them: commands hidden behind the egress output register,
+  // and every block that can still be picked before the check.
+  function automatic int pick_slack(int r);
+    int blocks;
+    int reach;
+    int slot;
+    bit enabled;
+    if (stall_counted[r]) begin
+      return 0;
+    end
+    blocks = cycle - ready_low_last[r] <= 8 ? 3 : 0;
+    reach = model.meter[r].reach();
+    for (int k = 0; k < 16; k++) begin
+      slot = int'((cycle - k) % 16);
+      if (reach_hist_cycle[r][slot] == cycle - k && reach_hist[r][slot] > reach) begin
+        reach = reach_hist[r][slot];
+      end
+    end
+    enabled = model.control[r] || (enable_off_since[r] >= 0 && cycle - enable_off_since[r] <= ENABLE_MARGIN);
+    for (int q = 0; q < QUEUES; q++) begin
+      if (enabled && q <= reach) begin
+        blocks += model.queue_held[r][q];
+      end else if (model.lock[r] != null && model.lock[r].hop == q) begin
+        blocks += model.lock[r].count - model.lock_index[r];
+      end
+    end
+    return blocks;
+  endfunction
+
+  // Reach limit that the limit stage may take for a descriptor sent now,
+  // two cycles before a decision five or more cycles away. It is fixed only
+  // while no update is on its way and every valid choke point stays closed
+  // by a rate of 0.
+  function automatic void reach_bounds(int r, output int low, output int high);
+    int slot;
+    bit pending;
+    voq_meter_model m;
+    m = model.meter[r];
+    low = m.reach();
+    high = low;
+    pending = choke_busy[r] || update_valid[r] || update_due[r] || cycle - choke_edge[r] <= 16
+        || (r == 0 ? choke_words0.size() > 0 : choke_words1.size() > 0);
+    if (pending) begin
+      low = 0;
+      high = QUEUES - 1;
+      return;
+    end
+    for (int i = 0; i < CHOKE_POINTS; i++) begin
+      if (m.valid[i] && (m.rate[i] != 0 || m.bucket[i] > 0)) begin
+        low = m.position[i] < low ? m.position[i] : low;
+        high = QUEUES - 1;
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      slot = int'((cycle - k) % 16);
+      if (reach_hist_cycle[r][slot] == cycle - k) begin
+        low = reach_hist[r][slot] < low ? reach_hist[r][slot] : low;
+        high = reach_hist[r][slot] > high ? reach_hist[r][slot] : high;
       end
     end
   endfunction
@@ -996,35 +1067,33 @@ module voq_tb;
   // Exact deficit round robin
   //
   // Frame starts are followed in egress order with every checked queue kept
-  // backlogged and no choke point. The view starts from the state after a
-  // core reset and infers a new round from the first take of a queue that
-  // has no credit left. A full egress FIFO or a lower reach limit also ends
-  // a run, so the credit left at the end of a run is not checked while
-  // egress ready has been low or a choke update has come lately.
+  // backlogged, from the state after a core reset. A frame start of the
+  // queue before it continues that queue's run, and any other is a take.
+  // A take of a queue without credit starts a new round, and the round
+  // that ends there is checked queue by queue. The egress ready enters no
+  // decision, so every check holds with ready toggling. Only a recent
+  // choke update or a checked queue out of reach leaves the credit at the
+  // end of a run unchecked.
 
   localparam int DRR_FLIGHT = 12;
   localparam int DRR_SETTLE = 20;
   localparam longint DEFICIT_FLOOR = -MAX_LENGTH;
 
   function automatic void drr_begin(int r, int hops[$]);
+    drr[r].reset();
     drr_set[r] = hops;
     for (int q = 0; q < QUEUES; q++) begin
       drr_member[r][q] = 0;
-      drr_deficit[r][q] = 0;
-      drr_tag[r][q] = 0;
       drr_seen[r][q] = -100000;
-      drr_served[r][q] = 0;
       drr_gap[r][q] = 0;
-      drr_bytes[r][q] = 0;
-      drr_total[r][q] = 0;
     end
     foreach (hops[i]) begin
       drr_member[r][hops[i]] = 1;
     end
-    drr_round[r] = 0;
     drr_prev[r] = -1;
     drr_prev_blocks[r] = 0;
     drr_prev_before[r] = 0;
+    drr_emptied[r] = 0;
     drr_counted[r] = 0;
     drr_expect[r] = -1;
     drr_takes[r] = 0;
@@ -1032,20 +1101,12 @@ module voq_tb;
     drr_rounds[r] = 0;
     drr_orders[r] = 0;
     drr_run_checks[r] = 0;
+    drr_exact_rounds[r] = 0;
     drr_on[r] = 1;
   endfunction
 
-  function automatic longint drr_refreshed(int r, int q);
-    longint d;
-    d = drr_deficit[r][q];
-    if (drr_tag[r][q] != drr_round[r]) begin
-      d = (d < 0 ? d : 0) + longint'(model.quantum[r]);
-    end
-    return d;
-  endfunction
-
   function automatic bit drr_credited(int r, int q);
-    return drr_refreshed(r, q) > 0;
+    return drr[r].credited(q);
   endfunction
 
   // the head frame was committed in time for a decision shown at cycle at
@@ -1058,9 +1119,9 @@ module voq_tb;
     return drr_waiting(r, q, at) && at - drr_seen[r][q] >= DRR_FLIGHT;
   endfunction
 
-  // The run-end checks need egress ready high and a steady reach limit.
+  // The run-end checks need a steady reach limit.
   function automatic bit drr_quiet(int r);
-    return cycle - ready_low_last[r] > DRR_SETTLE && cycle - choke_edge[r] > DRR_SETTLE;
+    return cycle - choke_edge[r] > DRR_SETTLE;
   endfunction
 
   // another checked queue may have been out of reach lately
@@ -1070,6 +1131,16 @@ module voq_tb;
     end
     foreach (drr_set[r][i]) begin
       if (drr_set[r][i] != skip && drr_set[r][i] > model.meter[r].reach()) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // another checked queue is surely the candidate or in the mask
+  function automatic bit drr_waits_other(int r, int skip, longint at);
+    foreach (drr_set[r][i]) begin
+      if (drr_set[r][i] != skip && drr_settled(r, drr_set[r][i], at)) begin
         return 1;
       end
     end
@@ -1119,7 +1190,7 @@ module voq_tb;
     return -1;
   endfunction
 
-  // credit of the run after its last frame, as the slot decision sees it
+  // credit of the run after its last frame, as the boundary decision sees it
   function automatic void drr_run_credit(int r, longint d, output bit sure, output bit some);
     if (drr_prev_blocks[r] > 1) begin
       sure = d > 0;
@@ -1130,34 +1201,52 @@ module voq_tb;
     end
   endfunction
 
-  // bytes of the two checked queues in the round that has just ended
-  function automatic void pair_round_check(int r);
-    longint a;
-    longint b;
-    longint bound;
-    a = drr_bytes[r][drr_pair_hops[r][0]];
-    b = drr_bytes[r][drr_pair_hops[r][1]];
-    bound = longint'(model.quantum[r]) + MAX_LENGTH;
-    if ((a == 0 && b == 0) || drr_gap[r][drr_pair_hops[r][0]] || drr_gap[r][drr_pair_hops[r][1]]) begin
-      return;
+  // Round that ends at a take without credit, queue by queue. A queue that
+  // stayed backlogged and reachable got frames, ends with no credit, and
+  // its bytes equal its refreshed deficit less the one it ends with, plus
+  // what the floor took. In the pair of 64-byte and 9,216-byte frames at a
+  // quantum of 9,216 every such round holds 144 and 1 frames.
+  function automatic void drr_round_end(int r);
+    int x;
+    int steady;
+    steady = 0;
+    foreach (drr_set[r][i]) begin
+      x = drr_set[r][i];
+      if (!drr[r].balanced(x)) begin
+        fail(cycle, $sformatf("ringlet %0d round %0d queue %0d: %0d bytes charged, refreshed deficit %0d, %0d left, %0d taken by the floor and %0d dropped by clears",
+            r, drr[r].round, x, drr[r].charged[x], drr[r].opened[x], drr[r].ended[x], drr[r].clamped[x], drr[r].zeroed[x]));
+      end
+      if (drr_gap[r][x]) begin
+        continue;
+      end
+      steady++;
+      if (drr[r].frames[x] == 0) begin
+        fail(cycle, $sformatf("ringlet %0d queue %0d got no frame in round %0d", r, x, drr[r].round));
+      end else if (drr[r].ended[x] > 0) begin
+        fail(cycle, $sformatf("ringlet %0d round %0d ended while queue %0d, backlogged and reachable, kept %0d bytes of credit", r, drr[r].round, x, drr[r].ended[x]));
+      end
     end
-    drr_pair_rounds[r]++;
-    if ((a > b ? a - b : b - a) > drr_pair_worst[r]) begin
-      drr_pair_worst[r] = a > b ? a - b : b - a;
+    if (steady == drr_set[r].size()) begin
+      drr_exact_rounds[r]++;
     end
-    if (b > a + bound || a > b + bound) begin
-      fail(cycle, $sformatf("ringlet %0d round %0d: queue %0d sent %0d bytes and queue %0d %0d, more than %0d apart", r, drr_round[r], drr_pair_hops[r][0], a, drr_pair_hops[r][1], b, bound));
+    if (drr_pair[r] && steady == 2 && model.quantum[r] == MAX_LENGTH) begin
+      drr_pair_rounds[r]++;
+      for (int k = 0; k < 2; k++) begin
+        x = drr_pair_hops[r][k];
+        if (drr[r].charged[x] != MAX_LENGTH || drr[r].frames[x] != (k == 0 ? MAX_LENGTH / MIN_LENGTH : 1)) begin
+          fail(cycle, $sformatf("ringlet %0d round %0d: queue %0d sent %0d frames of %0d bytes in all, %0d frames of %0d bytes expected",
+              r, drr[r].round, x, drr[r].frames[x], drr[r].charged[x], k == 0 ? MAX_LENGTH / MIN_LENGTH : 1, MAX_LENGTH));
+        end
+      end
     end
   endfunction
 
-  function automatic void drr_start(int r, int q, int length, int blocks);
+  function automatic void drr_start(int r, int q, int length, int blocks, int block);
     int p;
     int other;
-    int x;
     bit sure;
     bit some;
-    longint effective;
-    longint d;
+    longint spent;
     p = drr_prev[r];
     if (!drr_member[r][q]) begin
       fail(cycle, $sformatf("ringlet %0d frame start of queue %0d outside the checked queues", r, q));
@@ -1170,21 +1259,31 @@ module voq_tb;
       end
     end
 
+    // A queue that emptied and got frames again only later is taken anew.
+    if (q == p && drr_emptied[r]) begin
+      if (model.fifo[r][q].item[0].accepted <= drr_seen[r][q] + DRR_SETTLE) begin
+        note($sformatf("ringlet %0d queue %0d was refilled as its run ended, exact rounds stop here", r, p));
+        drr_on[r] = 0;
+        return;
+      end
+      drr[r].clear(p);
+      p = -1;
+    end
+
     if (q == p) begin
-      d = drr_deficit[r][q];
-      drr_run_credit(r, d, sure, some);
+      drr_run_credit(r, drr[r].deficit[q], sure, some);
       other = drr_credit_elsewhere(r, q, cycle);
-      if (!sure && !some && !drr_blocked(r, q)) begin
-        fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame with no credit left (deficit %0d, %0d before its last frame)", r, q, d, drr_prev_before[r]));
+      if (!sure && !some && !drr_blocked(r, q) && drr_waits_other(r, q, cycle)) begin
+        fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame with no credit left (deficit %0d, %0d before its last frame)", r, q, drr[r].deficit[q], drr_prev_before[r]));
       end else if (!sure && other >= 0) begin
         fail(cycle, $sformatf("ringlet %0d queue %0d went on with a frame past credited queue %0d (deficit %0d before its last frame)", r, q, other, drr_prev_before[r]));
       end
-      effective = d;
       drr_continues[r]++;
     end else begin
-      // A run that leaves its queue empty stores no deficit.
-      if (p >= 0 && model.backlog(r, p) == 0) begin
-        drr_deficit[r][p] = 0;
+      // A run that leaves its queue empty stores no deficit. A frame that
+      // came well after its last frame start was too late to go on with.
+      if (p >= 0 && drr_emptied[r] && (model.backlog(r, p) == 0 || model.fifo[r][p].item[0].accepted > drr_seen[r][p] + DRR_SETTLE)) begin
+        drr[r].clear(p);
       end else if (p >= 0 && !drr_waiting(r, p, cycle)) begin
         note($sformatf("ringlet %0d queue %0d was refilled as its run ended, exact rounds stop here", r, p));
         drr_on[r] = 0;
@@ -1192,9 +1291,9 @@ module voq_tb;
       end
       if (p >= 0 && drr_waiting(r, p, cycle) && drr_quiet(r)) begin
         drr_run_checks[r]++;
-        drr_run_credit(r, drr_deficit[r][p], sure, some);
+        drr_run_credit(r, drr[r].deficit[p], sure, some);
         if (sure) begin
-          fail(cycle, $sformatf("ringlet %0d queue %0d ended its run with credit left (deficit %0d) and queue %0d was taken", r, p, drr_deficit[r][p], q));
+          fail(cycle, $sformatf("ringlet %0d queue %0d ended its run with credit left (deficit %0d) and queue %0d was taken", r, p, drr[r].deficit[p], q));
         end else if (some && !drr_credited(r, q)) begin
           fail(cycle, $sformatf("ringlet %0d queue %0d ended its run with some credit (deficit %0d before its last frame) for queue %0d without credit", r, p, drr_prev_before[r], q));
         end
@@ -1208,48 +1307,35 @@ module voq_tb;
       if (!drr_credited(r, q)) begin
         other = drr_credit_elsewhere(r, q, cycle);
         if (other >= 0) begin
-          fail(cycle, $sformatf("ringlet %0d took queue %0d without credit while queue %0d holds %0d bytes", r, q, other, drr_refreshed(r, other)));
+          fail(cycle, $sformatf("ringlet %0d took queue %0d without credit while queue %0d holds %0d bytes", r, q, other, drr[r].refreshed(other, model.quantum[r])));
         end
         if (drr_counted[r]) begin
-          foreach (drr_set[r][i]) begin
-            x = drr_set[r][i];
-            if (drr_served[r][x] == 0 && !drr_gap[r][x]) begin
-              fail(cycle, $sformatf("ringlet %0d queue %0d got no frame in round %0d", r, x, drr_round[r]));
-            end
-          end
-        end
-        if (drr_counted[r] && drr_pair[r]) begin
-          pair_round_check(r);
+          drr_round_end(r);
         end
         drr_counted[r] = 1;
-        drr_round[r]++;
         drr_rounds[r]++;
+        drr[r].next_round();
         foreach (drr_set[r][i]) begin
-          drr_served[r][drr_set[r][i]] = 0;
           drr_gap[r][drr_set[r][i]] = 0;
-          drr_bytes[r][drr_set[r][i]] = 0;
         end
       end
-      effective = drr_refreshed(r, q);
+      drr[r].take(q, model.quantum[r]);
       drr_takes[r]++;
       drr_expect[r] = drr_next_group(r, q, p, cycle);
     end
 
-    d = effective - length;
-    if (drr_pair[r] && q != p && d < drr_lowest[r]) begin
-      drr_lowest[r] = d;
+    spent = drr[r].deficit[q];
+    drr[r].charge(q, length);
+    if (drr_pair[r] && q != p && spent - length < drr_lowest[r]) begin
+      drr_lowest[r] = spent - length;
     end
-    if (drr_pair[r] && q != p && d < DEFICIT_FLOOR) begin
-      fail(cycle, $sformatf("ringlet %0d queue %0d deficit %0d after its frame, below minus one maximum frame", r, q, d));
+    if (drr_pair[r] && q != p && spent - length < DEFICIT_FLOOR) begin
+      fail(cycle, $sformatf("ringlet %0d queue %0d deficit %0d after its frame, below minus one maximum frame", r, q, spent - length));
     end
-    drr_bytes[r][q] += length;
-    drr_total[r][q] += length;
-    drr_deficit[r][q] = d < DEFICIT_FLOOR ? DEFICIT_FLOOR : d;
-    drr_tag[r][q] = drr_round[r];
-    drr_served[r][q]++;
     drr_prev[r] = q;
-    drr_prev_before[r] = effective;
+    drr_prev_before[r] = spent;
     drr_prev_blocks[r] = blocks;
+    drr_emptied[r] = model.backlog(r, q) > 0 && model.fifo[r][q].item[model.backlog(r, q) - 1].blocks[0] == block;
   endfunction
 
   // With every queue credited and backlogged, takes visit the groups of 16
@@ -1301,13 +1387,19 @@ module voq_tb;
     int count;
     hop = data[17:10];
     length = data[31:18];
+    model.pick(r, hop);
+
+    // with egress ready high a command shows at the edge that registers it
+    if (cycle - ready_low_last[r] > 8) begin
+      model.check_parity[r] = int'(cycle % 2);
+    end
     note_pair(data[9:0], pick_time, first_accept_time, cycle);
     if (rr_on[r] && data[32] && hop != rr_queue[r]) begin
       rr_start(r, hop);
     end
     if (drr_on[r]) begin
       if (data[32]) begin
-        drr_start(r, hop, length, (length + BLOCK_BYTES - 1) / BLOCK_BYTES);
+        drr_start(r, hop, length, (length + BLOCK_BYTES - 1) / BLOCK_BYTES, data[9:0]);
       end
       drr_seen[r][hop] = cycle;
     end
@@ -1543,6 +1635,10 @@ module voq_tb;
     alloc_response_step();
     egress_step(0);
     egress_step(1);
+    if (model.waiting.size() > 0) begin
+      reach_bounds(model.waiting[0].ring, model.reach_low[model.waiting[0].ring], model.reach_high[model.waiting[0].ring]);
+      model.take_checks(cycle);
+    end
     free_step();
     generate_step();
     desc_step();
@@ -1729,7 +1825,18 @@ module voq_tb;
       if (kind != CSR_RAW && write && address == 12'h001) begin
         model.control = model.control | data[1:0];
       end
+
+      // A limit check takes BLOCK_LIMIT as it stands in its own cycle, some
+      // cycles after the descriptor's transfer.
+      if (kind != CSR_RAW && write && (address == 12'h006 || address == 12'h007)) begin
+        if (cycle - model.last_check[address - 12'h006] < LIMIT_SETTLE) begin
+          fail(cycle, $sformatf("bench wrote BLOCK_LIMIT%0d %0d cycles after a descriptor of that ringlet", address - 12'h006, cycle - model.last_check[address - 12'h006]));
+        end
+        model.limit_writing[address - 12'h006] = 1;
+        model.limit_next[address - 12'h006] = data[10:0];
+      end
       csr_access(write, address, data, value, ok);
+      model.limit_writing = '{0, 0};
       csr_value = value;
       csr_ok = ok;
       csr_acked = $realtime;
@@ -1913,6 +2020,15 @@ module voq_tb;
         gen_stations0.push_back(1 + i);
         gen_stations1.push_back(17 + i);
       end
+    endtask
+
+    // hold the next descriptor one cycle longer than the stream's gap
+    task shift_stream();
+      while (plan.size() == 0) begin
+        @(posedge clk);
+      end
+      plan[0].spacing = (desc_gap > 1 ? desc_gap : 1) + 1;
+      wait_cycles(40);
     endtask
 
     task open_window();
@@ -2229,14 +2345,19 @@ module voq_tb;
       end
       check(filled, $sformatf("ringlet %0d queues not filled for the exact rounds", r));
 
+      // the second half runs with egress ready low at random
       csr_write(12'h001, 32'h3);
       fairness_begin(r, fair);
-      keep_backlogged(r, queues, cycles);
+      keep_backlogged(r, queues, cycles / 2);
+      ready_mode[r] = READY_RANDOM;
+      ready_percent[r] = 60;
+      keep_backlogged(r, queues, cycles / 2);
+      ready_mode[r] = READY_ON;
       fairness_end(r);
       drr_on[r] = 0;
-      note($sformatf("ringlet %0d: %0d rounds, %0d takes, %0d continued frames, %0d takes in round-robin order",
-          r, drr_rounds[r], drr_takes[r], drr_continues[r], drr_orders[r]));
-      check(drr_rounds[r] >= 6, $sformatf("ringlet %0d went through only %0d rounds", r, drr_rounds[r]));
+      note($sformatf("ringlet %0d: %0d rounds, %0d with every queue checked, %0d takes, %0d continued frames, %0d run ends checked, %0d takes in round-robin order",
+          r, drr_rounds[r], drr_exact_rounds[r], drr_takes[r], drr_continues[r], drr_run_checks[r], drr_orders[r]));
+      check(drr_exact_rounds[r] >= 6, $sformatf("ringlet %0d went through only %0d rounds with every queue checked", r, drr_exact_rounds[r]));
 
       gen_on = 0;
       foreach (stations[i]) begin
@@ -2252,11 +2373,11 @@ module voq_tb;
 
     // Queue A of 64-byte frames and queue B of 9,216-byte frames stay
     // backlogged on ringlet r with the quantum at 9,216, from the state after
-    // a core reset. In every round the two must send within one quantum and
-    // one maximum frame of each other, and no take may leave a deficit below
-    // minus one maximum frame. The rounds run with egress ready high, then
-    // with ready low at random, then with a choke point closing and opening
-    // in front of A, which ends A's runs with credit left.
+    // a core reset. Every round must hold 144 frames of A and one of B, and
+    // no take may leave a deficit below minus one maximum frame. The rounds
+    // run with egress ready high, then with ready low at random, then with a
+    // choke point closing and opening in front of A, which ends A's runs with
+    // credit left.
     task pair_rounds(int r, int hop_a, int hop_b);
       int stations[2] = '{210, 211};
       int targets[2] = '{160, 4};
@@ -2302,8 +2423,9 @@ module voq_tb;
 
       csr_write(12'h001, 32'h3);
       pair_window(r, queues, 2500, 100, 0);
-      pair_window(r, queues, 1500, 60, 0);
+      pair_window(r, queues, 2000, 60, 0);
       pair_window(r, queues, 4500, 100, 1);
+      pair_window(r, queues, 3000, 60, 1);
       drr_on[r] = 0;
       drr_pair[r] = 0;
 
@@ -2315,6 +2437,51 @@ module voq_tb;
       wait_idle(20000);
     endtask
 
+    // After a core reset queue C (hop 51) of ringlet r runs alone with 37
+    // frames of 256 bytes. It spends its quantum on 36 of them and goes on
+    // with the last, since no candidate waits, so it empties its queue at
+    // -256, which the clear drops. With picks stopped, queue D (hop 50) then
+    // gets two 9,216-byte frames and C 37 frames again. D has credit and is
+    // taken first, and in the new round that C's take starts it must be
+    // refreshed to the whole quantum and send 36 frames before it yields to
+    // D, where a kept debt would end its run a frame early.
+    task debt_rounds(int r);
+      voq_frame last;
+
+      wait_idle(20000);
+      note($sformatf("core reset before the rounds of an emptied queue on ringlet %0d", r));
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_ready(2000);
+      map_station(214, r, 50);
+      map_station(215, r, 51);
+      gen_pattern = PAT_ALTERNATE;
+      client_cap = 200;
+      drr_begin(r, '{50, 51});
+      for (int round = 0; round < 2; round++) begin
+        csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+        for (int i = 0; i < 2 * round; i++) begin
+          send_frame(214, MAX_LENGTH);
+        end
+        for (int i = 0; i < 37; i++) begin
+          last = frame(215, BLOCK_BYTES);
+          plan.push_back(last);
+        end
+        wait_plan(4000);
+        wait_cycles(DRR_SETTLE);
+        csr_write(12'h001, 32'h3);
+        while (last.sent < 0) begin
+          @(posedge clk);
+        end
+      end
+      wait_idle(4000);
+      drr_on[r] = 0;
+      note($sformatf("ringlet %0d: %0d rounds, %0d takes, %0d continued frames", r, drr_rounds[r], drr_takes[r], drr_continues[r]));
+      check(drr_rounds[r] >= 3 && drr_continues[r] >= 70, $sformatf("ringlet %0d: %0d rounds and %0d continued frames, the emptied queue was not followed", r, drr_rounds[r], drr_continues[r]));
+      client_cap = 96;
+    endtask
+
     task pair_window(int r, int queues[$], int cycles, int percent, bit toggle);
       longint bytes[2];
       int rounds;
@@ -2323,11 +2490,10 @@ module voq_tb;
       longint window_end;
       string how;
 
-      bytes = '{drr_total[r][queues[0]], drr_total[r][queues[1]]};
+      bytes = '{drr[r].total[queues[0]], drr[r].total[queues[1]]};
       rounds = drr_pair_rounds[r];
       takes = drr_takes[r];
       checks = drr_run_checks[r];
-      drr_pair_worst[r] = 0;
       drr_lowest[r] = 0;
       window_end = cycle + cycles - 300;
       ready_mode[r] = percent < 100 ? READY_RANDOM : READY_ON;
@@ -2348,14 +2514,13 @@ module voq_tb;
       checks = drr_run_checks[r] - checks;
       how = toggle ? "choke point toggled" : $sformatf("egress ready %0d%%", percent);
       note($sformatf("ringlet %0d, %s: queue %0d %0d bytes, queue %0d %0d bytes, %0d takes, %0d run ends checked",
-          r, how, queues[0], drr_total[r][queues[0]] - bytes[0],
-          queues[1], drr_total[r][queues[1]] - bytes[1], takes, checks));
-      note($sformatf("ringlet %0d: %0d rounds compared, bytes per round at most %0d apart, lowest deficit %0d after a take",
-          r, rounds, drr_pair_worst[r], drr_lowest[r]));
+          r, how, queues[0], drr[r].total[queues[0]] - bytes[0],
+          queues[1], drr[r].total[queues[1]] - bytes[1], takes, checks));
+      note($sformatf("ringlet %0d: %0d rounds of 144 and 1 frames, lowest deficit %0d after a take", r, rounds, drr_lowest[r]));
       if (toggle) begin
         check(checks >= 10, $sformatf("ringlet %0d checked only %0d run ends", r, checks));
       end else begin
-        check(rounds >= 5, $sformatf("ringlet %0d went through only %0d rounds", r, rounds));
+        check(rounds >= 4, $sformatf("ringlet %0d went through only %0d rounds of both queues", r, rounds));
       end
     endtask
 
@@ -2387,6 +2552,26 @@ module voq_tb;
       end
       $display("FIGURE op_interval_x100 %0d", worst);
       wait_idle(5000);
+
+      phase("ringlet 0 alone at one descriptor every second cycle, at both phases");
+      gen_stations1 = gen_stations0;
+      desc_gap = 2;
+      gen_on = 1;
+      wait_cycles(300);
+      for (int shift = 0; shift < 2; shift++) begin
+        open_window();
+        wait_cycles(1500);
+        close_window(desc_interval, pick_interval);
+        check(desc_interval[0] <= 205 && pick_interval[0] <= 205 && win_desc_held == 0,
+            $sformatf("ringlet 0 alone: enqueue interval %0d/100 and pick interval %0d/100 cycles, desc_ready low for %0d cycles", desc_interval[0], pick_interval[0], win_desc_held));
+        shift_stream();
+      end
+      wait_idle(5000);
+      desc_gap = 0;
+      gen_stations1.delete();
+      for (int i = 0; i < 16; i++) begin
+        gen_stations1.push_back(17 + i);
+      end
 
       phase("mixed frame sizes, deficit round robin on ringlet 0");
       map_station(40, 0, 6);
@@ -2437,6 +2622,9 @@ module voq_tb;
 
       phase("64-byte and 9,216-byte frames on ringlet 0, bytes per round");
       pair_rounds(0, 140, 37);
+
+      phase("a queue that empties in debt and its next round on ringlet 0");
+      debt_rounds(0);
 
       final_checks();
     endtask
@@ -2625,17 +2813,23 @@ module voq_tb;
       credit_turns(1, 42, 43, 2);
       client_cap = 96;
 
+      // The stream moves by one cycle between the windows, so that the
+      // pairs of each ringlet meet both of its phases.
       phase("descriptors paired R0, R0, R1, R1 at one a cycle");
       client_cap = 64;
       gen_pattern = PAT_PAIRED;
       gen_on = 1;
       wait_cycles(500);
-      open_window();
-      wait_cycles(2500);
-      close_window(desc_interval, pick_interval);
-      for (int r = 0; r < 2; r++) begin
-        check(desc_interval[r] <= 205, $sformatf("paired pattern: ringlet %0d enqueue interval %0d/100 cycles", r, desc_interval[r]));
-        check(pick_interval[r] <= 205, $sformatf("paired pattern: ringlet %0d pick interval %0d/100 cycles", r, pick_interval[r]));
+      for (int shift = 0; shift < 2; shift++) begin
+        open_window();
+        wait_cycles(2500);
+        close_window(desc_interval, pick_interval);
+        for (int r = 0; r < 2; r++) begin
+          check(desc_interval[r] <= 205, $sformatf("paired pattern: ringlet %0d enqueue interval %0d/100 cycles", r, desc_interval[r]));
+          check(pick_interval[r] <= 205, $sformatf("paired pattern: ringlet %0d pick interval %0d/100 cycles", r, pick_interval[r]));
+        end
+        check(win_desc_held == 0, $sformatf("paired pattern: desc_ready low for %0d cycles with a descriptor waiting", win_desc_held));
+        shift_stream();
       end
       wait_idle(5000);
 
@@ -2816,6 +3010,9 @@ module voq_tb;
 
       phase("exact deficit round robin on ringlet 1, two queues in group 14");
       exact_rounds(1, '{226, 233, 100, 12, 180}, 5000);
+
+      phase("64-byte and 9,216-byte frames on ringlet 1, bytes per round");
+      pair_rounds(1, 180, 60);
 
       final_checks();
     endtask
@@ -3697,10 +3894,13 @@ module voq_tb;
       phase("map stations");
       map_default();
 
+      // The stall fills queue 1 alone, so the commands hidden in the egress
+      // FIFO are all of that queue.
       phase("ringlet 1 egress stalled with 40 frames");
       ready_mode[1] = READY_OFF;
       gen_pattern = PAT_RANDOM;
       gen_stations0.delete();
+      gen_stations1 = '{17};
       gen_left = 40;
       gen_on = 1;
       wait_plan(4000);
@@ -3711,6 +3911,8 @@ module voq_tb;
       csr_read(12'h009, second);
       check(first === second, "HELD1 still moving with ringlet 1 stalled");
       model.held_offset[1] = model.held[1] - int'(second);
+      model.queue_offset[1][1] = model.held_offset[1];
+      stall_counted[1] = 1;
       note($sformatf("ringlet 1 holds %0d blocks, %0d more are picked and wait at the egress", second, model.held_offset[1]));
       check(model.held_offset[1] >= 1, "no command waits at the stalled egress");
       csr_write(12'h007, second + 40);
@@ -3718,6 +3920,9 @@ module voq_tb;
       phase("ringlet 0 at full rate while ringlet 1 sits at its block limit");
       for (int i = 0; i < 16; i++) begin
         gen_stations0.push_back(1 + i);
+        if (i > 0) begin
+          gen_stations1.push_back(17 + i);
+        end
       end
       gen_pattern = PAT_ALTERNATE;
       gen_left = -1;
@@ -3729,7 +3934,7 @@ module voq_tb;
       close_window(desc_interval, pick_interval);
       check(desc_interval[0] <= 205, $sformatf("block limit: ringlet 0 enqueue interval %0d/100 cycles", desc_interval[0]));
       check(pick_interval[0] <= 205, $sformatf("block limit: ringlet 0 pick interval %0d/100 cycles", pick_interval[0]));
-      check(model.counter[CNT_DROP_LIMIT1] > 0, "no descriptor reached the block limit");
+      check(model.counter[CNT_DROP_LIMIT1] + model.counter[CNT_DROP_SHARE1] > 0, "no descriptor of ringlet 1 was dropped at its limit or a share");
 
       phase("frames of 1 to 8 blocks against the limit");
       gen_pattern = PAT_RANDOM;
@@ -3750,11 +3955,14 @@ module voq_tb;
       wait_plan(1000);
       wait_cycles(50);
       csr_expect(12'h014);
+      csr_expect(12'h01E);
 
       phase("ringlet 1 released");
+      stall_counted[1] = 0;
       ready_mode[1] = READY_ON;
       wait_idle(8000);
       model.held_offset[1] = 0;
+      model.queue_offset[1][1] = 0;
       csr_write(12'h007, 1024);
       csr_expect(12'h007);
       final_checks();
@@ -3892,7 +4100,7 @@ module voq_tb;
       logic [31:0] value;
       voq_frame f;
       int saturating[$] = '{12'h010, 12'h015};
-      int unused[$] = '{12'h00C, 12'h00F, 12'h01D, 12'h020, 12'h0FF, 12'h20F, 12'h21F, 12'h22C, 12'h23F, 12'h240, 12'h300, 12'h7FF, 12'hFFF};
+      int unused[$] = '{12'h00C, 12'h00F, 12'h01F, 12'h020, 12'h0FF, 12'h20F, 12'h21F, 12'h22C, 12'h23F, 12'h240, 12'h300, 12'h7FF, 12'hFFF};
 
       phase("reset values");
       check_registers();
@@ -3982,8 +4190,22 @@ module voq_tb;
       send_frame(20, 600);
       wait_plan(3000);
       wait_cycles(20);
+
+      // With picks stopped and limits of 10, a 5-block frame fills its
+      // queue's share and the next frame of that queue is dropped there.
+      csr_write(12'h001, 32'h0);
+      csr_write(12'h006, 10);
+      csr_write(12'h007, 10);
+      wait_cycles(ENABLE_MARGIN + 8);
+      send_frame(5, 5 * BLOCK_BYTES);
+      send_frame(5, MIN_LENGTH);
+      send_frame(21, 5 * BLOCK_BYTES);
+      send_frame(21, MIN_LENGTH);
+      wait_plan(3000);
+      settle_checks();
       csr_write(12'h006, 1024);
       csr_write(12'h007, 1024);
+      csr_write(12'h001, 32'h3);
       wait_idle(3000);
       for (int c = 0; c < COUNTERS; c++) begin
         check(model.counter[c] > 0, $sformatf("counter %h never counted", 12'h010 + c));
@@ -4343,56 +4565,405 @@ module voq_tb;
     endtask
 
     // Ringlet 0 has a block limit of 512 and a choke point closed at
-    // position 5. One-block frames alternate between hop 2, which stays
-    // reachable, and hop 10, which does not. The descriptors are spaced so
-    // that each hop-2 frame has left before the next limit check. Hop 10
-    // grows to the limit, and the hop-2 descriptors dropped from then on
-    // are counted.
-    task test_limit_share();
-      voq_frame frames[$];
-      int offered;
-      int dropped;
-      int served;
+    // position 5. One-block frames alternate between hop 10, which the
+    // choke point holds, and hop 2, which stays reachable. Each hop-2 frame
+    // must leave before the next pair, and hop 10 stops at 128 blocks, where
+    // H + q + 1 passes half the limit. Hops 11, 12 and 13 then fill in turn
+    // to 64, 32 and 16 blocks, and 9,216-byte frames for hop 2 still pass.
+    task closed_queue_share();
+      voq_frame waiting;
+      voq_frame passing;
+      int passed;
 
-      phase("map stations");
       map_station(1, 0, 2);
       map_station(2, 0, 10);
+      map_station(3, 0, 11);
+      map_station(4, 0, 12);
+      map_station(5, 0, 13);
       csr_write(12'h006, 512);
       send_choke(0, 1, 0, 5, 0);
       wait_choke_sent();
-
-      phase("one-block frames alternating between hop 2 and hop 10");
-      desc_gap = 24;
-      client_cap = 32;
-      for (int i = 0; i < 1300; i++) begin
-        frames.push_back(frame(1 + i % 2, rng.range(MIN_LENGTH, BLOCK_BYTES)));
-        plan.push_back(frames[i]);
-        if (plan.size() >= 8) begin
-          wait_plan(1000);
+      client_cap = 8;
+      passed = 0;
+      for (int i = 0; i < 650; i++) begin
+        waiting = frame(2, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        passing = frame(1, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        plan.push_back(waiting);
+        plan.push_back(passing);
+        wait_plan(1000);
+        for (int c = 0; c < 60 && passing.sent < 0; c++) begin
+          @(posedge clk);
         end
-      end
-      wait_plan(1000);
-      wait_cycles(100);
-
-      offered = 0;
-      dropped = 0;
-      served = 0;
-      foreach (frames[i]) begin
-        if (frames[i].station == 1) begin
-          offered++;
-          dropped += frames[i].fate == FATE_DROP_LIMIT;
-          served += frames[i].sent >= 0;
+        if (passing.sent < 0) begin
+          fail(cycle, $sformatf("hop-2 frame %0d of 650 not sent, dropped while hop 10 waits behind a closed choke point", i + 1));
+          break;
         end
+        passed++;
       end
-      csr_expect(12'h008);
-      csr_expect(12'h013);
-      note($sformatf("hop 2: %0d descriptors, %0d sent, %0d dropped at the block limit, and hop 10 holds %0d frames", offered, served, dropped, model.backlog(0, 10)));
-      check(dropped == 0, $sformatf("ringlet 0 dropped %0d of %0d hop-2 descriptors at its block limit while hop 10 waited behind a closed choke point", dropped, offered));
+      wait_cycles(40);
+      note($sformatf("hop 2: %0d of 650 frames sent, hop 10 holds %0d frames, %0d dropped at its share", passed, model.backlog(0, 10), model.counter[CNT_DROP_SHARE0]));
+      check(model.backlog(0, 10) == 128, $sformatf("hop 10 holds %0d blocks, its share stops it at 128", model.backlog(0, 10)));
+      expect_counts(0);
 
-      phase("choke point cleared, hop 10 drains");
+      burst(3, 70, 64);
+      burst(4, 40, 32);
+      burst(5, 20, 16);
+      expect_counts(0);
+      long_frames(1);
+      expect_counts(0);
+
       send_choke(0, 0, 0, 0, 0);
       wait_idle(8000);
       csr_write(12'h006, 1024);
+      client_cap = 96;
+    endtask
+
+    // eight 9,216-byte frames for station 1, each of which must leave
+    task long_frames(int station);
+      voq_frame frames[$];
+      for (int i = 0; i < 8; i++) begin
+        frames.push_back(frame(station, MAX_LENGTH));
+        plan.push_back(frames[i]);
+      end
+      wait_plan(4000);
+      for (int c = 0; c < 1000 && frames[7].sent < 0; c++) begin
+        @(posedge clk);
+      end
+      wait_cycles(80);
+      foreach (frames[i]) begin
+        check(frames[i].sent >= 0, $sformatf("9,216-byte frame %0d of 8 for station %0d not sent", i + 1, station));
+      end
+    endtask
+
+    // Hops 6 to 19 of ringlet 0 fill together behind the closed choke point
+    // at a limit of 512. They stop at 17 blocks each and one at 18, because
+    // together they never take H past half the limit.
+    task closed_group_share();
+      int held;
+      int most;
+      int least;
+
+      for (int h = 6; h <= 19; h++) begin
+        map_station(54 + h, 0, h);
+      end
+      csr_write(12'h006, 512);
+      send_choke(0, 1, 0, 5, 0);
+      wait_choke_sent();
+      for (int k = 0; k < 20; k++) begin
+        for (int h = 6; h <= 19; h++) begin
+          send_frame(54 + h, rng.range(MIN_LENGTH, BLOCK_BYTES));
+        end
+        wait_plan(2000);
+      end
+      held = 0;
+      most = 0;
+      least = QUEUES;
+      for (int h = 6; h <= 19; h++) begin
+        held += model.backlog(0, h);
+        most = model.backlog(0, h) > most ? model.backlog(0, h) : most;
+        least = model.backlog(0, h) < least ? model.backlog(0, h) : least;
+      end
+      note($sformatf("hops 6 to 19 hold %0d blocks, %0d to %0d each", held, least, most));
+      check(held == 239 && least == 17 && most == 18, $sformatf("hops 6 to 19 hold %0d blocks, %0d to %0d each, where 239 as 17 each and one 18 are expected", held, least, most));
+      expect_counts(0);
+      long_frames(1);
+      expect_counts(0);
+
+      send_choke(0, 0, 0, 0, 0);
+      wait_idle(8000);
+      csr_write(12'h006, 1024);
+    endtask
+
+    // Frames of 36 blocks at a limit of 512 meet the share bound exactly. A
+    // queue of a stopped ringlet at 238 blocks takes one (238 + 238 + 36 is
+    // the limit) and ends at 274. Hop 10 behind the closed choke point takes
+    // one at 110 blocks (110 + 110 + 36 is half the limit) and drops one at
+    // 111.
+    task share_bound_frames();
+      voq_frame last;
+
+      map_station(2, 0, 10);
+      map_station(13, 0, 3);
+      csr_write(12'h006, 512);
+      csr_write(12'h001, 32'h2);
+      wait_cycles(ENABLE_MARGIN + 8);
+      client_cap = 200;
+      burst(13, 238, 238);
+      last = frame(13, MAX_LENGTH);
+      plan.push_back(last);
+      wait_plan(2000);
+      check(last.fate == FATE_ENQUEUE && model.queue_held[0][3] == 274, "36-block frame for a queue at 238 blocks: model outcome not as planned");
+      expect_counts(0);
+      settle_checks();
+      csr_write(12'h001, 32'h3);
+      wait_idle(8000);
+
+      for (int held = 110; held <= 111; held++) begin
+        send_choke(0, 1, 0, 5, 0);
+        wait_choke_sent();
+        burst(2, held, held);
+        last = frame(2, MAX_LENGTH);
+        plan.push_back(last);
+        wait_plan(2000);
+        check(last.fate == (held == 110 ? FATE_ENQUEUE : FATE_DROP_SHARE), $sformatf("36-block frame for hop 10 at %0d blocks: model outcome not as planned", held));
+        expect_counts(0);
+        send_choke(0, 0, 0, 0, 0);
+        wait_idle(8000);
+      end
+      settle_checks();
+      csr_write(12'h006, 1024);
+      client_cap = 96;
+    endtask
+
+    // one-block frames to one station at full rate
+    task burst(int station, int count, int expected);
+      voq_frame frames[$];
+      int accepted;
+      for (int i = 0; i < count; i++) begin
+        frames.push_back(frame(station, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        plan.push_back(frames[i]);
+      end
+      wait_plan(4000);
+      accepted = 0;
+      foreach (frames[i]) begin
+        accepted += frames[i].fate == FATE_ENQUEUE;
+      end
+      check(accepted == expected, $sformatf("%0d of %0d frames to station %0d accepted, %0d expected", accepted, count, station, expected));
+    endtask
+
+    // wait until no descriptor is on its way to a limit check
+    task settle_checks();
+      while (cycle - model.last_check[0] < LIMIT_SETTLE || cycle - model.last_check[1] < LIMIT_SETTLE) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // compare the held count and the limit counters of ringlet r
+    task expect_counts(int r);
+      wait_cycles(20);
+      csr_expect(12'h008 + r);
+      csr_expect(12'h013 + r);
+      csr_expect(12'h019 + r);
+      csr_expect(12'h01D + r);
+    endtask
+
+    // Ringlet r has its picks stopped and a limit of 100, so every count at
+    // a check is exact. Queue 3 fills to its share of 50 blocks and queue 4
+    // to 25. Frames of 3 and 22 blocks then bring the ringlet to its limit
+    // exactly, and the limit drops the next frame before the share does.
+    // With the limit at 1,024 the share is off while the counts run on, and
+    // a lower limit acts on them at once.
+    task share_steps(int r);
+      int station;
+      voq_frame exact;
+      voq_frame over;
+      voq_frame freed;
+      voq_frame capped;
+
+      station = 13 + 10 * r;
+      for (int h = 3; h <= 8; h++) begin
+        map_station(station + h - 3, r, h);
+      end
+      csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+      csr_write(12'h006 + r, 100);
+      wait_cycles(ENABLE_MARGIN + 8);
+
+      burst(station, 60, 50);
+      burst(station + 1, 30, 25);
+      expect_counts(r);
+
+      send_frame(station + 2, 3 * BLOCK_BYTES);
+      exact = frame(station + 3, 22 * BLOCK_BYTES);
+      over = frame(station + 4, MIN_LENGTH);
+      plan.push_back(exact);
+      plan.push_back(over);
+      wait_plan(2000);
+      check(exact.fate == FATE_ENQUEUE && over.fate == FATE_DROP_LIMIT, "ringlet limit met exactly: model outcomes not as planned");
+      expect_counts(r);
+
+      csr_write(12'h006 + r, 1024);
+      freed = frame(station, MIN_LENGTH);
+      plan.push_back(freed);
+      wait_plan(2000);
+      settle_checks();
+      csr_write(12'h006 + r, 150);
+      capped = frame(station, MIN_LENGTH);
+      plan.push_back(capped);
+      wait_plan(2000);
+      settle_checks();
+      check(freed.fate == FATE_ENQUEUE && capped.fate == FATE_DROP_SHARE, "share switched off and on: model outcomes not as planned");
+      csr_write(12'h006 + r, 60);
+      send_frame(station + 5, MIN_LENGTH);
+      send_frame(station, MIN_LENGTH);
+      wait_plan(2000);
+      expect_counts(r);
+
+      csr_write(12'h006 + r, 1024);
+      csr_write(12'h001, 32'h3);
+      wait_idle(8000);
+      expect_counts(r);
+    endtask
+
+    // Frames of one to four blocks alternate between four queues of each
+    // ringlet at full rate, with egress ready low at random, so that accepts
+    // meet runs of their own queue in flight. Afterwards each queue, with
+    // its ringlet's picks stopped and a limit of 16, must take exactly 8
+    // one-block frames, which a count left over from the traffic would
+    // change.
+    task counts_after_traffic();
+      int hops[4] = '{7, 8, 23, 120};
+
+      gen_stations0.delete();
+      gen_stations1.delete();
+      for (int k = 0; k < 4; k++) begin
+        map_station(90 + k, 0, hops[k]);
+        map_station(94 + k, 1, hops[k]);
+        gen_stations0.push_back(90 + k);
+        gen_stations1.push_back(94 + k);
+      end
+      csr_write(12'h006, 1000);
+      csr_write(12'h007, 1000);
+      gen_pattern = PAT_ALTERNATE;
+      gen_length_max[0] = 4 * BLOCK_BYTES;
+      gen_length_max[1] = 4 * BLOCK_BYTES;
+      client_cap = 64;
+      for (int r = 0; r < 2; r++) begin
+        ready_mode[r] = READY_RANDOM;
+        ready_percent[r] = 70;
+      end
+      gen_on = 1;
+      wait_cycles(3000);
+      gen_on = 0;
+      ready_mode = '{READY_ON, READY_ON};
+      wait_idle(8000);
+
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          csr_write(12'h001, r == 0 ? 32'h2 : 32'h1);
+          csr_write(12'h006 + r, 16);
+          wait_cycles(ENABLE_MARGIN + 8);
+          burst(90 + 4 * r + k, 10, 8);
+          expect_counts(r);
+          csr_write(12'h006 + r, 1000);
+          csr_write(12'h001, 32'h3);
+          wait_idle(2000);
+        end
+      end
+      csr_write(12'h006, 1024);
+      csr_write(12'h007, 1024);
+      gen_length_max = '{BLOCK_BYTES, BLOCK_BYTES};
+    endtask
+
+    // Checks of one descriptor that meet the first picks of a run. Ringlet
+    // 0's picks are stopped while queue 3 takes a frame of 6 blocks, so H
+    // and q are 6. A 5-block descriptor for queue 3 at a limit of 16 passes
+    // the share, and one for queue 4 at a limit of 10 passes the limit, only
+    // when a pick of queue 3 counts at the check. Picks are enabled and the
+    // descriptor is sent some cycles later, in steps of one cycle across the
+    // first picks, and the model decides each check in its own cycle from
+    // the commands registered by then. A take in the cycle before the check
+    // counts in neither count.
+    task exact_counts();
+      voq_frame probe;
+      int accepted[2];
+      int dropped[2];
+
+      map_station(13, 0, 3);
+      map_station(14, 0, 4);
+      client_cap = 96;
+      for (int kind = 0; kind < 2; kind++) begin
+        accepted[kind] = 0;
+        dropped[kind] = 0;
+        for (int delay = -4; delay < 10; delay++) begin
+          csr_write(12'h001, 32'h2);
+          csr_write(12'h006, kind == 0 ? 16 : 10);
+          wait_cycles(ENABLE_MARGIN + 8);
+          send_frame(13, 6 * BLOCK_BYTES);
+          wait_plan(1000);
+          settle_checks();
+          probe = frame(kind == 0 ? 13 : 14, 5 * BLOCK_BYTES);
+          plan.push_back(probe);
+          build_plan();
+          model.exact_checks = 1;
+          fork
+            begin
+              wait_cycles(delay < 0 ? -delay : 0);
+              csr_write(12'h001, 32'h3);
+            end
+            begin
+              wait_cycles(delay > 0 ? delay : 0);
+              desc_hold = 0;
+            end
+          join
+          wait_plan(1000);
+          wait_cycles(12);
+          model.exact_checks = 0;
+          accepted[kind] += probe.fate == FATE_ENQUEUE;
+          dropped[kind] += probe.fate == (kind == 0 ? FATE_DROP_SHARE : FATE_DROP_LIMIT);
+          wait_idle(2000);
+          expect_counts(0);
+        end
+        note($sformatf("%s checks across the first picks: %0d accepted, %0d dropped", kind == 0 ? "share" : "limit", accepted[kind], dropped[kind]));
+        check(accepted[kind] > 0 && dropped[kind] > 0 && accepted[kind] + dropped[kind] == 14,
+            $sformatf("%s checks across the first picks: %0d accepted and %0d dropped of 14", kind == 0 ? "share" : "limit", accepted[kind], dropped[kind]));
+      end
+      settle_checks();
+      csr_write(12'h006, 1024);
+    endtask
+
+    // Queue 3 of ringlet 0 holds 30 blocks at a core reset. Afterwards it
+    // must take its whole share of 50 again, which a stale count of 30
+    // would cut to 35.
+    task share_after_reset();
+      map_station(13, 0, 3);
+      csr_write(12'h001, 32'h2);
+      csr_write(12'h006, 100);
+      wait_cycles(ENABLE_MARGIN + 8);
+      burst(13, 30, 30);
+      expect_counts(0);
+      rst_n = 1'b0;
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_ready(2000);
+
+      map_station(13, 0, 3);
+      csr_write(12'h001, 32'h2);
+      csr_write(12'h006, 100);
+      wait_cycles(ENABLE_MARGIN + 8);
+      burst(13, 60, 50);
+      expect_counts(0);
+      csr_write(12'h006, 1024);
+      csr_write(12'h001, 32'h3);
+      wait_idle(8000);
+    endtask
+
+    task test_limit_share();
+      phase("map stations");
+      map_default();
+
+      phase("hop 2 reachable and hop 10 behind a closed choke point, limit 512");
+      closed_queue_share();
+
+      phase("hops 6 to 19 filling together behind the closed choke point");
+      closed_group_share();
+
+      phase("36-block frames at the share bound");
+      share_bound_frames();
+
+      phase("shares of a stopped ringlet 0");
+      share_steps(0);
+
+      phase("shares of a stopped ringlet 1");
+      share_steps(1);
+
+      phase("checks of one descriptor across the first picks of its queue");
+      exact_counts();
+
+      phase("held counts of the queues after traffic");
+      counts_after_traffic();
+
+      phase("held counts of the queues after a core reset");
+      share_after_reset();
       final_checks();
     endtask
 
@@ -4453,10 +5024,103 @@ module voq_tb;
         end
         check(presented[0] + presented[1] > earlier, "traffic stopped during the register reset");
       end
-
       gen_on = 0;
+
+      phase("first request after a register reset");
+      first_request(0, 4, 0);
+      first_request(2, 4, 0);
+      first_request(3, 4, 0);
+      first_request(4, 5, 0);
+      first_request(5, 5, 0);
+      first_request(5, 6, 0);
+      first_request(0, 3, 1);
+      first_request(3, 3, 1);
       final_checks();
     endtask
+
+    // Register-clock edges are counted from edge 1, the first that samples
+    // reg_rst_n high. The port takes its first request at edge 5, with the
+    // pins as they stand there, or one edge after the request is first
+    // sampled high when that is later. Here the request is first high at
+    // edge raise (0 for high during the reset), and the pins show a write
+    // of QUANTUM0 up to edge swap and a write of QUANTUM1 after it. A pulse
+    // drops the request after edge swap instead, which before edge 4 must
+    // leave no access at all. The pins change while the request is up only
+    // to show the edge that freezes them.
+    task first_request(int raise, int swap, bit pulse);
+      logic [31:0] value[2];
+      logic [31:0] kept[2];
+      logic [31:0] seen;
+      int take;
+      int written;
+      bit acked;
+      bit done;
+
+      wait (csr_completed == csr_issued && csr_phase == 0 && csr_ack === 1'b0);
+      kept = '{model.quantum[0], model.quantum[1]};
+      value[0] = rng.range(MAX_LENGTH + 1, 65535);
+      value[1] = rng.range(MAX_LENGTH + 1, 65535);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      if (raise == 0) begin
+        drive_request(12'h004, value[0]);
+      end
+      repeat (rng.range(2, 4)) @(negedge reg_clk);
+      #(rng.range(1, 8));
+      reg_rst_n = 1'b1;
+
+      // pins set at the falling edge after edge k are sampled at edge k + 1
+      acked = 0;
+      done = 0;
+      for (int k = 1; k <= 40 && !done; k++) begin
+        @(negedge reg_clk);
+        if (k + 1 == raise) begin
+          drive_request(12'h004, value[0]);
+        end
+        if (k == swap && pulse) begin
+          csr_req = 1'b0;
+          csr_phase = 0;
+        end else if (k == swap) begin
+          csr_addr = 12'h005;
+          csr_wdata = value[1];
+        end
+        if (csr_phase == 1 && csr_ack === 1'b1) begin
+          acked = 1;
+          csr_req = 1'b0;
+          csr_phase = 2;
+        end else if (csr_phase == 2 && csr_ack === 1'b0) begin
+          done = 1;
+        end
+      end
+      csr_phase = 0;
+
+      take = raise + 1 > 5 ? raise + 1 : 5;
+      written = take <= swap ? 0 : 1;
+      if (pulse) begin
+        check(!acked, $sformatf("request high at register-clock edges %0d to %0d after the reset was acknowledged", raise > 0 ? raise : 1, swap));
+      end else begin
+        check(acked && done, $sformatf("request first high at register-clock edge %0d after the reset was not served", raise));
+        model.quantum[written] = value[written];
+      end
+      for (int r = 0; r < 2; r++) begin
+        csr_read(12'h004 + r, seen);
+        if (!pulse && r == written) begin
+          check(seen === value[r], $sformatf("QUANTUM%0d reads %0d, the request first high at edge %0d is taken at edge %0d with %0d", r, seen, raise, take, value[r]));
+        end else begin
+          check(seen === kept[r], $sformatf("QUANTUM%0d reads %0d, %0d expected: the request first high at edge %0d %s", r, seen, kept[r], raise,
+              pulse ? "was dropped before edge 4 and must be ignored" : $sformatf("is taken at edge %0d", take)));
+        end
+        model.quantum[r] = seen;
+      end
+    endtask
+
+    function void drive_request(int address, logic [31:0] data);
+      csr_we = 1'b1;
+      csr_addr = 12'(address);
+      csr_wdata = data;
+      csr_req = 1'b1;
+      csr_phase = 1;
+    endfunction
 
   endclass
 
@@ -4514,6 +5178,7 @@ module voq_tb;
       desc_accepted[r] = 0;
       fair_on[r] = 0;
       fair_size[r] = 0;
+      drr[r] = new();
       drr_on[r] = 0;
       drr_pair[r] = 0;
       rr_on[r] = 0;
@@ -4586,12 +5251,14 @@ module voq_tb;
       "choke": scenario.test_choke();
       "rate": scenario.test_rate();
       "unreachable": scenario.test_unreachable();
-      "limit": scenario.test_limit();
       "errors": scenario.test_errors();
       "registers": scenario.test_registers();
       "core_reset": scenario.test_core_reset();
       "reg_reset": scenario.test_reg_reset();
-      "limit_share": scenario.test_limit_share();
+      "limit_share": begin
+        scenario.test_limit_share();
+        scenario.test_limit();
+      end
       default: fail(cycle, $sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done after %0d cycles, %0d register accesses", cycle, csr_accesses));
