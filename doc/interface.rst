@@ -725,6 +725,9 @@ request to the core side and freezes ``csr_we``, ``csr_addr`` and
 4 and the core side's acknowledge low at edge 3. A request that is already
 high earlier, during the reset or at edges 1 to 3, waits and is taken at
 edge 5 as well. A request first sampled high at edge 5 is taken at edge 6.
+Because the host keeps ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable
+while ``csr_req`` is high, the values frozen at edge 5 are those of the
+request. A request dropped again before edge 4 is not taken.
 If the core side still acknowledges an access that the reset abandoned, the
 first take moves to two edges after the first edge from edge 3 on that
 samples the acknowledge low.

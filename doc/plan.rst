@@ -817,8 +817,11 @@ because the sender samples it in the same environment.
      - 1.0
      - 9.4 ns
 
-Every port is registered next to its pin, so these paths hold little more
-than the route between the pin and its register.
+Every port except the two egress readies is registered next to its pin, so
+these paths hold little more than the route between the pin and its
+register. Each egress ready decides in its own cycle whether the egress
+FIFO moves, and reaches about 140 registers through about 3.6 ns of logic.
+It keeps 1.1 to 1.5 ns of setup slack at the slow corner (run r11).
 
 Half-cycle SRAM paths
 ---------------------
