@@ -627,3 +627,139 @@ its commit follow from the stages.
        flight, every count met the rule.
      - ``+test=limit_share`` needs this case, with the run's pick in slot
        cycle D - 1 and without it
+
+
+Review of the share reach limit
+===============================
+
+A third review covered the share reach limit, which now sets the share
+bound in place of the meter's reach limit, and the fixes of DR-31 to DR-34.
+Like the reviews before, it was made by a reviewer who had no part in the
+change and was given only the requirements, the changed "VOQ add-queue
+scheduler specification", "VOQ add-queue scheduler interface" and "Pick
+pipeline and port schedule", and the rows above. No RTL or testbench was
+read and nothing was simulated. The cases were worked by hand from the
+stated rule, and the rule itself was also stepped cycle by cycle by a short
+script. They were the case of DR-31, a choke point cleared for good, a reach
+limit that rises twice within 256 cycles or rises and falls within the
+count, two choke points at different positions opening and closing, a core
+reset during a count, both ringlets at once, writes of ``BLOCK_LIMIT``
+during a count, the case of DR-17, and the agreement of the new timing
+statements across the three documents and with the table of requests that
+meet. Findings DR-35 to DR-38 come from this review.
+
+Several cases found nothing. In the case of DR-31 with only hops 6 to 19
+behind position 5, the first frame start after a refill is picked 3 or 4
+cycles after the reach limit register opens, and its debit closes the reach
+limit about nine cycles later, so the share reach limit stays at 5 and
+the hops stop at 252 blocks. A single clear sampled at edge u raises the
+share reach limit at edge u + 258, and the first decision at the whole
+limit is in cycle u + 259, as all three documents state. A fall that stays
+above the share reach limit leaves the count running and the rise takes the
+lowest value, and a fall to it or below clears the count, so a refill that
+empties again within 256 cycles changes no decision. A core reset sets the
+share reach limit and the meters' reach limit to 255, and the updates that
+the fairness unit sends during the sweep lower it before any descriptor is
+decided. The two ringlets keep their own share reach limit and count and
+compare in their own phases. A write of ``BLOCK_LIMIT`` acts on the
+decision's cycle and leaves the count alone, at 1,024 and above as below.
+In the case of DR-17 the set with rate 0 lowers the share reach limit at
+once, and hop 10 stops at 127 or 128 blocks as stated. A lower reach limit
+counts from decision u + 4 in all three documents and in the latency table,
+and debits and refills count from the cycle of the meter's reach limit
+register in all three. The fixed texts of DR-32 to DR-34 agree with each
+other, and four back-to-back 9,216-byte frames for hop 2 with 240 blocks
+beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The case of DR-31, with hops 6 to 19 at 252 blocks, and reachable
+       hops 2 and 3 with 64-byte one-block frames at the reset quantum of
+       9,216 and egress ready high. With the enable bit cleared, hop 2
+       receives 128 frames and hop 3 64, which the share allows. The bit
+       is set so that hop 2 is taken with a fresh quantum 10 cycles before
+       a refill is registered in cycle r. Hop 2 surely keeps credit for
+       all 128 frames, and hop 3, credited, holds the candidate register,
+       so the first frame start behind position 5 is picked after both
+       runs, near r + 374, and the reach limit closes near r + 383. The
+       share reach limit rises at edge r + 256, and about 64 decisions use
+       S = L. Hops 6 to 19 fed in turn take seven more frames and hold 504
+       blocks, and hop 2 then gets at most one 9,216-byte frame. The sizing
+       of the rise time covers one frame of another queue (89 cycles), but
+       a run of 64-byte frames at the reset quantum lasts up to 141 frames
+       (282 cycles) while a credited candidate waits. "Descriptors" in the
+       interface says that these openings leave the queues behind the
+       point at half the limit.
+     - Moderate
+     - Not fixed. The share reach limit rises after 256 cycles, and a run
+       of another queue can hold an opening longer than that, as can a
+       larger quantum. The specification and the interface state the
+       limit of the rule. A rise time long enough for every quantum would
+       hold a cleared point's queues at L / 2 for far longer.
+     - ``+test=limit_share`` needs this case, with the blocks held behind
+       position 5 after the opening and the drops of hop 2 recorded
+   * - DR-36
+     - Choke points at positions 5 and 12 are both closed by sets with
+       rate 0, so the share reach limit is 5. The fairness unit clears
+       position 5 at edge u and position 12 at edge u + 1. The reach limit
+       is 12 in cycle u + 2 and 255 from cycle u + 3. The count of cycles
+       u + 2 to u + 257 gives a share reach limit of 12, and a second count
+       gives 255 at edge u + 514. Hop 13 therefore gets the whole limit only
+       from decision u + 515. The interface says that the update at edge
+       u + 1, which raises the reach limit for good, counts from the check
+       in cycle u + 260, and the specification, in "Choke update to pick",
+       says the same for a rise with no fall in between. The specification puts the cost of the
+       slower rise at 256 cycles, where hop 13 waits 514 cycles after its
+       last choke point opened.
+     - Minor
+     - Fixed in the text: the specification and the interface state that
+       a second rise inside a count takes a second count, the second step
+       counting from decision u + 515 in this case.
+     - ``+test=choke`` needs two clears in consecutive cycles and a rise
+       during a running count, with the share reach limit checked against
+       the rule
+   * - DR-37
+     - Choke point 0 of ringlet 0 is valid at position 5 with rate 16,384
+       and a full bucket, and no frame crosses it. A set of the same index
+       and position only changes its rate. The set in place limits the
+       bucket to zero, so the reach limit is 5 for one cycle, and the share
+       reach limit falls to 5 and needs 256 more cycles to rise. Every
+       queue beyond position 5 is held to half the limit from decision
+       u + 4 to u + 259. When such sets come less than 256 cycles apart,
+       the share reach limit stays at 5 although ``REACH0`` reads 255 in all
+       but one cycle of each interval. With ``BLOCK_LIMIT0`` at 512, the
+       enable bit cleared and sets every 200 cycles, one-block frames for
+       hop 10 stop at 128 blocks, not at 256. The specification says that
+       the share follows the reach limit that holds for a sustained time,
+       and it gives the slower rise as a cost only of a choke point that
+       opens.
+     - Minor
+     - Not fixed. The specification states the cost. A set that only
+       changes the rate still limits the bucket to zero by the rule of
+       DR-20, and the share reach limit cannot tell that dip from a
+       closing.
+     - ``+test=limit_share`` needs sets in place on an open choke point,
+       once and repeated, with the stop of hop 10 recorded
+   * - DR-38
+     - The table of requests that meet in the interface says that an
+       update that raises the reach limit raises the share bound 256
+       cycles later. Counted from the update sampled at edge u, that is
+       cycle u + 256, and counted from the decision that first follows a
+       fall (u + 4), it is u + 260. "Descriptors" gives u + 259, so a check
+       in cycle u + 256, u + 257 or u + 258 for a hop behind a choke point
+       cleared at edge u is expected at the whole limit by one reading and
+       at half the limit by "Descriptors". The limit stage's text in the
+       pipeline says "256 cycles after that", with the same doubt.
+     - Minor
+     - Fixed in the text: the table of requests that meet and the
+       pipeline document now give decision u + 259 at the earliest.
+     - ``+test=limit_share`` needs checks in cycles u + 256 to u + 260
+       after a clear, each expected as "Descriptors" states

@@ -369,11 +369,14 @@ reach limit (``REACH0``, ``REACH1``) down at once and up only after the
 reach limit has stayed above it for 256 consecutive cycles, and then rises
 to the lowest reach limit of those cycles. A choke point with a low rate
 opens for a few cycles at each refill of its bucket, and these openings
-leave the queues behind it at half the limit. The check in cycle D uses a
+leave the queues behind it at half the limit while they stay shorter than
+256 cycles. The check in cycle D uses a
 fall of the reach limit registered for cycle D - 2, so it follows every
 choke update sampled at edge D - 4 or earlier that lowers the reach limit.
 An update sampled at edge u that raises the reach limit counts from the
-check in cycle u + 259, when the reach limit stays up that long. Changes of
+check in cycle u + 259, when the reach limit stays up that long and does
+not rise again in between. A second rise inside those 256 cycles takes
+another 256 cycles after the first step. Changes of
 the reach limit from debits and refills follow the same rule from the cycle
 in which ``REACH0`` or ``REACH1`` shows them. After a core reset the share
 reach limit is 255.
@@ -832,8 +835,9 @@ Requests that meet
        new value.
    * - Choke update while descriptors are on their way to the limit stage
      - A check takes the share bound of the old or the new reach limit by
-       its cycle, as given in "Descriptors". An update that raises the
-       reach limit raises the share bound 256 cycles later. Blocks that a
+       its cycle, as given in "Descriptors". An update sampled at edge u
+       that raises the reach limit raises the share bound from the check in
+       cycle u + 259 at the earliest. Blocks that a
        queue took while it was reachable stay counted after a choke point
        closes in front of it.
    * - Choke point with a low rate above 0 in front of queues that hold
@@ -842,7 +846,10 @@ Requests that meet
        frame start behind the point is debited. While the ringlet picks that
        frame start within a frame of another queue, such an opening is far
        shorter than 256 cycles, so the queues behind the point keep half
-       the limit together.
+       the limit together. An opening that a long run of another queue
+       holds open for more than 256 cycles, such as 141 frames of 64 bytes
+       at the reset quantum, raises the share bound as a lasting opening
+       does.
    * - ``BLOCK_LIMIT`` written to 1,024 or more while queues hold blocks
      - The share no longer applies. The held counts keep running, so a
        later write below 1,024 takes effect at once.

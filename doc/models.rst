@@ -17,6 +17,8 @@ The models were written at the same time as the link manager's RTL, not
 before it. The first pipeline model followed the architecture plan. Once the
 pick pipeline was specified in "Pick pipeline and port schedule", the model
 was rewritten to that document, which the RTL follows, and checked again.
+When the limit stage and the share of each queue were added to the
+specification, the message model was brought up to them.
 
 
 Running the models
@@ -59,10 +61,20 @@ receives a response only while it waits for one, and the transmitter takes
 a frame start only between frames and a continuation only inside one.
 
 The block holds the preallocation FIFO, the free list, the never-used
-counter, one descriptor FIFO entry per ringlet, the queues with head, tail
-and next-block entries carrying the frame block counts, and the frame lock
-of each ringlet. The intake applies the checks of "VOQ add-queue scheduler
-interface" in their order: block range, length, station and block limit.
+counter, one descriptor buffer entry per ringlet, the queues with head, tail
+and next-block entries carrying the frame block counts, the frame lock of
+each ringlet, and the held counts of each ringlet and each queue. The intake
+applies the checks of "VOQ add-queue scheduler interface" in their order:
+block range, length, station, the ringlet's block limit and the queue's
+share. The last two are one step of the limit stage, with the counts of
+every earlier accept and pick, so no descriptor passes the decision of
+another. With H the ringlet's held count, q the queue's, c the frame's block
+count and L the ringlet's limit, the descriptor is dropped at the limit when
+H + c > L, else at the share when L is below the model's no-share value
+(the pool size, 4) and H + q + c > L. A limit or share decision waits for
+room in the descriptor buffer, also when it drops, as the limit stage does.
+An accept adds c to both counts, and every pick removes one block from both.
+
 A dropped chain is put on the free list in one insert. A free goes into the
 FIFO when it has room, and onto the free list otherwise. The refill moves
 the head of the free list into the FIFO. An allocation takes the FIFO head,
@@ -92,11 +104,14 @@ waits for the refill otherwise.
      - 2 on ringlet 0, 1 on ringlet 1
      - 256 per ringlet
    * - Block limits
-     - 3 and 2
-     - registers
-   * - Descriptor FIFO
-     - 1 per ringlet
+     - 3 and 2, both with the share
+     - registers, share below 1,024
+   * - Descriptor FIFO before the limit stage
+     - none (the descriptor channel)
      - 4 per ringlet
+   * - Descriptor buffer after the limit stage
+     - 1 per ringlet
+     - 2 per ringlet
    * - Core resets
      - 1 per trace
      - any
@@ -113,7 +128,15 @@ The checks are these:
   its ringlet.
 * Order. Frames leave each queue in the order their descriptors were
   accepted.
-* Held blocks. The held count of each ringlet equals its queued blocks.
+* Held blocks. The count of each queue equals its blocks that are not yet
+  picked, in its chain and in the descriptor buffer. A block leaves the
+  count at its pick, when the egress command is registered. The count of
+  each ringlet equals the sum of its queues' counts. A count that fell
+  below 0 would be reported as a value out of range.
+* Limit and share. The held count of each ringlet stays at or below its
+  limit. Every queue holds at most half a frame more than half the limit
+  (2q is at most L plus the largest frame), which follows from H + q + c
+  at most L at each accept, because H includes q.
 * Deadlock. Rumur reports a state from which no rule makes progress, and a
   liveness property requires that every block can return to the pool from
   every state. The core reset is limited to one per trace, so that it cannot
@@ -219,9 +242,9 @@ threads.
      - Time (s)
      - Result
    * - ``ownership``
-     - 5,779,506
-     - 25,657,209
-     - 120
+     - 5,259,322
+     - 23,475,633
+     - 125
      - No error, liveness proved
    * - ``pipeline``
      - 4,505,200
@@ -229,13 +252,34 @@ threads.
      - 159
      - No error, every drain completes
 
+The message model without the share (limit drop only) had 5,779,506 states
+and took 118 seconds. The share drops, and limit decisions that wait for
+room in the descriptor buffer, remove 9 % of the states. The search takes
+71 seconds of the 125 and the liveness proof the rest. With the limit of ringlet 1 set to
+the no-share value of 4, which switches off its limit and its share, the
+message model also passes (5,696,754 states, 133 seconds). ``make model``
+does not run that setting.
+
 The cover points of each model report how often the cases of interest
 occur, so that a cut-down that loses one of them shows up as a cover that is
 not hit. All are hit, among them a held enqueue, a chained pop, a pop
 through port 0, a dropped block going straight into the FIFO, a candidate
 that waits and one that is replaced, a paused locked run, a continued run,
 a take in the cycle in which another run writes back, both forwarding
-directions of the head table, and the patch of a run by a commit.
+directions of the head table, and the patch of a run by a commit. In the
+message model they include a drop at the limit, a drop at the share, a
+share drop of a queue while another queue of its ringlet holds blocks, an
+accept that meets the share exactly, and a queue that holds more than its
+ringlet has left after other queues have grown.
+
+The message model also finds that a queue can hold more than half the
+limit, which the share's description in "VOQ add-queue scheduler
+specification" ("Frames and queues") states as a bound. An empty queue on
+ringlet 0 (limit 3) takes a two-block frame, since 0 + 0 + 2 is at most 3,
+and then holds 2 blocks. In general a queue ends at most at (L + c) / 2
+for its last frame of c blocks, so a queue of one-block frames stops at 256
+with a limit of 512 and at 257 with a limit of 513. The model checks that
+bound.
 
 
 What the writer had to decide
@@ -256,8 +300,13 @@ follows. Each is consistent with "VOQ add-queue scheduler interface" and
   with the client until the next core reset.
 * The transmitter may return blocks in any order in the message model, and
   in read order in the pipeline model.
-* A descriptor in a descriptor FIFO counts as queued, for ownership and for
-  the held count.
+* A descriptor counts for ownership as queued from the intake's decision,
+  and for both held counts from its accept at the limit stage, while it
+  waits in the descriptor buffer and after the enqueue.
+* The intake's checks and the limit stage are one step in the message
+  model, so the counts at each decision are exact by construction. The
+  model checks the rule of the limit and the share, not the pipeline that
+  makes the counts exact in the block.
 * An allocation is promised and served in one cycle in the pipeline model.
   The block promises it two edges ahead, and the case in which an insert
   reaches the free list between the promise and the allocation (which then
@@ -282,7 +331,14 @@ models leave out:
 * the sweep and the core reset in the pipeline model,
 * in the message model, a dropped single block going straight into the
   preallocation FIFO (it is inserted like a longer chain, which changes no
-  owner), and the intake's splice FIFO,
+  owner), the intake's splice FIFO and the descriptor FIFO before the limit
+  stage,
+* the limit stage's pipeline (the ``u_occ`` read two cycles before the
+  decision, the count taken from a run in flight or from an accept, the
+  write after the decision), which is left to the bench,
+* writes of ``BLOCK_LIMIT``. The limits are constants below the no-share
+  value, so a limit written below the held count and the share switched off
+  and on are not explored.
 * frames of more than two blocks, and queues, FIFOs and counters at full
   size,
 * the bit layout of the entries. The end bit of a free-list entry is bit 15,
@@ -314,11 +370,19 @@ Planted faults
    * - ownership
      - 1
      - A free into a full preallocation FIFO overwrites its newest entry
-     - "one owner per block", 7,135 states
+     - "one owner per block", 4,253 states
    * - ownership
      - 2
      - The core reset does not reach the transmitter
-     - "one owner per block", 134 states
+     - "one owner per block", 101 states
+   * - ownership
+     - 3
+     - The share check leaves out the ringlet's held count (q + c > L)
+     - "queues within the limit and their share", 1,506 states
+   * - ownership
+     - 4
+     - A pick does not decrement its queue's held count
+     - "held counts match the queues", 148 states
    * - pipeline
      - 1
      - The mask keeps the candidate and the queue loaded as candidate
@@ -447,6 +511,22 @@ come out and that HELD0 and HELD1 read 0.
      - ``+test=core_reset``: the bench resets its transmitter with the
        core. A free of a block held before the reset is counted in
        FREE_BAD while the counter is below it.
+   * - Share without the ringlet's count (ownership fault 3)
+     - A two-block frame to queue A on ringlet 0 (limit 3) is accepted, and
+       A holds 2 blocks. A one-block frame to A follows. With H = 2, q = 2
+       and c = 1 it must be dropped at the share (5 above 3). A check of
+       q + c alone accepts it, and A holds 3 of the ringlet's 3 blocks.
+     - ``+test=limit_share``, phases "shares of a stopped ringlet 0" and
+       "shares of a stopped ringlet 1": with picks stopped and a limit of 100, one hop takes
+       exactly 50 of 60 one-block frames and a second hop exactly 25 of 30,
+       and HELD and the drop counters read as the reference model expects.
+   * - Pick that keeps its queue's count (ownership fault 4)
+     - A one-block frame to queue A is accepted, enqueued and picked. HELD0
+       returns to 0, but A's count stays at 1, so the share of A shrinks
+       with every frame that A sends.
+     - ``+test=limit_share``, phase "hop 2 reachable and hop 10 behind a
+       closed choke point, limit 512": 650 one-block frames through hop 2 must all
+       leave while hop 10 stops at exactly 256 blocks.
 
 The pool check also covers every run that the design review lists for the
 pipeline model.

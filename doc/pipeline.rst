@@ -527,8 +527,8 @@ each of cycles D - 257 to D - 2. The register gives the route from the
 ringlet's arm to the west strip a cycle of its own, and ``beyond`` keeps
 the compare off the decision's path, which already carries the count from
 the arm. A decision therefore takes a choke update that lowers the reach
-limit one cycle after the mask does, and one that raises it 256 cycles
-after that. Changes from debits and refills take the same path from the
+limit one cycle after the mask does, and one sampled at edge u that raises
+it from decision u + 259 at the earliest. Changes from debits and refills take the same path from the
 meter's register. The core reset sets the share reach limit to 255 and
 clears its rise count.
 

@@ -145,7 +145,14 @@ above twice that sum of 89 cycles. The slower rise costs a queue whose
 choke point opens for good 256 cycles (3.3 us) in which it is still held
 to L / 2. An opening longer than 256 cycles, for example while long runs of
 reachable queues or egress ready low keep the frames behind the point from
-being picked, raises the share reach limit like a lasting one.
+being picked, raises the share reach limit like a lasting one. At the reset
+quantum a run of 64-byte frames can last 282 cycles, so behind a choke point
+with a low rate the queues beyond it can again take most of the limit when
+such runs meet the refills (DR-35). A set in place that only changes an open
+point's rate limits its bucket to zero, which lowers the reach limit for one
+cycle and halves the share of the queues beyond the point for the next 256
+cycles; sets repeated more often than that keep it halved (DR-37). No fixed
+rise time removes both effects, and they stay open.
 
 Each queue is bounded on its own as well. Because H includes q, an accept
 of c blocks leaves a queue at most (S + c) / 2 blocks, rounded down. While L
@@ -462,7 +469,10 @@ each of cycles D - 257 to D - 2. For the choke update of this section, a
 decision in cycle 4 or later uses a lower reach limit, and one in cycle 3
 or earlier can still give a queue the share bound of the old one. A rise
 counts from a decision in cycle 259 when nothing lowers the reach limit in
-between. Changes of m from debits and refills follow the same rule from the
+between. A second rise inside a running count waits for the count that
+follows it, so two choke points cleared one cycle apart raise the share
+reach limit in two steps, and the second step counts from a decision in
+cycle 515. Changes of m from debits and refills follow the same rule from the
 cycle in which the meter's reach limit register takes them, so a refill
 that empties again within 256 cycles never changes a decision.
 
