@@ -18,7 +18,8 @@ before it. The first pipeline model followed the architecture plan. Once the
 pick pipeline was specified in "Pick pipeline and port schedule", the model
 was rewritten to that document, which the RTL follows, and checked again.
 When the limit stage and the share of each queue were added to the
-specification, the message model was brought up to them.
+specification, and again when the share came to depend on the reach limit,
+the message model was brought up to them.
 
 
 Running the models
@@ -46,7 +47,7 @@ in ``build/model``. The make fragment is ``model/model.mk``.
    * - ``make model-clean``
      - Removes ``build/model``.
 
-``make model`` runs outside CI, because the two models take about five
+``make model`` runs outside CI, because the two models take about six
 minutes together.
 
 
@@ -71,9 +72,23 @@ every earlier accept and pick, so no descriptor passes the decision of
 another. With H the ringlet's held count, q the queue's, c the frame's block
 count and L the ringlet's limit, the descriptor is dropped at the limit when
 H + c > L, else at the share when L is below the model's no-share value
-(the pool size, 4) and H + q + c > L. A limit or share decision waits for
-room in the descriptor buffer, also when it drops, as the limit stage does.
-An accept adds c to both counts, and every pick removes one block from both.
+(the pool size, 4) and H + q + c > S. The share bound S is L for a queue at
+or below the reach limit and L / 2, rounded down, for a queue beyond it. A
+limit or share decision waits for room in the descriptor buffer, also when
+it drops, as the limit stage does. An accept adds c to both counts, and
+every pick removes one block from both.
+
+The model has no choke points. At each share decision it chooses freely
+whether the queue is beyond the reach limit, because choke updates can move
+the reach limit between any two decisions. A reach limit kept in the state
+and changed by a rule of its own would allow the same decisions, but it
+would multiply the states, and Rumur would no longer see a deadlock, since
+that rule is always enabled and changes the state. The free choice also
+covers every delay or filter by which the block derives the reach limit of
+a decision from the meters. Picks ignore the reach limit, so they cover
+every order in which the scheduler can serve the queues. The checker marks
+the blocks of a frame accepted beyond the reach limit and keeps the mark
+until each block is picked.
 
 A dropped chain is put on the free list in one insert. A free goes into the
 FIFO when it has room, and onto the free list otherwise. The refill moves
@@ -106,6 +121,12 @@ waits for the refill otherwise.
    * - Block limits
      - 3 and 2, both with the share
      - registers, share below 1,024
+   * - Share bound beyond the reach limit
+     - 1 on both ringlets
+     - half the limit, rounded down
+   * - Reach limit
+     - free at each share decision
+     - 0 to 255 per ringlet, from the meters
    * - Descriptor FIFO before the limit stage
      - none (the descriptor channel)
      - 4 per ringlet
@@ -133,14 +154,31 @@ The checks are these:
   count at its pick, when the egress command is registered. The count of
   each ringlet equals the sum of its queues' counts. A count that fell
   below 0 would be reported as a value out of range.
-* Limit and share. The held count of each ringlet stays at or below its
-  limit. Every queue holds at most half a frame more than half the limit
-  (2q is at most L plus the largest frame), which follows from H + q + c
-  at most L at each accept, because H includes q.
+* Limit. The held count of each ringlet stays at or below its limit.
+* Share at each accept. With H taken before the accept, the queue holds at
+  most S - H blocks afterwards, and at most (S + c) / 2, rounded down. The
+  second bound follows from the first because H includes q.
+* Share at all times. A queue holds at most (L + 2) / 2 blocks, rounded
+  down, 2 being the largest frame of the model. A queue whose held blocks
+  were all accepted beyond the reach limit holds at most (L / 2 + 2) / 2.
+* Half the limit. An accept beyond the reach limit leaves the held count of
+  its ringlet at or below L / 2. The blocks of a ringlet that were accepted
+  beyond the reach limit and are not yet picked never exceed L / 2, so the
+  reachable queues keep the rest of the limit. The checker's count of these
+  blocks in each queue must match the marks in its chain and its descriptor
+  buffer.
 * Deadlock. Rumur reports a state from which no rule makes progress, and a
   liveness property requires that every block can return to the pool from
   every state. The core reset is limited to one per trace, so that it cannot
   hide a deadlock.
+
+Half of either limit is one block. A descriptor beyond the reach limit is
+therefore accepted only into an empty ringlet and only with a one-block
+frame. Several queues that fill beyond the reach limit together, two-block
+frames beyond it, and the figures that the specification gives for a limit
+of 512 are out of the model's reach and are left to the bench. The bound of
+(L + 1) / 2 for a queue of one-block frames is checked only in its form at
+each accept, with c = 1.
 
 
 Pipeline model
@@ -242,9 +280,9 @@ threads.
      - Time (s)
      - Result
    * - ``ownership``
-     - 5,259,322
-     - 23,475,633
-     - 125
+     - 6,590,610
+     - 30,225,943
+     - 206
      - No error, liveness proved
    * - ``pipeline``
      - 4,505,200
@@ -252,13 +290,19 @@ threads.
      - 159
      - No error, every drain completes
 
-The message model without the share (limit drop only) had 5,779,506 states
-and took 118 seconds. The share drops, and limit decisions that wait for
-room in the descriptor buffer, remove 9 % of the states. The search takes
-71 seconds of the 125 and the liveness proof the rest. With the limit of ringlet 1 set to
-the no-share value of 4, which switches off its limit and its share, the
-message model also passes (5,696,754 states, 133 seconds). ``make model``
-does not run that setting.
+The search takes 117 seconds of the 206 and the liveness proof the rest.
+Before the reach limit, the message model had 5,259,322 states and took
+137 seconds on the same machine. The marks of the blocks accepted beyond
+the reach limit raised that to 8,546,490 states and up to 316 seconds. The
+client therefore sends a wrong length only to station 1. A wrong length to
+another station, or together with the invalid station, is dropped before
+the limit stage exactly like the two drops that remain, so no behaviour of
+the block is lost, and the count falls to the figure above. With the
+limit of ringlet 1 set to the no-share value of 4, which switches off its
+limit, its share and its reach limit, the message model also passes
+(5,940,186 states, 166 seconds). ``make model`` does not run that setting.
+The development machine was shared with other jobs during these runs, and
+the times varied by about a third from run to run.
 
 The cover points of each model report how often the cases of interest
 occur, so that a cut-down that loses one of them shows up as a cover that is
@@ -269,17 +313,17 @@ a take in the cycle in which another run writes back, both forwarding
 directions of the head table, and the patch of a run by a commit. In the
 message model they include a drop at the limit, a drop at the share, a
 share drop of a queue while another queue of its ringlet holds blocks, an
-accept that meets the share exactly, and a queue that holds more than its
-ringlet has left after other queues have grown.
+accept that meets the share exactly, a queue that holds more than its
+ringlet has left after other queues have grown, an accept and a share drop
+beyond the reach limit, and a share drop beyond the reach limit of a queue
+that holds blocks accepted while it was reachable.
 
-The message model also finds that a queue can hold more than half the
-limit, which the share's description in "VOQ add-queue scheduler
-specification" ("Frames and queues") states as a bound. An empty queue on
-ringlet 0 (limit 3) takes a two-block frame, since 0 + 0 + 2 is at most 3,
-and then holds 2 blocks. In general a queue ends at most at (L + c) / 2
-for its last frame of c blocks, so a queue of one-block frames stops at 256
-with a limit of 512 and at 257 with a limit of 513. The model checks that
-bound.
+An earlier version of the message model found that a queue can hold more
+than half the limit, which the specification then gave as the bound of a
+queue. An empty queue on ringlet 0 (limit 3) takes a two-block frame, since
+0 + 0 + 2 is at most 3, and then holds 2 blocks. "VOQ add-queue scheduler
+specification" ("Frames and queues") now gives (S + c) / 2 instead, and
+the model checks that bound.
 
 
 What the writer had to decide
@@ -307,6 +351,11 @@ follows. Each is consistent with "VOQ add-queue scheduler interface" and
   model, so the counts at each decision are exact by construction. The
   model checks the rule of the limit and the share, not the pipeline that
   makes the counts exact in the block.
+* A block counts as accepted beyond the reach limit when its frame's share
+  decision found the queue beyond it, and it keeps that mark until its pick,
+  also when the reach limit rises meanwhile. This follows "Frames and
+  queues", where the half applies to what queues take while they are
+  beyond the reach limit.
 * An allocation is promised and served in one cycle in the pipeline model.
   The block promises it two edges ahead, and the case in which an insert
   reaches the free list between the promise and the allocation (which then
@@ -325,14 +374,17 @@ and two-block frames on ringlet 1 did not finish within five minutes. Both
 models leave out:
 
 * the deficits, round tags, credit flags, reach limits and ring enables,
-  which appear only as the free choices of the slot inputs, and ``u_occ``,
+  which appear only as the free choices of the slot inputs and, in the
+  message model, of the share decision, and ``u_occ``,
+* in the message model, a pick that waits for its queue to become
+  reachable. Every queue that holds a frame may be picked.
 * the egress FIFO, whose level appears only as the free choice of room,
 * the station table, the meters and the register port,
 * the sweep and the core reset in the pipeline model,
 * in the message model, a dropped single block going straight into the
   preallocation FIFO (it is inserted like a longer chain, which changes no
   owner), the intake's splice FIFO and the descriptor FIFO before the limit
-  stage,
+  stage, and a wrong length to a station other than station 1,
 * the limit stage's pipeline (the ``u_occ`` read two cycles before the
   decision, the count taken from a run in flight or from an accept, the
   write after the decision), which is left to the bench,
@@ -370,19 +422,28 @@ Planted faults
    * - ownership
      - 1
      - A free into a full preallocation FIFO overwrites its newest entry
-     - "one owner per block", 4,253 states
+     - "one owner per block", 7,488 states
    * - ownership
      - 2
      - The core reset does not reach the transmitter
-     - "one owner per block", 101 states
+     - "one owner per block", 89 states
    * - ownership
      - 3
-     - The share check leaves out the ringlet's held count (q + c > L)
-     - "queues within the limit and their share", 1,506 states
+     - The share check leaves out the ringlet's held count (q + c > S)
+     - "queue above its share less the held count", 167 states, in other
+       runs "accept beyond the reach limit above half the limit"
    * - ownership
      - 4
      - A pick does not decrement its queue's held count
-     - "held counts match the queues", 148 states
+     - "held counts match the queues", 83 states
+   * - ownership
+     - 5
+     - Every queue has the whole limit as its share bound (S = L)
+     - "accept beyond the reach limit above half the limit", 258 states
+   * - ownership
+     - 6
+     - The share bound beyond the reach limit is half the limit rounded up
+     - "accept beyond the reach limit above half the limit", 205 states
    * - pipeline
      - 1
      - The mask keeps the candidate and the queue loaded as candidate
@@ -413,8 +474,13 @@ Planted faults
      - "head word read and written in one cycle", 217 states
 
 The state counts are those of one 4-thread run. Such a run stops at the
-first error that a thread finds, so the counts change a little from run to
+first error that a thread finds, so the counts change from run to
 run.
+
+Faults 3, 5 and 6 are caught by the checks at the accept. With those checks
+taken out, the invariants catch them as well: fault 3 by "half the limit
+left to reachable queues", and faults 5 and 6 by "queues within their
+shares", where queue A holds 2 blocks, all accepted beyond the reach limit.
 
 
 Counterexamples and bench runs
@@ -512,21 +578,42 @@ come out and that HELD0 and HELD1 read 0.
        core. A free of a block held before the reset is counted in
        FREE_BAD while the counter is below it.
    * - Share without the ringlet's count (ownership fault 3)
-     - A two-block frame to queue A on ringlet 0 (limit 3) is accepted, and
-       A holds 2 blocks. A one-block frame to A follows. With H = 2, q = 2
-       and c = 1 it must be dropped at the share (5 above 3). A check of
-       q + c alone accepts it, and A holds 3 of the ringlet's 3 blocks.
+     - A one-block frame to queue A on ringlet 0 (limit 3) is accepted while
+       A is reachable and enqueued, so H = 1. A one-block frame to queue B
+       is decided with B beyond the reach limit (S = 1). With H = 1, q = 0
+       and c = 1 it must be dropped at the share (2 above 1). A check of
+       q + c alone accepts it and takes H to 2. The same check of a
+       reachable queue lets A grow to all 3 blocks of the ringlet.
      - ``+test=limit_share``, phases "shares of a stopped ringlet 0" and
-       "shares of a stopped ringlet 1": with picks stopped and a limit of 100, one hop takes
-       exactly 50 of 60 one-block frames and a second hop exactly 25 of 30,
-       and HELD and the drop counters read as the reference model expects.
+       "shares of a stopped ringlet 1": with picks stopped and a limit of
+       100, one hop takes exactly 50 of 60 one-block frames and a second
+       hop exactly 25 of 30, and HELD and the drop counters read as the
+       reference model expects. Phase "hops 6 to 19 filling together
+       behind the closed choke point": the hops hold 239 blocks, 17 each
+       and one 18.
    * - Pick that keeps its queue's count (ownership fault 4)
      - A one-block frame to queue A is accepted, enqueued and picked. HELD0
        returns to 0, but A's count stays at 1, so the share of A shrinks
        with every frame that A sends.
      - ``+test=limit_share``, phase "hop 2 reachable and hop 10 behind a
-       closed choke point, limit 512": 650 one-block frames through hop 2 must all
-       leave while hop 10 stops at exactly 256 blocks.
+       closed choke point, limit 512": 650 one-block frames through hop 2
+       must all leave while hop 10 stops at exactly 128 blocks.
+   * - Whole limit beyond the reach limit (ownership fault 5)
+     - A two-block frame to queue A on an empty ringlet 0 (limit 3) is
+       decided with A beyond the reach limit. With S = 1 it must be dropped
+       at the share (2 above 1). With S = 3 it is accepted, and the held
+       count of 2 is above half the limit.
+     - ``+test=limit_share``, phase "hop 2 reachable and hop 10 behind a
+       closed choke point, limit 512": hop 10 stops at exactly 128 blocks,
+       where this fault lets it grow to about 256. Phase "36-block frames at the
+       share bound": hop 10 takes a 36-block frame at 110 blocks and drops
+       one at 111.
+   * - Half the limit rounded up (ownership fault 6)
+     - The trace of fault 5. With S = 2 the frame is accepted.
+     - None. Every phase of ``+test=limit_share`` that closes a choke
+       point uses a limit of 512, where the rounding makes no difference.
+       At a limit of 513, one-block frames behind a closed choke point
+       would stop at 128 blocks, and at 129 with this fault.
 
 The pool check also covers every run that the design review lists for the
 pipeline model.

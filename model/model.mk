@@ -9,7 +9,7 @@ RUMUR ?= rumur
 MODEL_CC ?= gcc
 
 MODEL_NAMES := ownership pipeline
-MODEL_FAULTS := ownership:1 ownership:2 \
+MODEL_FAULTS := ownership:1 ownership:2 ownership:3 ownership:4 ownership:5 ownership:6 \
                 pipeline:1 pipeline:2 pipeline:3 pipeline:4 pipeline:5 pipeline:6 pipeline:7
 
 # the pipeline clock always ticks, so its deadlock check is the drain stall

@@ -1,7 +1,9 @@
 -- Block ownership messages
 
 -- planted faults: 0 none, 1 free ignores a full preallocation FIFO,
--- 2 core reset does not reach the transmitter
+-- 2 core reset does not reach the transmitter, 3 share check without the
+-- ringlet's held count, 4 pick leaves its queue's count, 5 full limit as the
+-- share of every queue, 6 half the limit rounded up beyond the reach limit
 const
   FAULT: 0;
 
@@ -12,10 +14,12 @@ const
   STATIONS: 4;
   LIMIT0: 3;
   LIMIT1: 2;
+  NO_SHARE: BLOCKS;
 
 type
   block_t: 0..BLOCKS-1;
   handed_t: 0..BLOCKS;
+  unpicked_t: 0..BLOCKS + FRAME_BLOCKS;
   fifo_index_t: 0..FIFO_SIZE-1;
   fifo_count_t: 0..FIFO_SIZE;
   frame_t: 1..FRAME_BLOCKS;
@@ -53,6 +57,7 @@ var
   end;
   pending: array[ringlet_t] of descriptor_t;
   held: array[ringlet_t] of handed_t;
+  queue_held: array[queue_t] of handed_t;
   lock: array[ringlet_t] of record
     valid: boolean;
     queue: queue_t;
@@ -117,6 +122,8 @@ var
     frame: array[block_t] of block_t;
   end;
   resets_left: 0..1;
+  taken_beyond: array[block_t] of boolean;
+  queue_beyond: array[queue_t] of handed_t;
 
 -- station table: 0 invalid, 1 and 2 on ringlet 0, 3 on ringlet 1
 function station_valid(s: station_t): boolean;
@@ -139,6 +146,13 @@ begin
   if r = 0 then return LIMIT0; else return LIMIT1; end;
 end;
 
+-- share bound as specified, for the checks
+function share_of(q: queue_t; beyond: boolean): handed_t;
+begin
+  if beyond then return limit_of(ringlet_of(q)) / 2; end;
+  return limit_of(ringlet_of(q));
+end;
+
 -- return every block to the never-used pool
 procedure reset_block();
 begin
@@ -154,6 +168,8 @@ begin
   undefine queue;
   for q: queue_t do
     queue[q].nonempty := false;
+    queue_held[q] := 0;
+    queue_beyond[q] := 0;
     order[q].count := 0;
     undefine order[q].frame;
   end;
@@ -182,6 +198,9 @@ begin
   undefine tag;
   undefine position;
   undefine frame_size;
+  for b: block_t do
+    taken_beyond[b] := false;
+  end;
 end;
 
 procedure reset_transmitter();
@@ -265,15 +284,50 @@ begin
   return b >= handed_out;
 end;
 
--- intake drops, in the order of the checks
-function intake_drops(): boolean;
-var q: queue_t; r: ringlet_t;
+-- checks before the descriptor FIFO
+function early_drop(): boolean;
 begin
   if out_of_range(desc.first) | out_of_range(desc.last) then return true; end;
-  if !desc.length_ok | !station_valid(desc.station) then return true; end;
-  q := station_queue(desc.station);
+  return !desc.length_ok | !station_valid(desc.station);
+end;
+
+-- limit stage checks
+function limit_drop(q: queue_t; blocks: frame_t): boolean;
+begin
+  return held[ringlet_of(q)] + blocks > limit_of(ringlet_of(q));
+end;
+
+-- descriptor reaches the share check
+function share_checked(q: queue_t; blocks: frame_t): boolean;
+begin
+  return !early_drop() & !limit_drop(q, blocks) & limit_of(ringlet_of(q)) < NO_SHARE;
+end;
+
+function share_drop(q: queue_t; blocks: frame_t; beyond: boolean): boolean;
+var r: ringlet_t; bound: handed_t;
+begin
   r := ringlet_of(q);
-  return held[r] + desc.blocks > limit_of(r);
+  if limit_of(r) >= NO_SHARE then return false; end;
+  if FAULT = 5 | !beyond then
+    bound := limit_of(r);
+  elsif FAULT = 6 then
+    bound := (limit_of(r) + 1) / 2;
+  else
+    bound := limit_of(r) / 2;
+  end;
+  if FAULT = 3 then
+    return queue_held[q] + blocks > bound;
+  end;
+  return held[r] + queue_held[q] + blocks > bound;
+end;
+
+-- return the descriptor's chain to the free list
+procedure drop_chain();
+begin
+  cover !free_empty "splice onto a live free list";
+  set_owner(desc.first, desc.blocks, CLIENT, FREE_LIST);
+  splice(desc.first, desc.last);
+  undefine frame_size[desc.first];
 end;
 
 -- count one appearance of a block
@@ -349,11 +403,10 @@ end;
 
 -- every handed-out block has exactly one owner
 function ownership_ok(): boolean;
-var seen: seen_t; ok: boolean; length: handed_t; count: array[ringlet_t] of handed_t;
+var seen: seen_t; ok: boolean; length: handed_t;
 begin
   ok := true;
   for b: block_t do seen[b] := 0; end;
-  for r: ringlet_t do count[r] := 0; end;
 
   -- pool
   for i: fifo_index_t do
@@ -376,17 +429,12 @@ begin
   for r: ringlet_t do
     if pending[r].valid then
       claim_chain(seen, pending[r].first, pending[r].last, pending[r].blocks, QUEUE, ok);
-      count[r] := count[r] + pending[r].blocks;
     end;
   end;
   for q: queue_t do
     if queue[q].nonempty then
       claim_list(seen, queue[q].head, queue[q].tail, QUEUE, ok, length);
-      count[ringlet_of(q)] := count[ringlet_of(q)] + length;
     end;
-  end;
-  for r: ringlet_t do
-    if count[r] != held[r] then ok := false; end;
   end;
 
   -- transmitter
@@ -407,6 +455,63 @@ begin
     end;
   end;
   return ok;
+end;
+
+-- count the blocks of a queue not yet picked, in its chain and its
+-- descriptor buffer, and those among them taken beyond the reach limit
+procedure count_unpicked(q: queue_t; var count: unpicked_t; var beyond: unpicked_t);
+var b: block_t; done: boolean;
+begin
+  count := 0;
+  beyond := 0;
+  alias p: pending[ringlet_of(q)] do
+    if p.valid & p.queue = q then
+      count := p.blocks;
+      if taken_beyond[p.first] then beyond := p.blocks; end;
+    end;
+  end;
+  if queue[q].nonempty then
+    b := queue[q].head;
+    done := false;
+    for i: block_t do
+      if !done then
+        count := count + 1;
+        if taken_beyond[b] then beyond := beyond + 1; end;
+        if b = queue[q].tail | isundefined(next_block[b]) then
+          done := true;
+        else
+          b := next_block[b];
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- each queue counts its unpicked blocks, and each ringlet its queues' counts
+function counts_ok(): boolean;
+var sum: array[ringlet_t] of 0..BLOCKS * QUEUES; count: unpicked_t; beyond: unpicked_t;
+begin
+  for r: ringlet_t do sum[r] := 0; end;
+  for q: queue_t do
+    count_unpicked(q, count, beyond);
+    if queue_held[q] != count | queue_beyond[q] != beyond then return false; end;
+    sum[ringlet_of(q)] := sum[ringlet_of(q)] + queue_held[q];
+  end;
+  for r: ringlet_t do
+    if sum[r] != held[r] then return false; end;
+  end;
+  return true;
+end;
+
+-- blocks of a ringlet taken beyond the reach limit and not yet picked
+function beyond_held(r: ringlet_t): 0..BLOCKS * QUEUES;
+var count: 0..BLOCKS * QUEUES;
+begin
+  count := 0;
+  for q: queue_t do
+    if ringlet_of(q) = r then count := count + queue_beyond[q]; end;
+  end;
+  return count;
 end;
 
 startstate "reset"
@@ -486,9 +591,11 @@ begin
   undefine alloc_rsp.block;
 end;
 
+-- A wrong length goes to station 1 only. Any other early drop leaves the
+-- same states behind.
 ruleset s: station_t; length_ok: boolean do
   rule "client sends descriptor"
-    client.state = BUILDING & !desc.valid
+    client.state = BUILDING & !desc.valid & (length_ok | s = 1)
   ==>
   begin
     desc.valid := true;
@@ -528,36 +635,80 @@ begin
   hand_out(b);
 end;
 
--- block: intake
-rule "intake"
-  swept & desc.valid
-  & (intake_drops() | !pending[ringlet_of(station_queue(desc.station))].valid)
-==>
-var q: queue_t; r: ringlet_t;
-begin
-  if out_of_range(desc.first) | out_of_range(desc.last) then
-    -- chain unknown, so nothing is spliced
-  elsif intake_drops() then
-    cover !free_empty "splice onto a live free list";
-    cover desc.length_ok & station_valid(desc.station) "block limit drop";
-    set_owner(desc.first, desc.blocks, CLIENT, FREE_LIST);
-    splice(desc.first, desc.last);
-    undefine frame_size[desc.first];
-  else
+-- block: intake and limit stage
+-- A limit or share drop also waits for room in the descriptor buffer,
+-- because the limit stage takes no decision without it. Whether the queue
+-- is beyond the reach limit is chosen afresh at each share decision,
+-- because choke points can move the reach limit between any two decisions.
+ruleset beyond: boolean do
+  rule "intake"
+    swept & desc.valid
+    & (early_drop() | !pending[ringlet_of(station_queue(desc.station))].valid)
+    & (!beyond | share_checked(station_queue(desc.station), desc.blocks))
+  ==>
+  var q: queue_t; r: ringlet_t; b: block_t; before: handed_t;
+  begin
     q := station_queue(desc.station);
     r := ringlet_of(q);
-    set_owner(desc.first, desc.blocks, CLIENT, QUEUE);
-    pending[r].valid := true;
-    pending[r].queue := q;
-    pending[r].first := desc.first;
-    pending[r].last := desc.last;
-    pending[r].blocks := desc.blocks;
-    held[r] := held[r] + desc.blocks;
-    order[q].frame[order[q].count] := desc.first;
-    order[q].count := order[q].count + 1;
+    if out_of_range(desc.first) | out_of_range(desc.last) then
+      -- chain unknown, so nothing is spliced
+    elsif early_drop() then
+      drop_chain();
+    elsif limit_drop(q, desc.blocks) then
+      cover true "block limit drop";
+      drop_chain();
+    elsif share_drop(q, desc.blocks, beyond) then
+      cover true "queue share drop";
+      cover held[r] > queue_held[q] "share drop beside another queue";
+      cover beyond "share drop beyond the reach limit";
+      cover beyond & queue_held[q] > queue_beyond[q]
+        "share drop beyond the reach limit, blocks taken while reachable";
+      drop_chain();
+    else
+      cover held[r] + queue_held[q] + desc.blocks = share_of(q, beyond) "share met exactly";
+      cover beyond "accept beyond the reach limit";
+      set_owner(desc.first, desc.blocks, CLIENT, QUEUE);
+      pending[r].valid := true;
+      pending[r].queue := q;
+      pending[r].first := desc.first;
+      pending[r].last := desc.last;
+      pending[r].blocks := desc.blocks;
+      before := held[r];
+      held[r] := held[r] + desc.blocks;
+      queue_held[q] := queue_held[q] + desc.blocks;
+
+      -- mark blocks taken beyond the reach limit
+      if beyond then
+        queue_beyond[q] := queue_beyond[q] + desc.blocks;
+        b := desc.first;
+        for i: position_t do
+          if i < desc.blocks then
+            taken_beyond[b] := true;
+            if i + 1 < desc.blocks then b := next_block[b]; end;
+          end;
+        end;
+      end;
+
+      -- check bounds at the accept
+      if limit_of(r) < NO_SHARE then
+        assert !beyond | 2 * held[r] <= limit_of(r)
+          "accept beyond the reach limit above half the limit";
+        assert before + queue_held[q] <= share_of(q, beyond)
+          "queue above its share less the held count";
+        assert 2 * queue_held[q] <= share_of(q, beyond) + desc.blocks
+          "queue above half its share and frame";
+      end;
+
+      cover exists other: queue_t do
+        other != q & ringlet_of(other) = r & held[r] + queue_held[other] > limit_of(r)
+      endexists "queue above its current share";
+      cover 2 * queue_held[q] > limit_of(r) "queue above half the limit";
+      order[q].frame[order[q].count] := desc.first;
+      order[q].count := order[q].count + 1;
+    end;
+    undefine desc;
+    desc.valid := false;
   end;
-  undefine desc;
-  desc.valid := false;
 end;
 
 -- block: enqueue
@@ -627,7 +778,14 @@ ruleset q: queue_t do
     undefine next_end[b];
     assert owner[b] = QUEUE "picked block was not queued";
     owner[b] := TRANSMITTER;
+    if taken_beyond[b] then
+      queue_beyond[q] := queue_beyond[q] - 1;
+      taken_beyond[b] := false;
+    end;
     held[r] := held[r] - 1;
+    if FAULT != 4 then
+      queue_held[q] := queue_held[q] - 1;
+    end;
     egress[r].valid := true;
     egress[r].block := b;
     egress[r].queue := q;
@@ -738,6 +896,27 @@ ruleset b: block_t do
 end;
 
 invariant "one owner per block" ownership_ok();
+
+invariant "held counts match the queues" counts_ok();
+
+invariant "ringlets within their limits"
+  forall r: ringlet_t do held[r] <= limit_of(r) endforall;
+
+-- H includes q at every accept, so a queue ends at most half a frame above
+-- half its share bound.
+invariant "queues within their shares"
+  forall q: queue_t do
+    limit_of(ringlet_of(q)) < NO_SHARE
+    -> 2 * queue_held[q] <= limit_of(ringlet_of(q)) + FRAME_BLOCKS
+       & (queue_held[q] > 0 & queue_beyond[q] = queue_held[q]
+          -> 2 * queue_held[q] <= limit_of(ringlet_of(q)) / 2 + FRAME_BLOCKS)
+  endforall;
+
+invariant "half the limit left to reachable queues"
+  forall r: ringlet_t do
+    limit_of(r) < NO_SHARE
+    -> 2 * beyond_held(r) <= limit_of(r)
+  endforall;
 
 invariant "lock on a live queue"
   forall r: ringlet_t do
