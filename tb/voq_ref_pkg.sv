@@ -51,6 +51,10 @@ package voq_ref_pkg;
   // debits reach the reach limit some cycles after the pick
   localparam int DEBIT_LAG = 12;
 
+  // cycles in a row above the share reach limit before it rises
+  localparam int SHARE_RISE = 256;
+  localparam int SHARE_HISTORY = 64;
+
   // pool blocks older than this must be handed out before fresh ones
   localparam int POOL_SETTLE = 48;
 
@@ -133,6 +137,12 @@ package voq_ref_pkg;
     longint accepted;
     longint sent;
 
+    // counts at the limit check
+    longint decided;
+    int held_ring;
+    int held_queue;
+    bit beyond;
+
     function new(int id, int station, int length);
       this.id = id;
       this.station = station;
@@ -155,6 +165,10 @@ package voq_ref_pkg;
       alt_hop = -1;
       accepted = -1;
       sent = -1;
+      decided = -1;
+      held_ring = -1;
+      held_queue = -1;
+      beyond = 0;
     endfunction
 
     function bit built();
@@ -182,6 +196,40 @@ package voq_ref_pkg;
     voq_frame item[$];
   endclass
 
+  // Share reach limit of one ringlet. It takes the meter's reach limit at
+  // once when that is not above it, and a higher value only in the 256th
+  // cycle in a row above it, then the lowest value of those cycles.
+  class voq_share_reach;
+    int level;
+    int rise;
+    int lowest;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      level = QUEUES - 1;
+      rise = 0;
+      lowest = QUEUES - 1;
+    endfunction
+
+    // reach limit of one cycle, the result holds from the next edge
+    function void step(int reach);
+      if (reach <= level) begin
+        level = reach;
+        rise = 0;
+        return;
+      end
+      lowest = (rise == 0 || reach < lowest) ? reach : lowest;
+      rise++;
+      if (rise == SHARE_RISE) begin
+        level = lowest;
+        rise = 0;
+      end
+    endfunction
+  endclass
+
   // token buckets of one ringlet
   class voq_meter_model;
     bit valid[CHOKE_POINTS];
@@ -198,7 +246,20 @@ package voq_ref_pkg;
     int debit_points[$];
     int debit_length[$];
 
+    // share reach limit, followed from the most open and the most closed
+    // reach limit that the design can hold in each cycle
+    voq_share_reach share_upper;
+    voq_share_reach share_lower;
+    int reach_before;
+    int lagged_before;
+    int share_high_hist[SHARE_HISTORY];
+    int share_low_hist[SHARE_HISTORY];
+    int reach_low_hist[SHARE_HISTORY];
+    longint share_hist_cycle[SHARE_HISTORY];
+
     function new();
+      share_upper = new();
+      share_lower = new();
       reset();
     endfunction
 
@@ -218,6 +279,13 @@ package voq_ref_pkg;
       debit_cycle.delete();
       debit_points.delete();
       debit_length.delete();
+      share_upper.reset();
+      share_lower.reset();
+      reach_before = QUEUES - 1;
+      lagged_before = QUEUES - 1;
+      for (int k = 0; k < SHARE_HISTORY; k++) begin
+        share_hist_cycle[k] = -1;
+      end
     endfunction
 
     // returns 1 for an index beyond the implemented points
@@ -333,6 +401,79 @@ package voq_ref_pkg;
         end
       end
       return limit;
+    endfunction
+
+    function int lowest_position();
+      int limit;
+      limit = QUEUES - 1;
+      for (int i = 0; i < CHOKE_POINTS; i++) begin
+        if (valid[i] && position[i] < limit) begin
+          limit = position[i];
+        end
+      end
+      return limit;
+    endfunction
+
+    // Step both share trackers with the reach limit register of this cycle,
+    // which holds the meter state of the edge before. The design debits a
+    // frame start one edge before the bench sees it at the pins, and any
+    // number of edges before while egress ready is low (loose), so the
+    // closed end takes those debits early.
+    function void share_step(longint cycle, bit debited, bit loose);
+      int upper;
+      int lower;
+      int slot;
+      upper = lagged_before;
+      lower = reach_before;
+      if (debited && reach() < lower) begin
+        lower = reach();
+      end
+      if (loose && lowest_position() < lower) begin
+        lower = lowest_position();
+      end
+      share_upper.step(upper);
+      share_lower.step(lower);
+      slot = int'((cycle + 1) % SHARE_HISTORY);
+      share_high_hist[slot] = share_upper.level > share_lower.level ? share_upper.level : share_lower.level;
+      share_low_hist[slot] = share_upper.level < share_lower.level ? share_upper.level : share_lower.level;
+      reach_low_hist[slot] = lower;
+      share_hist_cycle[slot] = cycle + 1;
+      reach_before = reach();
+      lagged_before = reach_lagged(cycle);
+    endfunction
+
+    // share reach limit of one cycle, unknown once it left the history
+    function void share_at(longint cycle, output int low, output int high);
+      int slot;
+      slot = int'(cycle % SHARE_HISTORY);
+      if (cycle < 0 || share_hist_cycle[slot] != cycle) begin
+        low = 0;
+        high = QUEUES - 1;
+        return;
+      end
+      low = share_low_hist[slot];
+      high = share_high_hist[slot];
+    endfunction
+
+    // The reach limit register of a cycle surely opens queue hop. Its
+    // closed end is kept with the share of the cycle after.
+    function bit surely_open(longint cycle, int hop);
+      int slot;
+      slot = int'((cycle + 1) % SHARE_HISTORY);
+      return cycle >= 0 && share_hist_cycle[slot] == cycle + 1 && reach_low_hist[slot] >= hop;
+    endfunction
+
+    // cycles until a rise can complete, counted from the latest step
+    function int rise_due();
+      int due;
+      due = SHARE_RISE + 1;
+      if (share_upper.rise > 0) begin
+        due = SHARE_RISE - share_upper.rise;
+      end
+      if (share_lower.rise > 0 && SHARE_RISE - share_lower.rise < due) begin
+        due = SHARE_RISE - share_lower.rise;
+      end
+      return due;
     endfunction
   endclass
 
@@ -469,15 +610,21 @@ package voq_ref_pkg;
     int queue_held[2][QUEUES];
     int queue_offset[2][QUEUES];
     int pick_slack[2];
-    int reach_low[2];
-    int reach_high[2];
+    int share_low[2];
+    int share_high[2];
     bit limit_writing[2];
     int limit_next[2];
     longint last_check[2];
 
-    // checks taken in their own cycle, for one descriptor at a time
+    // checks taken in their own cycle
     bit exact_checks;
     int check_parity[2];
+    longint last_exact[2];
+    longint last_loose[2];
+    int open_decisions[2];
+    int decided_held;
+    int decided_queue;
+    bit decided_beyond;
     voq_frame waiting[$];
     longint check_cycle[$];
     int counter[COUNTERS];
@@ -529,8 +676,11 @@ package voq_ref_pkg;
         held[r] = 0;
         held_offset[r] = 0;
         pick_slack[r] = 0;
-        reach_low[r] = QUEUES - 1;
-        reach_high[r] = QUEUES - 1;
+        share_low[r] = QUEUES - 1;
+        share_high[r] = QUEUES - 1;
+        last_exact[r] = -1000;
+        last_loose[r] = -1000;
+        open_decisions[r] = 0;
         limit_writing[r] = 0;
         limit_next[r] = 0;
         last_check[r] = -1000;
@@ -740,11 +890,11 @@ package voq_ref_pkg;
     endfunction
 
     // The limit stage counts a pick when its command is registered, which
-    // the bench sees only at the pins, and it takes the reach limit of two
-    // cycles before its decision. Up to pick_slack more blocks of the
-    // ringlet may be counted as picked by the time of the check, and the
-    // reach limit may lie anywhere from reach_low to reach_high, so the
-    // outcome is taken at every end of those ranges.
+    // the bench sees only at the pins, and it compares the hop with the
+    // share reach limit of the cycle before its decision. Up to pick_slack
+    // more blocks of the ringlet may be counted as picked by the time of
+    // the check, and the share reach limit may lie anywhere from share_low
+    // to share_high, so the outcome is taken at every end of those ranges.
     function int limit_check(longint cycle, int ring, int hop, int blocks);
       int high_ring;
       int high_queue;
@@ -757,18 +907,21 @@ package voq_ref_pkg;
       low_ring = high_ring - (pick_slack[ring] < high_ring ? pick_slack[ring] : high_ring);
       low_queue = high_queue - (pick_slack[ring] < high_queue ? pick_slack[ring] : high_queue);
       last_check[ring] = cycle;
-      beyond = hop > reach_high[ring];
+      beyond = hop > share_high[ring];
       fate = limit_fate(limit[ring], beyond, high_ring, high_queue, blocks);
       if (limit_writing[ring] && limit_fate(limit_next[ring], beyond, high_ring, high_queue, blocks) != fate) begin
         fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d whose limit check depends on a BLOCK_LIMIT write in flight", ring));
       end
-      if (hop > reach_low[ring] && hop <= reach_high[ring] && limit_fate(limit[ring], 1, high_ring, high_queue, blocks) != fate) begin
-        fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d queue %0d whose share depends on a reach limit from %0d to %0d", ring, hop, reach_low[ring], reach_high[ring]));
+      if (hop > share_low[ring] && hop <= share_high[ring] && limit_fate(limit[ring], 1, high_ring, high_queue, blocks) != fate) begin
+        fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d queue %0d whose share depends on a share reach limit from %0d to %0d", ring, hop, share_low[ring], share_high[ring]));
       end
       if (limit_fate(limit[ring], beyond, low_ring, low_queue, blocks) != fate) begin
         fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d queue %0d whose limit check depends on %0d picks in flight (held %0d, queue %0d, limit %0d)",
             ring, hop, pick_slack[ring], high_ring, high_queue, limit[ring]));
       end
+      decided_held = high_ring;
+      decided_queue = high_queue;
+      decided_beyond = beyond;
       return fate;
     endfunction
 
@@ -844,16 +997,28 @@ package voq_ref_pkg;
 
       // A descriptor transferred at edge T is checked in the first read
       // cycle of its ringlet from T + 5 on, when nothing waits before it.
+      // Exact checks follow each other at most one per read cycle, and
+      // never behind a check that the model took early.
       if (exact_checks) begin
-        if (check_parity[ring] < 0 || cycle - last_check[ring] < 16) begin
-          fail(cycle, $sformatf("bench asked for an exact limit check on ringlet %0d without its phase or with a check in flight", ring));
+        longint due;
+        due = (cycle + 5) % 2 == check_parity[ring] ? cycle + 5 : cycle + 6;
+        if (check_parity[ring] < 0 || cycle - last_loose[ring] < 16 || due <= last_exact[ring] + 6) begin
+          fail(cycle, $sformatf("bench asked for an exact limit check on ringlet %0d without its phase or behind a check in flight", ring));
         end
-        last_check[ring] = cycle;
+        last_check[ring] = due;
+        last_exact[ring] = cycle;
         waiting.push_back(f);
-        check_cycle.push_back((cycle + 5) % 2 == check_parity[ring] ? cycle + 5 : cycle + 6);
+        check_cycle.push_back(due);
         f.fate = FATE_WAITING;
         return f.fate;
       end
+      foreach (waiting[i]) begin
+        if (waiting[i].ring == ring) begin
+          fail(cycle, $sformatf("bench sent a descriptor for ringlet %0d checked at once behind an exact check", ring));
+          break;
+        end
+      end
+      last_loose[ring] = cycle;
       decide(cycle, f, limit_check(cycle, f.ring, f.hop, blocks));
       return f.fate;
     endfunction
@@ -867,6 +1032,10 @@ package voq_ref_pkg;
     endfunction
 
     function void decide(longint cycle, voq_frame f, int fate);
+      f.decided = cycle;
+      f.held_ring = decided_held;
+      f.held_queue = decided_queue;
+      f.beyond = decided_beyond;
       if (fate == FATE_ENQUEUE) begin
         enqueue(f);
         hold(f.ring, f.hop, f.count);
@@ -879,7 +1048,8 @@ package voq_ref_pkg;
     endfunction
 
     // Decide a waiting check once every pick registered by its cycle has
-    // been seen at the pins, and none later.
+    // been seen at the pins, and none later. The hop is compared with the
+    // share reach limit of the cycle before.
     function void take_checks(longint cycle);
       voq_frame f;
       while (waiting.size() > 0 && check_cycle[0] <= cycle) begin
@@ -889,6 +1059,10 @@ package voq_ref_pkg;
         f = waiting.pop_front();
         void'(check_cycle.pop_front());
         pick_slack[f.ring] = 0;
+        meter[f.ring].share_at(cycle - 1, share_low[f.ring], share_high[f.ring]);
+        if (f.hop > share_high[f.ring] && meter[f.ring].surely_open(cycle - 2, f.hop)) begin
+          open_decisions[f.ring]++;
+        end
         decide(cycle, f, limit_check(cycle, f.ring, f.hop, f.count));
       end
     endfunction

@@ -21,6 +21,7 @@ module voq_tb;
   localparam int CHOKE_BOUND = 9;
   localparam int REPICK_TARGET = 6;
   localparam int LIMIT_SETTLE = 24;
+  localparam int RISE_SLACK = 40;
 
   // A descriptor transferred at edge D has its station entry registered at
   // D + 2, since the station table is not a half-cycle SRAM path, and it
@@ -689,6 +690,7 @@ module voq_tb;
     int earlier;
     int later;
     int slot;
+    bit debited;
     for (int r = 0; r < 2; r++) begin
       slot = int'((cycle - 1) % 16);
       earlier = (reach_hist_cycle[r][slot] == cycle - 1) ? reach_hist[r][slot] : model.meter[r].reach_lagged(cycle);
@@ -696,6 +698,7 @@ module voq_tb;
       if (update_due[r]) begin
         model.choke_update(r, cycle, update_due_word[r]);
       end
+      debited = debit_hop[r].size() > 0;
       while (debit_hop[r].size() > 0) begin
         model.meter[r].debit(cycle, debit_hop[r].pop_front(), debit_length[r].pop_front());
       end
@@ -729,6 +732,7 @@ module voq_tb;
       slot = int'(cycle % 16);
       reach_hist[r][slot] = model.meter[r].reach_lagged(cycle);
       reach_hist_cycle[r][slot] = cycle;
+      model.meter[r].share_step(cycle, debited, cycle - ready_low_last[r] <= 12);
     end
   endfunction
 
@@ -879,7 +883,7 @@ module voq_tb;
       for (int r = 0; r < 2; r++) begin
         if (model.limit[r] < BLOCKS) begin
           model.pick_slack[r] = pick_slack(r);
-          reach_bounds(r, model.reach_low[r], model.reach_high[r]);
+          share_bounds(r, model.share_low[r], model.share_high[r]);
         end
       end
       fate = model.desc_accept(cycle + 1, f);
@@ -924,37 +928,30 @@ module voq_tb;
     return blocks;
   endfunction
 
-  // Reach limit that the limit stage may take for a descriptor sent now,
-  // two cycles before a decision five or more cycles away. It is fixed only
-  // while no update is on its way and every valid choke point stays closed
-  // by a rate of 0.
-  function automatic void reach_bounds(int r, output int low, output int high);
-    int slot;
+  // Share reach limit that the limit stage may take for a descriptor sent
+  // now, one cycle before a decision five or more cycles away. It can fall
+  // to any position that a choke point can close at before then, and it
+  // rises only when a rise of 256 cycles can end in that time.
+  function automatic void share_bounds(int r, output int low, output int high);
     bit pending;
     voq_meter_model m;
     m = model.meter[r];
-    low = m.reach();
-    high = low;
-    pending = choke_busy[r] || update_valid[r] || update_due[r] || cycle - choke_edge[r] <= 16
+    m.share_at(cycle + 1, low, high);
+    if (m.rise_due() <= RISE_SLACK) begin
+      high = QUEUES - 1;
+    end
+    pending = choke_busy[r] || update_valid[r] || update_due[r]
         || (r == 0 ? choke_words0.size() > 0 : choke_words1.size() > 0);
     if (pending) begin
       low = 0;
-      high = QUEUES - 1;
       return;
     end
     for (int i = 0; i < CHOKE_POINTS; i++) begin
-      if (m.valid[i] && (m.rate[i] != 0 || m.bucket[i] > 0)) begin
-        low = m.position[i] < low ? m.position[i] : low;
-        high = QUEUES - 1;
+      if (m.valid[i] && (m.rate[i] != 0 || m.bucket[i] > 0) && m.position[i] < low) begin
+        low = m.position[i];
       end
     end
-    for (int k = 0; k < 16; k++) begin
-      slot = int'((cycle - k) % 16);
-      if (reach_hist_cycle[r][slot] == cycle - k) begin
-        low = reach_hist[r][slot] < low ? reach_hist[r][slot] : low;
-        high = reach_hist[r][slot] > high ? reach_hist[r][slot] : high;
-      end
-    end
+    low = m.reach() < low ? m.reach() : low;
   endfunction
 
   function automatic void free_step();
@@ -1636,7 +1633,6 @@ module voq_tb;
     egress_step(0);
     egress_step(1);
     if (model.waiting.size() > 0) begin
-      reach_bounds(model.waiting[0].ring, model.reach_low[model.waiting[0].ring], model.reach_high[model.waiting[0].ring]);
       model.take_checks(cycle);
     end
     free_step();
@@ -4612,10 +4608,349 @@ module voq_tb;
       long_frames(1);
       expect_counts(0);
 
+      phase("seven back-to-back 9,216-byte frames for hop 2 behind hops 10 to 13");
+      back_to_back_frames(1);
+
       send_choke(0, 0, 0, 0, 0);
       wait_idle(8000);
       csr_write(12'h006, 1024);
       client_cap = 96;
+    endtask
+
+    // Seven 9,216-byte frames for one reachable station, one descriptor in
+    // every read cycle of ringlet 0, each checked in its own cycle. With
+    // about 240 blocks held beyond the reach limit the first four pass, and
+    // the rest meet the share before any block of the first counts as
+    // picked.
+    task back_to_back_frames(int station);
+      voq_frame frames[$];
+      int accepted;
+      int shared;
+      int cap;
+
+      cap = client_cap;
+      client_cap = 7 * 36 + 8;
+      for (int i = 0; i < 7; i++) begin
+        frames.push_back(frame(station, MAX_LENGTH));
+        frames[i].spacing = 2;
+        plan.push_back(frames[i]);
+      end
+      build_plan();
+      model.exact_checks = 1;
+      desc_hold = 0;
+      wait_plan(2000);
+      settle_checks();
+      model.exact_checks = 0;
+      accepted = 0;
+      shared = 0;
+      foreach (frames[i]) begin
+        accepted += frames[i].fate == FATE_ENQUEUE;
+        shared += frames[i].fate == FATE_DROP_SHARE;
+      end
+      note($sformatf("back-to-back 9,216-byte frames: %0d accepted, %0d dropped at the share, first check at H %0d", accepted, shared, frames[0].held_ring));
+      check(accepted == 4 && shared == 3, $sformatf("back-to-back 9,216-byte frames: %0d accepted and %0d dropped at the share, where 4 and 3 are expected", accepted, shared));
+      for (int c = 0; c < 1000 && frames[3].sent < 0; c++) begin
+        @(posedge clk);
+      end
+      wait_cycles(80);
+      expect_counts(0);
+      client_cap = cap;
+    endtask
+
+    // Hop 10 behind the closed choke point and hop 2 alternate at one
+    // descriptor in every read cycle of ringlet 0, each checked in its own
+    // cycle. Hop 2 then still holds 2 or 3 blocks at every check of hop 10,
+    // which stops at 127 blocks, and no hop-2 frame is dropped.
+    task closed_queue_stream();
+      voq_frame frames[$];
+      int passed;
+      int fewest;
+      int most;
+      int other;
+
+      map_station(1, 0, 2);
+      map_station(2, 0, 10);
+      csr_write(12'h006, 512);
+      send_choke(0, 1, 0, 5, 0);
+      wait_choke_sent();
+      client_cap = 16;
+      model.exact_checks = 1;
+      for (int i = 0; i < 1300; i++) begin
+        frames.push_back(frame(i % 2 == 0 ? 2 : 1, rng.range(MIN_LENGTH, BLOCK_BYTES)));
+        frames[i].spacing = 2;
+        plan.push_back(frames[i]);
+      end
+      wait_plan(8000);
+      settle_checks();
+      model.exact_checks = 0;
+
+      passed = 0;
+      fewest = BLOCKS;
+      most = -1;
+      foreach (frames[i]) begin
+        if (i % 2 == 1) begin
+          passed += frames[i].fate == FATE_ENQUEUE;
+        end else if (i >= 8) begin
+          other = frames[i].held_ring - frames[i].held_queue;
+          fewest = other < fewest ? other : fewest;
+          most = other > most ? other : most;
+        end
+      end
+      wait_cycles(40);
+      note($sformatf("hop 2: %0d of 650 frames accepted, hop 10 holds %0d frames, hop 2 held %0d to %0d blocks at its checks", passed, model.backlog(0, 10), fewest, most));
+      check(passed == 650, $sformatf("%0d of 650 hop-2 frames accepted at one descriptor in every read cycle", passed));
+      check(model.backlog(0, 10) == 127, $sformatf("hop 10 holds %0d blocks at one descriptor in every read cycle, its share stops it at 127", model.backlog(0, 10)));
+      check(fewest >= 2 && most <= 3, $sformatf("hop 2 held %0d to %0d blocks at the checks of hop 10, where 2 or 3 are expected", fewest, most));
+      expect_counts(0);
+
+      send_choke(0, 0, 0, 0, 0);
+      wait_idle(8000);
+      csr_write(12'h006, 1024);
+      client_cap = 96;
+    endtask
+
+    // Frames of one station for each of hops 6 to 19 in turn, built ahead
+    // and sent at one descriptor in every read cycle of ringlet 0
+    task rotation_frames(int count, inout int next, output voq_frame frames[$]);
+      frames.delete();
+      for (int i = 0; i < count; i++) begin
+        frames.push_back(frame(54 + next, MAX_LENGTH));
+        frames[i].spacing = 2;
+        plan.push_back(frames[i]);
+        next = next == 19 ? 6 : next + 1;
+      end
+      build_plan();
+    endtask
+
+    // Release a stream built ahead in exact checks and take its outcome
+    task rotation_send(voq_frame frames[$], inout int beyond_most);
+      int beyond;
+      model.exact_checks = 1;
+      desc_hold = 0;
+      wait_plan(2000);
+      settle_checks();
+      model.exact_checks = 0;
+      beyond = 0;
+      for (int h = 6; h <= 19; h++) begin
+        beyond += model.queue_held[0][h];
+      end
+      beyond_most = beyond > beyond_most ? beyond : beyond_most;
+    endtask
+
+    // Ringlet 0 has a limit of 512 and a choke point at position 5 with a
+    // rate of 1,024, so the bucket refills about 18,400 cycles after each
+    // frame start of hops 6 to 19 and opens the reach limit for a few
+    // cycles until the next one is debited. Streams of 9,216-byte frames
+    // for these hops are timed to be checked across each opening. The
+    // share reach limit never follows such an opening, so every check uses
+    // half the limit and the hops never hold more than 256 blocks.
+    task slow_point_share();
+      voq_frame frames[$];
+      int next;
+      int beyond_most;
+      int opened;
+      longint due;
+      longint units;
+      int cap;
+
+      map_station(1, 0, 2);
+      for (int h = 6; h <= 19; h++) begin
+        map_station(54 + h, 0, h);
+      end
+      csr_write(12'h006, 512);
+      send_choke(0, 1, 0, 5, 0);
+      wait_choke_sent();
+      cap = client_cap;
+      client_cap = 12 * 36 + 8;
+      next = 6;
+      beyond_most = 0;
+      rotation_frames(12, next, frames);
+      rotation_send(frames, beyond_most);
+      note($sformatf("hops 6 to 19 hold %0d blocks with the choke point closed", beyond_most));
+      expect_counts(0);
+
+      // the set in place leaves the bucket at zero, and the first refill opens it
+      opened = model.open_decisions[0];
+      rotation_frames(12, next, frames);
+      fork
+        rotation_send(frames, beyond_most);
+        begin
+          wait_cycles(3);
+          send_choke(0, 1, 0, 5, 1024);
+        end
+      join
+      wait_cycles(100);
+      note($sformatf("opening at the set: %0d checks beyond the share reach limit with the reach limit open", model.open_decisions[0] - opened));
+      check(model.open_decisions[0] > opened, "no check fell into the opening after the set with rate 1,024");
+      expect_counts(0);
+
+      // build each stream shortly before the bucket comes back above zero
+      for (int k = 0; k < 2; k++) begin
+        units = -model.meter[0].bucket[0];
+        due = cycle + units / 1024;
+        while (cycle < due - 1000) begin
+          @(posedge clk);
+        end
+        rotation_frames(12, next, frames);
+        while (cycle < due - 8) begin
+          @(posedge clk);
+        end
+        opened = model.open_decisions[0];
+        rotation_send(frames, beyond_most);
+        wait_cycles(100);
+        note($sformatf("refill %0d: %0d checks beyond the share reach limit with the reach limit open, hops 6 to 19 hold at most %0d blocks",
+            k + 1, model.open_decisions[0] - opened, beyond_most));
+        check(model.open_decisions[0] > opened, $sformatf("no check fell into the opening after refill %0d", k + 1));
+        expect_counts(0);
+      end
+      check(beyond_most <= 256, $sformatf("hops 6 to 19 held %0d blocks beyond the reach limit, at most 256 at a limit of 512", beyond_most));
+      check(model.counter[CNT_DROP_SHARE0] > 0, "no frame of hops 6 to 19 dropped at the share");
+
+      opened = model.counter[CNT_DROP_SHARE0];
+      client_cap = cap;
+      long_frames(1);
+      check(model.counter[CNT_DROP_SHARE0] == opened, "a 9,216-byte frame for hop 2 dropped at the share behind the choke point with rate 1,024");
+      expect_counts(0);
+
+      send_choke(0, 0, 0, 0, 0);
+      wait_idle(20000);
+      csr_write(12'h006, 1024);
+      client_cap = 96;
+    endtask
+
+    // Ringlet 0 is stopped with hop 10 at its half share of 128 blocks
+    // behind a closed choke point. The point is cleared at edge u, and a
+    // one-block frame for hop 10 is checked in a cycle D around u + 259. It
+    // passes with the whole limit only from D = u + 259 on.
+    task cleared_point_share();
+      voq_frame probe;
+      longint cleared;
+      string outcome;
+      bit boundary[2];
+      int early;
+      int late;
+
+      map_station(2, 0, 10);
+      csr_write(12'h006, 512);
+      csr_write(12'h001, 32'h2);
+      wait_cycles(ENABLE_MARGIN + 8);
+      send_choke(0, 1, 0, 5, 0);
+      wait_choke_sent();
+      burst(2, 130, 128);
+      expect_counts(0);
+      settle_checks();
+
+      // the clear alternates between the two phases, so that checks fall
+      // on both parities of u
+      early = 0;
+      late = 0;
+      boundary = '{0, 0};
+      for (int i = 0; i < 12; i++) begin
+        send_choke(0, 1, 0, 5, 0);
+        wait_choke_sent();
+        wait_cycles(20);
+        probe = frame(2, MIN_LENGTH);
+        plan.push_back(probe);
+        build_plan();
+        while (cycle % 2 != i % 2) begin
+          @(posedge clk);
+        end
+        send_choke(0, 0, 0, 0, 0);
+        wait_choke_sent();
+        cleared = choke_edge[0];
+        while (cycle < cleared + 249 + i / 2) begin
+          @(posedge clk);
+        end
+        model.exact_checks = 1;
+        desc_hold = 0;
+        wait_plan(500);
+        settle_checks();
+        model.exact_checks = 0;
+        outcome = probe.fate == FATE_ENQUEUE ? "accepted" : "dropped at the share";
+        note($sformatf("check at u + %0d: %s", probe.decided - cleared, outcome));
+        boundary[0] |= probe.decided - cleared == 258;
+        boundary[1] |= probe.decided - cleared == 259;
+        if (probe.decided - cleared >= 259) begin
+          check(probe.fate == FATE_ENQUEUE, $sformatf("check at u + %0d after the choke point was cleared dropped, the whole limit applies from u + 259", probe.decided - cleared));
+          late++;
+        end else begin
+          check(probe.fate == FATE_DROP_SHARE, $sformatf("check at u + %0d after the choke point was cleared accepted, half the limit applies up to u + 258", probe.decided - cleared));
+          early++;
+        end
+        expect_counts(0);
+      end
+      check(boundary[0] && boundary[1], $sformatf("checks around u + 259: %0d before and %0d from it, none at u + %s", early, late, boundary[0] ? "259" : "258"));
+      csr_write(12'h001, 32'h3);
+      wait_idle(8000);
+      csr_write(12'h006, 1024);
+    endtask
+
+    // Ringlet 0 has a limit of 8. With its picks stopped, queue 3 takes a
+    // frame of blocks blocks, then picks are enabled and a 5-block frame for
+    // queue 3 is sent some cycles later, in steps of one cycle. Its check
+    // in cycle D counts the picks whose commands were registered by edge D.
+    // In the case of a 4-block run taken in slot cycle D - 5 (first command
+    // at edge D - 2) H and q are 2 and the frame is dropped at the share.
+    task run_share_checks(int blocks);
+      voq_frame run;
+      voq_frame probe;
+      int counted;
+      int reached;
+      longint first;
+      string outcome;
+
+      map_station(13, 0, 3);
+      client_cap = 96;
+      reached = 0;
+      for (int delay = -6; delay < 10; delay++) begin
+        csr_write(12'h001, 32'h2);
+        csr_write(12'h006, 8);
+        wait_cycles(ENABLE_MARGIN + 8);
+        run = frame(13, blocks * BLOCK_BYTES);
+        plan.push_back(run);
+        wait_plan(1000);
+        settle_checks();
+        probe = frame(13, 5 * BLOCK_BYTES);
+        plan.push_back(probe);
+        build_plan();
+        model.exact_checks = 1;
+        fork
+          begin
+            wait_cycles(delay < 0 ? -delay : 0);
+            csr_write(12'h001, 32'h3);
+          end
+          begin
+            wait_cycles(delay > 0 ? delay : 0);
+            desc_hold = 0;
+          end
+        join
+        wait_plan(1000);
+        settle_checks();
+        for (int c = 0; c < 200 && run.sent < 0; c++) begin
+          @(posedge clk);
+        end
+        model.exact_checks = 0;
+        first = run.sent - 1;
+        counted = 0;
+        for (int k = 0; k < blocks; k++) begin
+          counted += first >= 0 && first + 2 * k <= probe.decided;
+        end
+        check(probe.held_queue == blocks - counted, $sformatf("check in cycle D of a %0d-block run with its first command at edge D - %0d counts %0d blocks of the queue, %0d expected",
+            blocks, probe.decided - first, probe.held_queue, blocks - counted));
+        if (blocks == 4 && probe.decided - first == 2) begin
+          reached++;
+          outcome = probe.fate == FATE_DROP_SHARE ? "dropped at the share" : "not dropped at the share";
+          note($sformatf("run taken in slot cycle D - 5: H %0d, q %0d, %s", probe.held_ring, probe.held_queue, outcome));
+          check(probe.fate == FATE_DROP_SHARE && probe.held_ring == 2 && probe.held_queue == 2, "5-block check behind a 4-block run taken in slot cycle D - 5: 2 + 2 + 5 is above 8 and drops at the share");
+        end
+        wait_idle(2000);
+        expect_counts(0);
+      end
+      if (blocks == 4) begin
+        check(reached > 0, "no check fell two cycles after the first command of the 4-block run");
+      end
+      settle_checks();
+      csr_write(12'h006, 1024);
     endtask
 
     // eight 9,216-byte frames for station 1, each of which must leave
@@ -4668,6 +5003,9 @@ module voq_tb;
       expect_counts(0);
       long_frames(1);
       expect_counts(0);
+
+      phase("seven back-to-back 9,216-byte frames for hop 2 behind hops 6 to 19");
+      back_to_back_frames(1);
 
       send_choke(0, 0, 0, 0, 0);
       wait_idle(8000);
@@ -4944,8 +5282,17 @@ module voq_tb;
       phase("hop 2 reachable and hop 10 behind a closed choke point, limit 512");
       closed_queue_share();
 
+      phase("hop 2 and hop 10 alternating at one descriptor in every read cycle");
+      closed_queue_stream();
+
       phase("hops 6 to 19 filling together behind the closed choke point");
       closed_group_share();
+
+      phase("hops 6 to 19 fed in turn behind a choke point with rate 1,024");
+      slow_point_share();
+
+      phase("choke point cleared for good in front of hop 10 at its half share");
+      cleared_point_share();
 
       phase("36-block frames at the share bound");
       share_bound_frames();
@@ -4958,6 +5305,12 @@ module voq_tb;
 
       phase("checks of one descriptor across the first picks of its queue");
       exact_counts();
+
+      phase("5-block checks across a 4-block run of queue 3 at a limit of 8");
+      run_share_checks(4);
+
+      phase("5-block checks across a 2-block run of queue 3 at a limit of 8");
+      run_share_checks(2);
 
       phase("held counts of the queues after traffic");
       counts_after_traffic();
