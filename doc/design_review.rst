@@ -105,7 +105,10 @@ latency budgets".
      - Moderate
      - Each ringlet has a block limit. A descriptor over it is dropped,
        spliced back and counted.
-     - ``+test=limit``
+     - ``+test=limit_share``: "ringlet 1 egress stalled with 40 frames",
+       "ringlet 0 at full rate while ringlet 1 sits at its block limit",
+       "frames of 1 to 8 blocks against the limit", "limit lowered below
+       the held count", "ringlet 1 released"
    * - DR-11
      - The descriptor stream R0, R0, R1, R1 at one a cycle is accepted at 8
        descriptors in 12 cycles.
@@ -178,10 +181,10 @@ latency budgets".
        bound of DR-25 applies, and it stops at 128 blocks when hop 2 holds
        at most one block at each of its checks, and at 127 blocks with one
        descriptor in every read cycle (DR-33).
-     - ``+test=limit_share``: no hop-2 descriptor dropped behind hop 10,
-       and eligible queues of a ringlet whose picks are stopped filled to
-       their shares, with the drops counted in ``DROP_SHARE0`` and
-       ``DROP_SHARE1``
+     - ``+test=limit_share``: "hop 2 reachable and hop 10 behind a closed
+       choke point, limit 512" (128), "hop 2 and hop 10 alternating at
+       one descriptor in every read cycle" (127), "shares of a stopped
+       ringlet 0", "shares of a stopped ringlet 1"
    * - DR-18
      - With a quantum of 9,216, queue A has 64-byte frames and queue B
        9,216-byte frames, both backlogged. A's run ends with credit left,
@@ -236,8 +239,8 @@ latency budgets".
      - A full egress FIFO pauses a run at a frame boundary as within a
        frame, and the run keeps the decision of its first slot at that
        boundary. Only the reach limit and the enable bit are checked again.
-     - ``+test=workload`` (bytes per round of A and B, equal with egress
-       ready high and with ready low at random)
+     - ``+test=workload``: "64-byte and 9,216-byte frames on ringlet 0,
+       bytes per round"; ``+test=lone``: the same on ringlet 1
 
 
 Review of the queue share and the paused run
@@ -313,10 +316,8 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        on each ringlet, and no decision waited for the buffer. "Pick
        pipeline and port schedule", section "Enqueue", now states how the
        room is counted.
-     - ``+test=workload`` (``op_interval_x100`` 200 with alternating
-       descriptors). A phase of ringlet 0 alone at one descriptor every
-       second cycle, at both phases, must give an enqueue interval of 2.00
-       cycles.
+     - ``+test=workload``: "ringlet 0 alone at one descriptor every
+       second cycle, at both phases"
    * - DR-24
      - Descriptors arrive at one a cycle in the pattern R0, R0, R1, R1, and
        each ringlet-0 pair reaches its descriptor FIFO at the edge that
@@ -336,9 +337,8 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        made 1,000 enqueues and 1,000 picks. The derivation in "VOQ
        add-queue scheduler specification", section "FIFO depths", is
        rewritten with the stay until the decision.
-     - ``+test=frames`` (paired pattern, 1,250 enqueues in 2,500 cycles on
-       each ringlet). The phase must run at both phases of the pair and
-       count the cycles with ``desc_ready`` low, which must be none.
+     - ``+test=frames``: "descriptors paired R0, R0, R1, R1 at one a
+       cycle"
    * - DR-25
      - Ringlet 0 has a block limit of 512, and a choke point at position 5
        is closed by a set with rate 0. One-block frames arrive for hop 10
@@ -362,12 +362,9 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        32 and 16 blocks (240), hops 6 to 19 together at 17 each and one at
        18 (239), and eight 9,216-byte frames for hop 2 are all accepted,
        where the revision stopped at 480 and 478 and dropped all eight.
-     - ``+test=limit_share`` needs both cases, each followed by 9,216-byte
-       frames for hop 2 that are picked before the next is checked, with no
-       drop, and back-to-back frames for hop 2, of which four are accepted
-       (DR-32). Its phase of DR-17 must expect hop 10 to stop at 128
-       blocks with 12 idle cycles after each pair and at 127 with one
-       descriptor in every read cycle (DR-33).
+     - ``+test=limit_share``: "hops 6 to 19 filling together behind the
+       closed choke point", the DR-17 phase, and the two phases of seven
+       back-to-back 9,216-byte frames
    * - DR-26
      - Ringlet 0 has a block limit of 512, and hop 10 is closed behind
        position 5. It holds 238 blocks of one-block frames, and H is 238. A
@@ -382,10 +379,7 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        A queue beyond the reach limit holds at most (L / 2 + 36) / 2, 146
        at a limit of 512, so hop 10 of this case now stops at 128 one-block
        frames and its 9,216-byte frame is dropped (128 + 128 + 36 > 256).
-     - ``+test=limit_share`` needs a 9,216-byte frame for a queue at 238
-       blocks on a stopped ringlet with a limit of 512 (accepted, 274
-       blocks), and for hop 10 behind position 5 at 110 blocks (accepted)
-       and at 111 (dropped at the share).
+     - ``+test=limit_share``: "36-block frames at the share bound"
    * - DR-27
      - ``BLOCK_LIMIT0`` is 8. With the enable bit of ringlet 0 cleared,
        queue 3 receives four one-block frames, so H and q are 4. The bit is
@@ -404,9 +398,9 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        4 + 4 + 1 = 9 with a one-block descriptor, which simulation shows
        (H 4, q 4, c 1, limit 8, dropped at the share). "Pick pipeline and
        port schedule", section "Limit stage", names the take as a case.
-     - ``+test=limit_share`` needs this case with the enable bit set at
-       offsets that put the take just before the check, each expected as a
-       drop at 4 + 4 + c.
+     - ``+test=limit_share``: "checks of one descriptor across the first
+       picks of its queue", "shares of a stopped ringlet 0" and "...
+       ringlet 1"
    * - DR-28
      - The interface counts a block as picked from the cycle in which its
        egress command is registered, three edges after its slot, so a check
@@ -427,9 +421,9 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        picked at edge D or earlier. The pipeline counts the picks of slot cycle
        D - 3 or earlier. In about 5,000 decisions of random traffic every
        count of the RTL met this rule.
-     - ``+test=limit_share`` needs checks at the limit and at the share
-       exactly, with egress ready high and commands of the same queue
-       presented at the pins in the cycles around the check.
+     - ``+test=limit_share``: "checks of one descriptor across the first
+       picks of its queue", "shares of a stopped ringlet 0" and "...
+       ringlet 1"
    * - DR-29
      - A run of queue C ends in debt at -128 with a frame that empties C,
        which a continuation can do, because its frame may start up to 191
@@ -443,8 +437,8 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        emptied it, so C is refreshed to 9,216. The identity takes a term
        Z(q, k) for deficits that clears drop between frame starts of one
        round.
-     - ``+test=workload`` needs a queue that empties in debt, whose next
-       round must give it the whole quantum.
+     - ``+test=workload``: "a queue that empties in debt and its next
+       round on ringlet 0"
    * - DR-30
      - Queues A (hop 10, 64-byte frames) and B (hop 2, 9,216-byte frames)
        share ringlet 0 at a quantum of 9,216, and a choke point at position
@@ -462,10 +456,8 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        the enable bits and the frames in the queues are the same at each
        frame boundary, and they name this case as one where the bytes
        differ.
-     - ``+test=workload`` needs a phase that closes position 5 in front of
-       A at one cycle, with ready high and with ready low at random, which
-       checks each round against the bytes-per-round model and not one run
-       against the other.
+     - Not covered: no phase closes position 5 in front of A at a fixed
+       cycle with ready high and toggling
 
 
 Review of the reach-dependent share
@@ -558,13 +550,11 @@ its commit follow from the stages.
        from 4 accepted and 4 dropped at the share to all 8 accepted. After
        the choke point was cleared, the first decision at the whole limit
        came 264 cycles later, 259 being the earliest.
-     - ``+test=limit_share`` needs this case with a rate above 0, followed
-       by 9,216-byte frames for hop 2, with the blocks held beyond the
-       reach limit (at most 256) and the drops of hop 2 (none) recorded,
-       and a phase that opens the choke point for good and expects the
-       whole share from the decision 259 cycles after the update.
-       ``+test=choke`` needs the share reach limit checked cycle by cycle
-       against the rule, with random updates, debits and refills.
+     - ``+test=limit_share``: "hops 6 to 19 fed in turn behind a choke
+       point with rate 1,024", "choke point cleared for good in front of
+       hop 10 at its half share". Not covered: the share reach limit
+       under random updates, debits and refills in ``+test=choke``, whose
+       limit stays at 1,024
    * - DR-32
      - The specification says that the reachable queues keep at least half
        the limit, seven maximum frames at a limit of 512. The share of a
@@ -585,8 +575,8 @@ its commit follow from the stages.
        reach limit. Measured after both cases of DR-25: of seven
        back-to-back 9,216-byte frames for hop 2, four were accepted and
        three dropped at the share.
-     - ``+test=limit_share`` needs back-to-back 9,216-byte frames for one
-       reachable queue after each case of DR-25, expecting four accepted
+     - ``+test=limit_share``: "seven back-to-back 9,216-byte frames for
+       hop 2 behind hops 10 to 13" and "... behind hops 6 to 19"
    * - DR-33
      - In the case of DR-17, descriptors alternate between hop 2 and hop 10
        at one in every read cycle of ringlet 0. A hop-2 frame accepted in
@@ -603,9 +593,9 @@ its commit follow from the stages.
        every read cycle (523 drops at the share) and at 128 with 12 idle
        cycles after each pair (522 drops), and all 650 frames of hop 2 are
        accepted in both.
-     - ``+test=limit_share`` needs the phase of DR-17 at one descriptor in
-       every read cycle and at a slower rate, with the stop of hop 10 taken
-       from the count of hop 2 at each check
+     - ``+test=limit_share``: "hop 2 and hop 10 alternating at one
+       descriptor in every read cycle" (127) and the DR-17 phase with
+       idle cycles (128)
    * - DR-34
      - ``BLOCK_LIMIT0`` is 8, and queue 3 alone holds blocks on ringlet 0, a
        four-block frame whose run was taken in slot cycle D - 5 and picks
@@ -625,8 +615,8 @@ its commit follow from the stages.
        cycle D - 1 and the row of "Forwarding" now say so. In about 52,000
        decisions simulated, 395 of them with a run of their queue in
        flight, every count met the rule.
-     - ``+test=limit_share`` needs this case, with the run's pick in slot
-       cycle D - 1 and without it
+     - ``+test=limit_share``: "5-block checks across a 4-block run of
+       queue 3 at a limit of 8" and "... a 2-block run ..."
 
 
 Review of the share reach limit
@@ -704,8 +694,7 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
        larger quantum. The specification and the interface state the
        limit of the rule. A rise time long enough for every quantum would
        hold a cleared point's queues at L / 2 for far longer.
-     - ``+test=limit_share`` needs this case, with the blocks held behind
-       position 5 after the opening and the drops of hop 2 recorded
+     - Not covered by a bench phase
    * - DR-36
      - Choke points at positions 5 and 12 are both closed by sets with
        rate 0, so the share reach limit is 5. The fairness unit clears
@@ -723,9 +712,7 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
      - Fixed in the text: the specification and the interface state that
        a second rise inside a count takes a second count, the second step
        counting from decision u + 515 in this case.
-     - ``+test=choke`` needs two clears in consecutive cycles and a rise
-       during a running count, with the share reach limit checked against
-       the rule
+     - Not covered by a bench phase
    * - DR-37
      - Choke point 0 of ringlet 0 is valid at position 5 with rate 16,384
        and a full bucket, and no frame crosses it. A set of the same index
@@ -746,8 +733,7 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
        changes the rate still limits the bucket to zero by the rule of
        DR-20, and the share reach limit cannot tell that dip from a
        closing.
-     - ``+test=limit_share`` needs sets in place on an open choke point,
-       once and repeated, with the stop of hop 10 recorded
+     - Not covered by a bench phase
    * - DR-38
      - The table of requests that meet in the interface says that an
        update that raises the reach limit raises the share bound 256
@@ -761,5 +747,6 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
      - Minor
      - Fixed in the text: the table of requests that meet and the
        pipeline document now give decision u + 259 at the earliest.
-     - ``+test=limit_share`` needs checks in cycles u + 256 to u + 260
-       after a clear, each expected as "Descriptors" states
+     - ``+test=limit_share``: "choke point cleared for good in front of
+       hop 10 at its half share" (dropped up to u + 258, accepted from u
+       + 259)
