@@ -150,3 +150,12 @@ open-bench: $(if $(strip $(OPEN_RUNS)),$(BENCH_BINARY))
 	$(if $(strip $(OPEN_RUNS)),[ $$failed = 0 ],echo "PASS open-bench: no open runs")
 
 .PHONY: bench open-bench
+
+# Proofs that surviving mutants equal the RTL at the ports
+#
+# Each case in tests/cases pairs a mutant's patch with a miter of the original
+# and the mutated RTL. Outside CI, like the models.
+mutant-proofs:
+	THREADS=$(THREADS) tests/cases/mutant_miters.sh $(BUILD)/mutant_proofs
+
+.PHONY: mutant-proofs
