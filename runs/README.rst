@@ -119,3 +119,30 @@ flow's estimated wires, so they are estimates.
      - none
      - 50 router markers at the notch edge, none a violation
      - as r09
+   * - r10-rc-diagnosis
+     - 026e40d
+     - routed, long nets' estimated and extracted RC side by side
+     - +0.802 (final stage)
+     - 0
+     - +0.115
+     - none
+     - 50 markers of the flow's own check
+     - 0.516 mm2 of cells
+   * - r13-share-drr-revision
+     - f0ceccb
+     - revised RTL through reviews, bench, synthesis and the final stage
+     - +0.884 (final stage)
+     - 0
+     - +0.091
+     - none
+     - 50 markers of the flow's own check
+     - 40,158 cells, 0.546 mm2
+   * - r14-rc-attempts
+     - 026e40d, then the revised RTL
+     - trials to the final stage, RC correlation and stage margins
+     - +0.869 (final stage, the flow now)
+     - 0
+     - +0.092
+     - none
+     - 50 markers of the flow's own check
+     - 0.546 mm2 of cells

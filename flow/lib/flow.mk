@@ -29,7 +29,7 @@ CHECK_DIR := $(BLOCK_DIR)/check
 FLOW_SDC ?= $(SDC_FUNC)
 NETLIST ?= $(SYNTH_NETLIST)
 
-export TECH_DIR THREADS TOP FLOORPLAN_OUTLINE KLAYOUT
+export TECH_DIR THREADS TOP FLOORPLAN_OUTLINE KLAYOUT PNR_HOOKS
 export FLOW_SETTINGS FLOORPLAN_HOOK CLOCK_HOOK ECO_HOOK SIGNOFF_LIMITS
 
 # Technology setup, generated from the installed kit
@@ -45,7 +45,7 @@ LAYOUT_SCRIPTS := $(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_SETTINGS) $
 FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pdn.tcl $(FLOORPLAN_HOOK)
 PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/picture.tcl
 CTS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/cts.tcl
-ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl
+ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl $(PNR_HOOKS)
 ECO_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl $(ECO_HOOK)
 FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/gds.py \
     $(FLOW_LIB)/picture.tcl
@@ -288,7 +288,7 @@ define own_check_fails
 	fi
 endef
 
-.PHONY: checks $(PROJECT_CHECKS) stage-slacks
+.PHONY: checks $(PROJECT_CHECKS) stage-slacks rc-diagnosis
 
 checks: $(PROJECT_CHECKS)
 
@@ -317,6 +317,15 @@ RC_RUN = ROUTED_DB=$(CHECK_ROUTED_DB) SDC_FILES="$(SDC_FUNC)" $(EXTRACTION_SETTI
 
 rc-correlation: $(CHECK_ROUTED_DB) $(TECH_OUTPUTS)
 	$(call own_check,rc-correlation,$(OWN_CHECK_DIR)/rc,RC_FILE=$(TECH_DIR)/rc.tcl $(RC_RUN))
+
+# Long nets' estimated and extracted networks side by side, counted by cause
+#
+# A report only, with no verdict, written to rc_diagnosis/diagnosis.txt.
+rc-diagnosis: $(CHECK_ROUTED_DB) $(TECH_OUTPUTS)
+	@mkdir -p $(OWN_CHECK_DIR)/rc_diagnosis
+	ROUTED_DB=$(CHECK_ROUTED_DB) SDC_FILES="$(SDC_FUNC)" $(EXTRACTION_SETTINGS) RC_FILE=$(TECH_DIR)/rc.tcl \
+	  RESULTS_DIR=$(OWN_CHECK_DIR)/rc_diagnosis $(PNR_RUN) $(CHECK_SCRIPTS)/rc_diagnosis.tcl 2>&1 | \
+	  tee $(OWN_CHECK_DIR)/rc_diagnosis/rc-diagnosis.log | grep --line-buffered "^rc-diagnosis: "
 
 # Slack lost from each stage to extracted sign-off
 #

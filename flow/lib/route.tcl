@@ -12,6 +12,14 @@ source [file join $tech_folder routing.tcl]
 source [file join $tech_folder margins.tcl]
 set_dont_use $dont_use
 
+# Price the global routes by the extraction rules
+#
+# The rules replace the flow's values per um in every estimate of a global
+# route from here on, so repair sees the estimate that the correlation check
+# compares with extraction.
+source $::env(PNR_HOOKS)
+estimate_from_rules $estimate_rules
+
 # Keep a share of the lower layers for pin access
 #
 # The shares are set here and not before placement, because the placer

@@ -276,11 +276,14 @@ proc wire_resistance {rules metal} {
 
 # Fitted figures
 # Fitted on routed trials of the first block built with this setup, against extraction with these rules.
-# With a neighbour and cover along 27% of each wire, net capacitance after global routing came within a
-# median error of 2% of extraction. Resistance is taken 15% above the rules' straight wire, for the jogs and
-# via stacks of detailed routes that global routing doesn't show, which moved the median error of the wire
-# delays from -8% to within 2%.
-set neighbour_share [fitted neighbour_share 0.27]
+# Global routes take the rules themselves (below), so these figures shape only the estimates from
+# placement, before and after the tree. There the paths of dense logic, such as the scheduler's
+# eligibility masks of 28 stages, took 10 to 20% more capacitance on each net at sign-off than a
+# neighbour and cover along 27% of each wire gave, and lost up to 0.95 ns from the tree. Along 34%, 95% of
+# the worst endpoints lose at most 0.36 ns from placement and 0.11 ns from the tree. Along 40%, repair
+# after placement overshot and the placement loss passed its margin at 39.5% of them. Resistance is taken
+# 15% above the rules' straight wire, for the jogs and via stacks of detailed routes.
+set neighbour_share [fitted neighbour_share 0.34]
 set resistance_factor [fitted resistance_factor 1.15]
 
 # Via resistance per cut in ohm, from the PDK's technology LEF
@@ -316,6 +319,12 @@ foreach axis {h v} layers {{met1 met3} {met2 met4}} {
 append text [format "set_wire_rc -signal -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
     $rc_r(h) $rc_c(h) $rc_r(v) $rc_c(v)]
 
+# Global routes priced by the extraction rules
+# The rules price a wire by its neighbours and cover, which a value per um can only average. Estimates of
+# global routes take the rules of the slow corner that sign-off extracts, in the route stage's repair and in
+# the checks that compare with extraction.
+append text [list set estimate_rules $rules_file]\n
+
 # The clock is routed on met3 and met4.
 append text [format "set_wire_rc -clock -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
     $r(met3) $c(met3) $r(met4) $c(met4)]
@@ -323,22 +332,19 @@ write_text [file join $out rc.tcl] $text
 
 # Setup margins
 # Each stage repairs setup against this much more than zero slack, for what it loses on the way to
-# extracted sign-off. On the same trials, across the 200 worst endpoints at sign-off, 95% lost at most
-# 0.58 ns from placement, where the clock is still ideal and the clock gates' skew and the route detours
-# are unknown, 0.42 ns from the built tree, where long nets are still estimated from placement, and
-# 0.30 ns from global routing. Most of the last two is wire capacitance, which the estimates put about 10%
-# under extraction on the short nets of the worst paths, while the long nets come out near it. A neighbour
-# share of 0.35 took the loss from global routing down to 0.09 ns, but moved the long nets 10% over
-# extraction and the median wire delay out of the correlation target, so the share stays fitted to the
-# nets and the margins cover the loss, global routing's with 50 ps to spare.
+# extracted sign-off. On the same block, across the 200 worst endpoints at sign-off, 95% lost at most
+# 0.36 ns from placement, where the clock is still ideal and the clock gates' skew and the route detours
+# are unknown, 0.11 ns from the built tree, where long nets are still estimated from placement, and
+# 0.05 ns from global routing, whose routes are priced by the extraction rules. The largest losses were
+# 0.61, 0.25 and 0.07 ns, so the margins keep what the earlier trials of the block needed.
 set margin_place [fitted margin_place 0.60]
 set margin_cts [fitted margin_cts 0.50]
-set margin_grt [fitted margin_grt 0.35]
+set margin_grt [fitted margin_grt 0.15]
 set text ""
 foreach {stage reason} {
     place "clock skew and route detours, not yet known after placement"
     cts "long nets still estimated from placement after the tree"
-    grt "wire capacitance of the worst paths, short of extraction before detailed routing"
+    grt "detailed routes that differ from the global routes"
 } {
     append text "# $reason\n"
     append text [format "set setup_margin_%s %.2f\n" $stage [set margin_$stage]]
