@@ -25,6 +25,9 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl top=$(TOP) tech=$(TECH_DIR) sdc=$(SDC_FUNC)
 # A flow script runs as $(PNR_RUN) SCRIPT and takes its settings from the environment.
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# Hooks that hold the router's own commands, for the route stage and the checks
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 # Simulation
 SIM_RUN = $(SIM) sim
 
