@@ -210,10 +210,15 @@ fitted figures of the next section.
 Fitted figures
 ==============
 
-Seven figures of the setup, and one setting of the routing stage, were
+Six figures of the setup, and one setting of the routing stage, were
 fitted on the routed trials of the ``voq`` block against extraction with
 the kit's maximum rules. The RC correlation and stage margin checks measure
-whether they still hold.
+whether they still hold. Global routes are not priced by these figures:
+the setup names the slow corner's extraction rules (``estimate_rules`` in
+``rc.tcl``), and the routing stage and the checks estimate every global
+route from those rules through the hook in ``tools/``. The figures below
+therefore act on the estimates made from placement, before and after the
+clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -223,21 +228,21 @@ whether they still hold.
      - Value
      - Fit
    * - ``neighbour_share``
-     - 0.27
+     - 0.34
      - Share of a wire's length with a neighbour on the next track and
-       cover above and below. Net capacitance after global routing came
-       within a median 2% of extraction.
+       cover above and below, for the estimates from placement. It brings
+       the dense paths of the worst endpoints up to their routed
+       capacitance.
    * - ``resistance_factor``
      - 1.15
      - Resistance above the rules' straight wire, for the jogs and via
-       stacks that global routing does not show. The median error of the
-       wire delay moved from -8% to within 2%.
+       stacks of detailed routes
    * - ``detour``, ``layer_share``
      - 1.15, met1 0.57, met3 0.43, met2 0.68, met4 0.32
      - Routed length over the placer's Steiner length, and each layer's
        share of the routed length, for the RC before routing
    * - ``margin_place``, ``margin_cts``, ``margin_grt``
-     - 0.60, 0.50, 0.35 ns
+     - 0.60, 0.50, 0.15 ns
      - Loss at 95% of the 200 worst endpoints from each stage to extracted
        sign-off, with room above it
    * - ``layer_adjustments`` (settings)
@@ -245,34 +250,37 @@ whether they still hold.
      - Smallest share of met1 and met2 held back for pin access that left
        the channel mouths without overflow
 
-Run r08 records the fit, in its sections "Channel mouths" and "Stage
-margins". The losses at 95% there were 0.575, 0.415 and 0.296 ns from
-placement, the clock tree and global routing. The global-route margin was
-first 0.30 ns, which left exactly 95.0% inside, so it went to 0.35 ns. A
-neighbour share of 0.35 would have cut the loss from global routing to
-0.086 ns, but it put long nets 10% over extraction and the median wire
-delay past 5%. The share therefore follows the nets, and the margins take
-the rest of the loss. Run r09 measured the signed-off block with these
-figures: medians of -3.9% for net capacitance and +3.2% for wire delay,
-and 97.0%, 99.0% and 96.5% of the worst endpoints inside the three margins.
-The long-net target of the correlation was missed there (89.0% and 30.0%
-within 15%), because the detailed router moves long nets between the
-lower and upper layers (run r08, "RC correlation").
+Run r08 records the first fit, and run r14 the present one. With global
+routes priced by the extraction rules, net capacitance of long nets came
+within 15% of extraction on 97.1% of them, with medians of +0.1% for net
+capacitance and +1.1% for wire delay. On the revised scheduler, paths of
+about 28 stages lost up to 0.95 ns from the clock tree to sign-off with a
+neighbour share of 0.27, because each of their nets took 10 to 20% more
+capacitance once routed. A share of 0.34 left 95% of the worst endpoints
+within 0.36, 0.11 and 0.05 ns of their sign-off slack from placement, the
+clock tree and global routing, and a share of 0.40 made repair after
+placement overshoot. The long-net target for wire delay is still missed
+(35.0% within 15%), because the detailed router puts long nets on other
+layers than global routing did and adds vias and pin access (runs r10 and
+r14).
 
 You must refit when ``make rc-correlation`` or ``make stage-margins``
 fails on your block, and you should expect to when its routes differ from
 those of ``voq``: another utilization, more or fewer macros and channels,
-another share of long nets, or other layer adjustments. Refit after any
-change to the kit's rules or to the router's layer assignment as well. Give
+another depth of logic on the worst paths, or other layer adjustments.
+Refit after any change to the kit's rules or to the router as well. Give
 the new values in ``TECH_REFITS``, for example
-``TECH_REFITS := neighbour_share=0.30 margin_grt=0.40``, which rebuilds the
+``TECH_REFITS := neighbour_share=0.30 margin_cts=0.60``, which rebuilds the
 setup and every stage. The setup log names each refitted figure. Fit the
-share and the resistance factor to the correlation first, and then set
-each margin to the loss at 95% with about 50 ps to spare, since a larger
-share that shrinks the margins spoils the long nets. Layer adjustments are
-a setting of your block: raise them when detailed routing loses pin
-access, and lower them when global routing overflows, because the routing
-stage stops on any overflow.
+share to the losses from placement and the clock tree first, since it no
+longer moves the correlation of global routes, and then set each margin to
+the loss at 95% with room to spare. Raising a margin moves the worst
+endpoints rather than covering them when the loss comes from capacitance,
+so mend the share first. ``make rc-diagnosis`` puts each long net's
+estimated and extracted networks side by side and counts the misses by
+cause. Layer adjustments are a setting of your block: raise them when
+detailed routing loses pin access, and lower them when global routing
+overflows, because the routing stage stops on any overflow.
 
 
 Stages and what they save
