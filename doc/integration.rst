@@ -9,10 +9,9 @@ ringlet-1 transit buffer. The L covers 4.509 mm². The outline was fixed at
 RTL freeze. The ports, word formats and registers are specified in "VOQ
 add-queue scheduler interface".
 
-Every figure below names the run that made it. The block will be signed off
-again, and each figure will then be replaced by that run's. Run r09 is the
-recorded sign-off of the frozen RTL. Run r11 read the hand-off views back
-from a rebuild of the same layout.
+Every figure below names the run that made it. Run r15 is the recorded
+sign-off of release 1.0, and run r16 read its hand-off views back. Run r11
+read back the views of the earlier layout, and describes the method.
 
 
 Hand-off views
@@ -74,7 +73,7 @@ given in "Port budgets". Note these points about the models:
 * The 28 reserved bits ``r0_egr_data[47:34]`` and ``r1_egr_data[47:34]``
   are constant 0 and have no arcs.
 
-Run r11 read each view back in a small top and found the views as
+Runs r11 and r16 read each view back in a small top and found the views as
 described here, with the port figures given under "Results".
 
 
@@ -148,7 +147,7 @@ Clocks
 
 Each clock has its own tree inside the block, from its pin. The latencies of
 the routed block from the pin to the port registers are these, in ns, with
-the reference register that the hand-off SDC counts the budgets from (r11):
+the reference register that the hand-off SDC counts the budgets from (r16):
 
 .. list-table::
    :header-rows: 1
@@ -160,33 +159,30 @@ the reference register that the hand-off SDC counts the budgets from (r11):
      - Reference register, early and late
    * - ``clk``
      - slow
-     - 3.165 to 3.369
-     - 3.159 and 3.491 (mean 3.325)
+     - 3.267 to 3.515
+     - 3.243 and 3.584 (mean 3.414)
    * - ``clk``
      - typical
-     - 1.791 to 1.904
-     - 1.761 and 1.947 (mean 1.854)
+     - 1.846 to 1.998
+     - 1.819 and 2.010 (mean 1.915)
    * - ``clk``
      - fast
-     - 1.202 to 1.280
-     - 1.179 and 1.303 (mean 1.241)
+     - 1.248 to 1.347
+     - 1.231 and 1.361 (mean 1.296)
    * - ``reg_clk``
      - slow
-     - 1.181 to 1.215
-     - 1.148 and 1.268 (mean 1.208)
+     - 1.467 to 1.508
+     - 1.423 and 1.573 (mean 1.498)
    * - ``reg_clk``
      - typical
-     - 0.656 to 0.678
-     - 0.640 and 0.707 (mean 0.674)
+     - 0.827 to 0.849
+     - 0.799 and 0.883 (mean 0.841)
    * - ``reg_clk``
      - fast
-     - 0.441 to 0.459
-     - 0.433 and 0.479 (mean 0.456)
+     - 0.567 to 0.581
+     - 0.547 and 0.604 (mean 0.576)
 
-Over all 6,749 registers on ``clk`` the latency is 3.163 to 3.453 ns at the
-slow corner (mean 3.325) and 1.193 to 1.297 ns at the fast corner (mean
-1.252). The 69 registers on ``reg_clk`` lie within 1.181 to 1.215 ns at the
-slow corner and 0.441 to 0.459 ns at the fast corner (r11). Balance the chip's tree with these latencies counted in,
+Balance the chip's tree with these latencies counted in,
 so that the block's port registers and those of its neighbours see the
 clock at the same time. The budgets below assume that they do.
 
@@ -242,9 +238,9 @@ With the timing model, turn each budget into a delay at the block's pin.
 Add the reference register's latency to an input delay and subtract it from
 an output delay. Take the late figure for the maximum input delay and the
 minimum output delay, and the early one for the other two. At the slow corner,
-for example, the west inputs get 5.1 + 3.491 = 8.591 ns and the east
-outputs 6.4 - 3.159 = 3.241 ns. This is how r11 timed the ports, and the
-inputs then agree with the flat timing within 1 ps.
+for example, the west inputs get 5.1 + 3.584 = 8.684 ns and the east
+outputs 6.4 - 3.243 = 3.157 ns. This is how r11 and r16 timed the ports,
+and the inputs then agree with the flat timing within 2 ps.
 
 
 Resets
@@ -294,8 +290,8 @@ Scan
 ====
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-all on the west edge. They hold 852 to 853 registers each, 6,818 in all
-(r09), so one load takes 853 shift cycles, 34.1 us at 25 MHz. In functional
+all on the west edge. They hold 899 to 900 registers each, 7,198 in all
+(r15), so one load takes 900 shift cycles, 36.0 us at 25 MHz. In functional
 operation hold ``test_mode`` and ``scan_en`` at 0.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and clock ``clk`` at up to
@@ -328,8 +324,8 @@ power includes 5 mW for each 256x32 and 7 mW for each 512x32 macro, 39 mW
 for the seven, which are estimates because the kit has no power view of the
 SRAMs. The drop of the chip's grid down to these pins adds to the block's
 own, so budget the chip's share on top of the block's drop and keep the sum
-within the chip's limit. Run r09 measured 0.14% (2.6 mV) on each rail at
-98.4 mW, fed at the met5 pins.
+within the chip's limit. Run r15 measured 0.14% (2.6 mV) on each rail at
+101.4 mW, fed at the met5 pins.
 
 
 SRAM views
@@ -358,57 +354,57 @@ Results
      - Run
    * - Setup slack, ss 1.60 V 100 C with 5% OCV, extracted, every mode
      - no negative slack
-     - +0.870 ns
-     - r09
+     - +0.841 ns
+     - r15
    * - Hold slack at ss and ff, every mode
      - no negative slack
-     - +0.117 ns
-     - r09
+     - +0.088 ns
+     - r15
    * - Worst port setup slack, slow corner, flat
      - no negative slack
-     - +1.140 ns (``r1_egr_ready``)
-     - r11
+     - +1.272 ns (``r1_egr_ready``)
+     - r16
    * - Worst port hold slack, fast corner, flat
      - no negative slack
-     - +0.114 ns (west inputs)
-     - r11
+     - +0.131 ns (west inputs)
+     - r16
    * - Worst port slack through the timing models
      - no negative slack
-     - setup +1.141 ns slow, hold +0.114 ns fast
-     - r11
+     - setup +1.273 ns slow, hold +0.131 ns fast
+     - r16
    * - Shift mode, flat
      - no negative slack
-     - setup +2.446 ns slow, hold +0.121 ns fast
+     - setup +2.446 ns slow, hold +0.121 ns fast, earlier layout
      - r11
    * - Power of the workload run, SRAMs estimated
      -
-     - 98.4 mW
-     - r09
+     - 101.4 mW
+     - r15
    * - Static IR drop, each rail
      - 3% (54 mV)
      - 0.14% (2.6 mV)
-     - r09
+     - r15
    * - RC correlation, medians (capacitance, wire delay)
      - within 5%
-     - -3.9%, +3.2%
-     - r09
+     - +0.1%, +1.1%
+     - r15
    * - RC correlation, nets over 100 um within 15%
      - 95%
-     - 89.0% (capacitance), 30.0% (wire delay), missed
-     - r09
+     - 97.1% (capacitance), 35.0% (wire delay), missed
+     - r15
    * - DRC, LVS and routing checks (SRAMs as black boxes)
      - clean
      - passed
-     - r09
+     - r15
    * - Utilization of the L, routed
      -
-     - 47.3%
-     - r09
+     - 48.1%
+     - r15
 
 The missed long-net correlation stays open. The detailed router moves long
 nets between met1 and met2 and the layers above, away from the layers that
 global routing gave them, so the wire delay that the flow estimates for
-those nets is not reliable. Sign-off times the extracted layout, so its
+those nets is not reliable (runs r10 and r14). Sign-off times the extracted layout, so its
 slack does not depend on those estimates.
 
 

@@ -146,3 +146,21 @@ flow's estimated wires, so they are estimates.
      - none
      - 50 markers of the flow's own check
      - 0.546 mm2 of cells
+   * - r15-release-signoff
+     - 301fa34
+     - release 1.0: full sign-off with --record, own checks
+     - +0.841
+     - 0
+     - +0.088
+     - none
+     - DRC, LVS and routing checks passed
+     - 40,625 cells, 0.554 mm2, 48.1% of the L routed
+   * - r16-views-release
+     - 301fa34
+     - hand-off views of release 1.0 read back as a chip top
+     - +0.869 (flat views, slow)
+     - 0
+     - +0.092 (flat views, fast)
+     - as r15
+     - as r15
+     - as r15
