@@ -91,5 +91,24 @@ decks with the SRAMs as their own views.
 
 The block is not signed off: the RC-correlation check fails on the wire
 delay of long nets, after the three attempts of r14, and stays in
-``signoff/pending``. The release bars of the same build are in the section
-below.
+``signoff/pending``.
+
+Release bars
+------------
+
+``signoff run signoff/voq.toml --release -j 8 --out build/signoff/release``
+then ran on the same build in the same clone, with the recorded
+``runs/signoff.csv`` in place:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2939 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS voq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars judge the command's own checks and compared the figures
+with the record. They do not run the project's own checks, so the failing
+RC-correlation check and its row in ``signoff/pending`` did not enter this
+verdict, and release 1.0 stays not signed off.
