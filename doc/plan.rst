@@ -148,27 +148,38 @@ reachable queues or egress ready low keep the frames behind the point from
 being picked, raises the share reach limit like a lasting one. At the reset
 quantum a run of 64-byte frames can last 282 cycles, so behind a choke point
 with a low rate the queues beyond it can again take most of the limit when
-such runs meet the refills (DR-35). A set in place that only changes an open
-point's rate limits its bucket to zero, which lowers the reach limit for one
-cycle and halves the share of the queues beyond the point for the next 256
-cycles; sets repeated more often than that keep it halved (DR-37). No fixed
-rise time removes both effects, and they stay open.
+such runs meet the refills (DR-35), and no fixed rise time removes that
+effect.
 
-Each queue is bounded on its own as well. Because H includes q, an accept
-of c blocks leaves a queue at most (S + c) / 2 blocks, rounded down. While L
+From release 1.1 a set in place with a rate above 0 moves neither the
+reach limit nor the share reach limit by itself, because it keeps the
+bucket (see "Rate meters"). The refills at the new rate and the debits move
+them as they would without a set. A point held empty by a set with rate 0
+therefore opens at the first refill of the new rate, one cycle after the
+set: for a bucket at zero the reach limit register rises at edge u + 3, and
+the share bound follows from decision u + 260. A set in place with rate 0
+and a set at a new position still lower the reach limit at once. In release 1.0 such a rate-only set lowered the reach limit for
+one cycle and halved the share of the queues beyond the point for the next
+256 cycles (DR-37).
+
+Each queue is bounded on its own as well. Because H includes q, an accept of
+c blocks leaves a queue at most (S + c) / 2 blocks, rounded down. While L
 stays the same, a queue holds at most (L + 36) / 2 blocks, or (L + 1) / 2
 with one-block frames, and a queue that is accepted only beyond the reach
 limit at most (L / 2 + 36) / 2. With a limit of 512 and a choke point at
 position 5 closed by a set with rate 0, one-block frames for hop 10 stop at
-128 blocks. Hops 10 to 13 filled one after another stop at 128, 64, 32 and
-16 blocks, 240 in all, and hops 6 to 19 filled together stop at 17 blocks
-each and one of them at 18, 239 in all. Either way 9,216-byte frames for an
-idle hop 2 that arrive further apart than a frame's picks are accepted.
-When one-block frames for hop 10 alternate with one-block frames for a
-reachable hop 2 at one descriptor in every read cycle, hop 2 still holds 2
-or 3 blocks at each check of hop 10, so hop 10 stops at 127 blocks. It
-reaches 128 only when hop 2 holds at most one block at each check, as when
-12 idle cycles follow each pair of descriptors.
+128 blocks. When the ringlet's enable bit is cleared, so that nothing is
+picked, and the point stays open while sets in place every 200 cycles only
+change its rate, they stop at 256 blocks (128 in release 1.0, DR-37).
+Hops 10 to 13 filled one after another stop at 128, 64, 32 and 16 blocks,
+240 in all, and hops 6 to 19 filled together stop at 17 blocks each and one
+of them at 18, 239 in all. Either way 9,216-byte frames for an idle hop 2
+that arrive further apart than a frame's picks are accepted. When one-block
+frames for hop 10 alternate with one-block frames for a reachable hop 2 at
+one descriptor in every read cycle, hop 2 still holds 2 or 3 blocks at each
+check of hop 10, so hop 10 stops at 127 blocks. It reaches 128 only when hop
+2 holds at most one block at each check, as when 12 idle cycles follow each
+pair of descriptors.
 
 The half applies to what queues take while they are beyond the reach limit.
 Blocks that queues took while they were reachable still count when a choke
@@ -501,20 +512,41 @@ fixed-point number with 11 fractional bits.
   255 when there is none. Queue h is reachable when h is at or below the
   reach limit. The reach limit is a register.
 
-A set operation takes the new position and rate and loads the bucket:
+A set operation takes the new position and rate and loads the bucket. From
+release 1.1 the rules are these:
 
-* A set on a valid choke point at the position that it already has keeps a
-  debt and drops any credit. The bucket takes that cycle's refill and debit
-  as usual and is then limited to zero, so a lower rate acts at once and a
-  debt is still repaid.
+* A set on a valid choke point at the position that it already has (a set
+  in place) with a rate above 0 keeps the bucket. The bucket takes that
+  cycle's refill, at the old rate, and debit as usual, so it ends the cycle
+  as it would have without the set. The set itself neither opens nor closes
+  the point, although that cycle's refill or debit can. The new rate
+  refills the bucket from the next cycle on.
+* A set in place with rate 0 keeps a debt and drops any credit. The bucket
+  takes that cycle's refill and debit as usual and is then limited to zero,
+  so the choke point closes at once and a debt is still repaid.
 * Any other set, on a choke point that is not valid or at a new position,
   loads zero.
 
-A bucket of zero is empty, so every set blocks the choke point for at least
-one cycle, and until its rate has refilled the bucket. A clear makes the
-choke point not valid. The cap lets a ringlet send two maximum frames past a
-choke point after it was idle, and the floor holds the overshoot described
-above.
+A bucket of zero is empty, so a set that loads zero or closes its point
+with rate 0 blocks the choke point for at least one cycle, and until its
+rate has refilled the bucket. A clear makes the choke point not valid. The
+cap lets a ringlet send two maximum frames past a choke point after it was
+idle, and the floor holds the overshoot described above.
+
+A lower rate takes effect at the first refill after the set. The credit
+that the bucket holds then was earned at the old rate and can still be
+spent, but it is at most the cap. Over any n cycles after a set in place,
+the frame starts that cross the point therefore carry at most
+n R / 2048 + 64,512 bytes at the new rate R, the same bound as for a point
+whose rate has not changed. A fairness unit that must stop the traffic
+behind a point at once sets its rate to 0.
+
+Release 1.0 limited the bucket to zero at every set in place, whatever the
+new rate. A set that only changed the rate of an open choke point then
+emptied its bucket for one cycle, and the share reach limit held every
+queue beyond the point to half the block limit for the next 256 cycles
+(DR-37). The fairness unit changes the rates of open choke points in normal
+operation, so sets less than 256 cycles apart kept the share halved.
 
 
 Deficit round robin
