@@ -18,8 +18,10 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_COUNTS = $(SYNTH_DIR)/$(TOP).counts
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_INPUTS = tools/synth.tcl $(SDC_FUNC) $(RTL_FILES) $(TECH_OUTPUTS)
-SYNTH_CMD = $(SYNTH) tools/synth.tcl top=$(TOP) tech=$(TECH_DIR) sdc=$(SDC_FUNC) out=$(SYNTH_DIR) \
-    threads=$(THREADS) resets="$(RESET_PORTS)" $(RTL_FILES)
+SYNTH_CMD = $(call synth_cmd,$(SYNTH_DIR),$(RTL_FILES))
+# $(call synth_cmd,FOLDER,RTL_FILES) synthesizes other sources, such as a patched copy, into FOLDER
+synth_cmd = $(SYNTH) tools/synth.tcl top=$(TOP) tech=$(TECH_DIR) sdc=$(SDC_FUNC) out=$(1) \
+    threads=$(THREADS) resets="$(RESET_PORTS)" $(2)
 
 # Place and route
 # A flow script runs as $(PNR_RUN) SCRIPT and takes its settings from the environment.
