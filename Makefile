@@ -30,6 +30,10 @@ RESET_BENCH := tests/reset_x_tb.sv
 FLOORPLAN_OUTLINE ?= 3002.88 2001.92
 
 include flow/lib/flow.mk
+include eco/eco.mk
+
+# The ECO of release 1.1 is signed off after the block
+SIGNOFF_AFTER := eco-signoff
 
 .PHONY: ci-flow check-floorplan-fails checks-fails $(addsuffix -fails,$(PROJECT_CHECKS))
 
@@ -109,18 +113,20 @@ readme-picture: $(FINAL_DIR)/$(TOP).def
 # is left.
 BENCH_DIR := $(BUILD)/bench
 BENCH_BINARY := $(BENCH_DIR)/obj/Vvoq_tb
+BENCH_DESIGN := design.json
+BENCH_FILES := tb/voq_ref_pkg.sv tb/voq_tb.sv
 BENCH_PERIOD := 12.86
 BENCH_LIMIT := 300
 OPEN_RUNS :=
 VERILATOR ?= verilator
 
-$(BENCH_BINARY): $(RTL_FILES) $(MACRO_MODELS) tb/voq_ref_pkg.sv tb/voq_tb.sv
+$(BENCH_BINARY): $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building the bench, log in $(BENCH_DIR)/build.log"
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module voq_tb \
 	  -j $(THREADS) --Mdir $(BENCH_DIR)/obj $(addprefix -v ,$(CELL_MODELS)) $(MACRO_MODELS) \
-	  $(RTL_FILES) tb/voq_ref_pkg.sv tb/voq_tb.sv > $(BENCH_DIR)/build.log 2>&1 || \
+	  $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || \
 	  { tail -n 20 $(BENCH_DIR)/build.log; echo "FAIL bench: the bench did not build"; exit 1; }
 
 # Run the bench with plusargs $(1) into log $(2) and print its verdict as $(3)
@@ -139,7 +145,7 @@ bench: $(BENCH_BINARY)
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  runs=$$((runs + 1)); \
 	  $(call bench_run,$$args,$(BENCH_DIR)/$$name.log,bench: $$name); \
-	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN)); \
 	if [ $$failed = 0 ]; then echo "PASS bench: $$runs of $$runs runs"; else echo "FAIL bench: $$failed of $$runs runs failed"; exit 1; fi
 
 open-bench: $(if $(strip $(OPEN_RUNS)),$(BENCH_BINARY))

@@ -197,12 +197,16 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/inputs.sha
 # committed files. It builds the design to GDS and the hand-off views, then
 # runs the sign-off command and the project's own checks (OWN_CHECKS, make
 # targets). Every check runs even when an earlier one fails.
+# SIGNOFF_AFTER names make targets that sign off more configurations in the
+# same run, such as an ECO on the finished block.
 OWN_CHECKS ?= $(PROJECT_CHECKS)
+SIGNOFF_AFTER ?=
 
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) THREADS=$(THREADS) || status=1;) \
+	$(if $(strip $(SIGNOFF_AFTER)),$(MAKE) -k $(SIGNOFF_AFTER) THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1;) \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
