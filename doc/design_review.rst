@@ -215,9 +215,12 @@ latency budgets".
        choke point.
      - Serious
      - A set in place keeps a debt and drops any credit, and any other set
-       loads zero.
+       loads zero. From release 1.1 only a set in place with rate 0 does
+       so, and a set in place with a rate above 0 keeps the bucket (DR-37).
      - ``+test=rate`` (a full bucket set in place with rate 0, and a debt
-       of 9,000 bytes kept by a set in place), ``+test=choke``
+       of 9,000 bytes kept by a set in place), ``+test=choke``, and from
+       release 1.1 the rate run's "set with rate 0 in place on a choke point
+       in debt"
    * - DR-21
      - After a core reset the fairness unit closes position 5 during the
        sweep. The meters ignore the update, so frames for hop 10 cross the
@@ -729,11 +732,14 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
        and it gives the slower rise as a cost only of a choke point that
        opens.
      - Minor
-     - Not fixed. The specification states the cost. A set that only
-       changes the rate still limits the bucket to zero by the rule of
-       DR-20, and the share reach limit cannot tell that dip from a
-       closing.
-     - Not covered by a bench phase
+     - Fixed in release 1.1 by an ECO in the meters. A set in place with a
+       rate above 0 keeps the bucket, so it no longer empties an open
+       point, and only a set in place with rate 0 limits the bucket to zero
+       as DR-20 asks. The share reach limit is unchanged. In release 1.0
+       the finding stands as stated.
+     - ``+test=rate``: "rate-only sets every 200 cycles, hop 10 at a limit
+       of 512" (256 blocks, 44 descriptors dropped at the share), which
+       fails on release 1.0 (r17)
    * - DR-38
      - The table of requests that meet in the interface says that an
        update that raises the reach limit raises the share bound 256
@@ -750,3 +756,132 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
      - ``+test=limit_share``: "choke point cleared for good in front of
        hop 10 at its half share" (dropped up to u + 258, accepted from u
        + 259)
+
+
+Review of the set in place
+==========================
+
+A fourth review covered release 1.1 of the set rules, in which a set in
+place with a rate above 0 keeps the bucket. Like the reviews before, it was
+made by a reviewer who had no part in the change and was given only the
+requirements, the changed "VOQ add-queue scheduler specification" and "VOQ
+add-queue scheduler interface", "Pick pipeline and port schedule", and the
+rows above. No RTL or testbench was read and nothing was simulated. The
+cases were worked by hand from the stated rules, and the buckets, the reach
+limit register and the share reach limit were also stepped cycle by cycle
+by a short script. Several cases found nothing. Sets in place that raise or
+lower the rate of a full, partly full or indebted bucket keep it, and after
+the set's cycle the reach limit and the share reach limit follow only
+refills and debits. Over the n cycles after such a set at most
+n R / 2048 + 64,512 bytes cross (the cap of 18,432 plus the floor of
+46,080), because the bucket leaves the set's cycle at or below the cap
+whatever the old rate was. A set in place with rate 0 closes the point from
+decision u + 4. It drops the 18,432 bytes of a full bucket and keeps a debt
+of 9,000 bytes less the old rate's refill of its cycle (8,992 bytes at an
+old rate of 16,384). A debit in the set's cycle is kept, limited or lost as
+the table of requests that meet states, all three documents refill the
+set's own cycle at the old rate, and the two ringlets keep their own meters
+and share reach limits. In the case of DR-37 hop 10 stops at 256 blocks
+with release 1.1 (2q + 1 <= 512) and at 128 with release 1.0, where each
+set held it to half the limit from decision u + 4 to u + 259. A set held
+through a core reset and taken at edge u loads zero, because no point is
+valid, and the queues beyond it get the whole limit from decision u + 260.
+Twelve open points resent one a cycle from edge u give it from decision
+u + 271 in descending order of position and from u + 516 in ascending
+order, as the rule of DR-36 gives. Writes of ``BLOCK_LIMIT`` act in the
+decision's cycle and leave the rise count alone. A rate-only set no longer
+ends an opening after a refill, as it did in release 1.0 when it fell into
+one, and DR-31 and DR-35 stand as stated. Findings DR-39 to DR-42 come from
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - Choke point 0 of ringlet 0 at position 5 was closed by a set in place
+       with rate 0 and no frame has crossed it since, so its bucket is 0 and
+       the share reach limit is 5. The fairness unit opens it again by a set
+       of the same index and position with rate 16,384, sampled at edge u.
+       The refill of that cycle is at the old rate of 0, so the bucket is
+       still 0 at edge u + 1. ``REACH0`` rises only at edge u + 3, a waiting
+       hop-10 frame is picked at edge u + 6 or u + 7 at the earliest, and
+       the first decision at the whole limit for hop 10 is in cycle u + 260.
+       With position 12 opened the same way at edge u + 1, hop 13 gets the
+       whole limit from decision u + 516. The specification and the
+       interface say that a set in place with a rate above 0 changes
+       neither the reach limit nor the share reach limit, and they give
+       decision u + 259 for an update that raises the reach limit (u + 515
+       in the case of DR-36). A check of hop 10 in cycle u + 259 therefore
+       expects the whole limit and gets half.
+     - Minor
+     - Fixed in the text. The specification ("Frames and queues") and the
+       interface ("Descriptors" and "Choke updates") say that such a set
+       moves the reach limit only through the refills at its new rate, so a
+       point held empty at 0 opens with ``REACH0`` at edge u + 3 and raises
+       the share bound from decision u + 260.
+     - ``+test=rate``: "choke point reopened from zero by a set in place,
+       hop 10 at its half share" (dropped at the share in cycle u + 259,
+       accepted in u + 260, the waiting frame picked at u + 6 or u + 7)
+   * - DR-40
+     - Choke point 0 of ringlet 0 at position 5 has rate 32,768 (16 bytes a
+       cycle) and is repaying a debt. Its bucket is -4 bytes when a set in
+       place with rate 2,048 is sampled at edge u. The refill of that cycle
+       is at the old rate, so the bucket is 12 bytes at edge u + 1, and
+       ``REACH0`` rises from 5 to 255 at edge u + 2 and starts the count of
+       the share reach limit. At the new rate the bucket would still be
+       -3 bytes. The specification says that such a set leaves an empty
+       point empty, and the interface's row for a set in place in the cycle
+       of a refill says that the reach limit and the share reach limit do
+       not change. In the mirror case, a bucket of 100 bytes and a
+       1,500-byte frame start of hop 10 debited in the set's cycle,
+       ``REACH0`` falls to 5 at edge u + 2 and decisions from u + 4 hold
+       hop 10 to half the limit, while both documents say that an open point
+       stays open. Only the row for a debit in the set's cycle gives this
+       outcome.
+     - Minor
+     - Fixed in the text. Both documents now say that the bucket ends the
+       set's cycle as it would without the set, so that cycle's refill and
+       debit can still open or close the point, and the table's row names
+       the refill and the debit of the set's cycle.
+     - ``+test=rate``: "set in place on a choke point in debt that its old
+       rate opens" and "sets in place around a frame start that closes the
+       choke point" (``REACH0`` and the bucket exactly as the model gives
+       them)
+   * - DR-41
+     - ``BLOCK_LIMIT0`` is 512, ringlet 0 is enabled and ``r0_egr_ready``
+       stays high. Choke point 0 at position 5 has a full bucket, and sets
+       in place every 200 cycles change only its rate, which stays above 16
+       bytes a cycle. One-block 64-byte frames for hop 10 arrive at one
+       every fourth cycle (16 bytes a cycle). The point stays open, hop 10
+       is picked as fast as it is fed and never holds more than a few
+       blocks, and no descriptor is dropped. The specification says that in
+       this case hop 10 stops at 256 blocks, and at 128 in release 1.0. Both
+       figures need a ringlet that does not pick, as in DR-37 with the
+       enable bit cleared, where H equals q and 2q + 1 <= 512 stops hop 10
+       at 256.
+     - Minor
+     - Fixed in the text. The specification gives the figures of 256 and
+       128 blocks with the enable bit cleared.
+     - ``+test=rate``: "rate-only sets every 200 cycles, hop 10 at a limit
+       of 512" (256 blocks)
+   * - DR-42
+     - A valid choke point at position 5 with a full bucket of 18,432 bytes
+       is set in place with rate 16,384. The Fix of DR-20 says that a set in
+       place drops any credit, which empties the bucket and closes position
+       5 for a cycle. DR-37 still says that it is not fixed, because a set
+       that only changes the rate limits the bucket to zero. From release
+       1.1 the specification keeps the 18,432 bytes and ``REACH0`` stays at
+       255, so a test written from these rows expects the opposite of the
+       specification.
+     - Minor
+     - Fixed in the text. The Fix of DR-20 now limits the dropped credit to
+       sets with rate 0 from release 1.1, and DR-37 is marked fixed in
+       release 1.1.
+     - ``+test=rate``: "set in place lowering the rate of a full choke
+       point" (the bucket reads the cap after the set)

@@ -63,11 +63,10 @@ given in "Port budgets". Note these points about the models:
 * They cannot credit a clock path that the launching register shares with
   the reference register of a budget, so output slack reads 0.03 to 0.20 ns
   lower than in the flat timing (r11).
-* The resets and the register-domain path of ``scan_in[0]`` in the
-  functional mode are bounded by a maximum delay that ignores clock
-  latency. The models subtract the capturing clock's latency from those
-  arcs, so these paths read about one latency too loose. Take them from the
-  flat timing.
+* The resets in the functional mode are bounded by a maximum delay that
+  ignores clock latency. The models subtract the capturing clock's latency
+  from those arcs, so these paths read about one latency too loose. Take
+  them from the flat timing.
 * They hold no power data, and their area attribute (2.04 mm²) counts cells
   and macros only.
 * The 28 reserved bits ``r0_egr_data[47:34]`` and ``r1_egr_data[47:34]``
@@ -241,6 +240,125 @@ minimum output delay, and the early one for the other two. At the slow corner,
 for example, the west inputs get 5.1 + 3.584 = 8.684 ns and the east
 outputs 6.4 - 3.243 = 3.157 ns. This is how r11 and r16 timed the ports,
 and the inputs then agree with the flat timing within 2 ps.
+
+
+Timing exceptions
+=================
+
+The constraints of ``voq`` hold 12 timing exceptions, eight in the
+functional mode and four in the shift mode. They name only ports and
+clocks, and none is a multicycle path. Each one is listed below with the
+endpoints that it covers in the routed block, so you can check that none of
+them hides a functional path. Every maximum delay has a hold false path with
+the same ``-from`` and ``-to``, and the two cover the same endpoints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 30 36
+
+   * - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - func
+     - ``set_case_analysis 0 scan_en``
+     - 7,198 scan-enable pins (SCE), one on every scan register
+     - Functional operation runs with scan shift off, and you must hold
+       ``scan_en`` at 0. Only the scan-enable pins themselves lose their
+       checks.
+   * - func
+     - ``set_case_analysis 0 test_mode``
+     - 291 pins of the register domain, its ``csr_ack`` and ``csr_rdata``
+       outputs and the core side of its crossing, in their checks against
+       ``clk``
+     - Functional operation clocks the register domain from ``reg_clk``
+       alone and uses the reset synchronizers, and you must hold
+       ``test_mode`` at 0. The checks that go are those of the clock mux's
+       ``clk`` branch, which only the shift mode uses.
+   * - func
+     - ``set_max_delay 12.86 -from rst_n, reg_rst_n``
+     - 6, the reset pins of the four synchronizer flops and the two bypass
+       inputs of the reset muxes, which ``test_mode`` holds off
+     - Both resets are asserted asynchronously and have no clock. The bound
+       keeps each wire within one core period, and the release is retimed
+       by the synchronizers.
+   * - func
+     - ``set_false_path -hold -from rst_n, reg_rst_n``
+     - The same 6
+     - A hold check against the raw pin means nothing, because the
+       synchronizers retime the release. The removal checks of the
+       synchronized resets stay timed.
+   * - func
+     - ``set_max_delay 12.86 -from reg_clk -to clk``
+     - 410 core-clock register inputs: 383 loaded from the held address,
+       write-enable and data words (240 of them counter bits), the first
+       stage of the request synchronizer, and 26 scan inputs (SCD)
+     - Only the request crosses through a synchronizer. The words stay
+       stable while the request is up and are sampled only after the
+       synchronized request, and the bound keeps each within one core
+       period.
+   * - func
+     - ``set_max_delay 12.86 -from clk -to reg_clk``
+     - 59 register-clock register inputs: the 32 ``csr_rdata`` flops, the
+       first stage of the acknowledge synchronizer, and 26 scan inputs (SCD)
+     - The read data is held in the core's response register while the
+       acknowledge is up, and only the acknowledge crosses through a
+       synchronizer. The bound keeps each bit within one core period.
+   * - func
+     - ``set_false_path -hold -from reg_clk -to clk``
+     - The same 410
+     - The clocks have no fixed phase, so a hold check between them means
+       nothing. The handshake keeps every word stable when it is sampled.
+   * - func
+     - ``set_false_path -hold -from clk -to reg_clk``
+     - The same 59
+     - As above, on the way back.
+   * - shift
+     - ``set_case_analysis 1 scan_en``
+     - 156 scan-enable pins (SCE) of the clock gates
+     - Every scan register shifts and every clock gate is open while the
+       chains shift. The functional enables of the gates take no part.
+   * - shift
+     - ``set_case_analysis 1 test_mode``
+     - 4,742 reset and set pins, in their removal checks from the
+       synchronizers
+     - Test mode clocks the register domain from ``clk`` and passes both
+       resets straight to the registers. The tester holds the resets
+       inactive while the chains shift.
+   * - shift
+     - ``set_max_delay 12.86 -from rst_n, reg_rst_n``
+     - 4,747, the reset or set pin of each of the 4,746 registers that have
+       one (39 in the register domain), and the core reset's input to the
+       clock-gate enable, which ``scan_en`` holds
+     - The resets have no clock in this mode either. Each wire keeps the
+       functional bound of one core period.
+   * - shift
+     - ``set_false_path -hold -from rst_n, reg_rst_n``
+     - The same 4,747
+     - The resets are not toggled while the chains shift, so no release is
+       checked against the pin.
+
+Every path of the two crossings starts at a register of the other domain,
+and none starts at a port. The 26 scan inputs in each crossing are hops of
+the scan chains, which were stitched by location and pass between the
+domains. They carry data only in the shift mode, where both domains run on
+``clk`` and the hops are timed without exception.
+
+The counts were made on the routed netlist of release 1.0 (run r15), with
+its slow SPEF, in OpenSTA, in one session per mode. Each SDC was read with
+the test controls held, propagated clocks, on-chip
+variation and recovery, removal and clock-gating checks. The path
+exceptions were held back while the SDC was read and the maximum delays
+applied first. Each path exception then counts the endpoints of every setup
+and hold path that matches its ``-from`` and ``-to``. A case analysis
+counts the endpoints that lose a check when it alone is left out of its
+mode. It also holds 8,824 pins constant for ``scan_en`` and 14 for
+``test_mode`` in the functional mode, and 9,069 and 14 in the shift mode.
+The eight path exceptions add up to exactly the sign-off figure of 10,444
+(6 + 6 + 410 + 59 + 410 + 59 + 4,747 + 4,747). Note that this figure
+counts each endpoint of a pair twice, so 5,222 endpoints are excepted. Sign-off counts the four case
+analyses among its 12 exceptions but adds no endpoints for them, so their
+12,387 endpoints are not part of the 10,444.
 
 
 Resets

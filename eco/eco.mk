@@ -160,3 +160,10 @@ eco-utilization: $(ECO_FINAL_DIR)/$(TOP).gds $(FLOORPLAN_DIR)/$(TOP).odb
 	done > $(ECO_CHECK_DIR)/utilization/stages.txt
 	$(call own_check,utilization,$(ECO_CHECK_DIR)/utilization,$(UTILIZATION_RUN) \
 	  $$(cat $(ECO_CHECK_DIR)/utilization/stages.txt))
+
+# Picture of the patched block for the README
+eco-readme-picture: $(ECO_FINAL_DIR)/$(TOP).gds
+	PICTURE_DEF=$(ECO_FINAL_DIR)/$(TOP).def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 PICTURE_STYLE=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_LIB)/picture.tcl
+
+.PHONY: eco-readme-picture

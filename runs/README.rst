@@ -164,3 +164,22 @@ flow's estimated wires, so they are estimates.
      - as r15
      - as r15
      - as r15
+   * - r17-rate-set-bench
+     - fc49ded
+     - bench of the rate-set rule on the RTL of releases 1.0 and 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12 of 12 runs pass on 1.1, ``+test=rate`` fails on 1.0
+   * - r18-rate-set-eco
+     - 762015f
+     - rate-set ECO on release 1.0's routed block, trials with a frozen and
+       goals sign-off
+     - +0.871 (flow's timer)
+     - 0
+     - +0.092 (flow's timer)
+     - none
+     - 50 notch markers (r12), 0 antenna violations
+     - 209 cells added, 0 moved, 448 nets rerouted
