@@ -11,7 +11,49 @@ add-queue scheduler interface".
 
 Every figure below names the run that made it. Run r15 is the recorded
 sign-off of release 1.0, and run r16 read its hand-off views back. Run r11
-read back the views of the earlier layout, and describes the method.
+read back the views of the earlier layout, and describes the method. Run
+r19 is the recorded sign-off of release 1.1.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes one rule of the choke-update ports. A set of a valid
+choke point at the position that it already has, with a rate above 0, now
+keeps the point's bucket, where release 1.0 limited it to zero. A fairness
+unit that changes the rate of an open choke point therefore no longer
+closes it for a cycle, and the queues beyond the point keep the whole block
+limit. A set with rate 0 still closes the point at once and keeps a debt.
+"Choke updates" in "VOQ add-queue scheduler interface" gives both rules.
+
+The change is an ECO on release 1.0's routed block. It adds 209 cells in
+the two meters and moves, removes or resizes none, and the ports, pins, pin
+order, outline and clock tree are those of release 1.0 (sign-off's
+``frozen`` check in r19). The views of release 1.1 come from ``make
+eco-views`` in ``build/rate_eco/views`` and compare with release 1.0's as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Against release 1.0
+   * - LEF abstract
+     - Identical
+   * - Liberty, by corner
+     - The same arcs. Their tables differ by at most 20 ps at the slow
+       corner, 7 ps at the typical and 4 ps at the fast one, and the area
+       attribute grows by 1,441 um²
+   * - SDC, by mode
+     - The same constraints. The port budgets name another register near
+       the mean clock arrival as their reference pin
+   * - GDS, netlist, SPEF
+     - With the 209 new cells and the new wires of 448 nets
+
+Every figure under "Results" holds for release 1.1 as given there, unless
+its row names r19. The port figures of r16 were not read back on release
+1.1's views; the Liberty comparison above bounds their change.
 
 
 Hand-off views
@@ -518,6 +560,22 @@ Results
      -
      - 48.1%
      - r15
+   * - Setup and hold slack of release 1.1, every mode
+     - no negative slack
+     - +0.841 ns and +0.088 ns
+     - r19
+   * - Power of the workload run of release 1.1, SRAMs estimated
+     -
+     - 101.6 mW
+     - r19
+   * - Static IR drop of release 1.1, each rail
+     - 3% (54 mV)
+     - 0.14% (2.6 mV)
+     - r19
+   * - Utilization of the L of release 1.1, routed
+     -
+     - 48.2%
+     - r19
 
 The missed long-net correlation stays open. The detailed router moves long
 nets between met1 and met2 and the layers above, away from the layers that

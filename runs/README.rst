@@ -183,3 +183,13 @@ flow's estimated wires, so they are estimates.
      - none
      - 50 notch markers (r12), 0 antenna violations
      - 209 cells added, 0 moved, 448 nets rerouted
+   * - r19-release-1.1-signoff
+     - 2f5f835
+     - release 1.1: release 1.0 rebuilt and signed off, then the ECO signed
+       off with its frozen layout, both with --record, own checks
+     - +0.841
+     - 0
+     - +0.088
+     - none
+     - DRC, LVS and routing checks passed on both
+     - 209 cells added, 0 moved, 448 nets rerouted, 48.2% of the L routed
