@@ -51,9 +51,10 @@ follows:
    * - GDS, netlist, SPEF
      - With the 209 new cells and the new wires of 448 nets
 
-Every figure under "Results" holds for release 1.1 as given there, unless
-its row names r19. The port figures of r16 were not read back on release
-1.1's views; the Liberty comparison above bounds their change.
+The figures of r15 under "Results" came out the same for release 1.1 in
+r19, and the rows that name r19 give those that differ. The port figures of
+r16 and r11 were not read back on release 1.1's views, and the Liberty
+comparison above bounds their change at 20 ps.
 
 
 Hand-off views
