@@ -151,16 +151,20 @@ with a low rate the queues beyond it can again take most of the limit when
 such runs meet the refills (DR-35), and no fixed rise time removes that
 effect.
 
-From release 1.1 a set in place with a rate above 0 moves neither the
-reach limit nor the share reach limit by itself, because it keeps the
-bucket (see "Rate meters"). The refills at the new rate and the debits move
-them as they would without a set. A point held empty by a set with rate 0
-therefore opens at the first refill of the new rate, one cycle after the
-set: for a bucket at zero the reach limit register rises at edge u + 3, and
-the share bound follows from decision u + 260. A set in place with rate 0
-and a set at a new position still lower the reach limit at once. In release 1.0 such a rate-only set lowered the reach limit for
-one cycle and halved the share of the queues beyond the point for the next
-256 cycles (DR-37).
+From release 1.1 a set in place with a rate above 0 moves neither the reach
+limit nor the share reach limit by itself, because it keeps the bucket (see
+"Rate meters"). The refills at the new rate and the debits move them as they
+would without a set. A point held empty by a set with rate 0 therefore opens
+at the first refill of the new rate, one cycle after the set: for a bucket at
+zero the reach limit register rises at edge u + 3, and the share bound follows
+from decision u + 260. A set in place with rate 0 and a set at a new position
+still lower the reach limit at once. The share reach limit of DR-31 works as
+before: behind a point with a low rate the refills still open the reach limit
+until the next debit, and a rate-only set changes only how soon the next
+refill opens it, so the openings of DR-31 and the long runs of DR-35 hold the
+share as stated above. In release 1.0 such a rate-only set lowered the reach
+limit for one cycle and halved the share of the queues beyond the point for
+the next 256 cycles (DR-37).
 
 Each queue is bounded on its own as well. Because H includes q, an accept of
 c blocks leaves a queue at most (S + c) / 2 blocks, rounded down. While L
