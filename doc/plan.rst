@@ -161,7 +161,7 @@ from decision u + 260. A set in place with rate 0 and a set at a new position
 still lower the reach limit at once. The share reach limit of DR-31 works as
 before: behind a point with a low rate the refills still open the reach limit
 until the next debit, and a rate-only set changes only how soon the next
-refill opens it, so the openings of DR-31 and the long runs of DR-35 hold the
+refill opens it, so the openings of DR-31 and the long runs of DR-35 act on the
 share as stated above. In release 1.0 such a rate-only set lowered the reach
 limit for one cycle and halved the share of the queues beyond the point for
 the next 256 cycles (DR-37).
