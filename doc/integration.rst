@@ -52,9 +52,12 @@ follows:
      - With the 209 new cells and the new wires of 448 nets
 
 The figures of r15 under "Results" came out the same for release 1.1 in
-r19, and the rows that name r19 give those that differ. The port figures of
-r16 and r11 were not read back on release 1.1's views, and the Liberty
-comparison above bounds their change at 20 ps.
+r19, and the rows that name r19 give those that differ. Release 1.1's views
+were read back as r16 read release 1.0's (block flat and chip top, slow and
+fast, functional mode): the worst port slack of each edge moved by at most
+14 ps through the timing models and by at most 90 ps in the flat timing,
+whose port budgets now count from another reference register. The shift
+mode was not read back.
 
 
 Hand-off views
@@ -564,6 +567,14 @@ Results
    * - Setup and hold slack of release 1.1, every mode
      - no negative slack
      - +0.841 ns and +0.088 ns
+     - r19
+   * - Worst port slack of release 1.1, flat (setup slow, hold fast)
+     - no negative slack
+     - +1.270 ns (``r1_egr_ready``), +0.141 ns (west inputs)
+     - r19
+   * - Worst port slack of release 1.1 through the timing models
+     - no negative slack
+     - setup +1.271 ns slow, hold +0.137 ns fast (west outputs)
      - r19
    * - Power of the workload run of release 1.1, SRAMs estimated
      -

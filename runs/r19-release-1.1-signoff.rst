@@ -103,10 +103,51 @@ passed it above.
      - 97.1%, 35.0%
      - 97.1%, 35.0%
 
+Views read back
+---------------
+
+``scripts/read_views.tcl`` read the views of both configurations that this
+make built, in the functional mode at the slow and fast corners, as the
+block flat and as a chip top, as r16 describes. Release 1.0's rebuilt views
+gave r16's figures again. Worst port slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Release 1.0 (setup slow, hold fast)
+     - Release 1.1 (setup slow, hold fast)
+   * - Block flat
+     - +1.272, +0.131
+     - +1.270, +0.141
+   * - Chip top through the timing models
+     - +1.273, +0.131
+     - +1.271, +0.137
+
+Per edge and direction, release 1.1 moved by at most 14 ps at the top and
+90 ps in the flat timing. The flat timing takes the port budgets from the
+register nearest the mean clock arrival, which is another register in
+release 1.1's written constraints. The shift mode was not read back.
+
 Release bars
 ------------
 
-@RELEASE@
+``signoff run signoff/voq_rate_eco.toml --release -j 8 --out
+build/signoff/release_eco`` then ran on the same build in the same clone,
+with the recorded ``runs/signoff.csv`` in place:
+
+.. code-block:: text
+
+    PASS  lvs          11 of 11 items passed, 1673 s
+    PASS  drc          3 of 3 items passed, 2741 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS voq_rate_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars judge the command's own checks and compare the figures
+with the record. They do not run the project's own checks, so the failing
+RC-correlation check did not enter this verdict. Release 1.0's release bars
+were run in r15 and not again here.
 
 Neither release is signed off: the RC-correlation check fails on the wire
 delay of long nets on both layouts, as ``signoff/pending`` lists.
