@@ -46,6 +46,7 @@ module voq_meter
   logic [HOP_BITS-1:0]            update_position;
   logic [RATE_BITS-1:0]           update_rate;
   logic                           update_known;
+  logic                           update_stop;
   logic                           order_write;
   logic                           order_clk;
 
@@ -86,6 +87,7 @@ module voq_meter
   end
 
   assign update_known = {1'b0, update_index} < (CHOKE_BITS + 1)'(CHOKE_POINTS);
+  assign update_stop = update_rate == '0;
 
   always_ff @(posedge clk or negedge rst_n_core)
     if (!rst_n_core)
@@ -115,8 +117,9 @@ module voq_meter
     logic signed [BUCKET_BITS-1:0] stored_bucket;
 
     assign target = update_valid && update_index == CHOKE_BITS'(point);
-    // Every set loads the bucket. A set of a valid point at its own position keeps a debt
-    // and drops any credit, so that a lower rate takes effect at once and a debt is still repaid.
+    // Every set loads the bucket. A set of a valid point at its own position keeps the bucket,
+    // so that a rate change leaves an open point open. With rate 0 it keeps only a debt, so
+    // that the point closes at once and a debt is still repaid.
     assign load = target && update_set;
     assign keep = valid[point] && not_above[point] && !below[point];
 
@@ -167,7 +170,7 @@ module voq_meter
         bucket_run = gain;
 
     always_comb
-      if (load && keep && bucket_run[BUCKET_BITS-1])
+      if (load && keep && (bucket_run[BUCKET_BITS-1] || !update_stop))
         bucket_next = bucket_run;
       else if (load)
         bucket_next = '0;

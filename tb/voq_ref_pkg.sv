@@ -242,6 +242,17 @@ package voq_ref_pkg;
     bit clip_credit[CHOKE_POINTS];
     bit loaded[CHOKE_POINTS];
     longint set_cycle[CHOKE_POINTS];
+
+    // highest rate since the last load or set with rate 0, for reads: a
+    // bucket kept across a lower rate keeps any difference that the old
+    // rate made at the cap
+    int rate_high[CHOKE_POINTS];
+
+    // rate before a set in place with a rate, and the cycle of its first
+    // refill at the new rate
+    int rate_before[CHOKE_POINTS];
+    longint rate_from[CHOKE_POINTS];
+
     longint debit_cycle[$];
     int debit_points[$];
     int debit_length[$];
@@ -275,6 +286,9 @@ package voq_ref_pkg;
         clip_credit[i] = 0;
         loaded[i] = 0;
         set_cycle[i] = -1000;
+        rate_high[i] = 0;
+        rate_before[i] = 0;
+        rate_from[i] = -1000;
       end
       debit_cycle.delete();
       debit_points.delete();
@@ -296,17 +310,29 @@ package voq_ref_pkg;
         return 1;
       end
       if (word[31]) begin
-        set_cycle[index] = cycle;
+        rate_before[index] = word[15:0];
+        rate_from[index] = cycle + 1;
+        if (valid[index] && position[index] == word[23:16] && word[15:0] != 0) begin
+          rate_before[index] = rate[index];
+        end
         if (valid[index] && position[index] == word[23:16]) begin
-          // limited to zero once this cycle's refill and debits are in
-          clip[index] = 1;
-          clip_credit[index] = bucket[index] > 0;
-          loaded[index] = 0;
+          // the bucket is kept, with this cycle's refill at the old rate
+          rate_high[index] = word[15:0] > rate_high[index] ? int'(word[15:0]) : rate_high[index];
+          if (word[15:0] == 0) begin
+            // limited to zero once this cycle's refill and debits are in
+            rate_high[index] = 0;
+            set_cycle[index] = cycle;
+            clip[index] = 1;
+            clip_credit[index] = bucket[index] > 0;
+            loaded[index] = 0;
+          end
         end else begin
+          set_cycle[index] = cycle;
           bucket[index] = 0;
           clip[index] = 0;
           loaded[index] = 1;
           uncertain[index] = 0;
+          rate_high[index] = word[15:0];
         end
         valid[index] = 1;
         position[index] = word[23:16];
@@ -329,9 +355,10 @@ package voq_ref_pkg;
     endfunction
 
     // The design debits a frame start before the bench sees it at the
-    // egress pins. A debit seen shortly after a set may have come before
-    // it, where a load of zero erased it or the limit to zero took it from
-    // the credit, so the bucket is then known only roughly.
+    // egress pins. A debit seen shortly after a load or a set with rate 0
+    // may have come before it, where a load of zero erased it or the limit
+    // to zero took it from the credit, so the bucket is then known only
+    // roughly. A set in place with a rate keeps the bucket either way.
     function void debit(longint cycle, int hop, int length);
       int points;
       points = 0;
@@ -373,10 +400,15 @@ package voq_ref_pkg;
       return limit;
     endfunction
 
+    // refill of one cycle, at the old rate up to the cycle of a set in place
+    function longint refill_at(int index, longint cycle);
+      return cycle >= rate_from[index] ? longint'(rate[index]) : longint'(rate_before[index]);
+    endfunction
+
     // Reach limit with the debits of the last few cycles left out, because
-    // the design sees a debit only some cycles after its pick. Two cycles of
-    // refill are granted as well, since the order of refill, debit and floor
-    // within a cycle is free.
+    // the design sees a debit only some cycles after its pick. The refills of
+    // this cycle and the one before are granted again, since the order of
+    // refill, debit and floor within a cycle is free.
     function int reach_lagged(longint cycle);
       int limit;
       longint level;
@@ -394,7 +426,7 @@ package voq_ref_pkg;
               level = level + longint'(debit_length[k]) * UNIT;
             end
           end
-          level = level + 2 * longint'(rate[i]);
+          level = level + refill_at(i, cycle) + refill_at(i, cycle - 1);
           if (level <= 0 && position[i] < limit) begin
             limit = position[i];
           end
@@ -1255,7 +1287,7 @@ package voq_ref_pkg;
             value[15:0] = m.rate[index];
           end else begin
             value = 32'(m.bucket[index]);
-            tolerance = longint'(m.rate[index]) * 48 + 1;
+            tolerance = longint'(m.rate_high[index]) * 48 + 1;
             if (m.uncertain[index]) begin
               tolerance = CAP_UNITS - FLOOR_UNITS;
             end
