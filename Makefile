@@ -30,10 +30,6 @@ RESET_BENCH := tests/reset_x_tb.sv
 FLOORPLAN_OUTLINE ?= 3002.88 2001.92
 
 include flow/lib/flow.mk
-include eco/eco.mk
-
-# The ECO of release 1.1 is signed off after the block
-SIGNOFF_AFTER := eco-signoff
 
 .PHONY: ci-flow check-floorplan-fails checks-fails $(addsuffix -fails,$(PROJECT_CHECKS))
 
