@@ -379,14 +379,13 @@ not rise again in between. A second rise inside those 256 cycles takes
 another 256 cycles after the first step. Changes of
 the reach limit from debits and refills follow the same rule from the cycle
 in which ``REACH0`` or ``REACH1`` shows them. After a core reset the share
-reach limit is 255. From release 1.1 a set in place with a rate above 0
-moves neither the reach limit nor the share reach limit by itself. Only the
-refills and debits of its cycle and later ones do, as given in "Choke
-updates". In release 1.0 such a set lowered the reach limit for one cycle,
-so the queues beyond an open choke point were held to half of
-``BLOCK_LIMIT`` for 256 cycles after each such set. A point that a set in
-place with a rate above 0 opens from a bucket at zero raises the share bound
-from the check in cycle u + 260, one cycle after a clear would.
+reach limit is 255. A set in place with a rate above 0 moves neither the
+reach limit nor the share reach limit by itself. Only the refills and debits
+of its cycle and later ones do, as given in "Choke updates", so a set that
+changes only the rate of an open choke point does not by itself halve the
+share of the queues beyond it. A point that a set in place with a rate above
+0 opens from a bucket at zero raises the share bound from the check in cycle
+u + 260, one cycle after a clear would.
 
 Each ringlet has a four-entry descriptor FIFO after the station lookup.
 ``desc_ready`` is low when the intake cannot take another descriptor.
@@ -439,10 +438,10 @@ Choke updates
 
 An update with an index at or above ``CHOKE_POINTS`` (a parameter of
 ``voq_pkg``, 12 as planned) is ignored and counted in ``CHOKE_BAD0`` or
-``CHOKE_BAD1``. A set takes the new position and rate. From release 1.1, a set
-of a valid choke point at the position that it already has (a set in place)
-with a rate above 0 keeps the bucket as that cycle's refill, at the old rate,
-and debit leave it, so the set itself neither opens nor closes the point. A
+``CHOKE_BAD1``. A set takes the new position and rate. A set of a valid
+choke point at the position that it already has (a set in place) with a rate
+above 0 keeps the bucket as that cycle's refill, at the old rate, and debit
+leave it, so the set itself neither opens nor closes the point. A
 set in place with rate 0 limits the bucket to zero after that cycle's refill
 and debit: a debt stays and any credit is dropped. Any other set, of a choke
 point that is not valid or at a new position, loads the bucket with zero. A
@@ -451,12 +450,9 @@ set that loads zero blocks its choke point for at least one cycle, and a set
 with rate 0 blocks it until the next update.
 
 A new rate refills the bucket from the cycle after the set. Credit that
-the bucket holds at a set in place stays, so a lower rate limits the bytes
-that cross the point through its refills, within the bound given below.
-Release 1.0 limited the bucket to zero at every set in place, so a set that
-only changed the rate of an open choke point closed it for one cycle and
-held the queues beyond it to half of ``BLOCK_LIMIT`` for the next 256 cycles
-(see "Descriptors").
+the bucket holds at a set in place with a rate above 0 stays and can still
+be spent, but it is at most the cap, so after a lower rate the bytes that
+cross the point stay within the bound given below.
 
 Each bucket gains R / 2048 bytes every cycle, where R is its rate field, up to
 a cap of 18,432 bytes. A frame start of hop count h and length L takes L from
@@ -479,10 +475,10 @@ cross a choke point whose bucket has just emptied. Over any window of n cycles
 in which a choke point stays valid with rate R, the frame starts that cross it
 therefore carry at most n R / 2048 + 64,512 bytes, the cap plus the depth of
 the floor. The bound also holds over the n cycles that follow a set in place
-with rate R, whatever the rate before it. A point held empty by a set with
-rate 0 and set in place with a rate above 0 at edge u opens at the first
-refill of the new rate, so for a bucket at zero ``REACH0`` or ``REACH1`` rises
-at edge u + 3.
+with rate R, whatever the rate before it. When a set in place with a rate
+above 0, sampled at edge u, gives a rate again to a point that a set with
+rate 0 holds empty, the point opens at the first refill of the new rate, so
+for a bucket at zero ``REACH0`` or ``REACH1`` rises at edge u + 3.
 
 
 Register port
@@ -795,10 +791,10 @@ Requests that meet
        rate 0, and at a new position it loads zero. The second set's position
        and rate hold.
    * - An update and a frame-start debit of the same choke point in one cycle
-     - A set at the position that the point already has takes the debit. With
-       a rate above 0 it keeps the result, and with rate 0 it then limits the
-       bucket to zero. Any other set loads zero, and the debit is not kept. A
-       clear ends the point either way.
+     - A set in place takes the debit. With a rate above 0 it keeps the
+       result, and with rate 0 it then limits the bucket to zero. Any other
+       set loads zero, and the debit is not kept. A clear ends the point
+       either way.
    * - A set in place with a rate above 0, and the refill of its cycle
      - The refill of that cycle is at the old rate, and the new rate refills
        from the next cycle. The bucket is not limited, so the bucket, the

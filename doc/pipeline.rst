@@ -738,7 +738,10 @@ Latencies
        D - 2. 257 for a rise that holds for 256 cycles.
    * - Choke update at the north pins (edge u) to the limit stage
      - Decisions from cycle u + 4 on use a lower reach limit, from cycle
-       u + 259 on a higher one
+       u + 259 on a higher one. A set in place with a rate above 0 keeps the
+       bucket, so it moves the reach limit only through the refills at its
+       new rate: one that opens a point held empty at zero raises it from
+       cycle u + 260.
 
 Enqueues and picks of each ringlet each reach one every second cycle with
 one-block frames and descriptors alternating between the ringlets, as long

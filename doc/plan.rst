@@ -151,20 +151,20 @@ with a low rate the queues beyond it can again take most of the limit when
 such runs meet the refills (DR-35), and no fixed rise time removes that
 effect.
 
-From release 1.1 a set in place with a rate above 0 moves neither the reach
-limit nor the share reach limit by itself, because it keeps the bucket (see
-"Rate meters"). The refills at the new rate and the debits move them as they
-would without a set. A point held empty by a set with rate 0 therefore opens
-at the first refill of the new rate, one cycle after the set: for a bucket at
-zero the reach limit register rises at edge u + 3, and the share bound follows
-from decision u + 260. A set in place with rate 0 and a set at a new position
-still lower the reach limit at once. The share reach limit of DR-31 works as
-before: behind a point with a low rate the refills still open the reach limit
-until the next debit, and a rate-only set changes only how soon the next
-refill opens it, so the openings of DR-31 and the long runs of DR-35 act on the
-share as stated above. In release 1.0 such a rate-only set lowered the reach
-limit for one cycle and halved the share of the queues beyond the point for
-the next 256 cycles (DR-37).
+A set in place with a rate above 0 moves neither the reach limit nor the
+share reach limit by itself, because it keeps the bucket (see "Rate meters").
+Only the refills and the debits move them: the refill of the set's cycle is
+at the old rate, and the new rate refills from the next cycle. When such a
+set gives a rate again to a point that a set with rate 0 holds empty, the
+point therefore opens at the first refill of the new rate, one cycle after
+the set: for a set sampled at the pins at edge u and a bucket at zero, the
+reach limit register rises at edge u + 3, and the share bound follows from
+decision u + 260. A set in place with rate 0 and a set at a new position
+empty the bucket, so they close the point at once. Behind a point with a low
+rate the refills open the reach limit until the next debit, and a set in
+place that changes only the rate changes only how soon the next refill opens
+it, so the openings of DR-31 and the long runs of DR-35 act on the share as
+stated above.
 
 Each queue is bounded on its own as well. Because H includes q, an accept of
 c blocks leaves a queue at most (S + c) / 2 blocks, rounded down. While L
@@ -174,7 +174,7 @@ limit at most (L / 2 + 36) / 2. With a limit of 512 and a choke point at
 position 5 closed by a set with rate 0, one-block frames for hop 10 stop at
 128 blocks. When the ringlet's enable bit is cleared, so that nothing is
 picked, and the point stays open while sets in place every 200 cycles only
-change its rate, they stop at 256 blocks (128 in release 1.0, DR-37).
+change its rate, they stop at 256 blocks.
 Hops 10 to 13 filled one after another stop at 128, 64, 32 and 16 blocks,
 240 in all, and hops 6 to 19 filled together stop at 17 blocks each and one
 of them at 18, 239 in all. Either way 9,216-byte frames for an idle hop 2
@@ -516,8 +516,8 @@ fixed-point number with 11 fractional bits.
   255 when there is none. Queue h is reachable when h is at or below the
   reach limit. The reach limit is a register.
 
-A set operation takes the new position and rate and loads the bucket. From
-release 1.1 the rules are these:
+A set operation takes the new position and rate and loads the bucket by
+these rules:
 
 * A set on a valid choke point at the position that it already has (a set
   in place) with a rate above 0 keeps the bucket. The bucket takes that
@@ -539,18 +539,14 @@ idle, and the floor holds the overshoot described above.
 
 A lower rate takes effect at the first refill after the set. The credit
 that the bucket holds then was earned at the old rate and can still be
-spent, but it is at most the cap. Over any n cycles after a set in place,
-the frame starts that cross the point therefore carry at most
-n R / 2048 + 64,512 bytes at the new rate R, the same bound as for a point
-whose rate has not changed. A fairness unit that must stop the traffic
+spent, but it is at most the cap of two maximum frames. Over any n cycles
+after a set in place, the frame starts that cross the point therefore carry
+at most n R / 2048 + 64,512 bytes at the new rate R, the same bound as for a
+point whose rate has not changed. A fairness unit that must stop the traffic
 behind a point at once sets its rate to 0.
 
-Release 1.0 limited the bucket to zero at every set in place, whatever the
-new rate. A set that only changed the rate of an open choke point then
-emptied its bucket for one cycle, and the share reach limit held every
-queue beyond the point to half the block limit for the next 256 cycles
-(DR-37). The fairness unit changes the rates of open choke points in normal
-operation, so sets less than 256 cycles apart kept the share halved.
+Release 1.0 dropped the credit at every set in place, which closed an open
+point for a cycle (DR-37); release 1.1 and later keep the bucket as above.
 
 
 Deficit round robin
