@@ -3704,22 +3704,24 @@ module voq_tb;
       wait_idle(2000);
     endtask
 
-    // read a bucket of ringlet 0 and compare it with the model over the
+    // read a bucket of ringlet r and compare it with the model over the
     // cycles of the access, within slack units
-    task bucket_near(int index, longint slack);
+    task bucket_near(int index, longint slack, int r = 0);
       logic [31:0] value;
       longint low;
       longint high;
-      low = model.meter[0].bucket[index];
-      csr_read(12'h210 + index, value);
-      high = model.meter[0].bucket[index];
+      string point;
+      point = r == 0 ? $sformatf("choke point %0d", index) : $sformatf("ringlet %0d choke point %0d", r, index);
+      low = model.meter[r].bucket[index];
+      csr_read(12'h210 + 12'h20 * r + index, value);
+      high = model.meter[r].bucket[index];
       if (high < low) begin
         high = low;
-        low = model.meter[0].bucket[index];
+        low = model.meter[r].bucket[index];
       end
-      note($sformatf("choke point %0d bucket reads %0d, model %0d to %0d", index, $signed(value), low, high));
+      note($sformatf("%s bucket reads %0d, model %0d to %0d", point, $signed(value), low, high));
       check(!$isunknown(value) && $signed(value) >= low - slack && $signed(value) <= high + slack,
-          $sformatf("choke point %0d bucket reads %0d, the model holds %0d to %0d within %0d", index, $signed(value), low, high, slack));
+          $sformatf("%s bucket reads %0d, the model holds %0d to %0d within %0d", point, $signed(value), low, high, slack));
     endtask
 
     // Choke point 0 at position 5 fills to the cap at 32 bytes a cycle with
@@ -4233,6 +4235,214 @@ module voq_tb;
       wait_idle(2000);
     endtask
 
+    // The floor of -46,080 bytes is out of reach from the pins: a debit
+    // needs a frame start behind an open point, and only the frames picked
+    // within the debit lag cross once the bucket is empty. Choke point 4 at
+    // position 5 is therefore taken as deep as the pins allow: two 256-byte
+    // frames, a 9,216-byte frame and another 256-byte frame for hop 10 wait
+    // behind it at rate 0, and a set in place with 16 units a cycle opens it
+    // from zero. The first three frame starts fall within the lag, and the
+    // bucket ends 9,728 bytes less its refills below zero. A set in place
+    // with rate 0 must then freeze that debt exactly, and a set in place
+    // with rate 65,535 at edge u must keep it: refill j at the new rate
+    // takes the bucket above zero at edge u + 1 + j, the reach limit rises
+    // one edge later, and the last frame reaches the pins at the earliest
+    // edge after that, as a frame behind a point opened from zero does.
+    task deepest_debt_sets();
+      localparam int INDEX = 4;
+      localparam int LOW_RATE = 16;
+      localparam int OPEN_RATE = 65535;
+      voq_frame frames[$];
+      logic [31:0] value;
+      longint update;
+      longint debt;
+      longint frozen;
+      longint refills;
+      longint earliest;
+      int crossed;
+
+      map_station(5, 0, 10);
+      send_choke(0, 1, INDEX, 5, 0);
+      wait_choke_sent();
+      for (int i = 0; i < 4; i++) begin
+        frames.push_back(frame(5, i == 2 ? MAX_LENGTH : BLOCK_BYTES));
+        plan.push_back(frames[i]);
+        wait_plan(1000);
+      end
+      wait_cycles(REPICK_LEAD + 4);
+      check(model.backlog(0, 10) == 4 && model.meter[0].bucket[INDEX] == 0, "four frames waiting behind an empty choke point: model outcome not as planned");
+
+      // open from zero
+      send_choke(0, 1, INDEX, 5, LOW_RATE);
+      wait_choke_sent();
+      wait_cycles(2 * MAX_FRAME_BLOCKS + DEBIT_LAG + 40);
+      crossed = 0;
+      foreach (frames[i]) begin
+        crossed += frames[i].sent >= 0;
+      end
+      debt = model.meter[0].bucket[INDEX];
+      note($sformatf("%0d of 4 frames crossed choke point %0d, bucket %0d, the floor %0d", crossed, INDEX, debt, FLOOR_UNITS));
+      check(crossed == 3 && frames[3].sent < 0 && debt < -(MAX_LENGTH + BLOCK_BYTES) * UNIT && !model.meter[0].uncertain[INDEX], "choke point 4 in its deepest debt: outcome not as planned");
+      csr_expect(12'h00A);
+
+      // freeze with rate 0
+      send_choke(0, 1, INDEX, 5, 0);
+      wait_choke_sent();
+      frozen = model.meter[0].bucket[INDEX];
+      wait_cycles(100);
+      csr_read(12'h210 + INDEX, value);
+      note($sformatf("bucket %0d before the set with rate 0 and %0d after it, %0d read 100 cycles later", debt, frozen, $signed(value)));
+      check(frozen < debt + 200 * LOW_RATE && model.meter[0].bucket[INDEX] == frozen, "set with rate 0 on the deepest debt: model outcome not as planned");
+      check(!$isunknown(value) && $signed(value) == frozen, $sformatf("choke point %0d bucket reads %0d after a set in place with rate 0 on a debt, %0d expected", INDEX, $signed(value), frozen));
+      csr_expect(12'h200 + INDEX);
+      csr_expect(12'h00A);
+
+      // reopen at the new rate
+      send_choke(0, 1, INDEX, 5, OPEN_RATE);
+      wait_choke_sent();
+      update = choke_edge[0];
+      refills = -frozen / OPEN_RATE + 1;
+      earliest = opened_pins_edge(update + refills - 1);
+      check(frozen + (refills - 1) * OPEN_RATE <= 0 && frozen + refills * OPEN_RATE > 0, "set in place on the deepest debt: reopening not as planned");
+      for (int c = 0; c < refills + 200 && frames[3].sent < 0; c++) begin
+        @(posedge clk);
+      end
+      note($sformatf("set in place with rate %0d at edge u on a bucket of %0d: refill %0d opens it, the last frame at the pins at edge u + %0d, u + %0d expected",
+          OPEN_RATE, frozen, refills, frames[3].sent - 1 - update, earliest - update));
+      check(frames[3].sent >= 0 && frames[3].sent - 1 == earliest, $sformatf("frame behind choke point %0d at the pins at edge u + %0d after a set in place with rate %0d on a debt of %0d, u + %0d expected",
+          INDEX, frames[3].sent - 1 - update, OPEN_RATE, frozen, earliest - update));
+      wait_cycles(DEBIT_LAG);
+      bucket_near(INDEX, 0);
+      send_choke(0, 0, INDEX, 0, 0);
+      wait_idle(2000);
+      check_order(frames);
+    endtask
+
+    // sets of one choke point on both ringlets, sampled at the same edge u
+    task paired_set(int index, int position, int rate0, int rate1, output longint update);
+      longint count[2];
+      wait_choke_sent();
+      count[0] = choke_count[0];
+      count[1] = choke_count[1];
+      send_choke(0, 1, index, position, rate0);
+      send_choke(1, 1, index, position, rate1);
+      while (choke_count[0] == count[0] || choke_count[1] == count[1]) begin
+        @(posedge clk);
+      end
+      check(choke_edge[0] == choke_edge[1], $sformatf("sets meant for one edge sampled at edge %0d on ringlet 0 and %0d on ringlet 1", choke_edge[0], choke_edge[1]));
+      update = choke_edge[0];
+      while (cycle < update + 4) begin
+        @(posedge clk);
+      end
+    endtask
+
+    // Choke point 3 of both ringlets sits at position 5 with a full bucket,
+    // and each ringlet holds five 9,216-byte frames for hop 10 with its
+    // picks stopped. The ringlets take sets in place at the same edge u: in
+    // the first round ringlet 1 lowers its rate to 1 byte a cycle while
+    // ringlet 0 sets rate 0, and in the second the two swap. The set with a
+    // rate keeps the full bucket, so exactly three frames, 27,648 bytes,
+    // cross in the 1,000 cycles after u, and the set with rate 0 drops the
+    // credit and lets none cross. Between the rounds sets in place with a
+    // rate, again at one edge, refill both buckets to the cap.
+    task paired_ringlet_sets();
+      localparam int INDEX = 3;
+      localparam int OPEN_RATE = 65535;
+      localparam int LOW_RATE = 2048;
+      localparam int WINDOW = 1000;
+      int stations[2] = '{5, 21};
+      int rates[2];
+      voq_frame frames[2][$];
+      logic [31:0] value;
+      longint update;
+      longint start[2];
+      longint crossed[2];
+      longint expected[2];
+      int low;
+      int cap;
+
+      map_station(stations[0], 0, 10);
+      map_station(stations[1], 1, 10);
+      csr_write(12'h001, 32'h0);
+      wait_cycles(ENABLE_MARGIN + 8);
+      cap = client_cap;
+      client_cap = 10 * MAX_FRAME_BLOCKS + 8;
+      for (int i = 0; i < 5; i++) begin
+        for (int r = 0; r < 2; r++) begin
+          frames[r].push_back(frame(stations[r], MAX_LENGTH));
+          plan.push_back(frames[r][i]);
+        end
+      end
+      wait_plan(4000);
+      paired_set(INDEX, 5, OPEN_RATE, OPEN_RATE, update);
+
+      for (int round = 0; round < 2; round++) begin
+        low = round == 0 ? 1 : 0;
+
+        // both buckets to the cap
+        for (int c = 0; c < 2000 && (model.meter[0].bucket[INDEX] != CAP_UNITS || model.meter[1].bucket[INDEX] != CAP_UNITS); c++) begin
+          @(posedge clk);
+        end
+        for (int r = 0; r < 2; r++) begin
+          csr_read(12'h210 + 12'h20 * r + INDEX, value);
+          check(value === 32'(CAP_UNITS), $sformatf("ringlet %0d choke point %0d bucket reads %0d, the cap %0d expected", r, INDEX, $signed(value), CAP_UNITS));
+        end
+
+        // the sets at one edge
+        rates[low] = LOW_RATE;
+        rates[1 - low] = 0;
+        paired_set(INDEX, 5, rates[0], rates[1], update);
+        for (int r = 0; r < 2; r++) begin
+          start[r] = model.meter[r].crossed[INDEX];
+          expected[r] = r == low ? (model.meter[r].bucket[INDEX] / (longint'(MAX_LENGTH) * UNIT) + 1) * MAX_LENGTH : 0;
+        end
+        note($sformatf("sets in place at edge u on both ringlets: rate %0d on ringlet 0 and %0d on ringlet 1, buckets %0d and %0d",
+            rates[0], rates[1], model.meter[0].bucket[INDEX], model.meter[1].bucket[INDEX]));
+        check(expected[low] == 3 * MAX_LENGTH && model.meter[1 - low].bucket[INDEX] == 0, "sets in place on both ringlets: model outcome not as planned");
+        for (int r = 0; r < 2; r++) begin
+          csr_read(12'h210 + 12'h20 * r + INDEX, value);
+          check(value === 32'(model.meter[r].bucket[INDEX]), $sformatf("ringlet %0d choke point %0d bucket reads %0d after a set in place with rate %0d, %0d expected",
+              r, INDEX, $signed(value), rates[r], model.meter[r].bucket[INDEX]));
+          csr_expect(12'h200 + 12'h20 * r + INDEX);
+        end
+        csr_expect(12'h00A);
+        csr_expect(12'h00B);
+
+        // picks of both ringlets
+        csr_write(12'h001, 32'h3);
+        while (cycle < update + WINDOW) begin
+          @(posedge clk);
+        end
+        for (int r = 0; r < 2; r++) begin
+          crossed[r] = model.meter[r].crossed[INDEX] - start[r];
+        end
+        note($sformatf("%0d bytes crossed on ringlet 0 and %0d on ringlet 1 in %0d cycles after the sets, %0d and %0d expected",
+            crossed[0], crossed[1], WINDOW, expected[0], expected[1]));
+        for (int r = 0; r < 2; r++) begin
+          check(crossed[r] == expected[r], $sformatf("ringlet %0d choke point %0d passed %0d bytes after a set in place with rate %0d at the edge of ringlet %0d's set, %0d expected",
+              r, INDEX, crossed[r], rates[r], 1 - r, expected[r]));
+          bucket_near(INDEX, 0, r);
+        end
+        csr_expect(12'h00A);
+        csr_expect(12'h00B);
+
+        // refill at one edge
+        csr_write(12'h001, 32'h0);
+        wait_cycles(ENABLE_MARGIN + 8);
+        if (round == 0) begin
+          paired_set(INDEX, 5, OPEN_RATE, OPEN_RATE, update);
+        end
+      end
+
+      csr_write(12'h001, 32'h3);
+      send_choke(0, 0, INDEX, 0, 0);
+      send_choke(1, 0, INDEX, 0, 0);
+      wait_idle(3000);
+      check_order(frames[0]);
+      check_order(frames[1]);
+      client_cap = cap;
+    endtask
+
     task rate_set_phases();
       phase("set with rate 0 in place on a choke point in debt");
       debt_rate_zero();
@@ -4254,6 +4464,12 @@ module voq_tb;
 
       phase("sets in place around a frame start that closes the choke point");
       closing_debit_sets();
+
+      phase("sets in place on a choke point in the deepest debt that the pins reach");
+      deepest_debt_sets();
+
+      phase("sets in place on ringlet 1 at the edges of ringlet 0's sets");
+      paired_ringlet_sets();
     endtask
 
     task test_unreachable();
