@@ -27,7 +27,7 @@ synth_cmd = $(SYNTH) tools/synth.tcl top=$(TOP) tech=$(TECH_DIR) sdc=$(SDC_FUNC)
 # A flow script runs as $(PNR_RUN) SCRIPT and takes its settings from the environment.
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
-# Hooks that hold the router's own commands, for the route stage and the checks
+# Hooks that hold the router's own commands and options, for the layout stages and the checks
 PNR_HOOKS = tools/pnr_hooks.tcl
 
 # Simulation
