@@ -15,6 +15,16 @@ The library is written for sky130hd with the kit's SRAM macros. It reaches
 the synthesis and layout tools only through the variables of
 ``tools/tools.mk``, as ``tools/README.rst`` describes.
 
+The layout scripts keep to OpenROAD's commands and options. Where the
+router's own options are needed (the clock tree's skew limit, setup repair a
+few cells at a time, the final count of routing violations and the pricing
+of global routes), a stage calls a hook procedure from ``$(PNR_HOOKS)``
+instead. The clock tree, route, ECO and final stages source these hooks and
+rerun when they change, and your block's hooks may call them too, as the
+``voq`` ECO hook does. If your block or team changes the router, you
+rewrite these hooks for it, as listed in the section "Hooks of place and
+route" of the Tools guide.
+
 
 What a block provides
 =====================

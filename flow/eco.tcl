@@ -10,7 +10,7 @@ proc repair_extracted {setup_slack hold_slack limits} {
     repair_design
   }
   if {$setup_slack < 0.0} {
-    repair_timing -setup -few_cells
+    repair_setup_few_cells
   }
   if {$hold_slack < 0.0} {
     repair_timing -hold

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source $::env(PNR_HOOKS)
 
 read_db $::env(PLACE_DB)
 read_constraints $::env(SDC_FILES)
@@ -28,8 +29,8 @@ buffer_ports -inputs -outputs
 # no wider routing rule, since timing repair after the tree and global routing
 # have stopped on such rules (ODB-0445, GRT-0183).
 set_placement_padding -masters $tie_cell -left 1 -right 1
-clock_tree_synthesis -buf_list [concat $cts_buffers $cts_inverters] -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -apply_ndr none
+build_clock_trees $cts_max_skew -buf_list [concat $cts_buffers $cts_inverters] -root_buf $cts_root_buffer \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Time the ports from the built tree

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source $::env(PNR_HOOKS)
 source $::env(ECO_HOOK)
 
 read_db $::env(ROUTE_DB)

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source $::env(PNR_HOOKS)
 
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
@@ -24,7 +25,7 @@ check_supply_pins
 # Sign-off's check of the wires does not count them.
 check_placement -verbose
 set drc_report [file join $::env(RESULTS_DIR) drc.rpt]
-detailed_route -check_only -output_drc $drc_report
+check_routes $drc_report
 set violations [routing_violations $drc_report]
 puts "Final: $violations routing violations"
 set antennas [check_antennas -report_file [file join $::env(RESULTS_DIR) antenna.rpt]]

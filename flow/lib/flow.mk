@@ -44,11 +44,11 @@ TECH_CMD = $(TCLSH) $(FLOW_LIB)/tech.tcl $(TECH_DIR) $(TECH_MACROS) $(TECH_REFIT
 LAYOUT_SCRIPTS := $(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_SETTINGS) $(CLOCK_HOOK)
 FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pdn.tcl $(FLOORPLAN_HOOK)
 PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/picture.tcl
-CTS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/cts.tcl
+CTS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/cts.tcl $(PNR_HOOKS)
 ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl $(PNR_HOOKS)
-ECO_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl $(ECO_HOOK)
+ECO_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl $(ECO_HOOK) $(PNR_HOOKS)
 FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/gds.py \
-    $(FLOW_LIB)/picture.tcl
+    $(FLOW_LIB)/picture.tcl $(PNR_HOOKS)
 VIEWS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/geometry.tcl
 
 # Stages from the clock tree on time hold at the fast corner too

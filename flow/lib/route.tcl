@@ -56,7 +56,7 @@ global_route -start_incremental
 if {[tcl::mathop::+ {*}[dict values [limit_violations]]] > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-repair_timing -setup -setup_margin $setup_margin_grt -few_cells
+repair_setup_few_cells -setup_margin $setup_margin_grt
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports grt
 detailed_placement

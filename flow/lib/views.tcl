@@ -49,7 +49,7 @@ if {"lib" in $parts} {
 
 # Write the timing model of this corner
 if {"lib" in $parts} {
-  write_timing_model -corner $corner -library_name $::env(TOP)_$corner \
+  write_timing_model -scene $corner -library_name $::env(TOP)_$corner \
     -cell_name $::env(TOP) [file join $folder $::env(TOP)_$corner.lib]
 }
 
