@@ -49,6 +49,52 @@ set place_padding 1
 set max_placed_utilization 60.0
 set channel_cell_share 0.10
 
+# Spare cells
+#
+# Clusters cover every logic cell within the cover radius and take the unit
+# with the most registers within reach. The cover radius stays 20 um inside
+# the 200 um reach, for the cluster's own spread and the later stages' moves.
+# A cluster stands in a channel's middle or beside a macro only where a cell
+# there has no free place within the radius. Kinds and counts are derived in the
+# specification from the fixes that the block has needed and may need.
+set spare_units {
+  intake u_intake
+  llm    u_llm
+  meter0 u_meter0
+  meter1 u_meter1
+  sched0 u_sched0
+  sched1 u_sched1
+  csr    u_csr
+}
+set spare_reach 200.0
+set spare_cover_radius 180.0
+set spare_bin 20.0
+set spare_macro_clearance 20.0
+set spare_edge 20.0
+set spare_mouth_clearance 100.0
+set spare_columns 4
+set spare_pitch 7.0
+set spare_clock clk
+set spare_high_pins {RESET_B SET_B}
+set spare_tie_fanout 32
+set spare_extra_share 0.25
+set spare_base {
+  sky130_fd_sc_hd__nand2_2   1
+  sky130_fd_sc_hd__nor2_2    1
+  sky130_fd_sc_hd__inv_2     1
+  sky130_fd_sc_hd__a21oi_2   1
+  sky130_fd_sc_hd__o21ai_2   1
+  sky130_fd_sc_hd__mux2_2    1
+  sky130_fd_sc_hd__xnor2_2   1
+  sky130_fd_sc_hd__buf_4     1
+  sky130_fd_sc_hd__sdfrtp_1  1
+}
+set spare_extra {
+  meter0 {sky130_fd_sc_hd__a21o_2 1}
+  meter1 {sky130_fd_sc_hd__a21o_2 1}
+  intake {sky130_fd_sc_hd__sdfrtp_1 1}
+}
+
 # Scan
 set scan_chains 8
 set test_controls {scan_en test_mode}

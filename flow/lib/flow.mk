@@ -43,13 +43,13 @@ TECH_CMD = $(TCLSH) $(FLOW_LIB)/tech.tcl $(TECH_DIR) $(TECH_MACROS) $(TECH_REFIT
 
 LAYOUT_SCRIPTS := $(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_SETTINGS) $(CLOCK_HOOK)
 FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pdn.tcl $(FLOORPLAN_HOOK)
-PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/picture.tcl
+PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/picture.tcl
 CTS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/cts.tcl
 ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl $(PNR_HOOKS)
 ECO_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/eco.tcl $(ECO_HOOK)
 FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/gds.py \
     $(FLOW_LIB)/picture.tcl
-VIEWS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/geometry.tcl
+VIEWS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/views.tcl $(FLOW_LIB)/geometry.tcl $(FLOW_LIB)/spares.tcl
 
 # Stages from the clock tree on time hold at the fast corner too
 LATE_CORNERS := slow fast
@@ -169,7 +169,7 @@ VIEW_CORNERS := slow typical fast
 FUNC_MODE = $(call mode_name,$(firstword $(SDC_MODES)))
 mode_name = $(firstword $(subst :, ,$(1)))
 mode_file = $(lastword $(subst :, ,$(1)))
-corner_parts = spef lib$(if $(filter $(1),$(firstword $(VIEW_CORNERS))), lef netlist)
+corner_parts = spef lib$(if $(filter $(1),$(firstword $(VIEW_CORNERS))), lef netlist spares)
 
 # $(call view_run,NAME,CORNER,PARTS,MODE,CONSTRAINTS) writes one session's views
 define view_run

@@ -37,6 +37,17 @@ repair_design -slew_margin 10 -cap_margin 10
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 improve_placement
+
+# Insert the spare clusters
+if {[info exists spare_reach]} {
+  source [file join [file dirname [info script]] spares.tcl]
+  insert_spares
+
+  # Repair the nets that the spares load, the scan enable among them
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -110,3 +110,9 @@ if {"lef" in $parts} {
 if {"netlist" in $parts} {
   write_verilog -remove_cells [concat $fill_cells [list $tap_cell]] [file join $folder $::env(TOP).v]
 }
+
+# Write the list of spare cells
+if {"spares" in $parts} {
+  source [file join [file dirname [info script]] spares.tcl]
+  write_spare_list [file join $folder $::env(TOP).spares.csv]
+}
