@@ -137,3 +137,17 @@ set antenna_margin 30
 set target_utilization 45.0
 set target_channel 60.0
 set target_chains 8
+set target_spare_units {intake llm meter0 meter1 sched0 sched1 csr block}
+set target_spare_share {1.5 2.5}
+set target_spare_kinds {
+  sky130_fd_sc_hd__nand2_2
+  sky130_fd_sc_hd__nor2_2
+  sky130_fd_sc_hd__inv_2
+  sky130_fd_sc_hd__a21oi_2
+  sky130_fd_sc_hd__o21ai_2
+  sky130_fd_sc_hd__mux2_2
+  sky130_fd_sc_hd__xnor2_2
+  sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__sdfrtp_1
+}
+set target_spare_reach 200.0

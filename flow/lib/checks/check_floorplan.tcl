@@ -18,6 +18,10 @@ if {[info exists ::env(CHANGE_DEF)] && $::env(CHANGE_DEF) ne ""} {
   puts "Applying $::env(CHANGE_DEF)"
   read_def -incremental $::env(CHANGE_DEF)
 }
+if {[info exists ::env(CHANGE_SCRIPT)] && $::env(CHANGE_SCRIPT) ne ""} {
+  puts "Applying $::env(CHANGE_SCRIPT)"
+  source $::env(CHANGE_SCRIPT)
+}
 
 # Take the routing limit from the locked limits
 set limits_file $::env(SIGNOFF_LIMITS)
@@ -331,6 +335,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last ""
   while {[lindex $step 0] eq "register" && $length <= $registers} {
     set last [lindex $step 1]
+    set chained($last) $chain
     incr length
     set step [next_in_chain [[$last findITerm Q] getNet]]
   }
@@ -358,6 +363,244 @@ if {$scan_chains != $target_chains} {
 }
 report_check scan_chains [expr {$faults eq ""}] \
   [expr {$faults eq "" ? "$scan_chains chains of [join [lsort -unique -integer $lengths] { or }] registers" : [join $faults "; "]}]
+
+# Check the spare cells
+#
+# A spare is named spare_UNIT_cNN_KIND_INDEX, or spare_UNIT_cNN_tie_INDEX
+# for a tie cell, and every spare with the same cNN belongs to one cluster.
+set spares {}
+set misnamed {}
+set clusters [dict create]
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  lappend spares $inst
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_([a-z0-9]+)_(c[0-9]{2,})_([a-z0-9_]+)_[0-9]+$} $name -> unit cluster kind]
+      || $unit ni $target_spare_units
+      || ($kind eq "tie" ? $master ne $tie_cell : $master ne "sky130_fd_sc_hd__$kind")} {
+    lappend misnamed "$name ($master)"
+    continue
+  }
+  set cluster_of($inst) $cluster
+  dict lappend clusters $cluster $inst
+}
+report_check spares-naming [expr {$spares ne "" && $misnamed eq ""}] \
+  [expr {$misnamed eq "" ? "[llength $spares] spare cells named by unit, cluster and kind" :
+    "[llength $misnamed] of [llength $spares] misnamed: [join [lrange $misnamed 0 9] {; }]"}]
+
+# Compare the count with the synthesized netlist
+set synth_cells ""
+set counts_file [expr {[info exists ::env(SYNTH_COUNTS)] ? $::env(SYNTH_COUNTS) : ""}]
+if {$counts_file ne "" && ![catch {open $counts_file} handle]} {
+  regexp -line {^cells\s+([0-9]+)\s*$} [read $handle] -> synth_cells
+  close $handle
+}
+lassign $target_spare_share share_low share_high
+if {$synth_cells eq "" || $synth_cells == 0} {
+  report_check spares-count 0 "no cell count in the synthesis counts '$counts_file'"
+} else {
+  set share [expr {100.0 * [llength $spares] / $synth_cells}]
+  report_check spares-count [expr {$share >= $share_low && $share <= $share_high}] \
+    [format "%d spare cells, %.2f%% of the %d synthesized cells, wanted %.1f%% to %.1f%%" [llength $spares] \
+      $share $synth_cells $share_low $share_high]
+}
+
+# Check that every cluster holds the whole mix and a tie cell
+set short {}
+set full {}
+dict for {cluster members} $clusters {
+  set masters [lsort -unique [lmap inst $members {[$inst getMaster] getName}]]
+  set missing {}
+  foreach kind [concat $target_spare_kinds [list $tie_cell]] {
+    if {$kind ni $masters} {
+      lappend missing [regsub {^.*__} $kind {}]
+    }
+  }
+  if {$missing eq ""} {
+    lappend full $cluster
+  } else {
+    lappend short "$cluster lacks [join $missing {, }]"
+  }
+}
+report_check spares-mix [expr {$full ne "" && $short eq ""}] \
+  [expr {$short eq "" ? "[llength $full] clusters, each with the [llength $target_spare_kinds] kinds and a tie cell" :
+    "[llength $short] of [dict size $clusters] clusters short: [join [lrange $short 0 9] {; }]"}]
+
+# Check the reach of the full clusters
+#
+# The Manhattan distance from a point to a cluster's farthest cell follows
+# exactly from the extremes of x+y and x-y over the cluster's cells, so four
+# numbers are kept per cluster. Each cluster is listed in the bins, one reach
+# wide, under its box grown by the reach, because a cell outside that box is
+# out of reach of the cluster.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc farthest {x y extremes} {
+  lassign $extremes sum_low sum_high difference_low difference_high
+  set sum [expr {$x + $y}]
+  set difference [expr {$x - $y}]
+  expr {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference)}
+}
+
+set reach $target_spare_reach
+set extremes {}
+foreach cluster $full {
+  set xs {}
+  set ys {}
+  set sums {}
+  set differences {}
+  foreach inst [dict get $clusters $cluster] {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+  }
+  set index [llength $extremes]
+  lappend extremes [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+  set bx0 [expr {int(floor(([tcl::mathfunc::min {*}$xs] - $reach) / $reach))}]
+  set bx1 [expr {int(floor(([tcl::mathfunc::max {*}$xs] + $reach) / $reach))}]
+  set by0 [expr {int(floor(([tcl::mathfunc::min {*}$ys] - $reach) / $reach))}]
+  set by1 [expr {int(floor(([tcl::mathfunc::max {*}$ys] + $reach) / $reach))}]
+  for {set bx $bx0} {$bx <= $bx1} {incr bx} {
+    for {set by $by0} {$by <= $by1} {incr by} {
+      lappend near($bx,$by) $index
+    }
+  }
+}
+
+set not_logic [concat [list $tap_cell $antenna_cell] $fill_cells $decap_cells]
+set logic 0
+set beyond 0
+set worst 0.0
+set worst_at ""
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]] || [$master getName] in $not_logic
+      || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  incr logic
+  lassign [centre $inst] x y
+  set key "[expr {int(floor($x / $reach))}],[expr {int(floor($y / $reach))}]"
+  set best ""
+  if {[info exists near($key)]} {
+    foreach index $near($key) {
+      set distance [farthest $x $y [lindex $extremes $index]]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+  }
+  if {$best eq "" || $best > $reach} {
+    incr beyond
+    foreach cluster $extremes {
+      set distance [farthest $x $y $cluster]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+  }
+  if {$best ne "" && $best > $worst} {
+    set worst $best
+    set worst_at [format "%s at (%.0f, %.0f)" [$inst getName] $x $y]
+  }
+}
+report_check spares-reach [expr {$logic > 0 && $beyond == 0}] \
+  [format "%d of %d logic cells beyond %.0f um of a full cluster, worst %s" $beyond $logic $reach \
+    [expr {$extremes eq "" ? "with no full cluster" : [format "%.1f um (%s)" $worst $worst_at]}]]
+
+# Check the spares' connections
+#
+# Gate inputs and register data sit on tie nets of the spare's own cluster,
+# registers are clocked, shift-enabled and chained, and no gate output has a
+# load.
+proc spare_tie_pin {iterm cluster} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach pin [$net getITerms] {
+    set driver [$pin getInst]
+    if {[$pin isOutputSignal] && [[$driver getMaster] getName] eq $::tie_cell
+        && [info exists ::cluster_of($driver)] && $::cluster_of($driver) eq $cluster} {
+      return [[$pin getMTerm] getName]
+    }
+  }
+  return ""
+}
+
+set clock_roots [lmap port $report_clocks {[[$block findBTerm $port] getNet] getName}]
+set scan_enable [[[$block findBTerm [lindex $test_controls 0]] getNet] getName]
+set wired {}
+set spare_gates 0
+set spare_registers {}
+foreach inst $spares {
+  if {![info exists cluster_of($inst)] || [[$inst getMaster] getName] eq $tie_cell} {
+    continue
+  }
+  set cluster $cluster_of($inst)
+  set name [$inst getName]
+  if {[is_register $inst]} {
+    lappend spare_registers $inst
+    if {[spare_tie_pin [$inst findITerm D] $cluster] eq ""} {
+      lappend wired "$name D untied"
+    }
+    if {[spare_tie_pin [$inst findITerm RESET_B] $cluster] ne "HI"} {
+      lappend wired "$name RESET_B not tied high"
+    }
+    set source [trace_source [[$inst findITerm CLK] getNet]]
+    if {[lindex $source 0] ne "port" || [lindex $source 1] ni $clock_roots} {
+      lappend wired "$name CLK from $source"
+    }
+    set source [trace_source [[$inst findITerm SCE] getNet]]
+    if {$source ne [list port $scan_enable]} {
+      lappend wired "$name SCE from $source"
+    }
+    continue
+  }
+  incr spare_gates
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [spare_tie_pin $iterm $cluster] eq ""} {
+      lappend wired "$name $pin untied"
+    }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set loads [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        lappend wired "$name $pin drives $loads pins"
+      }
+    }
+  }
+}
+report_check spares-inputs [expr {$spares ne "" && $wired eq ""}] \
+  [expr {$wired eq "" ? "$spare_gates spare gates tied and unloaded, [llength $spare_registers] spare registers tied, clocked and shift-enabled" :
+    "[llength $wired] faults: [join [lrange $wired 0 9] {; }]"}]
+
+# Check that the spare registers are in the chains
+set unchained {}
+foreach inst $spare_registers {
+  if {![info exists chained($inst)]} {
+    lappend unchained [$inst getName]
+  }
+}
+report_check spares-scan [expr {$spare_registers ne "" && $unchained eq "" && $faults eq ""}] \
+  [format "%d of %d spare registers in the chains, %s" [expr {[llength $spare_registers] - [llength $unchained]}] \
+    [llength $spare_registers] [expr {$faults eq "" ? "$scan_chains chains of [join [lsort -unique -integer $lengths] { or }] registers" :
+      [join $faults {; }]}]]
 
 # Check the routing layers
 #
