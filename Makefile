@@ -31,9 +31,12 @@ FLOORPLAN_OUTLINE ?= 3002.88 2001.92
 
 include flow/lib/flow.mk
 
-.PHONY: ci-flow check-floorplan-fails checks-fails $(addsuffix -fails,$(PROJECT_CHECKS))
+.PHONY: ci-flow check-floorplan-fails check-spares-fails checks-fails $(addsuffix -fails,$(PROJECT_CHECKS))
 
-ci-flow: place check-floorplan check-floorplan-fails equiv early
+ci-flow: place check-floorplan check-floorplan-fails check-spares-fails equiv early
+
+# Give the floorplan check the synthesized cell count for the spare share
+check-floorplan check-floorplan-fails check-spares-fails: export SYNTH_COUNTS := $(SYNTH_COUNTS)
 
 # Show the check failing on a pin moved to the wrong edge
 check-floorplan-fails: $(PLACE_DIR)/$(TOP).odb
@@ -43,6 +46,18 @@ check-floorplan-fails: $(PLACE_DIR)/$(TOP).odb
 	  cat $(CHECK_DIR)/wrong_edge.log; echo "check-floorplan passed a pin on the wrong edge"; exit 1; \
 	else \
 	  grep -E "^(FAIL|PASS)" $(CHECK_DIR)/wrong_edge.log; echo "check-floorplan rejected the pin on the wrong edge"; \
+	fi
+
+# Show the check failing on a block with spare cluster c00 taken out
+check-spares-fails: $(PLACE_DIR)/$(TOP).odb
+	@mkdir -p $(CHECK_DIR)
+	@if PLACED_DEF=$(PLACE_DIR)/$(TOP).def CHANGE_SCRIPT=tests/cases/spare_cluster_removed.tcl RESULTS_DIR=$(CHECK_DIR) \
+	  $(PNR_RUN) $(CHECK_SCRIPTS)/check_floorplan.tcl > $(CHECK_DIR)/cluster_removed.log 2>&1; then \
+	  cat $(CHECK_DIR)/cluster_removed.log; echo "check-floorplan passed a block with a spare cluster missing"; exit 1; \
+	elif grep -Eq "^FAIL spares-reach: [1-9][0-9]* of " $(CHECK_DIR)/cluster_removed.log; then \
+	  grep -E "^(FAIL|PASS)" $(CHECK_DIR)/cluster_removed.log; echo "check-floorplan rejected the missing spare cluster"; \
+	else \
+	  tail -n 30 $(CHECK_DIR)/cluster_removed.log; echo "check-floorplan failed without the spare reach failure"; exit 1; \
 	fi
 
 # Own checks on bad inputs
