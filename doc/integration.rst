@@ -163,6 +163,71 @@ Run r12 shows that no shape of the block has area in the notch, so these
 markers are no violation.
 
 
+Spare cells
+===========
+
+The block holds 1,008 spare cells in 97 clusters, so that a functional fix
+can be made in the metal and via masks alone. Every register and gate of the
+block lies within 200 um of a full cluster. Each cluster contains one each of
+``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``,
+``xnor2_2``, ``buf_4`` and ``sdfrtp_1``, and a ``conb_1`` tie cell. Clusters
+over the two meters add an ``a21o_2`` for each meter, and clusters over the
+intake add a second ``sdfrtp_1``. The mix and its reasons are given in "VOQ
+add-queue scheduler specification", section "Spare cells". Clusters keep
+20 um clear of macros and channels, except 11 that stand beside a macro or in
+a channel (at least 100 um from its ends), where cells have no other place
+for a cluster within reach. These figures come from the placement stage of the
+present build.
+
+``make views`` lists the spares in ``build/voq/views/voq.spares.csv``, one
+row for each cell, with these columns:
+
+=============  ================================================================
+Column         Contents
+=============  ================================================================
+``cluster``    Cluster number, ``c00`` to ``c96``
+``unit``       Unit with the most registers within reach (``meter0``, ``intake``)
+``kind``       Library cell
+``instance``   ``spare_UNIT_cNN_KIND_INDEX``, or ``spare_UNIT_cNN_tie_INDEX``
+``x_um``       Centre of the cell, in um
+``y_um``       Centre of the cell, in um
+=============  ================================================================
+
+In the base layout every input of a spare is tied to its cluster's
+``conb_1`` (``LO``, and ``HI`` for ``RESET_B``), and every output is open.
+The gates and tie cells are dont_touch. The 109 spare registers are not,
+because the clock tree reaches them. A spare register's ``CLK`` is on the
+core clock tree with balanced latency, its ``SCE`` is on ``scan_en``, and its
+``SCD`` and ``Q`` are links of a scan chain, so it is timed and scan-tested
+like every other register. Its ``D`` is tied low and
+its ``RESET_B`` high.
+
+You can make a metal-only fix in these steps:
+
+#. Pick the spares from a cluster within 200 um of the cells that the fix
+   changes. Take ``buf_4`` from a cluster on the way for a net that runs
+   between clusters.
+#. Break each input's connection to the tie net in metal, and leave the tie
+   cell in place for the pins that stay tied.
+#. Connect the spare's inputs and output to the nets of the fix. On a spare
+   register, connect ``D``, the new loads of ``Q`` and, if the fix needs a
+   reset, ``RESET_B``. Keep its clock, its scan enable and its links in the
+   chain as they are.
+#. Route the changed nets in metal and vias only, so that the masks below
+   them stay as they are.
+
+After the fix, verify these again:
+
+* Timing at every corner, in both modes, with the new nets extracted, and
+  their slew and load against the block's limits.
+* The order of the scan chain, if the fix changes a spare register's scan
+  data (its ``SCD`` net). The test patterns must then follow the new order.
+* LVS and equivalence against the netlist of the fix, with the new
+  connectivity.
+
+A spare that is not used stays tied and needs no check.
+
+
 Clocks
 ======
 

@@ -792,6 +792,120 @@ The pins are placed by edge as listed in "Integration notes", on met2 and
 met3.
 
 
+Spare cells
+===========
+
+The block carries spare cells in clusters, so that a functional fix after
+tape-out changes only the metal and via masks. A spare has its inputs tied
+off and its output open in the base layout. A fix rewires existing cells and
+spares, and never adds, moves or resizes a cell.
+
+The mix is sized from the fixes that the block has needed or may need.
+Release 1.1's rate-set fix (DR-37), redone at the cut nets on spares, needs
+about 81 cells and no register (45 in ``u_meter0`` and 36 in ``u_meter1``):
+about 37 and-or gates, 14 cells for the keep terms, 12 for the OR trees of
+``update_rate``, about 8 inverters and about 10 ``buf_4``. A fix of DR-35
+needs 13 cells and one register in each ringlet's limit stage of
+``u_intake``. A spare must drive up to 200 um of met2 and one or two pins,
+about 40 fF. At the slow corner the 1-drive AOI, OAI, NOR and XNOR kinds
+exceed the 0.75 ns slew limit at that load, so every gate is a 2-drive kind.
+Within that limit the inverting 2-drive kinds reach about 180 um, the
+non-inverting ones about 450 um and ``buf_4`` about 800 um.
+
+==========  ========================  ============================================
+Kind        Each cluster              Reason
+==========  ========================  ============================================
+nand2_2     1                         Gating, AND or OR by polarity
+nor2_2      1                         And-not gates, enable gating (DR-35)
+inv_2       1                         Polarity of a cut net or a select
+a21oi_2     1                         Gates a net by a two-input term (DR-37 cuts)
+o21ai_2     1                         The same in the other polarity
+mux2_2      1                         Holds or selects a register's next state
+xnor2_2     1                         Equality compares (keep terms, DR-36)
+buf_4       1                         Nets between clusters
+sdfrtp_1    1                         Counter bit or pipeline stage
+conb_1      1                         Tie cell of the cluster
+a21o_2      1 for each meter          Non-inverting cut gate on a long keep net
+sdfrtp_1    1 more for ``u_intake``   Prescaler bit (DR-35)
+==========  ========================  ============================================
+
+A cluster gets a meter's ``a21o_2`` where that meter holds at least 25% of
+the registers within 200 um, and the second ``sdfrtp_1`` where ``u_intake``
+does. The first estimate had 16 base cells and 16 to 30 extras for each of
+48 clusters. The reach target below needs about 97 clusters, though, and at
+that count the old base alone would be 1,552 cells, 3.9% of the synthesized
+cells. The base was therefore cut to 10 cells and the extras to one, to keep
+the total within 1.5 to 2.5% of the synthesized cells. The cut removed
+``nand4_2``, ``nor4_2``, ``o21a_2`` and the second ``nand2_2``, ``nor2_2`` and
+``inv_2``.
+
+Every register and gate must lie within 200 um (Manhattan) of the farthest
+cell of a full cluster. Clusters are chosen with a cover radius of 180 um.
+The other 20 um are for the cluster's own spread (four columns 7 um apart)
+and for the moves of later stages. The choice sweeps from the southwest
+corner. Each new cluster goes to the free 20 um bin that reaches the most
+uncovered cells within the radius of the first uncovered cell, so the
+clusters follow the cell density and thus the data flow of "Floorplan". The
+unit with the most registers within reach names the cluster.
+
+Clusters keep 20 um from macros and soft blockages, because the routes into
+the channels crowd there. Where a cell has no free place for a cluster within
+180 um, its cluster may stand beside a macro or in a channel, at least
+100 um from the channel's ends. Without this exception, cells deep in a
+channel would have no spare within reach.
+
+Inputs are tied to the cluster's ``conb_1`` (LO, and HI for ``RESET_B``), at
+most 32 pins on each rail of a tie cell, and outputs are left open. The
+gates, tie cells and tie nets are dont_touch. Each spare register is clocked
+from ``clk`` before the clock tree is built, takes ``scan_en`` and joins a
+scan chain at the link that it lengthens least. The spares are dealt so that
+the chains still differ by one register at most, and no spare ends a chain.
+A metal-only fix then finds a register that is already clocked with balanced
+latency, timed and scan-tested, and the clock tree needs no change. An
+unclocked register would also be an unconstrained endpoint, which the flow's
+endpoint check and sign-off's clock checks reject. The cost is the clock
+power of 109 more clock pins and 109 more scan cells to shift.
+
+Spares are inserted after global and detailed placement and before the clock
+tree. The nets that they load are then repaired and the cells legalized.
+The present build, measured at its placement stage, holds these:
+
+=================================================  ===========================
+Figure                                             Present build
+=================================================  ===========================
+Clusters                                           97
+Clusters beside a macro or in a channel            11
+Clusters with meter extras (meter0, meter1, both)  20 (7, 7, 6)
+Clusters with the ``u_intake`` register            12
+Spare cells                                        1,008, 109 of them registers
+Share of the 39,782 synthesized cells              2.53%
+Share of the 57,044 placed cells, taps excluded    1.8%
+Scan chains                                        8 of 913 to 914 registers
+=================================================  ===========================
+
+The share is 14 cells above the upper bound of 2.5%, which the floorplan
+check holds the placed design to, along with the base mix in every cluster,
+the 200 um reach and tied inputs.
+
+The fixes were checked against these clusters by count and position only.
+Nothing was routed or timed, so the cell counts below are estimates. The 13
+clusters within 200 um of the DR-37 keep drivers hold 40 and-or gates
+(14 ``a21o_2``, 13 ``a21oi_2``, 13 ``o21ai_2``) for the 37 cuts. An OR-AND cut
+that must not invert uses ``o21ai_2`` and ``inv_2``. Without 4-input kinds,
+the two OR trees take about 32 two-input cells instead of 12. The
+``a21oi_2`` and ``o21ai_2`` with one input tied then act as ``nor2``, and
+``mux2_2`` with one data input tied high acts as an OR. The compare of the
+keep term of point 13 takes one ``xnor2_2`` from each of 8 clusters over
+``u_meter0``, with ``buf_4`` between them. The fix thus takes about 100
+cells from the 20 meter clusters, which hold 186 gates. For DR-35, three
+clusters lie within 200 um of the ringlet 0 limit stage and two of the
+ringlet 1 stage. Together they give the register and every gate of the fix
+except five (ringlet 0) or six (ringlet 1) of the eight ``mux2_2``. These holds take ``mux2_2`` from clusters up to 320 um
+(ringlet 0) and 428 um (ringlet 1) away, within the 450 um that it drives,
+and ``hold`` reaches them through a second ``buf_4``.
+
+
+
 Power grid and IR drop
 ======================
 
