@@ -78,6 +78,7 @@ set spare_clock clk
 set spare_high_pins {RESET_B SET_B}
 set spare_tie_fanout 32
 set spare_extra_share 0.25
+set spare_extra_count 16
 set spare_base {
   sky130_fd_sc_hd__nand2_2   1
   sky130_fd_sc_hd__nor2_2    1
@@ -90,9 +91,9 @@ set spare_base {
   sky130_fd_sc_hd__sdfrtp_1  1
 }
 set spare_extra {
-  meter0 {sky130_fd_sc_hd__a21o_2 1}
-  meter1 {sky130_fd_sc_hd__a21o_2 1}
-  intake {sky130_fd_sc_hd__sdfrtp_1 1}
+  meter0 u_meter0.* {sky130_fd_sc_hd__a21o_2 1 sky130_fd_sc_hd__nor4_2 1}
+  meter1 u_meter1.* {sky130_fd_sc_hd__a21o_2 1 sky130_fd_sc_hd__nor4_2 1}
+  limit  u_intake.g_ringlet*.rise_* {sky130_fd_sc_hd__mux2_2 4}
 }
 
 # Scan

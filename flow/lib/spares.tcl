@@ -186,47 +186,79 @@ proc spare_bin_open {x y macros} {
 #
 # Sweep from the southwest corner: the open cell nearest to it must be
 # reached, so the next cluster goes to the free bin within the cover radius
-# of that cell that reaches the most open cells, counted by bin. Cells within
-# the radius of the chosen centre are then covered.
+# of that cell that reaches the most open cells. Bins wholly inside a
+# candidate's diamond are counted whole, and the cells of the bins on its
+# rim one by one. Cells within the radius of the chosen centre are then
+# covered.
 proc spare_cover {cells unit_of_cluster} {
   upvar ::spare_clusters clusters
   set bin $::spare_bin
   set radius $::spare_cover_radius
   set steps [expr {int(floor($radius / $bin))}]
+  set inner [expr {int(floor(($radius - $bin) / $bin))}]
   set diamond {}
+  set rim {}
+  for {set dx [expr {-$steps - 1}]} {$dx <= $steps + 1} {incr dx} {
+    for {set dy [expr {-$steps - 1}]} {$dy <= $steps + 1} {incr dy} {
+      set reach [expr {abs($dx) + abs($dy)}]
+      if {$reach <= $inner} {
+        lappend diamond $dx $dy
+      } elseif {$reach <= $steps + 1} {
+        lappend rim $dx $dy
+      }
+    }
+  }
+  set candidates {}
   for {set dx -$steps} {$dx <= $steps} {incr dx} {
     set span [expr {$steps - abs($dx)}]
     for {set dy -$span} {$dy <= $span} {incr dy} {
-      lappend diamond $dx $dy
+      lappend candidates $dx $dy
     }
   }
 
-  # Order the cells along the sweep and count them by bin
-  set open [lsort -real -index 2 [lmap cell $cells {
+  # File the cells by bin
+  set open [dict create]
+  set count 0
+  foreach cell [lsort -real -index 2 [lmap cell $cells {
+    lassign $cell x y
+    list $x $y [expr {$x + $y}]
+  }]] {
+    lassign $cell x y
+    dict lappend open "[expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]" [list $x $y]
+    incr count
+  }
+  set order [lsort -real -index 2 [lmap cell $cells {
     lassign $cell x y
     list $x $y [expr {$x + $y}]
   }]]
-  set counts [dict create]
-  foreach cell $open {
-    lassign $cell x y
-    dict incr counts "[expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]"
-  }
+  set next 0
 
-  while {[llength $open] > 0} {
-    # Score the free bins that reach the first open cell
+  while {$count > 0} {
+    # Find the first open cell along the sweep
+    while 1 {
+      lassign [lindex $order $next] x y
+      set key "[expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]"
+      if {[dict exists $open $key] && [list $x $y] in [dict get $open $key]} {
+        break
+      }
+      incr next
+    }
+
+    # Score the free bins that reach it
     #
     # A cell deep in a channel or beside a macro may have no free bin within
     # the radius. Only then may the cluster stand there.
-    lassign [lindex $open 0] x y
-    set best ""
-    set best_score -1
     set sites $::spare_free
-    if {![spare_reaches_any $x $y $::spare_free $diamond]} {
+    if {![spare_reaches_any $x $y $::spare_free $candidates]} {
       set sites $::spare_channel
     }
-    foreach {dx dy} $diamond {
-      set bx [expr {int(floor($x / $bin)) + $dx}]
-      set by [expr {int(floor($y / $bin)) + $dy}]
+    set cell_bx [expr {int(floor($x / $bin))}]
+    set cell_by [expr {int(floor($y / $bin))}]
+    set best ""
+    set best_score -1
+    foreach {dx dy} $candidates {
+      set bx [expr {$cell_bx + $dx}]
+      set by [expr {$cell_by + $dy}]
       if {![dict exists $sites "$bx,$by"]} {
         continue
       }
@@ -238,8 +270,20 @@ proc spare_cover {cells unit_of_cluster} {
       set score 0
       foreach {ex ey} $diamond {
         set other "[expr {$bx + $ex}],[expr {$by + $ey}]"
-        if {[dict exists $counts $other]} {
-          incr score [dict get $counts $other]
+        if {[dict exists $open $other]} {
+          incr score [llength [dict get $open $other]]
+        }
+      }
+      foreach {ex ey} $rim {
+        set other "[expr {$bx + $ex}],[expr {$by + $ey}]"
+        if {![dict exists $open $other]} {
+          continue
+        }
+        foreach point [dict get $open $other] {
+          lassign $point px py
+          if {abs($px - $cx) + abs($py - $cy) <= $radius} {
+            incr score
+          }
         }
       }
       if {$score > $best_score} {
@@ -248,21 +292,33 @@ proc spare_cover {cells unit_of_cluster} {
       }
     }
     if {$best eq ""} {
-      error [format "spares: the cell at (%.1f, %.1f) has no free bin within %.0f um" $x $y $radius]
+      error [format "spares: the cell at (%.1f, %.1f) has no place for a cluster within %.0f um" $x $y $radius]
     }
 
     # Take the centre and cover its cells
     lassign $best cx cy
-    set still {}
-    foreach cell $open {
-      lassign $cell x y
-      if {abs($x - $cx) + abs($y - $cy) > $radius} {
-        lappend still $cell
+    set center_bx [expr {int(floor($cx / $bin))}]
+    set center_by [expr {int(floor($cy / $bin))}]
+    foreach {ex ey} [concat $diamond $rim] {
+      set other "[expr {$center_bx + $ex}],[expr {$center_by + $ey}]"
+      if {![dict exists $open $other]} {
+        continue
+      }
+      set kept {}
+      foreach point [dict get $open $other] {
+        lassign $point px py
+        if {abs($px - $cx) + abs($py - $cy) <= $radius} {
+          incr count -1
+        } else {
+          lappend kept $point
+        }
+      }
+      if {$kept eq ""} {
+        dict unset open $other
       } else {
-        dict incr counts "[expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]" -1
+        dict set open $other $kept
       }
     }
-    set open $still
     lappend clusters [list $cx $cy [{*}$unit_of_cluster $cx $cy]]
     if {$sites eq $::spare_channel} {
       puts [format "Spares: cluster at (%.0f, %.0f) stands in a channel or beside a macro" $cx $cy]
@@ -284,32 +340,45 @@ proc spare_reaches_any {x y sites diamond} {
   return 0
 }
 
-# Name the units near a point
+# Name the unit and the extra cells of a cluster
 #
-# The registers within reach vote for the cluster's unit. Every unit with
-# extra cells that holds at least spare_extra_share of those registers adds
-# its extra cells, since its fixes may need them there.
+# The registers within reach vote for the cluster's unit. Each group of
+# spare_extra names registers by pattern, and adds its cells where its
+# registers make up spare_extra_share of those within reach, or number at
+# least spare_extra_count.
 proc spare_units_near {cx cy} {
   set votes [dict create]
+  set groups [dict create]
   set total 0
   foreach cell $::spare_registers {
-    lassign $cell x y unit
-    if {abs($x - $cx) + abs($y - $cy) <= $::spare_reach} {
-      dict incr votes $unit
-      incr total
+    lassign $cell x y unit name
+    if {abs($x - $cx) + abs($y - $cy) > $::spare_reach} {
+      continue
+    }
+    dict incr votes $unit
+    incr total
+    foreach {group pattern kinds} $::spare_extra {
+      if {[string match $pattern $name]} {
+        dict incr groups $group
+      }
     }
   }
   set main block
   set most 0
-  set extras {}
   foreach unit [lsort [dict keys $votes]] {
-    set count [dict get $votes $unit]
-    if {$count > $most} {
-      set most $count
+    if {[dict get $votes $unit] > $most} {
+      set most [dict get $votes $unit]
       set main $unit
     }
-    if {[dict exists $::spare_extra $unit] && $count >= $::spare_extra_share * $total} {
-      lappend extras $unit
+  }
+  set extras {}
+  foreach {group pattern kinds} $::spare_extra {
+    if {![dict exists $groups $group]} {
+      continue
+    }
+    set count [dict get $groups $group]
+    if {$count >= $::spare_extra_share * $total || $count >= $::spare_extra_count} {
+      lappend extras $group
     }
   }
   return [list $main $extras]
@@ -536,7 +605,7 @@ proc insert_spares {} {
     set y [expr {$y / $dbu}]
     set unit [spare_unit_of [$inst getName]]
     if {$unit ne "" && [$inst findITerm CLK] ne "NULL"} {
-      lappend ::spare_registers [list $x $y $unit]
+      lappend ::spare_registers [list $x $y $unit [$inst getName]]
     } else {
       lappend gates [list $x $y]
     }
@@ -559,8 +628,10 @@ proc insert_spares {} {
     lassign $units unit extras
     set name [format "spare_%s_c%02d" $unit $number]
     set mix $::spare_base
-    foreach extra $extras {
-      set mix [concat $mix [dict get $::spare_extra $extra]]
+    foreach {group pattern kinds} $::spare_extra {
+      if {$group in $extras} {
+        set mix [concat $mix $kinds]
+      }
     }
     set insts {}
     set gates_kept {}
