@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $::env(PNR_HOOKS)
 
 read_db $::env(PLACE_DB)
@@ -32,6 +33,13 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 build_clock_trees $cts_max_skew -buf_list [concat $cts_buffers $cts_inverters] -root_buf $cts_root_buffer \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Hold the spare registers as placed
+#
+# Repair would otherwise resize a spare register that drives a long scan
+# link, and the cluster would lose its kind. They are held only now, since
+# the tree builder stops on a held register.
+hold_spare_registers
 
 # Time the ports from the built tree
 #

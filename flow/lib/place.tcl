@@ -47,6 +47,13 @@ if {[info exists spare_reach]} {
   estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
+
+  # Reach the cells that this repair added
+  if {[insert_spares] > 0} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement
+  }
 }
 check_placement -verbose
 global_connect

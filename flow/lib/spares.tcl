@@ -216,6 +216,24 @@ proc spare_cover {cells unit_of_cluster} {
     }
   }
 
+  # Drop the cells that earlier clusters reach
+  set left {}
+  foreach cell $cells {
+    lassign $cell x y
+    set covered 0
+    foreach cluster $clusters {
+      lassign $cluster cx cy
+      if {abs($x - $cx) + abs($y - $cy) <= $radius} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend left $cell
+    }
+  }
+  set cells $left
+
   # File the cells by bin
   set open [dict create]
   set count 0
@@ -610,20 +628,34 @@ proc insert_spares {} {
       lappend gates [list $x $y]
     }
   }
-  puts "Spares: [llength $::spare_registers] registers and [llength $gates] other cells to reach"
+
+  # Reach the pins too, where the port buffers will stand
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      lappend gates [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
+    }
+  }
+  puts "Spares: [llength $::spare_registers] registers and [llength $gates] other cells and pins to reach"
 
   # Choose the clusters
-  set ::spare_clusters {}
+  if {![info exists ::spare_clusters]} {
+    set ::spare_clusters {}
+  }
+  set first [llength $::spare_clusters]
   spare_cover [concat $::spare_registers $gates] spare_units_near
-  puts "Spares: [llength $::spare_clusters] clusters"
+  puts "Spares: [expr {[llength $::spare_clusters] - $first}] new clusters, [llength $::spare_clusters] in all"
+  if {[llength $::spare_clusters] == $first} {
+    return 0
+  }
 
   # Build each cluster
   set clock [[$block findBTerm $::spare_clock] getNet]
   set scan_enable [[$block findBTerm [lindex $::test_controls 0]] getNet]
   set registers {}
-  set number 0
+  set number $first
   set total 0
-  foreach cluster $::spare_clusters {
+  foreach cluster [lrange $::spare_clusters $first end] {
     lassign $cluster cx cy units
     lassign $units unit extras
     set name [format "spare_%s_c%02d" $unit $number]
@@ -683,11 +715,12 @@ proc insert_spares {} {
     incr total [llength $insts]
     incr number
   }
-  puts "Spares: $number clusters, $total cells, [llength $registers] of them registers"
+  puts "Spares: [expr {$number - $first}] clusters built, $total cells, [llength $registers] of them registers"
 
   # Join the spare registers to the chains
   spare_splice_chains $registers $::scan_chains
   global_connect
+  return [expr {$number - $first}]
 }
 
 # Write the spare cells by cluster
@@ -714,4 +747,16 @@ proc write_spare_list {file} {
   }
   close $handle
   puts "Spares: [llength $rows] cells listed in $file"
+}
+
+# Hold the spare registers
+proc hold_spare_registers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "Spares: $count spare registers held"
 }

@@ -282,7 +282,8 @@ report_check macro_channels [expr {$narrow eq ""}] \
 # Check the scan chains
 #
 # Each chain is followed from its scan_in port through shift data pins and
-# the buffers and inverter pairs of repair to its scan_out port.
+# the buffers, inverter pairs and delay cells of repair to its scan_out
+# port.
 proc next_in_chain {net} {
   set nets [list $net]
   set seen {}
@@ -303,7 +304,8 @@ proc next_in_chain {net} {
       if {[is_register $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
         return [list register $inst]
       }
-      if {[regexp {__(clk)?(buf|inv|bufbuf|bufinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      if {[regexp {__(clk)?(buf|inv|bufbuf|bufinv|dlygate[0-9a-z]+|dlymetal[0-9a-z]+|dlybuf[0-9a-z]+)_[0-9]+$} \
+          [[$inst getMaster] getName]]} {
         foreach pin [$inst getITerms] {
           if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ni $seen} {
             lappend nets [$pin getNet]
@@ -506,6 +508,10 @@ foreach inst $cells {
       if {$best eq "" || $distance < $best} {
         set best $distance
       }
+    }
+    if {$beyond <= 30} {
+      puts [format "spares-reach: %s (%s) at (%.0f, %.0f) is %.1f um from a full cluster" [$inst getName] \
+        [[$inst getMaster] getName] $x $y $best]
     }
   }
   if {$best ne "" && $best > $worst} {
