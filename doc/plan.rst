@@ -800,59 +800,72 @@ tape-out changes only the metal and via masks. A spare has its inputs tied
 off and its output open in the base layout. A fix rewires existing cells and
 spares, and never adds, moves or resizes a cell.
 
+Mix
+---
+
 The mix is sized from the fixes that the block has needed or may need.
 Release 1.1's rate-set fix (DR-37), redone at the cut nets on spares, needs
 about 81 cells and no register (45 in ``u_meter0`` and 36 in ``u_meter1``):
 about 37 and-or gates, 14 cells for the keep terms, 12 for the OR trees of
 ``update_rate``, about 8 inverters and about 10 ``buf_4``. A fix of DR-35
-needs 13 cells and one register in each ringlet's limit stage of
-``u_intake``. A spare must drive up to 200 um of met2 and one or two pins,
-about 40 fF. At the slow corner the 1-drive AOI, OAI, NOR and XNOR kinds
-exceed the 0.75 ns slew limit at that load, so every gate is a 2-drive kind.
-Within that limit the inverting 2-drive kinds reach about 180 um, the
-non-inverting ones about 450 um and ``buf_4`` about 800 um.
+needs about 13 cells and one register in each ringlet's limit stage of
+``u_intake``, 8 of them 2-input multiplexers on the rise count. A spare must
+drive up to 200 um of met2 and one or two pins, about 40 fF. At the slow
+corner the 1-drive AOI, OAI, NOR and XNOR kinds exceed the 0.75 ns slew
+limit at that load, so every gate is a 2-drive kind. Within that limit the
+inverting 2-drive kinds reach about 180 um, the non-inverting ones about
+450 um and ``buf_4`` about 800 um. These counts are estimates from release
+1.0's netlist and the kit's slow Liberty.
 
-==========  ========================  ============================================
-Kind        Each cluster              Reason
-==========  ========================  ============================================
-nand2_2     1                         Gating, AND or OR by polarity
-nor2_2      1                         And-not gates, enable gating (DR-35)
-inv_2       1                         Polarity of a cut net or a select
-a21oi_2     1                         Gates a net by a two-input term (DR-37 cuts)
-o21ai_2     1                         The same in the other polarity
-mux2_2      1                         Holds or selects a register's next state
-xnor2_2     1                         Equality compares (keep terms, DR-36)
-buf_4       1                         Nets between clusters
-sdfrtp_1    1                         Counter bit or pipeline stage
-conb_1      1                         Tie cell of the cluster
-a21o_2      1 for each meter          Non-inverting cut gate on a long keep net
-sdfrtp_1    1 more for ``u_intake``   Prescaler bit (DR-35)
-==========  ========================  ============================================
+=========  ===================================  ============================================
+Kind       Count                                Reason
+=========  ===================================  ============================================
+nand2_2    1 in every cluster                   Gating, AND or OR by polarity
+nor2_2     1 in every cluster                   And-not gates, enable gating (DR-35)
+inv_2      1 in every cluster                   Polarity of a cut net or a select
+a21oi_2    1 in every cluster                   Gates a net by a two-input term (DR-37 cuts)
+o21ai_2    1 in every cluster                   The same in the other polarity
+mux2_2     1 in every cluster                   Holds or selects a register's next state
+xnor2_2    1 in every cluster                   Equality compares (keep terms, DR-36)
+buf_4      1 in every cluster                   Nets between clusters
+sdfrtp_1   1 in every cluster                   Counter bit or pipeline stage
+conb_1     1 in every cluster                   Tie cell of the cluster
+a21o_2     1 more over a meter's registers      Non-inverting cut gate on a long keep net
+nor4_2     1 more over a meter's registers      OR tree of the 16 rate bits (DR-37)
+mux2_2     4 more over a limit stage            Hold of the rise count (DR-35)
+=========  ===================================  ============================================
 
-A cluster gets a meter's ``a21o_2`` where that meter holds at least 25% of
-the registers within 200 um, and the second ``sdfrtp_1`` where ``u_intake``
-does. The first estimate had 16 base cells and 16 to 30 extras for each of
-48 clusters. The reach target below needs about 97 clusters, though, and at
-that count the old base alone would be 1,552 cells, 3.9% of the synthesized
-cells. The base was therefore cut to 10 cells and the extras to one, to keep
-the total within 1.5 to 2.5% of the synthesized cells. The cut removed
-``nand4_2``, ``nor4_2``, ``o21a_2`` and the second ``nand2_2``, ``nor2_2`` and
-``inv_2``.
+A cluster gets a group's extra cells where the group's registers make up at
+least 25% of the registers within 200 um, or number at least 16 there. The
+meter groups are all registers of ``u_meter0`` and ``u_meter1``, and the
+limit group the ``rise_count`` and ``rise_low`` registers of both ringlets.
+The first estimate had 16 base cells in each of 48 clusters. The reach
+target needs about 93 clusters, though, and at that count the old base alone
+would be 1,488 cells, 3.7% of the synthesized cells. The base was therefore
+cut to 10 cells, to keep the total within 1.5 to 2.5% of the synthesized
+cells. The cut removed ``nand4_2``, ``o21a_2`` and the second ``nand2_2``,
+``nor2_2`` and ``inv_2``, and a fix then builds a 4-input term from two
+2-input cells.
+
+Clusters
+--------
 
 Every register and gate must lie within 200 um (Manhattan) of the farthest
 cell of a full cluster. Clusters are chosen with a cover radius of 180 um.
 The other 20 um are for the cluster's own spread (four columns 7 um apart)
 and for the moves of later stages. The choice sweeps from the southwest
-corner. Each new cluster goes to the free 20 um bin that reaches the most
+corner. Each new cluster goes to the 20 um bin that reaches the most
 uncovered cells within the radius of the first uncovered cell, so the
 clusters follow the cell density and thus the data flow of "Floorplan". The
-unit with the most registers within reach names the cluster.
+signal pins are covered too, where the port buffers will stand. The unit
+with the most registers within reach names the cluster.
 
 Clusters keep 20 um from macros and soft blockages, because the routes into
 the channels crowd there. Where a cell has no free place for a cluster within
 180 um, its cluster may stand beside a macro or in a channel, at least
 100 um from the channel's ends. Without this exception, cells deep in a
-channel would have no spare within reach.
+channel, such as the drivers of the link tables' read ports, would have no
+spare within reach.
 
 Inputs are tied to the cluster's ``conb_1`` (LO, and HI for ``RESET_B``), at
 most 32 pins on each rail of a tie cell, and outputs are left open. The
@@ -863,48 +876,53 @@ the chains still differ by one register at most, and no spare ends a chain.
 A metal-only fix then finds a register that is already clocked with balanced
 latency, timed and scan-tested, and the clock tree needs no change. An
 unclocked register would also be an unconstrained endpoint, which the flow's
-endpoint check and sign-off's clock checks reject. The cost is the clock
-power of 109 more clock pins and 109 more scan cells to shift.
+endpoint check and sign-off's clock checks reject. The spare registers are
+held (dont_touch) once the tree is built, so that repair does not resize
+them. The cost is the clock power of one register per cluster, and one more
+scan cell per cluster to shift.
 
 Spares are inserted after global and detailed placement and before the clock
-tree. The nets that they load are then repaired and the cells legalized.
-The present build, measured at its placement stage, holds these:
+tree. The nets that they load are then repaired and the cells legalized. A
+second pass covers the buffers that this repair added, which took one more
+cluster in the build below.
+
+Totals
+------
+
+The figures come from a development build of the flow at its placement
+stage. The README gives the release build's figures.
 
 =================================================  ===========================
-Figure                                             Present build
+Figure                                             Placement
 =================================================  ===========================
-Clusters                                           97
-Clusters beside a macro or in a channel            11
-Clusters with meter extras (meter0, meter1, both)  20 (7, 7, 6)
-Clusters with the ``u_intake`` register            12
-Spare cells                                        1,008, 109 of them registers
-Share of the 39,782 synthesized cells              2.53%
-Share of the 57,044 placed cells, taps excluded    1.8%
-Scan chains                                        8 of 913 to 914 registers
+Clusters                                           93
+Clusters beside a macro or in a channel            10
+Clusters with meter extras (meter0, meter1, both)  18 (8, 8, 2)
+Clusters with limit extras                         3
+Spare cells                                        982, 93 of them registers
+Share of the 39,782 synthesized cells              2.47%
+Scan chains                                        8 of 911 to 912 registers
 =================================================  ===========================
 
-The share is 14 cells above the upper bound of 2.5%, which the floorplan
-check holds the placed design to, along with the base mix in every cluster,
-the 200 um reach and tied inputs.
+The floorplan check holds the placed design to the share of 1.5 to 2.5%, the
+base mix in every cluster, the 200 um reach and tied inputs.
+
+Fixes on these clusters
+-----------------------
 
 The fixes were checked against these clusters by count and position only.
-Nothing was routed or timed, so the cell counts below are estimates. The 13
-clusters within 200 um of the DR-37 keep drivers hold 40 and-or gates
-(14 ``a21o_2``, 13 ``a21oi_2``, 13 ``o21ai_2``) for the 37 cuts. An OR-AND cut
-that must not invert uses ``o21ai_2`` and ``inv_2``. Without 4-input kinds,
-the two OR trees take about 32 two-input cells instead of 12. The
-``a21oi_2`` and ``o21ai_2`` with one input tied then act as ``nor2``, and
-``mux2_2`` with one data input tied high acts as an OR. The compare of the
-keep term of point 13 takes one ``xnor2_2`` from each of 8 clusters over
-``u_meter0``, with ``buf_4`` between them. The fix thus takes about 100
-cells from the 20 meter clusters, which hold 186 gates. For DR-35, three
-clusters lie within 200 um of the ringlet 0 limit stage and two of the
-ringlet 1 stage. Together they give the register and every gate of the fix
-except five (ringlet 0) or six (ringlet 1) of the eight ``mux2_2``. These holds take ``mux2_2`` from clusters up to 320 um
-(ringlet 0) and 428 um (ringlet 1) away, within the 450 um that it drives,
-and ``hold`` reaches them through a second ``buf_4``.
-
-
+Nothing was routed or timed, so the counts below are estimates. For DR-37,
+the clusters over the meters hold one ``a21oi_2``, ``o21ai_2`` and
+``mux2_2`` each and 20 ``a21o_2`` among them, enough for the 37 cuts within
+200 um of their keep drivers. Each OR tree of 16 rate bits takes four
+``nor4_2`` and two ``nand2_2`` with an ``inv_2``. The compare of the keep
+term of point 13 takes one ``xnor2_2`` from each of 8 clusters over
+``u_meter0``, with ``buf_4`` between them. For DR-35, the ringlet 0 limit
+stage has three clusters and 11 ``mux2_2`` within 200 um, and the ringlet 1
+stage one cluster with 5. Ringlet 1 builds its other three holds from
+``a21oi_2`` and ``o21ai_2`` pairs or takes ``mux2_2`` from clusters further
+away, within the 450 um that a ``mux2_2`` drives, with ``buf_4`` on the
+hold net.
 
 Power grid and IR drop
 ======================
