@@ -437,7 +437,7 @@ Choke updates
 =============
 
 An update with an index at or above ``CHOKE_POINTS`` (a parameter of
-``voq_pkg``, 12 as planned) is ignored and counted in ``CHOKE_BAD0`` or
+``voq_pkg``, 14) is ignored and counted in ``CHOKE_BAD0`` or
 ``CHOKE_BAD1``. A set takes the new position and rate. A set of a valid
 choke point at the position that it already has (a set in place) with a rate
 above 0 keeps the bucket as that cycle's refill, at the old rate, and debit

@@ -259,9 +259,9 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper:
 ``voq_reset_sync``.
 
 The number of choke points tracked per ringlet, ``CHOKE_POINTS`` in
-``voq_pkg``, sets the size of the meters. It is 12 as planned, and you can
-set it from 8 to 16 after the first synthesis to come nearest 38,000 cells.
-Throughput and latency do not depend on it.
+``voq_pkg``, sets the size of the meters. It was planned at 12 and may lie
+between 8 and 16. It is 14, the count whose first synthesis came nearest
+38,000 cells. Throughput and latency do not depend on it.
 
 
 Memories and port schedule
