@@ -117,6 +117,13 @@ $(PLACE_DIR)/$(TOP).odb: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,picture,PICTURE_DEF=$(@D)/$(TOP).def PICTURE_PNG=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_LIB)/picture.tcl)
 
+# Picture of the placed block with its spare clusters
+spare-picture: $(PLACE_DIR)/$(TOP).odb
+	python3 $(FLOW_LIB)/spare_picture.py $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/spares.png \
+	  $$(sed -n 's/^set cell_lef //p' $(TECH_DIR)/setup.tcl) $(foreach macro,$(TECH_MACROS),$(TECH_DIR)/$(macro).lef)
+
+.PHONY: spare-picture
+
 # Clock trees, port budgets from the trees, and timing repair
 cts: $(CTS_DIR)/$(TOP).odb
 
