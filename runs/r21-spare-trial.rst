@@ -20,8 +20,9 @@ Trials
 
 The first placement covered every logic cell with clusters outside the
 channels. Cells deep in the channels had no free place for a cluster within
-reach: 1,202 cells of the channels lay more than 170 um from any free
-place, most of them in the joint's channels beside the link tables. Cutting
+reach: with the channels and 40 um around each macro kept free of clusters,
+1,202 cells of the placement without spares lay more than 170 um from any
+free place, most of them in the joint's channels beside the link tables. Cutting
 the rows out of the channel middles kept cells within reach, but it pushed
 the read-port logic of the link tables away from their pins. Placement fell
 from +0.220 ns to -1.020 ns (-0.846 ns without spares), the tree step left 19
