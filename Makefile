@@ -176,3 +176,85 @@ mutant-proofs:
 	THREADS=$(THREADS) tests/cases/mutant_miters.sh $(BUILD)/mutant_proofs
 
 .PHONY: mutant-proofs
+
+# Hand-off views read back
+#
+# make read-views reads the views of VIEWS_DIR in both modes, at the slow
+# corner for setup and the fast corner for hold, once flat as the block and
+# once as a chip top through the abstract and timing model. It builds
+# nothing, so VIEWS_DIR can name another build's views. Every session runs
+# even when an earlier one fails. The verdict fails on a session that did
+# not finish, on a negative port slack, and on a port group that is timed
+# flat but has fewer ports timed at the top.
+READ_VIEWS_DIR := $(BLOCK_DIR)/read_views
+READ_VIEWS_SESSIONS := func:slow func:fast shift:slow shift:fast
+READ_VIEWS_PARTS := $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+    $(foreach corner,slow fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+
+read-views:
+	@missing=""; \
+	for part in $(READ_VIEWS_PARTS); do [ -s $(VIEWS_DIR)/$$part ] || missing="$$missing $$part"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL read-views: not in $(VIEWS_DIR):$$missing"; exit 1; fi
+	@rm -rf $(READ_VIEWS_DIR)
+	@failed=""; sessions=0; \
+	for session in $(READ_VIEWS_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; folder=$(READ_VIEWS_DIR)/$${mode}_$$corner; \
+	  mkdir -p $$folder; \
+	  for role in block top; do \
+	    sessions=$$((sessions + 1)); \
+	    echo "read-views: $$role $$mode $$corner, log in $$folder/$$role.log"; \
+	    ROLE=$$role MODE=$$mode CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) RESULTS_DIR=$$folder \
+	      $(PNR_RUN) scripts/read_views.tcl > $$folder/$$role.log 2>&1 || \
+	      failed="$$failed, $$role $$mode $$corner exited with $$?"; \
+	    grep -E "^read-views: ($$role $$mode $$corner (ports +all|worst)|top voq_chip wires|notch buffer|register clock|source latency)" \
+	      $$folder/$$role.log; \
+	    [ -s $$folder/ports_$${role}_$${mode}_$$corner.txt ] || failed="$$failed, $$role $$mode $$corner wrote no port slacks"; \
+	  done; \
+	  if [ -s $$folder/ports_block_$${mode}_$$corner.txt ] && [ -s $$folder/ports_top_$${mode}_$$corner.txt ]; then \
+	    faults=$$(paste -d ' ' $$folder/ports_block_$${mode}_$$corner.txt $$folder/ports_top_$${mode}_$$corner.txt | \
+	      awk -v session="$$mode $$corner" ' \
+	        $$4 ~ /^-/ || $$6 ~ /^-/ { printf ", block %s %s %s negative", session, $$1, $$2 } \
+	        $$12 ~ /^-/ || $$14 ~ /^-/ { printf ", top %s %s %s negative", session, $$1, $$2 } \
+	        $$16 < $$8 { printf ", %s %s %s %d ports timed flat, %d at the top", session, $$1, $$2, $$8, $$16 }'); \
+	    failed="$$failed$$faults"; \
+	  fi; \
+	done; \
+	setup=$$(cat $(READ_VIEWS_DIR)/*_slow/ports_*.txt 2>/dev/null | awk '$$1 == "ports" && $$4 != "none" { print $$4 }' | sort -g | head -n 1); \
+	hold=$$(cat $(READ_VIEWS_DIR)/*_fast/ports_*.txt 2>/dev/null | awk '$$1 == "ports" && $$6 != "none" { print $$6 }' | sort -g | head -n 1); \
+	if [ -z "$$failed" ]; then \
+	  echo "PASS read-views: $$sessions of $$sessions sessions, worst port slack setup $$setup ns slow, hold $$hold ns fast"; \
+	else \
+	  echo "FAIL read-views: $${failed#, }"; exit 1; \
+	fi
+
+.PHONY: read-views
+
+# Abstract against a reference
+#
+# make compare-lef REFERENCE_LEF=... compares the outline and the pins of
+# LEF with the reference. Obstructions are only counted.
+REFERENCE_LEF ?=
+LEF ?= $(VIEWS_DIR)/$(TOP).lef
+COMPARE_LEF_DIR := $(BLOCK_DIR)/compare_lef
+
+compare-lef:
+	@[ -n "$(REFERENCE_LEF)" ] || { echo "FAIL compare-lef: no REFERENCE_LEF given"; exit 1; }
+	@python3 scripts/compare_lef.py $(REFERENCE_LEF) $(LEF)
+
+# Show the comparison failing on a copy of LEF with r0_egr_ready 10 um north
+compare-lef-fails:
+	@mkdir -p $(COMPARE_LEF_DIR)
+	@awk -v pin=r0_egr_ready -v shift=10 ' \
+	  $$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + shift); $$5 = sprintf("%.3f", $$5 + shift) } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  { print }' $(LEF) > $(COMPARE_LEF_DIR)/pin_moved.lef
+	@if python3 scripts/compare_lef.py $(LEF) $(COMPARE_LEF_DIR)/pin_moved.lef > $(COMPARE_LEF_DIR)/pin_moved.log 2>&1; then \
+	  cat $(COMPARE_LEF_DIR)/pin_moved.log; echo "compare-lef passed a moved pin"; exit 1; \
+	elif grep -q "^FAIL compare-lef: .* 1 item(s), first pin r0_egr_ready shapes differ" $(COMPARE_LEF_DIR)/pin_moved.log; then \
+	  grep "^FAIL" $(COMPARE_LEF_DIR)/pin_moved.log; echo "compare-lef rejected the moved pin"; \
+	else \
+	  cat $(COMPARE_LEF_DIR)/pin_moved.log; echo "compare-lef failed without naming the moved pin"; exit 1; \
+	fi
+
+.PHONY: compare-lef compare-lef-fails

@@ -25,7 +25,7 @@ set sdc [file join $views voq_$mode.sdc]
 set port_groups {
   west   in  {desc_valid desc_data[*] alloc_req_valid alloc_req_data[*] free_valid free_data[*]}
   west   out {desc_ready alloc_req_ready alloc_rsp_valid alloc_rsp_data[*] free_ready}
-  scan   in  {scan_in[*]}
+  scan   in  {scan_en test_mode scan_in[*]}
   scan   out {scan_out[*]}
   east   in  {r0_egr_ready}
   east   out {r0_egr_valid r0_egr_data[*]}
@@ -44,6 +44,8 @@ set port_groups {
 # passes (reserved bits, constant outputs) have none and are not counted.
 proc report_port_groups {file} {
   set lines {}
+  set all_setup {}
+  set all_hold {}
   foreach {edge direction names} $::port_groups {
     set setup {}
     set hold {}
@@ -68,7 +70,22 @@ proc report_port_groups {file} {
     set line [format "%-6s %-3s setup %7s hold %7s ports %3d" $edge $direction $worst_setup $worst_hold [llength $setup]]
     lappend lines $line
     puts "read-views: $::role $::mode $::corner $line"
+    lappend all_setup {*}$setup
+    lappend all_hold {*}$hold
   }
+
+  # Report the worst of all groups
+  set worst_setup none
+  set worst_hold none
+  if {[llength $all_setup]} {
+    set worst_setup [format %+.3f [tcl::mathfunc::min {*}$all_setup]]
+  }
+  if {[llength $all_hold]} {
+    set worst_hold [format %+.3f [tcl::mathfunc::min {*}$all_hold]]
+  }
+  set line [format "ports  all setup %7s hold %7s ports %3d" $worst_setup $worst_hold [llength $all_setup]]
+  lappend lines $line
+  puts "read-views: $::role $::mode $::corner $line"
   set handle [open $file w]
   puts $handle [join $lines \n]
   close $handle
@@ -103,6 +120,7 @@ if {$role eq "block"} {
   # The arrival is taken midway between early and late, as the budgets take
   # the mean, and the registers are those next to the pins.
   set lines {}
+  set register_clock_pins {}
   foreach {edge direction names} $port_groups {
     set arrivals {}
     set seen {}
@@ -121,6 +139,9 @@ if {$role eq "block"} {
           continue
         }
         dict set seen [get_full_name $clock_pin] 1
+        if {$edge eq "south"} {
+          lappend register_clock_pins $clock_pin
+        }
         set early [get_property $clock_pin arrival_min_rise]
         set late [get_property $clock_pin arrival_max_rise]
         if {[string is double -strict $early] && [string is double -strict $late]} {
@@ -153,15 +174,46 @@ if {$role eq "block"} {
     puts $handle [list set reference_latency($name) [list $early $late]]
     puts [format "read-views: reference %s early %.3f late %.3f" $name $early $late]
   }
+
+  # Measure the register domain's clock delay in shift mode against its own
+  #
+  # Test mode clocks the register domain from clk through its clock mux,
+  # while the timing model holds the functional tree from reg_clk. The
+  # difference at the south registers, early and late, is kept for the top
+  # session as source latency on reg_clk. The test mode case is turned off
+  # here, after every shift figure has been taken.
+  if {$mode eq "shift" && [llength $register_clock_pins]} {
+    set shift_early 0.0
+    set shift_late 0.0
+    foreach pin $register_clock_pins {
+      set shift_early [expr {$shift_early + [get_property $pin arrival_min_rise]}]
+      set shift_late [expr {$shift_late + [get_property $pin arrival_max_rise]}]
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+    set_propagated_clock [get_clocks reg_clk]
+    set own_early 0.0
+    set own_late 0.0
+    foreach pin $register_clock_pins {
+      set own_early [expr {$own_early + [get_property $pin arrival_min_rise]}]
+      set own_late [expr {$own_late + [get_property $pin arrival_max_rise]}]
+    }
+    set count [llength $register_clock_pins]
+    set early [expr {($shift_early - $own_early) / $count}]
+    set late [expr {($shift_late - $own_late) / $count}]
+    puts $handle [list set register_clock_offset [list $early $late]]
+    puts [format "read-views: register clock in shift mode %d registers, later by early %.3f late %.3f ns" \
+      $count $early $late]
+  }
   close $handle
   exit
 }
 
-if {$mode ne "func"} {
-  error "the block's timing models are of the functional mode only"
-}
-
 # Read the kit's LEF, the abstract and the timing model
+#
+# The models are written in the functional mode, so a shift session times
+# the shift budgets against functional arcs. The flat session of the same
+# mode remains the reference for shift timing.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef [file join $views voq.lef]
@@ -258,6 +310,13 @@ if {[catch {check_placement -verbose -report_file_name $faults}]} {
 # takes a reference pin. The SRAM derates name cells inside the model and
 # are left out.
 #
+# In shift mode the clock mux feeds the register domain from clk, while the
+# model's arcs of that domain start at its reg_clk pin. The shift clock is
+# therefore copied to reg_clk, or the south ports would go untimed, and the
+# copy takes as source latency what the block session measured between the
+# two trees. It is a clock of its own, because a source latency on a port
+# of clk would also move the budgets of every other port.
+#
 # The model's setup and hold arcs hold the block's derated paths already,
 # and a cell derate does not touch them. Its clock-to-output arcs are
 # written without derate, so the constraints' cell derate stays on the
@@ -268,6 +327,7 @@ set text [string map [list "\\\n" ""] [read $handle]]
 close $handle
 set translated {}
 set dropped 0
+set copied 0
 foreach line [split $text \n] {
   if {[string match "current_design *" $line] || [string match "*get_lib_cells*" $line]} {
     incr dropped
@@ -287,12 +347,22 @@ foreach line [split $text \n] {
     set line [format "%s %.4f %s%s" $command $value $middle $rest]
   }
   lappend translated $line
+  if {$mode eq "shift" && [regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock) } $line]} {
+    lappend translated [regsub -all {\mclk\M} $line reg_clk]
+    incr copied
+  }
 }
 set top_sdc [file join $folder voq_chip_${mode}_$corner.sdc]
 set handle [open $top_sdc w]
 puts $handle [join $translated \n]
 close $handle
-puts "read-views: budgets written to $top_sdc, $dropped lines left out"
+puts "read-views: budgets written to $top_sdc, $dropped lines left out, $copied clock lines copied to reg_clk"
 read_sdc $top_sdc
+if {[info exists register_clock_offset]} {
+  lassign $register_clock_offset early late
+  set_clock_latency -source -early $early [get_clocks reg_clk]
+  set_clock_latency -source -late $late [get_clocks reg_clk]
+  puts [format "read-views: source latency of reg_clk early %.3f late %.3f ns" $early $late]
+}
 
 report_port_groups [file join $folder ports_top_${mode}_$corner.txt]
