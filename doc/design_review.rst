@@ -885,3 +885,116 @@ this review.
        release 1.1.
      - ``+test=rate``: "set in place lowering the rate of a full choke
        point" (the bucket reads the cap after the set)
+
+
+Review of the spare cells
+=========================
+
+A fifth review covered "Spare cells" in the specification against the RTL
+and the placed and final layouts and netlist of a development build. Two
+fixes were worked through the clusters: release 1.1's rate-set change
+(DR-37) as a metal-only fix on release 1.0's meters, and the hold of the
+rise count that "Mix" sketches for DR-35. Cells, slews and delays were taken
+from the kit's slow Liberty (ss, 1.60 V, 100 C) at the specification's load
+of 40 fF for 200 um of met2 and a pin. Nothing was routed or timed, so every
+delay below is an estimate. Several cases found nothing. Each spare gate has
+its inputs on its cluster's tie cell and its output open, no tie rail
+carries more than 32 pins, and each spare register has its data input tied
+low and its reset tied high, so it moves only on its clock and scan. The
+982 spares are 2.47% of the 39,782 synthesized cells. On the placed layout
+every logic cell is within 196.1 um of the farthest cell of a full cluster.
+For DR-37, four ``nor4_2`` lie within 200 um of the update registers of each
+meter, and the clusters that the two meters use do not overlap. The path
+from ``update_rate`` through the OR tree, two ``buf_4`` across the meter and
+a cut gate to the bucket registers arrives near 8.9 ns against about 15.3 ns
+required. For DR-35, ringlet 0 has 11 ``mux2_2`` and 3 ``sdfrtp_1`` within
+200 um of its ``rise_count`` registers, enough for eight holds and the
+register. Ringlet 1 has 6 ``mux2_2`` in two clusters (``csr_c14`` and
+``sched1_c13``), one ``sdfrtp_1`` in reach of all eight registers, and two
+``a21oi_2`` and ``o21ai_2`` pairs for the other two holds, with no pair to
+spare. No cluster serves both fixes. Findings DR-43 to DR-46 come from this
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-43
+     - On the final layout, 15 logic cells are more than 200 um from the
+       farthest cell of every full cluster. The worst is ``rebuffer19``
+       (``inv_6`` at 2,201, 23 um), which is 308.5 um from cluster c39.
+       Others are ``rebuffer14207`` at 265.4 um, ``rebuffer25`` at 248.1 um
+       and the clock buffer ``clkbuf_7_11__f_clk`` at 218.3 um. Every one of
+       them was added after placement, by clock tree and repair. "Clusters"
+       requires every register and gate to be in reach, and its second pass
+       covers only the buffers added by the repair after insertion. The
+       floorplan check runs only on the placed layout.
+     - Minor
+     - The specification should say at which stage reach is held. Either
+       it extends the reach check to the final layout and covers what the
+       later repair adds, or it states that cells added after placement
+       are excluded and gives the worst distance.
+     - Open
+   * - DR-44
+     - On both layouts, 18 clusters have a cell within 20 um of a soft
+       blockage or a macro, but the Totals table gives 10. Eight lie inside
+       a blockage (``block_c47``, ``csr_c50``, ``llm_c28``, ``llm_c35``,
+       ``llm_c38``, ``llm_c52``, ``llm_c54``, ``sched1_c56``). Five stand in
+       the two channel crossings that the blockages leave open, at x 898 to
+       974 um and y 981 to 1,059 um (``sched1_c41``, ``sched1_c45`` and
+       ``sched1_c46``), and at x 1,454 to 1,530 um and y 463 to 564 um
+       (``llm_c44`` and ``llm_c51``). Four more (``intake_c32``,
+       ``llm_c23``, ``llm_c29`` and ``sched1_c37``) stand 6 to 17 um outside
+       a channel's mouth. Inside the channels, ``llm_c38`` ends 90 um from
+       the crossing at x = 1,454 um, and ``csr_c50`` ends 99.4 um from the
+       north end of its channel, both under the 100 um of "Clusters".
+     - Minor
+     - The crossings should be blocked like the channels, and the exception
+       should count clusters by one rule (every cell within 20 um of a
+       blockage or macro) and hold the 100 um to the crossings as well as
+       the ends. The Totals table should be recounted after this change.
+     - Open. The floorplan check does not measure cluster distances to
+       blockages, macros or channel ends.
+   * - DR-45
+     - The OR tree of the 16 rate bits uses ``nor4_2``. At the slow corner
+       its output rises in 1.59 ns at 40 fF and reaches the 0.75 ns limit
+       at about 15 fF, or about 60 um of met2 with one pin. In meter 0 the
+       four ``nor4_2`` within reach are in clusters c75 (two), c77 and c88,
+       and c88 to c77 is 117 um. A ``nor4_2`` driving that net sees about
+       24 fF and rises in 1.06 ns. In meter 1 the four are in c78, c63, c64
+       and c69, at least 97 um apart (about 21 fF, 0.94 ns). The
+       specification says that every gate in the mix is a 2-drive kind that
+       meets the limit at 40 fF. This is also false for ``a21oi_2``
+       (0.79 ns) and ``o21ai_2`` (0.77 ns), which reach about 37 fF. "Mix"
+       counts 12 cells for the two OR trees, but "Fixes on these clusters"
+       gives seven for each tree.
+     - Minor
+     - Each ``nor4_2`` should drive only a gate in its own cluster, with the
+       cluster's ``buf_4`` or ``nand2_2`` on the long net. That takes up to
+       four more cells in each meter. The specification should give the
+       reach of ``nor4_2`` and of the inverting 2-drive kinds in um, and
+       one count for the OR trees.
+     - Open
+   * - DR-46
+     - The worst bucket endpoint of the meters is
+       ``u_meter0.g_point[12].stored_bucket[18]``, with 0.994 ns of setup
+       slack at the slow corner in the development build. Its path runs
+       through the carry chain and the sign of the bucket into the select
+       that the set term drives. A DR-37 cut on that select with an
+       ``a21o_2`` 200 um away adds 0.63 ns for the ``a21o_2`` at 40 fF, and
+       also slows the cut net's driver, which now drives about 35 fF more.
+       That costs 0.20 ns for a ``nand2_2`` and 0.41 ns for a ``nand2_1``,
+       so the cut adds 0.83 to 1.04 ns (estimate). "Fixes on these clusters"
+       checks the fix by count and position only, and it gives no delay
+       budget for cuts on the bucket paths.
+     - Minor
+     - The specification should budget a cut gate and its detour against
+       the slack of the bucket endpoints. For cuts on those paths it should
+       take spares within about 100 um of the cut net, or a ``buf_4`` that
+       drives the detour from the driver.
+     - Open. The fix's own sign-off run would time it.
