@@ -938,8 +938,12 @@ review.
      - The specification should say at which stage reach is held. Either
        it extends the reach check to the final layout and covers what the
        later repair adds, or it states that cells added after placement
-       are excluded and gives the worst distance.
-     - Open
+       are excluded and gives the worst distance. The specification now
+       states that reach is held on the placed block and that later buffers
+       may stand out of reach. Covering them would take about five more
+       clusters and break the 2.5% share, so the gap stays.
+     - The floorplan check on the placed block. The gap on the routed block
+       is listed in the README and measured in the release's run record
    * - DR-44
      - On both layouts, 18 clusters have a cell within 20 um of a soft
        blockage or a macro, but the Totals table gives 10. Eight lie inside
@@ -958,8 +962,10 @@ review.
        should count clusters by one rule (every cell within 20 um of a
        blockage or macro) and hold the 100 um to the crossings as well as
        the ends. The Totals table should be recounted after this change.
-     - Open. The floorplan check does not measure cluster distances to
-       blockages, macros or channel ends.
+     - Open. The specification now states the rule as the flow applies it,
+       to cluster centres, with the crossings unblocked and the cells'
+       spread of about 12 um. The floorplan check does not measure cluster
+       distances to blockages, macros or channel ends.
    * - DR-45
      - The OR tree of the 16 rate bits uses ``nor4_2``. At the slow corner
        its output rises in 1.59 ns at 40 fF and reaches the 0.75 ns limit
@@ -979,7 +985,8 @@ review.
        four more cells in each meter. The specification should give the
        reach of ``nor4_2`` and of the inverting 2-drive kinds in um, and
        one count for the OR trees.
-     - Open
+     - Fixed in the specification ("Spare cells"), which gives both
+       reaches and about 7 cells a tree. No run checks it
    * - DR-46
      - The worst bucket endpoint of the meters is
        ``u_meter0.g_point[12].stored_bucket[18]``, with 0.994 ns of setup
@@ -997,4 +1004,5 @@ review.
        the slack of the bucket endpoints. For cuts on those paths it should
        take spares within about 100 um of the cut net, or a ``buf_4`` that
        drives the detour from the driver.
-     - Open. The fix's own sign-off run would time it.
+     - Open. The specification now takes spares within about 100 um for
+       cuts on the bucket paths. The fix's own sign-off run would time it.

@@ -807,15 +807,17 @@ The mix is sized from the fixes that the block has needed or may need.
 Release 1.1's rate-set fix (DR-37), redone at the cut nets on spares, needs
 about 81 cells and no register (45 in ``u_meter0`` and 36 in ``u_meter1``):
 about 37 and-or gates, 14 cells for the keep terms, 12 for the OR trees of
-``update_rate``, about 8 inverters and about 10 ``buf_4``. A fix of DR-35
+``update_rate`` (about 7 a tree on the spares below), about 8 inverters and
+about 10 ``buf_4``. A fix of DR-35
 needs about 13 cells and one register in each ringlet's limit stage of
 ``u_intake``, 8 of them 2-input multiplexers on the rise count. A spare must
 drive up to 200 um of met2 and one or two pins, about 40 fF. At the slow
 corner the 1-drive AOI, OAI, NOR and XNOR kinds exceed the 0.75 ns slew
 limit at that load, so every gate is a 2-drive kind. Within that limit the
-inverting 2-drive kinds reach about 180 um, the non-inverting ones about
-450 um and ``buf_4`` about 800 um. These counts are estimates from release
-1.0's netlist and the kit's slow Liberty.
+inverting 2-drive kinds reach about 37 fF, or 180 um, the non-inverting
+ones about 450 um and ``buf_4`` about 800 um. ``nor4_2`` reaches only about
+15 fF, or 60 um, so it drives a cell of its own cluster. These counts are
+estimates from release 1.0's netlist and the kit's slow Liberty.
 
 =========  ===================================  ============================================
 Kind       Count                                Reason
@@ -860,12 +862,14 @@ clusters follow the cell density and thus the data flow of "Floorplan". The
 signal pins are covered too, where the port buffers will stand. The unit
 with the most registers within reach names the cluster.
 
-Clusters keep 20 um from macros and soft blockages, because the routes into
-the channels crowd there. Where a cell has no free place for a cluster within
-180 um, its cluster may stand beside a macro or in a channel, at least
-100 um from the channel's ends. Without this exception, cells deep in a
-channel, such as the drivers of the link tables' read ports, would have no
-spare within reach.
+A cluster's centre keeps 20 um from macros and from the channels' soft
+blockages, because the routes into the channels crowd there, and its cells
+spread about 12 um round the centre. The crossings where channels meet
+carry no blockage, so a cluster may stand there. Where a cell has no free
+place for a cluster within 180 um, its cluster may stand beside a macro or
+in a channel, with its centre at least 100 um from the channel's ends.
+Without this exception, cells deep in a channel, such as the drivers of the
+link tables' read ports, would have no spare within reach.
 
 Inputs are tied to the cluster's ``conb_1`` (LO, and HI for ``RESET_B``), at
 most 32 pins on each rail of a tie cell, and outputs are left open. The
@@ -884,7 +888,9 @@ scan cell per cluster to shift.
 Spares are inserted after global and detailed placement and before the clock
 tree. The nets that they load are then repaired and the cells legalized. A
 second pass covers the buffers that this repair added, which took one more
-cluster in the build below.
+cluster in the build below. The reach is held on the placed block. The
+clock tree and the later repair add buffers, and some of them stand where
+no cell stood at placement, out of reach.
 
 Totals
 ------
@@ -896,7 +902,7 @@ stage. The README gives the release build's figures.
 Figure                                             Placement
 =================================================  ===========================
 Clusters                                           93
-Clusters beside a macro or in a channel            10
+Clusters placed by the exception above             10
 Clusters with meter extras (meter0, meter1, both)  18 (8, 8, 2)
 Clusters with limit extras                         3
 Spare cells                                        982, 93 of them registers
@@ -914,8 +920,11 @@ The fixes were checked against these clusters by count and position only.
 Nothing was routed or timed, so the counts below are estimates. For DR-37,
 the clusters over the meters hold one ``a21oi_2``, ``o21ai_2`` and
 ``mux2_2`` each and 20 ``a21o_2`` among them, enough for the 37 cuts within
-200 um of their keep drivers. Each OR tree of 16 rate bits takes four
-``nor4_2`` and two ``nand2_2`` with an ``inv_2``. The compare of the keep
+200 um of their keep drivers. The worst bucket endpoint has about 1 ns of
+setup slack, and a cut through a gate 200 um away adds about as much
+(DR-46), so a cut on a bucket path takes spares within about 100 um of the
+cut net. Each OR tree of 16 rate bits takes four ``nor4_2``, each followed
+by a cell of its own cluster, and three 2-input cells that join them. The compare of the keep
 term of point 13 takes one ``xnor2_2`` from each of 8 clusters over
 ``u_meter0``, with ``buf_4`` between them. For DR-35, the ringlet 0 limit
 stage has three clusters and 11 ``mux2_2`` within 200 um, and the ringlet 1
