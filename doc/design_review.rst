@@ -940,7 +940,7 @@ review.
        later repair adds, or it states that cells added after placement
        are excluded and gives the worst distance. The specification now
        states that reach is held on the placed block and that later buffers
-       may stand out of reach. Covering them would take about five more
+       may stand out of reach. Covering them would take an estimated five more
        clusters and break the 2.5% share, so the gap stays.
      - The floorplan check on the placed block. The gap on the routed block
        is listed in the README and measured in the release's run record
