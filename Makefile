@@ -18,6 +18,7 @@ NETLIST ?= $(SYNTH_NETLIST)
 TECH_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 FLOW_SETTINGS := flow/settings.tcl
 FLOORPLAN_HOOK := flow/floorplan.tcl
+PIN_FILE := flow/pins.tcl
 CLOCK_HOOK := flow/clock.tcl
 ECO_HOOK := flow/eco.tcl
 MACRO_MODELS := $(sort $(wildcard tb/models/*.v))

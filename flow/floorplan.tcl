@@ -165,8 +165,31 @@ proc macro_grids {} {
 }
 
 # Place the pins by edge
+#
+# With a pin file, every signal pin stands where that file puts it. The
+# block's pins are frozen at release 1.0's places, so that a chip top built
+# on release 1.0's abstract takes every later release unchanged. The edges
+# below placed them then.
 proc place_block_pins {} {
-  global outline pin_edges pin_layers
+  global outline pin_edges pin_layers pin_file
+  if {[info exists pin_file] && $pin_file ne ""} {
+    source $pin_file
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {name layer x0 y0 x1 y1} $frozen_pins {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "pin $name of $pin_file is not a port"
+      }
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      $pin setPlacementStatus PLACED
+    }
+    puts "Pins: [expr {[llength $frozen_pins] / 6}] signal pins placed from $pin_file"
+    return
+  }
 
   # Place the ringlet 1 egress pins on the notch
   #

@@ -42,7 +42,7 @@ TECH_INPUTS = $(FLOW_LIB)/tech.tcl
 TECH_CMD = $(TCLSH) $(FLOW_LIB)/tech.tcl $(TECH_DIR) $(TECH_MACROS) $(TECH_REFITS)
 
 LAYOUT_SCRIPTS := $(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_SETTINGS) $(CLOCK_HOOK)
-FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pdn.tcl $(FLOORPLAN_HOOK)
+FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pdn.tcl $(FLOORPLAN_HOOK) $(PIN_FILE)
 PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/picture.tcl
 CTS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/spares.tcl $(PNR_HOOKS)
 ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/route.tcl $(PNR_HOOKS)
