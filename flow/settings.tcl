@@ -23,6 +23,7 @@ set pin_edges {
   south {csr_* clk rst_n reg_clk reg_rst_n}
 }
 set pin_layers {met2 met3}
+set pin_file flow/pins.tcl
 
 # Supply pins of the cells and SRAMs
 set power_pins {VPWR VPB vccd1}
@@ -68,12 +69,12 @@ set spare_units {
 }
 set spare_reach 200.0
 set spare_cover_radius 180.0
+set spare_guard 5.0
 set spare_bin 20.0
 set spare_macro_clearance 20.0
 set spare_edge 20.0
 set spare_mouth_clearance 100.0
-set spare_columns 4
-set spare_pitch 7.0
+set spare_search_rows 12
 set spare_clock clk
 set spare_high_pins {RESET_B SET_B}
 set spare_tie_fanout 32
@@ -81,7 +82,6 @@ set spare_extra_share 0.25
 set spare_extra_count 16
 set spare_base {
   sky130_fd_sc_hd__nand2_2   1
-  sky130_fd_sc_hd__nor2_2    1
   sky130_fd_sc_hd__inv_2     1
   sky130_fd_sc_hd__a21oi_2   1
   sky130_fd_sc_hd__o21ai_2   1
@@ -142,7 +142,6 @@ set target_spare_units {intake llm meter0 meter1 sched0 sched1 csr block}
 set target_spare_share {1.5 2.5}
 set target_spare_kinds {
   sky130_fd_sc_hd__nand2_2
-  sky130_fd_sc_hd__nor2_2
   sky130_fd_sc_hd__inv_2
   sky130_fd_sc_hd__a21oi_2
   sky130_fd_sc_hd__o21ai_2

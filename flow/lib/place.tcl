@@ -46,13 +46,13 @@ if {[info exists spare_reach]} {
   # Repair the nets that the spares load, the scan enable among them
   estimate_parasitics -placement
   repair_design -slew_margin 10 -cap_margin 10
-  detailed_placement
+  legalize_around_spares
 
-  # Reach the cells that this repair added
-  if {[insert_spares] > 0} {
+  # Reach the cells that each repair added, in at most three more rounds
+  for {set round 0} {$round < 3 && [insert_spares] > 0} {incr round} {
     estimate_parasitics -placement
     repair_design -slew_margin 10 -cap_margin 10
-    detailed_placement
+    legalize_around_spares
   }
 }
 check_placement -verbose

@@ -92,6 +92,7 @@ proc spare_map {} {
 
   # Collect the rows
   set ::spare_rows [dict create]
+  set ::spare_row_objects [dict create]
   set ::spare_row_base ""
   set ::spare_row_pitch [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
   foreach row [$block getRows] {
@@ -104,6 +105,7 @@ proc spare_map {} {
     set box [$row getBBox]
     set index [expr {int(round(([$box yMin] / $dbu - $::spare_row_base) / $::spare_row_pitch))}]
     dict lappend ::spare_rows $index [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+    dict lappend ::spare_row_objects $index $row
   }
 
   # Collect the keep-outs of clusters and of cells
@@ -216,23 +218,6 @@ proc spare_cover {cells unit_of_cluster} {
     }
   }
 
-  # Drop the cells that earlier clusters reach
-  set left {}
-  foreach cell $cells {
-    lassign $cell x y
-    set covered 0
-    foreach cluster $clusters {
-      lassign $cluster cx cy
-      if {abs($x - $cx) + abs($y - $cy) <= $radius} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      lappend left $cell
-    }
-  }
-  set cells $left
 
   # File the cells by bin
   set open [dict create]
@@ -358,6 +343,56 @@ proc spare_reaches_any {x y sites diamond} {
   return 0
 }
 
+# Keep the cells that no full cluster reaches yet
+#
+# A cluster reaches a cell when its farthest cell lies within spare_reach,
+# less a guard of spare_guard for the moves of later legalization. The
+# farthest cell follows from four extremes of the cluster's cells.
+proc spare_out_of_reach {cells} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set extremes [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_[a-z0-9]+_(c[0-9]+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    lassign [spare_center $inst] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    if {![dict exists $extremes $cluster]} {
+      dict set extremes $cluster [list $sum $sum $difference $difference]
+      continue
+    }
+    lassign [dict get $extremes $cluster] low_sum high_sum low_difference high_difference
+    dict set extremes $cluster [list [expr {min($low_sum, $sum)}] [expr {max($high_sum, $sum)}] \
+      [expr {min($low_difference, $difference)}] [expr {max($high_difference, $difference)}]]
+  }
+  if {[dict size $extremes] == 0} {
+    return $cells
+  }
+  set limit [expr {$::spare_reach - $::spare_guard}]
+  set open {}
+  foreach cell $cells {
+    lassign $cell x y
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    set reached 0
+    dict for {cluster corners} $extremes {
+      lassign $corners low_sum high_sum low_difference high_difference
+      if {max($sum - $low_sum, $high_sum - $sum, $difference - $low_difference, $high_difference - $difference) <= $limit} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      lappend open $cell
+    }
+  }
+  return $open
+}
+
 # Name the unit and the extra cells of a cluster
 #
 # The registers within reach vote for the cluster's unit. Each group of
@@ -432,33 +467,123 @@ proc spare_tie {block name cluster_x cluster_y low_pins high_pins} {
   return $created
 }
 
-# Put a cluster's cells on a small grid around its centre
+# Note where the placed cells stand, row by row
 #
-# The cells are spread over spare_columns columns a spare_pitch apart, one
-# row of cells each, and legalization then moves each to the nearest free
-# site.
-proc spare_arrange {insts cx cy} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set columns $::spare_columns
-  set rows [expr {int(ceil([llength $insts] / double($columns)))}]
-  set index 0
-  foreach inst $insts {
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns}]
-    set x [expr {$cx + ($column - ($columns - 1) / 2.0) * $::spare_pitch}]
-    set y [expr {$cy + ($row - ($rows - 1) / 2.0) * $::spare_row_pitch}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    incr index
+# Each row index holds the occupied spans of its cells in database units,
+# padded by a site on each side as the placement padding asks.
+proc spare_occupancy {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_base [expr {round($::spare_row_base * $dbu)}]
+  set row_height [expr {round($::spare_row_pitch * $dbu)}]
+  set ::spare_taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {([$box yMin] - $row_base) / $row_height}]
+    set last [expr {([$box yMax] - 1 - $row_base) / $row_height}]
+    for {set row $first} {$row <= $last} {incr row} {
+      dict lappend ::spare_taken $row [list [$box xMin] [$box xMax]]
+    }
   }
+}
+
+# Put a cluster's cells on free sites around its centre
+#
+# Each cell goes to the free site nearest to the centre, searched row by row
+# outwards, with a site of padding on each side, so that legalization has
+# nothing to move and the cluster stays compact. Larger cells go first.
+proc spare_arrange {insts cx cy} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_base [expr {round($::spare_row_base * $dbu)}]
+  set row_height [expr {round($::spare_row_pitch * $dbu)}]
+  set center_x [expr {round($cx * $dbu)}]
+  set center_y [expr {round($cy * $dbu)}]
+  set center_row [expr {($center_y - $row_base) / $row_height}]
+  set sized [lsort -integer -decreasing -index 0 [lmap inst $insts {list [[$inst getMaster] getWidth] $inst}]]
+  foreach entry $sized {
+    lassign $entry width inst
+    set best ""
+    set best_cost ""
+    for {set step 0} {$step <= $::spare_search_rows} {incr step} {
+      foreach row [lsort -unique -integer [list [expr {$center_row - $step}] [expr {$center_row + $step}]]] {
+        set row_y [expr {$row_base + $row * $row_height}]
+        if {$best_cost ne "" && abs($row_y + $row_height / 2 - $center_y) >= $best_cost} {
+          continue
+        }
+        if {![dict exists $::spare_row_objects $row]} {
+          continue
+        }
+        foreach row_object [dict get $::spare_row_objects $row] {
+          set place [spare_free_site $row_object $row $width $center_x]
+          if {$place eq ""} {
+            continue
+          }
+          set cost [expr {abs($place + $width / 2 - $center_x) + abs($row_y + $row_height / 2 - $center_y)}]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $place $row_y $row $row_object]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error [format "spares: no free site for %s near (%.1f, %.1f)" [$inst getName] $cx $cy]
+    }
+    lassign $best x y row row_object
+    $inst setOrient [$row_object getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend ::spare_taken $row [list $x [expr {$x + $width}]]
+  }
+}
+
+# Find the free site of a row nearest to a point, for a cell of a width
+proc spare_free_site {row_object row width center_x} {
+  set box [$row_object getBBox]
+  set site_width [[$row_object getSite] getWidth]
+  set padded [expr {$width + 2 * $site_width}]
+  set taken {}
+  if {[dict exists $::spare_taken $row]} {
+    set taken [lsort -integer -index 0 [dict get $::spare_taken $row]]
+  }
+
+  # Walk the gaps between the taken spans
+  set start [$box xMin]
+  set best ""
+  set best_cost ""
+  foreach span [concat $taken [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span span_x0 span_x1
+    set gap_x0 [expr {max($start, [$box xMin])}]
+    set gap_x1 [expr {min($span_x0, [$box xMax])}]
+    if {$gap_x1 - $gap_x0 >= $padded} {
+      set want [expr {$center_x - $width / 2}]
+      set low [expr {$gap_x0 + $site_width}]
+      set high [expr {$gap_x1 - $site_width - $width}]
+      set x [expr {min(max($want, $low), $high)}]
+      set x [expr {[$box xMin] + int(ceil(($x - [$box xMin]) / double($site_width))) * $site_width}]
+      if {$x > $high} {
+        set x [expr {$x - $site_width}]
+      }
+      if {$x >= $low} {
+        set cost [expr {abs($x + $width / 2 - $center_x)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best_cost $cost
+          set best $x
+        }
+      }
+    }
+    set start [expr {max($start, $span_x1)}]
+  }
+  return $best
 }
 
 # Splice spare registers into the scan chains
 #
-# Each chain is read from its scan input. The spares are taken in the
-# order of the stitch's curve and dealt to the chains so that the chains
-# still differ by one register at most, and each goes into the link of its
-# chain that it lengthens least. No spare ends a chain.
+# Each chain is read from its scan input, and no spare ends a chain.
 proc spare_splice_chains {spares chain_count} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -482,7 +607,11 @@ proc spare_splice_chains {spares chain_count} {
     lappend chains $members
   }
 
-  # Deal the spares to the chains
+  # Put each spare into the cheapest link of a shortest chain
+  #
+  # The spares are taken in the order of the stitch's curve. Only the chains
+  # that are shortest at the time may take one, so the chains still differ
+  # by one register at most.
   set die [$block getDieArea]
   set span [expr {max([$die dx], [$die dy])}]
   set ordered {}
@@ -492,36 +621,17 @@ proc spare_splice_chains {spares chain_count} {
     set y [expr {int(1023.0 * ([$box yCenter] - [$die yMin]) / $span)}]
     lappend ordered [list [hilbert_index 1024 $x $y] $inst]
   }
-  set ordered [lsort -integer -index 0 $ordered]
-  set total [llength $ordered]
-  foreach members $chains {
-    incr total [llength $members]
-  }
-  set next 0
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set target [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-    set quota [expr {$target - [llength [lindex $chains $chain]]}]
-    if {$quota < 0} {
-      error "spares: chain $chain is already longer than $target registers"
-    }
-    for {set count 0} {$count < $quota} {incr count} {
-      lappend dealt($chain) [lindex $ordered $next 1]
-      incr next
-    }
-  }
-
-  # Put each spare into its cheapest link
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    if {![info exists dealt($chain)]} {
-      continue
-    }
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set port_box [$port getBBox]
-    foreach spare $dealt($chain) {
+  foreach entry [lsort -integer -index 0 $ordered] {
+    set spare [lindex $entry 1]
+    lassign [spare_center $spare] sx sy
+    set shortest [tcl::mathfunc::min {*}[lmap members $chains {llength $members}]]
+    set best_cost ""
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
       set members [lindex $chains $chain]
-      lassign [spare_center $spare] sx sy
-      set best_cost ""
-      set best_index 0
+      if {[llength $members] != $shortest} {
+        continue
+      }
+      set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
       set previous [list [$port_box xCenter] [$port_box yCenter]]
       set index 0
       foreach member $members {
@@ -531,20 +641,22 @@ proc spare_splice_chains {spares chain_count} {
           - abs([lindex $previous 0] - [lindex $here 0]) - abs([lindex $previous 1] - [lindex $here 1])}]
         if {$best_cost eq "" || $cost < $best_cost} {
           set best_cost $cost
-          set best_index $index
+          set best [list $chain $index]
         }
         set previous $here
         incr index
       }
-
-      # Rewire the link
-      set after [lindex $members $best_index]
-      set link [[$after findITerm SCD] getNet]
-      [$after findITerm SCD] disconnect
-      [$spare findITerm SCD] connect $link
-      [$after findITerm SCD] connect [output_net $block $spare]
-      lset chains $chain [linsert $members $best_index $spare]
     }
+
+    # Rewire the link
+    lassign $best chain index
+    set members [lindex $chains $chain]
+    set after [lindex $members $index]
+    set link [[$after findITerm SCD] getNet]
+    [$after findITerm SCD] disconnect
+    [$spare findITerm SCD] connect $link
+    [$after findITerm SCD] connect [output_net $block $spare]
+    lset chains $chain [linsert $members $index $spare]
   }
   set chain 0
   foreach members $chains {
@@ -643,13 +755,14 @@ proc insert_spares {} {
     set ::spare_clusters {}
   }
   set first [llength $::spare_clusters]
-  spare_cover [concat $::spare_registers $gates] spare_units_near
+  spare_cover [spare_out_of_reach [concat $::spare_registers $gates]] spare_units_near
   puts "Spares: [expr {[llength $::spare_clusters] - $first}] new clusters, [llength $::spare_clusters] in all"
   if {[llength $::spare_clusters] == $first} {
     return 0
   }
 
   # Build each cluster
+  spare_occupancy
   set clock [[$block findBTerm $::spare_clock] getNet]
   set scan_enable [[$block findBTerm [lindex $::test_controls 0]] getNet]
   set registers {}
@@ -759,4 +872,22 @@ proc hold_spare_registers {} {
     }
   }
   puts "Spares: $count spare registers held"
+}
+
+# Legalize the other cells around the spares
+#
+# The spares stand on free sites already, so they are locked while the
+# repair's new cells find their places.
+proc legalize_around_spares {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
