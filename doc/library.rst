@@ -144,6 +144,16 @@ The settings file holds the values by stage. The library reads these.
    * - Placement
      - ``place_density``, ``place_padding``, ``scan_chains``
      - 0.5, one site, 8 chains
+   * - Spare cells
+     - ``spare_units``, ``spare_reach``, ``spare_cover_radius``,
+       ``spare_guard``, ``spare_bin``, ``spare_macro_clearance``,
+       ``spare_edge``, ``spare_mouth_clearance``, ``spare_search_rows``,
+       ``spare_clock``, ``spare_high_pins``, ``spare_tie_fanout``,
+       ``spare_extra_share``, ``spare_extra_count``, ``spare_base``,
+       ``spare_extra``
+     - the seven units, 200 um, 180 um, 5 um, 20 um, 20 um, 20 um, 100 um,
+       12 rows, ``clk``, ``RESET_B`` and ``SET_B``, 32 pins, 25%, 16
+       registers, the mix of "Spare cells" in the specification
    * - Clock tree
      - ``cts_max_skew``, ``hold_margin``, ``test_controls``,
        ``report_clocks``, ``report_inputs``, ``port_clocks``
@@ -156,12 +166,25 @@ The settings file holds the values by stage. The library reads these.
      - ``core_utilization``, ``max_placed_utilization``,
        ``channel_cell_share``, ``pin_edges``, ``pin_layers``,
        ``macro_orients``, ``target_utilization``, ``target_channel``,
-       ``target_chains``
+       ``target_chains``, ``target_spare_units``, ``target_spare_share``,
+       ``target_spare_kinds``, ``target_spare_reach``
      - 45%, 60%, 10%, the pins by edge, met2 and met3, the seven SRAMs,
-       45%, 60 um, 8
+       45%, 60 um, 8, the unit names, 1.5 to 2.5% of the synthesized
+       cells, the base mix, 200 um
 
 The hooks may read further settings of their own, as the ``voq`` hooks read
-``macro_edge`` and the register port's ports.
+``macro_edge``, the register port's ports and ``pin_file``, which places
+every signal pin from a generated list in place of the pin placer.
+
+A block that sets ``spare_reach`` gets spare clusters. After detailed
+placement the library covers every logic cell and signal pin with clusters
+of ``spare_base``, plus the cells of each ``spare_extra`` group where that
+group's registers are near, on free sites round each centre. Clusters stand
+outside macros' clearance and the channels' blockages unless a cell has no
+such place within the cover radius. Spare registers take ``spare_clock``
+and the first test control, join the chains and are held once the tree is
+built. The floorplan check holds the placed block to the ``target_spare_*``
+figures, and ``make views`` lists the spares in ``TOP.spares.csv``.
 
 The netlist and constraints must keep a few names. Scan ports are
 ``scan_en``, ``scan_in[N]`` and ``scan_out[N]``, with ``scan_out`` tied off
