@@ -193,3 +193,35 @@ flow's estimated wires, so they are estimates.
      - none
      - DRC, LVS and routing checks passed on both
      - 209 cells added, 0 moved, 448 nets rerouted, 48.2% of the L routed
+   * - r20-rate-rule-bench
+     - 6c44d22
+     - bench of the set rule at the deepest debt that the pins reach, and on
+       ringlet 1 at ringlet 0's edges, on the RTL and on release 1.0's meter
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12 of 12 runs pass; on release 1.0 the rate run fails, the new
+       ringlet 1 phase on both ringlets
+   * - r21-spare-trial
+     - 3fb290b to a7ec5d2
+     - spare clusters at placement, carried through routing
+     - +0.617 routed (flow's timer), +0.662 without spares
+     - 0
+     - +0.091 routed (flow's timer)
+     - none; 8 tracks with rows cut in the channels
+     - 50 notch markers (r12)
+     - 93 clusters, 982 spares, 2.47% of the synthesized cells
+   * - r22-views-both-modes
+     - a7ec5d2 (development build)
+     - hand-off views read back in both modes, flat and as a chip top, at
+       the slow and fast corners; abstract compared with release 1.0
+       (286 of 390 pins moved, so the pins were frozen at release 1.0's)
+     - +0.617 (flat views, func, slow)
+     - 0
+     - +0.093 (flat views, func, fast)
+     - not read
+     - not run
+     - not read
+
