@@ -823,7 +823,6 @@ estimates from release 1.0's netlist and the kit's slow Liberty.
 Kind       Count                                Reason
 =========  ===================================  ============================================
 nand2_2    1 in every cluster                   Gating, AND or OR by polarity
-nor2_2     1 in every cluster                   And-not gates, enable gating (DR-35)
 inv_2      1 in every cluster                   Polarity of a cut net or a select
 a21oi_2    1 in every cluster                   Gates a net by a two-input term (DR-37 cuts)
 o21ai_2    1 in every cluster                   The same in the other polarity
@@ -842,12 +841,13 @@ least 25% of the registers within 200 um, or number at least 16 there. The
 meter groups are all registers of ``u_meter0`` and ``u_meter1``, and the
 limit group the ``rise_count`` and ``rise_low`` registers of both ringlets.
 The first estimate had 16 base cells in each of 48 clusters. The reach
-target needs about 93 clusters, though, and at that count the old base alone
-would be 1,488 cells, 3.7% of the synthesized cells. The base was therefore
-cut to 10 cells, to keep the total within 1.5 to 2.5% of the synthesized
-cells. The cut removed ``nand4_2``, ``o21a_2`` and the second ``nand2_2``,
-``nor2_2`` and ``inv_2``, and a fix then builds a 4-input term from two
-2-input cells.
+target needs about 98 clusters, though, and at that count the old base alone
+would be 1,568 cells, 3.9% of the synthesized cells. The base was therefore
+cut to 9 cells, to keep the total within 1.5 to 2.5% of the synthesized
+cells. The cut removed ``nand4_2``, ``o21a_2``, ``nor2_2`` and the second
+``nand2_2`` and ``inv_2``. A fix then builds a 4-input term from two 2-input
+cells, and takes a NOR from ``a21oi_2`` with ``A1`` and ``A2`` joined (a
+NAND likewise from ``o21ai_2``).
 
 Clusters
 --------
@@ -895,43 +895,46 @@ no cell stood at placement, out of reach.
 Totals
 ------
 
-The figures come from a development build of the flow at its placement
-stage. The README gives the release build's figures.
+The figures come from the release build of the flow at its placement
+stage, which the README's sign-off run made.
 
 =================================================  ===========================
 Figure                                             Placement
 =================================================  ===========================
-Clusters                                           93
-Clusters placed by the exception above             10
-Clusters with meter extras (meter0, meter1, both)  18 (8, 8, 2)
-Clusters with limit extras                         3
-Spare cells                                        982, 93 of them registers
-Share of the 39,782 synthesized cells              2.47%
-Scan chains                                        8 of 911 to 912 registers
+Clusters                                           98
+Clusters placed by the exception above             11
+Clusters with meter extras (meter0, meter1, both)  22 (11, 8, 3)
+Clusters with limit extras                         2
+Spare cells                                        940, 98 of them registers
+Share of the 39,782 synthesized cells              2.36%
+Area of the spare cells                            10,186 um², 0.23% of the L
+Scan chains                                        8 of 912 registers
 =================================================  ===========================
 
-The floorplan check holds the placed design to the share of 1.5 to 2.5%, the
-base mix in every cluster, the 200 um reach and tied inputs.
+The first round of the cover took 95 clusters, and the rounds after the
+repairs that follow insertion took 2 and 1 more. The floorplan check holds
+the placed design to the share of 1.5 to 2.5%, the base mix in every
+cluster, the 200 um reach and tied inputs.
 
 Fixes on these clusters
 -----------------------
 
 The fixes were checked against these clusters by count and position only.
 Nothing was routed or timed, so the counts below are estimates. For DR-37,
-the clusters over the meters hold one ``a21oi_2``, ``o21ai_2`` and
-``mux2_2`` each and 20 ``a21o_2`` among them, enough for the 37 cuts within
-200 um of their keep drivers. The worst bucket endpoint has about 1 ns of
+the 17 clusters within reach of ``u_meter0``'s registers hold 52 and-or
+cells (``a21o_2``, ``a21oi_2``, ``o21ai_2``) for its 16 cuts, and the 11 of
+``u_meter1`` hold 36 for its 21. The worst bucket endpoint has about 1 ns of
 setup slack, and a cut through a gate 200 um away adds about as much
 (DR-46), so a cut on a bucket path takes spares within about 100 um of the
 cut net. Each OR tree of 16 rate bits takes four ``nor4_2``, each followed
-by a cell of its own cluster, and three 2-input cells that join them. The compare of the keep
-term of point 13 takes one ``xnor2_2`` from each of 8 clusters over
-``u_meter0``, with ``buf_4`` between them. For DR-35, the ringlet 0 limit
-stage has three clusters and 11 ``mux2_2`` within 200 um, and the ringlet 1
-stage one cluster with 5. Ringlet 1 builds its other three holds from
-``a21oi_2`` and ``o21ai_2`` pairs or takes ``mux2_2`` from clusters further
-away, within the 450 um that a ``mux2_2`` drives, with ``buf_4`` on the
-hold net.
+by a cell of its own cluster, and three 2-input cells that join them. The
+compare of the keep term of point 13 takes one ``xnor2_2`` from each of 8
+clusters over ``u_meter0``, with ``buf_4`` between them. For DR-35, the
+ringlet 0 limit stage has three clusters within 200 um of its rise
+registers, with 7 ``mux2_2`` and 3 spare registers, and the ringlet 1 stage
+two clusters with 6 and 2. The holds that these ``mux2_2`` leave (one on
+ringlet 0, two on ringlet 1) are built from ``a21oi_2`` and ``o21ai_2``
+pairs of the same clusters.
 
 Power grid and IR drop
 ======================
