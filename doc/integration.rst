@@ -166,18 +166,21 @@ markers are no violation.
 Spare cells
 ===========
 
-The block holds 1,008 spare cells in 97 clusters, so that a functional fix
-can be made in the metal and via masks alone. Every register and gate of the
-block lies within 200 um of a full cluster. Each cluster contains one each of
-``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``,
-``xnor2_2``, ``buf_4`` and ``sdfrtp_1``, and a ``conb_1`` tie cell. Clusters
-over the two meters add an ``a21o_2`` for each meter, and clusters over the
-intake add a second ``sdfrtp_1``. The mix and its reasons are given in "VOQ
-add-queue scheduler specification", section "Spare cells". Clusters keep
-20 um clear of macros and channels, except 11 that stand beside a macro or in
-a channel (at least 100 um from its ends), where cells have no other place
-for a cluster within reach. These figures come from the placement stage of the
-present build.
+The block holds 940 spare cells in 98 clusters, so that a functional fix
+can be made in the metal and via masks alone. Each cluster contains one each
+of ``nand2_2``, ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xnor2_2``,
+``buf_4`` and ``sdfrtp_1``, and a ``conb_1`` tie cell. The 22 clusters over
+the two meters add an ``a21o_2`` and a ``nor4_2`` for each meter, and the 2
+clusters over the intake's limit stages add four ``mux2_2``. The mix and its
+reasons are given in "VOQ add-queue scheduler specification", section "Spare
+cells". Every register and gate of the placed block lies within 200 um of
+the farthest cell of a full cluster. Of the routed block's 56,670 logic
+cells, 7 inverters that repair added after placement lie farther, the worst
+308 um from a full cluster, near the south edge of the west strip. Cluster
+centres keep 20 um clear of macros and channels, except 11 clusters that
+stand beside a macro or in a channel's middle, where cells have no other
+place for a cluster within reach. These figures come from the release build
+of release 2.0.
 
 ``make views`` lists the spares in ``build/voq/views/voq.spares.csv``, one
 row for each cell, with these columns:
@@ -185,7 +188,7 @@ row for each cell, with these columns:
 =============  ================================================================
 Column         Contents
 =============  ================================================================
-``cluster``    Cluster number, ``c00`` to ``c96``
+``cluster``    Cluster number, ``c00`` to ``c97``
 ``unit``       Unit with the most registers within reach (``meter0``, ``intake``)
 ``kind``       Library cell
 ``instance``   ``spare_UNIT_cNN_KIND_INDEX``, or ``spare_UNIT_cNN_tie_INDEX``
@@ -195,8 +198,8 @@ Column         Contents
 
 In the base layout every input of a spare is tied to its cluster's
 ``conb_1`` (``LO``, and ``HI`` for ``RESET_B``), and every output is open.
-The gates and tie cells are dont_touch. The 109 spare registers are not,
-because the clock tree reaches them. A spare register's ``CLK`` is on the
+The gates and tie cells are dont_touch. The 98 spare registers are held
+from the clock tree on, so that repair does not resize them. A spare register's ``CLK`` is on the
 core clock tree with balanced latency, its ``SCE`` is on ``scan_en``, and its
 ``SCD`` and ``Q`` are links of a scan chain, so it is timed and scan-tested
 like every other register. Its ``D`` is tied low and
