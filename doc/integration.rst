@@ -12,7 +12,36 @@ add-queue scheduler interface".
 Every figure below names the run that made it. Run r15 is the recorded
 sign-off of release 1.0, and run r16 read its hand-off views back. Run r11
 read back the views of the earlier layout, and describes the method. Run
-r19 is the recorded sign-off of release 1.1.
+r19 is the recorded sign-off of release 1.1, and run r23 that of release
+2.0, whose views it read back in both modes.
+
+
+Release 2.0
+===========
+
+Release 2.0 is a new base layout of the block. A chip top that adopted
+release 1.0 or 1.1 takes it unchanged: the abstract's outline and its 390
+pins, each with its layer and shapes, equal release 1.0's (``make
+compare-lef`` in r23), so the pin order and positions under "Pin positions"
+hold as they are.
+
+What you see change:
+
+* The rule of release 1.1 for choke-point sets in place is the block's
+  rule, as "Choke updates" in "VOQ add-queue scheduler interface" gives it.
+  A set that only changes the rate of an open choke point keeps it open.
+* The block carries 940 spare cells in 98 clusters for metal-only fixes,
+  listed in the new view ``voq.spares.csv`` (see "Spare cells").
+* Every other view is written afresh from the new layout. The timing
+  models keep their arcs. Read back as in r16, in both modes, the worst
+  setup slack of a port group at the slow corner fell by at most 0.67 ns
+  (the ringlet 0 egress outputs, +3.088 to +2.437 ns at the chip top in
+  the functional mode), and the worst hold slack at the fast corner by at
+  most 0.12 ns (the scan inputs, +0.201 to +0.077 ns). The worst hold of
+  all ports at the fast corner is +0.047 ns, on a west input, against
+  +0.131 ns in release 1.0. No port has negative slack in either mode.
+* Setup slack inside the block is +0.714 ns and hold slack +0.039 ns at
+  sign-off, against +0.841 and +0.088 ns in release 1.0.
 
 
 Release 1.1

@@ -224,4 +224,15 @@ flow's estimated wires, so they are estimates.
      - not read
      - not run
      - not read
+   * - r23-release-2.0-signoff
+     - 86799fa
+     - release 2.0: clean-clone sign-off with --record, own checks, release
+       bars, abstract against release 1.0, views read back in both modes,
+       and the same commit without spares for comparison
+     - +0.714 (+0.555 without spares)
+     - 0
+     - +0.039 (+0.068 without spares)
+     - none
+     - DRC, LVS and routing checks passed
+     - 940 spares in 98 clusters, 48.4% of the L routed
 
