@@ -962,10 +962,10 @@ review.
        should count clusters by one rule (every cell within 20 um of a
        blockage or macro) and hold the 100 um to the crossings as well as
        the ends. The Totals table should be recounted after this change.
-     - Open. The specification now states the rule as the flow applies it,
-       to cluster centres, with the crossings unblocked and the cells'
-       spread of about 12 um. The floorplan check does not measure cluster
-       distances to blockages, macros or channel ends.
+     - Open. The specification now states the rule as the flow applies it, to
+       cluster centres, with the crossings unblocked and the cells' span (13
+       um at the median, 31 um at most). The floorplan check does not measure
+       cluster distances to blockages, macros or channel ends.
    * - DR-45
      - The OR tree of the 16 rate bits uses ``nor4_2``. At the slow corner
        its output rises in 1.59 ns at 40 fF and reaches the 0.75 ns limit

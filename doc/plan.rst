@@ -854,17 +854,21 @@ Clusters
 
 Every register and gate must lie within 200 um (Manhattan) of the farthest
 cell of a full cluster. Clusters are chosen with a cover radius of 180 um.
-The other 20 um are for the cluster's own spread (four columns 7 um apart)
-and for the moves of later stages. The choice sweeps from the southwest
-corner. Each new cluster goes to the 20 um bin that reaches the most
-uncovered cells within the radius of the first uncovered cell, so the
+The other 20 um are for the cluster's own spread and for the moves of later
+stages. Each spare takes the free site nearest to the centre, with a site of
+padding on each side, and is locked while the other cells are legalized. In
+the release build a cluster spans 13 um in each direction at the median and
+at most 31 um. Every round after the first measures reach to the clusters'
+real cells, with 5 um kept for legalization. The choice sweeps from the
+southwest corner. Each new cluster goes to the 20 um bin that reaches the
+most uncovered cells within the radius of the first uncovered cell, so the
 clusters follow the cell density and thus the data flow of "Floorplan". The
 signal pins are covered too, where the port buffers will stand. The unit
 with the most registers within reach names the cluster.
 
 A cluster's centre keeps 20 um from macros and from the channels' soft
-blockages, because the routes into the channels crowd there, and its cells
-spread about 12 um round the centre. The crossings where channels meet
+blockages, because the routes into the channels crowd there. Its cells
+may stand closer, within the cluster's span. The crossings where channels meet
 carry no blockage, so a cluster may stand there. Where a cell has no free
 place for a cluster within 180 um, its cluster may stand beside a macro or
 in a channel, with its centre at least 100 um from the channel's ends.
