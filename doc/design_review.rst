@@ -891,7 +891,9 @@ Review of the spare cells
 =========================
 
 A fifth review covered "Spare cells" in the specification against the RTL
-and the placed and final layouts and netlist of a development build. Two
+and the placed and final layouts and netlist of a development build at
+commit a7ec5d2. The release build has other clusters, whose figures "Spare
+cells" gives. Two
 fixes were worked through the clusters: release 1.1's rate-set change
 (DR-37) as a metal-only fix on release 1.0's meters, and the hold of the
 rise count that "Mix" sketches for DR-35. Cells, slews and delays were taken
