@@ -31,6 +31,10 @@ RESET_BENCH := tests/reset_x_tb.sv
 FLOORPLAN_OUTLINE ?= 3002.88 2001.92
 
 include flow/lib/flow.mk
+include eco/eco.mk
+
+# The ECO of release 2.1 is signed off after the block
+SIGNOFF_AFTER := eco-signoff
 
 .PHONY: ci-flow check-floorplan-fails check-spares-fails checks-fails $(addsuffix -fails,$(PROJECT_CHECKS))
 
@@ -131,6 +135,7 @@ BENCH_PERIOD := 12.86
 BENCH_LIMIT := 300
 OPEN_RUNS :=
 VERILATOR ?= verilator
+PYTHON_EXE ?= python3
 
 $(BENCH_BINARY): $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
