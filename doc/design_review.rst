@@ -945,7 +945,8 @@ review.
        may stand out of reach. Covering them would take an estimated five more
        clusters and break the 2.5% share, so the gap stays.
      - The floorplan check on the placed block. The gap on the routed block
-       is listed in the README and measured in the release's run record
+       is given in "Integration notes", section "Spare cells", and measured
+       in the release's run record
    * - DR-44
      - On both layouts, 18 clusters have a cell within 20 um of a soft
        blockage or a macro, but the Totals table gives 10. Eight lie inside

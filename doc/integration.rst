@@ -41,7 +41,11 @@ What you see change:
   all ports at the fast corner is +0.047 ns, on a west input, against
   +0.131 ns in release 1.0. No port has negative slack in either mode.
 * Setup slack inside the block is +0.714 ns and hold slack +0.039 ns at
-  sign-off, against +0.841 and +0.088 ns in release 1.0.
+  sign-off, against +0.841 and +0.088 ns in release 1.0. The worst hold is
+  on the input ``free_data[3]`` at the fast corner. The same commit built
+  without spares gives +0.555 ns and +0.068 ns (r23), so the spares cost no
+  setup slack, but the worst hold, on another west input, is 29 ps lower
+  with them.
 
 
 Release 1.1
@@ -686,11 +690,55 @@ Results
      - 48.2%
      - r19
 
-The missed long-net correlation stays open. The detailed router moves long
-nets between met1 and met2 and the layers above, away from the layers that
-global routing gave them, so the wire delay that the flow estimates for
-those nets is not reliable (runs r10 and r14). Sign-off times the extracted layout, so its
-slack does not depend on those estimates.
+
+Known weaknesses
+================
+
+The long-net RC correlation is missed on wire delay. Of the nets over
+100 um, 35.1% fall within 15% in release 2.0 (r23) and 35.0% in releases
+1.0 and 1.1, against the target of 95%. The detailed router moves long nets
+between met1 and met2 and the layers above, away from the layers that
+global routing gave them, and adds vias and pin-access wire that the route
+guides do not show (r10). The wire delay that the flow estimates for those
+nets is therefore not reliable. Three attempts in r14 raised the figure to
+at most 75% (OpenROAD's detailed router) and 68% (layer pairs held in both
+routers), and each cost the stage margins or took 79 minutes of routing.
+The flow keeps the estimate priced by the extraction rules, which closed
+the capacitance target. The new layout of release 2.0 moved the figure by
+0.1 point, and no change of that release aimed at it. Sign-off times the
+extracted layout, so its slack does not depend on those estimates.
+
+A set in place that lowers the rate of a choke point keeps the credit that
+the bucket holds, at most the cap of two maximum frames, so up to 18,432
+bytes can still cross after it. A fairness unit that must stop the traffic
+at once sets rate 0.
+
+The intake takes 9 or 10 cycles from a descriptor to its enqueue, 3 more
+than before the queue share was added. No target bounds this latency.
+
+The egress readies are not registered at their pins. Each reaches about
+140 registers through 3.6 ns of logic.
+
+The clock gates open during the core reset.
+
+The bench sees frame starts only at the pins. It cannot place a set in
+exactly the cycle of a debit, so it sweeps the set over four cycles around
+one. It cannot drive a bucket to its floor either, because the deepest debt
+that the pins reach is about 9.7 kbytes against the floor's 46,080 bytes.
+The floor clamp of ``voq_meter`` (lines 165 and 166) is therefore the only
+RTL that coverage leaves unreached besides two lines of the register core,
+and a mutant there cannot be caught from the pins. The deepest-debt phase
+and the DR-39 phase pass on release 1.0 as well, and the ringlet 1 phase
+uses one choke point at one position.
+
+One mutant survives, ``second_valid[0]`` stuck at 1 in the link manager's
+run start, which every reader gates by another valid term. Its miter on two
+copies of the scheduler stayed undecided after 800 s. The unreset request
+synchronizer is proven equal at its unit's ports (``make mutant-proofs``).
+
+The Murphi models were written alongside the link manager's RTL, not before
+it, and model a cut-down pipeline. The limit stage's read and later write
+of ``u_occ`` is in neither model and is checked only by the bench.
 
 
 Pin positions
