@@ -151,6 +151,21 @@ with a low rate the queues beyond it can again take most of the limit when
 such runs meet the refills (DR-35), and no fixed rise time removes that
 effect.
 
+Release 2.1 doubles the rise time to 512 consecutive cycles (DR-35). The
+refill opening of DR-35, which the runs of hops 2 and 3 hold for about 380
+cycles, then ends at the debit of the first frame start behind the point
+before the share reach limit can rise, and the queues behind the point keep
+half the limit. Runs that hold a refill opening for 512 cycles or more
+still raise it: two reachable queues with runs of 64-byte frames at the
+reset quantum, or one run at a quantum of about 16,400 bytes or more. A
+choke point that opens for good now leaves the queues behind it at L / 2
+for 512 cycles (6.6 us). The rise could be tied to what shows an opening
+to be lasting, such as the clear or move that the fairness unit sends, but
+no such signal reaches the limit stages within reach of the spare cells,
+and a rise armed by an accept behind the point (tried first) gives the
+whole limit in the same openings whenever those queues are below their
+share.
+
 A set in place with a rate above 0 moves neither the reach limit nor the
 share reach limit by itself, because it keeps the bucket (see "Rate meters").
 Only the refills and the debits move them: the refill of the set's cycle is
@@ -490,6 +505,22 @@ reach limit in two steps, and the second step counts from a decision in
 cycle 515. Changes of m from debits and refills follow the same rule from the
 cycle in which the meter's reach limit register takes them, so a refill
 that empties again within 256 cycles never changes a decision.
+
+From release 2.1 the count has a ninth bit, so s rises in the 512th cycle
+in a row with m above s:
+
+* The ninth bit clears with the count when m is at or below s, and at the
+  core reset.
+* In the 256th cycle in a row, and every 256 cycles after it, the ninth bit
+  flips. s rises only in such a cycle with the ninth bit set, to the lowest
+  m of the 256 cycles since the count last passed 0, and the count goes on
+  from 0 with the ninth bit clear.
+
+A decision of release 2.1 in cycle D therefore follows a rise only when m
+was above s in each of cycles D - 513 to D - 2. For the choke update of
+this section a rise counts from a decision in cycle 515, the second step
+of DR-36 from cycle 1,027, and a refill that empties again within 512
+cycles never changes a decision.
 
 A frame start debits the meters at edge 3 of its pick, and the debit reaches
 the reach limit about six cycles later. Up to five more frames can therefore
@@ -939,6 +970,61 @@ registers, with 7 ``mux2_2`` and 3 spare registers, and the ringlet 1 stage
 two clusters with 6 and 2. The holds that these ``mux2_2`` leave (one on
 ringlet 0, two on ringlet 1) are built from ``a21oi_2`` and ``o21ai_2``
 pairs of the same clusters.
+
+Release 2.1 on these clusters
+-----------------------------
+
+Release 2.1 (DR-35) is a metal-only ECO on release 2.0's routed block. Each
+limit stage takes one spare register for the count's ninth bit and nine
+spare gates, all in the cluster beside its share registers (``sched0_c63``
+and ``intake_c13``), whose ``mux2_2`` are the limit extras:
+
+=====================  ============  ==================================================
+Gate                   Kind          Function
+=====================  ============  ==================================================
+Last cycle             ``mux2_2``    rise select, or 1 where the reach select is 0
+Ninth bit, inverted    ``inv_2``
+Ninth bit kept         ``xnor2_2``   ninth bit equal to the last cycle
+Ninth bit, next        ``a21oi_2``   NOR of the count's clear and the above
+Ninth bit and last     ``nand2_2``
+Gated load enable      ``mux2_2``    load enable while the ninth bit is set, else the count's clear
+Hold                   ``mux2_2``    in an opening with the ninth bit clear
+Gated reach select     ``mux2_2``    1 while holding, else the reach select
+Gated rise select      ``mux2_2``    rise select while the ninth bit is set, else 0
+=====================  ============  ==================================================
+
+The rule needs the count's last cycle. The net that carries it in the base
+layout, the load enable of the share registers, has a drive-1 driver in
+ringlet 1. A drive-1 driver held the 0.75 ns slew limit at the slow corner
+with one new load about 110 um away and missed it at 150 to 200 um, and
+ringlet 1's cluster stands about 155 um from that driver. The last cycle is
+therefore rebuilt from two nets of drive 2: within an opening the count is
+at its last value exactly where the rise select is 1 or the reach select is
+0, since the share registers then load either the lowest reach value or
+the reach limit. The ECO changes 34 nets, 17 in each ringlet: the nine gate
+outputs, the six base nets whose pins change (the spare register's scan
+link, the load enable, the reach and rise selects, the count's clear and
+the core reset) and the cluster's two tie nets. The bound in the ECO's
+sign-off configuration is 42, with room for a tap on one weak base net and
+the tie nets of a second cluster in each ringlet.
+
+Two other forms of the rule were mapped first (run r25). The first armed
+the rise on a pick of a frame start beyond s. Its compare of the picked
+queue with s needs 15 to 19 gates a ringlet, and ringlet 1's share
+registers, which have drive 1, have no cluster close enough for the eight
+gates that must read them: the compare missed the slew limit on 76 pins.
+The second armed it on an accept beyond s, which the limit stage compares
+already. It fitted, but a review found that an accept arms the rise in the
+very openings of DR-35 whenever the queues behind the point are below
+their share (DR-51).
+
+A rule that tells a lasting opening from a refill opening needs what the
+limit stage does not have: the hop of each pick, or the clears and moves
+that the fairness unit sends, which the meters decode 1,000 um or more
+away. For such a fix the spare plan would need, beside each limit stage,
+about ten more ``mux2_2`` and a ``buf_4`` within 100 um of the share
+registers, and a ``buf_4`` chain of two clusters from the meter to the
+stage.
 
 Power grid and IR drop
 ======================

@@ -182,8 +182,6 @@ proc find_limit_points {ring} {
     set ys [expr {$ys + $y}]
   }
   dict set points center [list [expr {$xs / 8}] [expr {$ys / 8}]]
-  dict set points beyond_copies [net_copies [pin_net [register_cell "u_intake.beyond\[$ring\]"] Q]]
-  dict set points accept_copies [net_copies [pin_net [register_cell "u_intake.limit_add\[$ring\]"] D]]
 
   # Clearing pins of each count bit
   set count_nets {}
@@ -459,7 +457,7 @@ proc write_spares_left {file spares} {
 set eco_ways [dict create \
   xnor {{xnor2_2 {A B -} 0} {mux2_2 {A1 S A0} 10}} \
   mux {{mux2_2 {S A1 A0} 0}} \
-  nand {{nand2_2 {A B} 0} {a21oi_2 {A1 A2} 10} {o21ai_2 {A1 B1} 80}} \
+  nand {{nand2_2 {A B} 0} {o21ai_2 {A1 B1} 10} {a21oi_2 {A1 A2} 20}} \
   nor {{a21oi_2 {A1 B1} 10 {A2}} {o21ai_2 {A1 A2} 80 {B1}}} \
   inv {{inv_2 {A} 0} {nand2_2 {{A B}} 20}} \
   aoi21 {{a21oi_2 {A1 A2 B1} 0}} \

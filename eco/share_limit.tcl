@@ -22,21 +22,20 @@ puts "ECO: [dict size $spares] spare cells in [llength [spare_clusters $spares]]
 # last cycle is therefore the rise select or a 0 select, which are both
 # driven strongly, where the load enable itself is not.
 #
-# The armed bit sets in an opening when a descriptor beyond the share reach
-# limit is accepted, or in the count's last cycle. While it is 0 in an
-# opening, the load enable behind the hold products falls to 0, the select
-# rises to 1 and the rise select falls to 0, so that every share bit holds.
+# The count's ninth bit flips in each last cycle of an opening and clears
+# outside one. While it is 0 in an opening, the load enable behind the hold
+# products falls to 0, the select rises to 1 and the rise select falls to
+# 0, so that every share bit holds.
 set gates {
   {last mux {{source select} {source rise} {tie high}}}
-  {armed_last nand {{source armed} {gate last}}}
-  {share_load mux {{gate armed_last} {source shut} {tie high}}}
-  {not_armed inv {{source armed}}}
-  {hold mux {{source shut} {tie low} {gate not_armed}}}
+  {not_high inv {{source high}}}
+  {high_kept xnor {{source high} {gate last} {gate not_high}}}
+  {high_next nor {{source shut} {gate high_kept}}}
+  {high_last nand {{source high} {gate last}}}
+  {share_load mux {{gate high_last} {source shut} {tie high}}}
+  {hold mux {{source shut} {tie low} {gate not_high}}}
   {share_select mux {{gate hold} {tie high} {source select}}}
-  {share_rise mux {{source armed} {source rise} {tie low}}}
-  {no_arm aoi21 {{source beyond} {source accept} {gate last}}}
-  {arm_kept nand {{gate not_armed} {gate no_arm}}}
-  {armed_next mux {{source shut} {tie low} {gate arm_kept}}}
+  {share_rise mux {{source high} {source rise} {tie low}}}
 }
 
 # Map and connect each ringlet
@@ -49,10 +48,9 @@ foreach ring {0 1} {
   puts [format "ECO: ringlet %d limit stage at (%.1f, %.1f) um" $ring {*}[lmap v $center {expr {$v / $dbu}}]]
   set prefix share_eco_r$ring
 
-  set armed [take_nearest spares sky130_fd_sc_hd__sdfrtp_1 $center]
-  set armed_net [pin_net $armed Q]
-  set sources [dict create armed [list [list $armed_net 1]] beyond [dict get $points beyond_copies] \
-    accept [dict get $points accept_copies] shut [list [list [dict get $points shut] 1]] \
+  set high [take_nearest spares sky130_fd_sc_hd__sdfrtp_1 $center]
+  set high_net [pin_net $high Q]
+  set sources [dict create high [list [list $high_net 1]] shut [list [list [dict get $points shut] 1]] \
     select [list [list [dict get $points select] 1]] rise [list [list [dict get $points rise] 1]]]
 
   # Note the loads that the gated nets take over
@@ -63,12 +61,12 @@ foreach ring {0 1} {
   set rise_moved [lmap iterm [$rise getITerms] {if {![$iterm isOutputSignal]} {set iterm} else continue}]
 
   set placed [place_gates spares $gates $sources]
-  dict set placed armed [list $armed [list [list $armed sdfrtp_1 {}]]]
+  dict set placed high [list $high [list [list $high sdfrtp_1 {}]]]
   dict set plan $ring $placed
   set outputs [connect_gates changed $placed $gates $sources $prefix]
 
-  move_pin changed $armed D [dict get $outputs armed_next]
-  move_pin changed $armed RESET_B [dict get $points reset]
+  move_pin changed $high D [dict get $outputs high_next]
+  move_pin changed $high RESET_B [dict get $points reset]
   move_pin changed $hold_inverter A [dict get $outputs share_load]
   foreach iterm $select_moved {
     move_iterm changed $iterm [dict get $outputs share_select]

@@ -135,9 +135,8 @@ stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
 
 # Size of the patch, from "Spare cells" in the specification: in each
-# ringlet the ten gates' nets, a tap for each of two weak start nets, the
-# eight start nets whose pins change and the tie nets of up to three
-# clusters.
+# ringlet the nine gates' nets, a tap on one weak start net, the six start
+# nets whose pins change and the tie nets of two clusters.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -156,4 +155,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 42
