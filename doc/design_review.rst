@@ -692,12 +692,13 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
        interface says that these openings leave the queues behind the
        point at half the limit.
      - Moderate
-     - Not fixed. The share reach limit rises after 256 cycles, and a run
-       of another queue can hold an opening longer than that, as can a
-       larger quantum. The specification and the interface state the
-       limit of the rule. A rise time long enough for every quantum would
-       hold a cleared point's queues at L / 2 for far longer.
-     - Not covered by a bench phase
+     - Narrowed in release 2.1, not removed. The share reach limit rises
+       after 512 cycles, so this case keeps it at 5, but runs that hold a
+       refill opening for 512 cycles or more still raise it (DR-52). A
+       cleared point's queues wait 512 cycles at L / 2. Release 2.0
+       keeps the 256-cycle rule and this fault.
+     - ``+test=limit_share``, phase of DR-35's case on the patched copy
+       (fails on release 2.0)
    * - DR-36
      - Choke points at positions 5 and 12 are both closed by sets with
        rate 0, so the share reach limit is 5. The fairness unit clears
@@ -1009,3 +1010,140 @@ review.
        drives the detour from the driver.
      - Open. The specification now takes spares within about 100 um for
        cuts on the bucket paths. The fix's own sign-off run would time it.
+
+
+Review of the share reach limit of release 2.1
+==============================================
+
+Release 2.1 changes the rise of the share reach limit to narrow DR-35, as a
+metal-only ECO on release 2.0's spare cells. Its form changed twice, and
+each form was reviewed by a reviewer who had no part in the fix, given the
+requirements, DR-35, the patch of the RTL and the changed text of "VOQ
+add-queue scheduler specification". The first form armed the rise on a pick
+of a frame start beyond the share reach limit s (DR-47 to DR-50), the second
+on an accept beyond s (DR-51 to DR-54), and the release form raises s after
+512 consecutive cycles with m above it, on a ninth bit of the count (DR-55 to
+DR-57). Each reviewer worked DR-35's case and the limits of the form by hand
+and stepped the rule cycle by cycle with a script of their own. The third
+also ran the patched rule block, copied alone into a one-ringlet harness, in
+the simulator on four traces of 2,400 cycles. No reviewer ran the block's
+testbench, synthesis or equivalence check.
+
+Under the release form several cases found nothing. In DR-35's case the
+opening closes at r + 379 (r + 383 by DR-35's own estimate) with the count
+at 379 or 383 of 512, so s stays at 5, hops 6 to 19 stay at 252 blocks
+against 504 in release 2.0, and hop 2 then gets four back-to-back
+9,216-byte frames. DR-47's case is bounded: the first decision at the whole
+limit is u + 515 to u + 518. A point cleared for good gives it from u + 515
+or u + 516 by phase, and a set in place from rate 0 from u + 516 or u + 517.
+DR-51's accept no longer raises s, refill openings of 17 and 89 cycles
+(DR-31) never reach the 256th cycle, falls of m and core resets act as the
+bullets of "Choke update to pick" state, the ringlets keep their own count,
+ninth bit and s, and ``BLOCK_LIMIT`` writes and sets in place with a rate
+above 0 leave the count alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-47
+     - Pick-armed form: a point cleared while nothing is queued behind it,
+       with reachable queues keeping H above L / 2 - c, arms nothing, so s
+       stays and hop 10 is dropped at the share without end (stepped:
+       0 of 24,747 accepted over 99,000 cycles).
+     - Major
+     - Fixed by the release form: s rises after 512 cycles whatever is
+       picked or accepted, from decision u + 515.
+     - ``+test=limit_share``, lasting opening with nothing accepted
+       behind the point
+   * - DR-48
+     - Pick-armed form: only the new paragraph stated the rule, and the
+       interface, the pipeline document and two bench phases (DR-38,
+       DR-39) kept release 2.0's cycles.
+     - Minor
+     - Fixed in the texts for the release form: "Descriptors" and two rows
+       of "Requests that meet" in the interface, "Limit stage" and
+       "Latencies" in the pipeline document, and the specification give
+       u + 515 and u + 516 beside release 2.0's figures.
+     - DR-38 and DR-39 phases on the patched copy
+   * - DR-49
+     - The texts give three delays from a debit to the reach limit: about
+       12 cycles in "Frames and queues", six in "Choke update to pick" and
+       nine in DR-35. ``voq_meter`` registers the reach limit two edges
+       after the debit register, five after the candidate edge.
+     - Minor
+     - Open. The texts should give one chain of cycles from the candidate
+       to the reach limit.
+     - Not covered
+   * - DR-50
+     - An opening that a stall holds (egress ready low or the enable bit
+       cleared) before the first pick behind the point, or after a first
+       debit that leaves credit, raises s like a lasting one.
+     - Minor
+     - Open, now at 512 cycles. Holding the count while the ringlet cannot
+       pick would close it, but no such signal lies within reach of the
+       spares.
+     - Not covered
+   * - DR-51
+     - Accept-armed form: with hops 6 to 19 at 72 blocks, an accept of hop
+       8 arms the rise in DR-35's opening, s rises at r + 256, and hop 2
+       gets one 9,216-byte frame for about 1.7 ms.
+     - Moderate
+     - Fixed by the release form, which arms nothing.
+     - ``+test=limit_share``, DR-35's case with one frame of an empty hop
+       accepted behind the point
+   * - DR-52
+     - Refill openings that runs hold for 512 cycles or more still raise
+       s: two reachable queues with 64-byte runs at the reset quantum
+       (564 cycles, 23 decisions at S = L), or one run at a quantum of
+       about 16,400 bytes.
+     - Moderate
+     - Open, stated in the specification and the interface. A rule that
+       tells a lasting opening from a refill needs the clears and moves of
+       the fairness unit or the picks' hops at the limit stage ("Spare
+       cells").
+     - Not covered
+   * - DR-53
+     - Accept-armed form: the interface, the pipeline document and the
+       bench kept release 2.0's cycles, "within its first 256 cycles" was
+       one cycle off, and the reference model had no armed bit.
+     - Minor
+     - Fixed for the release form as DR-48 and DR-57.
+     - As DR-48
+   * - DR-54
+     - Accept-armed form: the armed bit survives a rise to an intermediate
+       value, so a second low-rate point's refill opening needs only 256
+       more cycles.
+     - Minor
+     - Replaced by DR-55: the ninth bit clears at each rise.
+     - As DR-55
+   * - DR-55
+     - The rise takes the lowest m of the last 256 cycles only. With
+       position 5 cleared and a low-rate point at 12 whose refill opening
+       covers those 256 cycles (257 cycles at the least), s goes from 5 to
+       255 at u + 514, and 43 decisions give hops 13 and above the whole
+       limit. Release 2.0 gives the same 43.
+     - Minor
+     - Open, stated in "Choke update to pick". Restarting the lowest value
+       only at the first pass of the count through 0 needs a gate on the
+       restart select, whose nets have drive 1 about 155 um from ringlet
+       1's cluster.
+     - Not covered
+   * - DR-56
+     - The new text put the second step of DR-36 at u + 1,027, where the
+       release form rises in one step from u + 515.
+     - Minor
+     - Fixed in the specification and the interface.
+     - ``+test=limit_share``, hold case of two clears
+   * - DR-57
+     - The ECO's patch held only the RTL, so the reference model and the
+       DR-38 and DR-39 phases kept release 2.0's rise.
+     - Minor
+     - Fixed: the patch carries the bench and model of release 2.1.
+     - The bench on the patched copy
+

@@ -12,9 +12,37 @@ add-queue scheduler interface".
 Every figure below names the run that made it. Run r15 is the recorded
 sign-off of release 1.0, and run r16 read its hand-off views back. Run r11
 read back the views of the earlier layout, and describes the method. Run
-r19 is the recorded sign-off of release 1.1, and run r23 that of release
-2.0, whose views it read back in both modes.
+r19 is the recorded sign-off of release 1.1, run r23 that of release 2.0,
+whose views it read back in both modes, and run r26 that of release 2.1.
 
+
+Release 2.1
+===========
+
+Release 2.1 changes one rule of the share of the block limit, as a
+metal-only ECO on release 2.0's routed block. The share reach limit now
+rises only after the reach limit has stayed above it for 512 consecutive
+cycles, where release 2.0 took 256, so that long runs of reachable queues
+during a low-rate choke point's refill opening no longer give the queues
+behind the point the whole limit (DR-35). "Descriptors" in "VOQ add-queue
+scheduler interface" gives the rule and its cycles.
+
+What you see change:
+
+* A choke update that raises the reach limit gives the queues beyond the
+  old share reach limit the whole limit from the check in cycle u + 515,
+  where release 2.0 gave it from u + 259. Until then they share half of it.
+* The layout keeps every cell, fill included, with its place, kind and
+  size, and the ports, pins, pin order, outline and clock tree of release
+  2.0 (sign-off's ``frozen`` check). The fix rewires 20 spare cells, a
+  register and nine gates beside each ringlet's limit stage, and 34 nets.
+* Only these masks differ from release 2.0's GDS: mcon, met1, via1, met2,
+  via2, met3, via3 and met4 (GDS layers 67/44, 68/20, 68/44, 69/20, 69/44,
+  70/20, 70/44 and 71/20), from ``make eco-layers``. li1, via4, met5 and
+  every base layer are unchanged.
+* ``voq.spares.csv`` in ``build/share_eco/views`` gains a column ``use``
+  that names the gate of the fix that each spare took, or ``free`` or
+  ``tie``.
 
 Release 2.0
 ===========
@@ -262,6 +290,15 @@ After the fix, verify these again:
   connectivity.
 
 A spare that is not used stays tied and needs no check.
+
+Release 2.1 took ten spares from each of clusters ``c63`` (over ringlet 0's
+limit stage) and ``c13`` (over ringlet 1's): the ``sdfrtp_1``, all five
+``mux2_2`` and the ``xnor2_2``, ``nand2_2``, ``a21oi_2`` and ``inv_2``. Those
+clusters keep their ``o21ai_2``, ``buf_4`` and tie cell, and every other
+cluster is whole. Before you take a spare for a net whose driver has drive
+1, measure the distance: such a driver held the 0.75 ns slew limit at the
+slow corner with one new load about 110 um away and missed it at 150 um and
+more (run r25).
 
 
 Clocks

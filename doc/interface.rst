@@ -387,6 +387,17 @@ share of the queues beyond it. A point that a set in place with a rate above
 0 opens from a bucket at zero raises the share bound from the check in cycle
 u + 260, one cycle after a clear would.
 
+From release 2.1 the share reach limit rises only after the reach limit has
+stayed above it for 512 consecutive cycles, to the lowest reach limit of
+the last 256 of them. A long run of other queues that holds a low-rate
+point's refill opening for up to 511 cycles, such as the runs of 64-byte
+frames of DR-35, then leaves the queues behind the point at half the limit.
+An update sampled at edge u that raises the reach limit counts from the
+check in cycle u + 515, and a set in place that opens a point from zero
+from cycle u + 516. Two clears one cycle apart raise the share reach limit
+in one step, also from cycle u + 515, to the lowest reach limit of the last
+256 cycles of the count.
+
 Each ringlet has a four-entry descriptor FIFO after the station lookup.
 ``desc_ready`` is low when the intake cannot take another descriptor.
 Because the intake works in order, a full descriptor FIFO of either ringlet
@@ -862,7 +873,7 @@ Requests that meet
      - A check takes the share bound of the old or the new reach limit by
        its cycle, as given in "Descriptors". An update sampled at edge u
        that raises the reach limit raises the share bound from the check in
-       cycle u + 259 at the earliest. Blocks that a
+       cycle u + 259 at the earliest (u + 515 from release 2.1). Blocks that a
        queue took while it was reachable stay counted after a choke point
        closes in front of it.
    * - Choke point with a low rate above 0 in front of queues that hold
@@ -874,7 +885,8 @@ Requests that meet
        the limit together. An opening that a long run of another queue
        holds open for more than 256 cycles, such as 141 frames of 64 bytes
        at the reset quantum, raises the share bound as a lasting opening
-       does.
+       does. From release 2.1 that takes 512 cycles, such as two such runs
+       back to back.
    * - ``BLOCK_LIMIT`` written to 1,024 or more while queues hold blocks
      - The share no longer applies. The held counts keep running, so a
        later write below 1,024 takes effect at once.

@@ -532,6 +532,15 @@ it from decision u + 259 at the earliest. Changes from debits and refills take t
 meter's register. The core reset sets the share reach limit to 255 and
 clears its rise count.
 
+From release 2.1 the rise needs 512 consecutive cycles above the share
+reach limit, and takes the lowest value of the last 256 of them. A ninth
+bit of the count, in a register of its own, flips in each 256th cycle and
+enables the rise on every second one ("Choke update to pick" in the
+specification). The compare in slot cycle D - 1 then follows a rise only
+when the meter's value was above the share reach limit in each of cycles
+D - 513 to D - 2, and an update sampled at edge u that raises the reach
+limit counts from decision u + 515.
+
 A run loads the word with the count at its take and removes one block for
 every pick. It writes the count back with its deficit, and a run that
 empties its queue writes back the count as it stands, because blocks that
@@ -735,13 +744,14 @@ Latencies
        by edge 5
    * - Reach limit register to the limit stage's decision
      - 2 for a fall, a decision in cycle D follows the reach limit of cycle
-       D - 2. 257 for a rise that holds for 256 cycles.
+       D - 2. 257 for a rise that holds for 256 cycles, 513 for one that
+       holds for 512 from release 2.1.
    * - Choke update at the north pins (edge u) to the limit stage
      - Decisions from cycle u + 4 on use a lower reach limit, from cycle
-       u + 259 on a higher one. A set in place with a rate above 0 keeps the
+       u + 259 on a higher one (u + 515 from release 2.1). A set in place with a rate above 0 keeps the
        bucket, so it moves the reach limit only through the refills at its
        new rate: one that opens a point held empty at zero raises it from
-       cycle u + 260.
+       cycle u + 260 (u + 516 from release 2.1).
 
 Enqueues and picks of each ringlet each reach one every second cycle with
 one-block frames and descriptors alternating between the ringlets, as long

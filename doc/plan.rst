@@ -174,7 +174,7 @@ set gives a rate again to a point that a set with rate 0 holds empty, the
 point therefore opens at the first refill of the new rate, one cycle after
 the set: for a set sampled at the pins at edge u and a bucket at zero, the
 reach limit register rises at edge u + 3, and the share bound follows from
-decision u + 260. A set in place with rate 0 and a set at a new position
+decision u + 260 (u + 516 from release 2.1). A set in place with rate 0 and a set at a new position
 empty the bucket, so they close the point at once. Behind a point with a low
 rate the refills open the reach limit until the next debit, and a set in
 place that changes only the rate changes only how soon the next refill opens
@@ -518,9 +518,13 @@ in a row with m above s:
 
 A decision of release 2.1 in cycle D therefore follows a rise only when m
 was above s in each of cycles D - 513 to D - 2. For the choke update of
-this section a rise counts from a decision in cycle 515, the second step
-of DR-36 from cycle 1,027, and a refill that empties again within 512
-cycles never changes a decision.
+this section a rise counts from a decision in cycle 515. Two choke points
+cleared one cycle apart (DR-36) raise s in one step, to the lowest m of
+the last 256 cycles, also from cycle 515. A refill opening of the point at
+s that closes within 512 cycles never raises s. Because the rise takes the
+lowest m of the last 256 cycles only, an opening of a farther point with a
+low rate that lasts 257 cycles or more at the end of a lasting opening can
+carry s past that point (DR-55).
 
 A frame start debits the meters at edge 3 of its pick, and the debit reaches
 the reach limit about six cycles later. Up to five more frames can therefore
