@@ -4,7 +4,7 @@
 # a copy of the release sources, which is synthesized for the equivalence
 # check, and the ECO stages implement it on release 2.0's routed block in
 # metal alone: they rewire spare cells, route the changed nets with every
-# other wire held, and write the block from the spliced routes.
+# other wire held, and read those routes back into the rewired block.
 ECO_NAME := share_eco
 ECO_PATCH := eco/share_limit.patch
 ECO_CONFIG := signoff/voq_$(ECO_NAME).toml
@@ -22,9 +22,9 @@ ECO_BENCH_FILES := tb/voq_ref_pkg.sv tb/voq_tb.sv
 ECO_HOOKS := tools/eco_hooks.tcl
 ECO_RUN = FLOW_LIB=$(FLOW_LIB) ECO_HOOKS=$(ECO_HOOKS)
 ECO_CONNECT_SCRIPTS := eco/share_limit.tcl eco/points.tcl $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl
-ECO_ROUTE_SCRIPTS := eco/route_held.tcl eco/splice_routes.py $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(PNR_HOOKS) \
+ECO_ROUTE_SCRIPTS := eco/route_held.tcl $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(PNR_HOOKS) \
     $(ECO_HOOKS)
-ECO_FINAL_SCRIPTS := eco/finish_eco.tcl $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/gds.py \
+ECO_FINAL_SCRIPTS := eco/finish_eco.tcl eco/import_routes.tcl $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/gds.py \
     $(FLOW_LIB)/picture.tcl $(PNR_HOOKS)
 
 # Held wires are those of nets with a shape within this distance of a
@@ -78,26 +78,25 @@ $(ECO_CONNECT_DIR)/inputs.sha: $(FINAL_DIR)/$(TOP).gds $(ECO_CONNECT_SCRIPTS) $(
 $(ECO_CONNECT_DIR)/patched.def: $(ECO_CONNECT_DIR)/inputs.sha
 	$(call run_stage,connect,$(ECO_RUN) START_DB=$(FINAL_DIR)/$(TOP).odb RESULTS_DIR=$(@D) $(PNR_RUN) eco/share_limit.tcl)
 
-# Route the changed nets with the other wires held, and splice the routes in
-eco-route: $(ECO_ROUTE_DIR)/$(TOP).def
+# Route the changed nets with the other wires held
+eco-route: $(ECO_ROUTE_DIR)/routed_changes.def
 
 $(ECO_ROUTE_DIR)/inputs.sha: $(ECO_CONNECT_DIR)/patched.def $(ECO_ROUTE_SCRIPTS) $(TECH_OUTPUTS) FORCE
 	$(call stamp,$(THREADS) $(ECO_HOLD_MARGIN))
 
-$(ECO_ROUTE_DIR)/$(TOP).def: $(ECO_ROUTE_DIR)/inputs.sha
+$(ECO_ROUTE_DIR)/routed_changes.def: $(ECO_ROUTE_DIR)/inputs.sha
 	$(call run_stage,route,$(ECO_RUN) PATCHED_DEF=$(ECO_CONNECT_DIR)/patched.def CHANGED_NETS=$(ECO_CONNECT_DIR)/changed_nets.txt \
 	  HOLD_MARGIN=$(ECO_HOLD_MARGIN) RESULTS_DIR=$(@D) $(PNR_RUN) eco/route_held.tcl)
-	python3 eco/splice_routes.py $(ECO_CONNECT_DIR)/patched.def $(@D)/routed_changes.def \
-	  $(ECO_CONNECT_DIR)/changed_nets.txt $@
 
 # Checks, the GDS and its picture of the patched block
 eco-final: $(ECO_FINAL_DIR)/$(TOP).gds
 
-$(ECO_FINAL_DIR)/inputs.sha: $(ECO_ROUTE_DIR)/$(TOP).def $(FLOW_SDC) $(ECO_FINAL_SCRIPTS) $(TECH_OUTPUTS) FORCE
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_ROUTE_DIR)/routed_changes.def $(FLOW_SDC) $(ECO_FINAL_SCRIPTS) $(TECH_OUTPUTS) FORCE
 	$(call stamp,$(THREADS))
 
 $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/inputs.sha
-	$(call run_stage,finish,$(ECO_RUN) ECO_DEF=$(ECO_ROUTE_DIR)/$(TOP).def SDC_FILES="$(FLOW_SDC)" CORNERS="$(LATE_CORNERS)" \
+	$(call run_stage,finish,$(ECO_RUN) PATCHED_DB=$(ECO_CONNECT_DIR)/patched.odb CHANGED_NETS=$(ECO_CONNECT_DIR)/changed_nets.txt \
+	  ROUTED_CHANGES=$(ECO_ROUTE_DIR)/routed_changes.def SDC_FILES="$(FLOW_SDC)" CORNERS="$(LATE_CORNERS)" \
 	  RESULTS_DIR=$(@D) $(PNR_RUN) eco/finish_eco.tcl)
 	$(call run_stage,picture,PICTURE_DEF=$(@D)/$(TOP).def PICTURE_PNG=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_LIB)/picture.tcl)

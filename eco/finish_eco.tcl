@@ -3,12 +3,17 @@
 source [file join $::env(FLOW_LIB) common.tcl]
 source [file join $::env(FLOW_LIB) reports.tcl]
 source $::env(PNR_HOOKS)
+source [file join [file dirname [info script]] import_routes.tcl]
 
-# Read the spliced block
+# Read the patched block and the routes of its changed nets
 #
-# The start block's fill stays where it is, since a metal-only change keeps
-# every cell of the base layers.
-read_def $::env(ECO_DEF)
+# Every other wire, the global routes and the start block's fill stay as
+# they are, since a metal-only change keeps every cell of the base layers.
+read_db $::env(PATCHED_DB)
+set handle [open $::env(CHANGED_NETS)]
+set names [split [string trim [read $handle]] \n]
+close $handle
+puts "ECO: [import_routes $::env(ROUTED_CHANGES) $names] changed nets routed"
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
