@@ -5,8 +5,9 @@ The fix of DR-35 was mapped onto release 2.0's spares in several forms,
 each time on the routed block that ``make final`` rebuilds from 86799fa
 (byte for byte, the DEF's sha256 begins ``9c41218b``). Every trial ran the
 ECO's three steps of ``eco/`` (rewire by query, route the changed nets
-with every other wire held, finish from the spliced DEF) in a scratch
-folder, which took about a minute, and read the finishing step's timing
+with every other wire held, finish from the routes spliced into the
+patched DEF) in a scratch folder, which took about a minute, and read the
+finishing step's timing
 and limit reports at the slow and fast corners on extracted wires. The
 trials ran at development states between commits 7be633b and 8df16a3.
 
@@ -77,4 +78,7 @@ by the equivalence checker (``tools/equiv.sh`` with scan held off, exit
 cells added, removed, moved or resized and 45 nets rerouted, and a
 layer-by-layer comparison of its GDS with release 2.0's found shapes
 changed on 8 of 52 layers: mcon, met1, via1, met2, via2, met3, via3 and
-met4. The release form is recorded with the sign-off of release 2.1.
+met4. The release form is recorded with the sign-off of release 2.1. Its
+finishing step now reads the changed nets' routes into the rewired
+database itself, which keeps release 2.0's global routes for the RC
+correlation, and gave the same DEF to the byte as the splice.
