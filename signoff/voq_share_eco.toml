@@ -134,6 +134,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
 
+# The bench of the patched copy catches a fault in the fix's own logic:
+# with the ninth bit stuck at 1 the share reach limit rises after 256
+# cycles, and the phase of DR-35 fails.
+[[fault]]
+patch = "tests/cases/ninth_bit_stuck.patch"
+build = "make eco-source"
+fails = "bench"
+
 # Size of the patch, from "Spare cells" in the specification: in each
 # ringlet the nine gates' nets, a tap on one weak start net, the six start
 # nets whose pins change and the tie nets of two clusters.
