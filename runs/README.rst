@@ -235,4 +235,26 @@ flow's estimated wires, so they are estimates.
      - none
      - DRC, LVS and routing checks passed
      - 940 spares in 98 clusters, 48.4% of the L routed
+   * - r24-share-rule-bench
+     - cc34dc0 (patched copy)
+     - bench of release 2.1's share rule on the patched copy and on
+       release 2.0; function checks; four faults of the new logic by hand
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 of 12 runs pass (release 2.0: 10, fails in DR-35 and DR-39)
+   * - r25-share-eco-forms
+     - 7be633b to 8df16a3 (development)
+     - forms of the fix mapped on release 2.0's spares and routed with
+       every other wire held
+     - +0.769 for the release form (flow's timer), -0.793 for the pick
+       chain
+     - 0 (release form)
+     - +0.059 (release form)
+     - none
+     - 50 notch markers as release 2.0, 0 antenna violations
+     - 0 slew misses and 34 nets rerouted in the release form, 78 and 129
+       in the pick chain
 
