@@ -125,7 +125,8 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the routed block into
-``build/voq/views``.
+``build/voq/views``, and ``make eco-views`` those of release 2.1's block
+into ``build/share_eco/views``, with the same files.
 
 .. list-table::
    :header-rows: 1

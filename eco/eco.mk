@@ -34,7 +34,7 @@ ECO_HOLD_MARGIN := 20
 ECO_CHECKS := $(addprefix eco-,scan-shift reset-x rc-correlation utilization)
 
 .PHONY: eco-source eco-synth eco-connect eco-route eco-final eco-views eco-signoff eco-checks eco-bench \
-    eco-layers $(ECO_CHECKS)
+    eco-layers eco-readme-picture $(ECO_CHECKS)
 
 # Patched copy of the release sources
 #
@@ -129,6 +129,12 @@ eco-layers: $(ECO_FINAL_DIR)/$(TOP).gds
 	$(PYTHON_EXE) scripts/compare_layers.py $(FINAL_DIR)/$(TOP).gds $(ECO_FINAL_DIR)/$(TOP).gds \
 	  $(TOP) > $(ECO_ROOT)/layers.txt
 	cat $(ECO_ROOT)/layers.txt
+
+# doc/layout.png from the patched block's DEF, the block as release 2.1
+# ships it
+eco-readme-picture: $(ECO_FINAL_DIR)/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=900 PICTURE_STYLE=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(FLOW_LIB)/picture.tcl
 
 # Bench of the patched copy, every run of its design.json
 eco-bench: $(ECO_DESIGN)
