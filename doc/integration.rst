@@ -43,6 +43,13 @@ What you see change:
 * ``voq.spares.csv`` in ``build/share_eco/views`` gains a column ``use``
   that names the gate of the fix that each spare took, or ``free`` or
   ``tie``.
+* The abstract's outline and its 390 pins equal release 2.0's (``make
+  compare-lef`` in r26). The other views are written afresh from the ECO's
+  block. Setup slack inside the block is +0.714 ns and hold slack
+  +0.039 ns at sign-off, as in release 2.0. Read back in both modes, flat
+  and as a chip top, the worst port slack is +1.230 ns for setup at the
+  slow corner, as in release 2.0, and +0.054 ns for hold at the fast
+  corner, against +0.047 ns (r26).
 
 Release 2.0
 ===========
