@@ -155,7 +155,9 @@ Release 2.1 doubles the rise time to 512 consecutive cycles (DR-35). The
 refill opening of DR-35, which the runs of hops 2 and 3 hold for about 380
 cycles, then ends at the debit of the first frame start behind the point
 before the share reach limit can rise, and the queues behind the point keep
-half the limit. Runs that hold a refill opening for 512 cycles or more
+half the limit. 512 is the first power of two above those 383 cycles, and
+a ninth bit of the count, one spare register in each limit stage, gives
+it. Runs that hold a refill opening for 512 cycles or more
 still raise it: two reachable queues with runs of 64-byte frames at the
 reset quantum, or one run at a quantum of about 16,400 bytes or more. A
 choke point that opens for good now leaves the queues behind it at L / 2
