@@ -1059,8 +1059,8 @@ above 0 leave the count alone.
      - Major
      - Fixed by the release form: s rises after 512 cycles whatever is
        picked or accepted, from decision u + 515.
-     - ``+test=limit_share``, lasting opening with nothing accepted
-       behind the point
+     - ``+test=limit_share``, the DR-38 phase and the hold case of a point
+       cleared for good
    * - DR-48
      - Pick-armed form: only the new paragraph stated the rule, and the
        interface, the pipeline document and two bench phases (DR-38,
@@ -1095,8 +1095,8 @@ above 0 leave the count alone.
        gets one 9,216-byte frame for about 1.7 ms.
      - Moderate
      - Fixed by the release form, which arms nothing.
-     - ``+test=limit_share``, DR-35's case with one frame of an empty hop
-       accepted behind the point
+     - ``+test=limit_share``, DR-35's case with hops 6 to 19 at 144 blocks
+       and one frame of an empty hop 20 accepted behind the point
    * - DR-52
      - Refill openings that runs hold for 512 cycles or more still raise
        s: two reachable queues with 64-byte runs at the reset quantum
@@ -1139,7 +1139,8 @@ above 0 leave the count alone.
        release form rises in one step from u + 515.
      - Minor
      - Fixed in the specification and the interface.
-     - ``+test=limit_share``, hold case of two clears
+     - ``+test=limit_share``, hold case of two points cleared a cycle
+       apart
    * - DR-57
      - The ECO's patch held only the RTL, so the reference model and the
        DR-38 and DR-39 phases kept release 2.0's rise.
