@@ -257,4 +257,16 @@ flow's estimated wires, so they are estimates.
      - 50 notch markers as release 2.0, 0 antenna violations
      - 0 slew misses and 34 nets rerouted in the release form, 78 and 129
        in the pick chain
+   * - r26-release-2.1-signoff
+     - 479c84f
+     - release 2.1: clean-clone sign-off with --record of the block and of
+       its metal-only ECO, own checks, release bars of both, abstract
+       against release 2.0, views read back in both modes, masks compared
+     - +0.714 (block and ECO)
+     - 0
+     - +0.039 (block and ECO)
+     - none
+     - DRC, LVS and routing checks passed on both
+     - 0 cells added, removed, moved or resized; 34 nets rerouted; 8 mask
+       layers changed
 

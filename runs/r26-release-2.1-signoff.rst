@@ -88,10 +88,19 @@ of its own.
 Release bars
 ------------
 
-``signoff run signoff/voq.toml --release`` on the same build ended in
-SIGNOFF PASS with 30 checks, the record compared (18 of 18 items).
-``signoff run signoff/voq_share_eco.toml --release`` on the same build:
-see below.
+Both configurations were run again with ``--release`` on the same build,
+one after the other, each with an ``--out`` of its own:
+
+.. code-block:: text
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS voq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  faults       1 of 1 items passed, 132 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS voq_share_eco: 32 passed; not applicable: rebuilt, levels
+
+The record of both compared the figures with ``runs/signoff.csv`` as the
+recorded run wrote it.
 
 Views, abstract and masks
 -------------------------
