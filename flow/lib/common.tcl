@@ -1,5 +1,6 @@
 # Libraries and design loading
 
+set ::flow_lib [file dirname [file normalize [info script]]]
 source [file join $::env(TECH_DIR) setup.tcl]
 source $::env(FLOW_SETTINGS)
 source $::env(CLOCK_HOOK)
@@ -72,15 +73,43 @@ proc read_constraints {files {free 1}} {
   }
 }
 
+# Extract the routed wires with one set of rules into a SPEF file
+#
+# Every extraction of the flow, its stages', its views' and its checks',
+# goes through here. The block as it stands is written as a DEF and
+# extracted in a session of its own (extract.tcl, run as EXTRACT_RUN), which
+# gives each cut layer the kit's via resistance first, as sign-off does.
+# The caller reads the SPEF.
+proc extract_wires {rules spef} {
+  set def [file rootname $spef].extract.def
+  set log [file rootname $spef].extract.log
+  file delete $spef
+  write_def $def
+  set status [catch {
+    exec env EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef \
+      {*}$::env(EXTRACT_RUN) [file join $::flow_lib extract.tcl] > $log 2>@1
+  } message]
+  file delete $def
+  if {$status || ![file exists $spef] || [file size $spef] == 0} {
+    error "extraction with [file tail $rules] failed, see $log: $message"
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^Extracting .*$} $text line]} {
+    error "extraction with [file tail $rules] gave no via resistance, see $log"
+  }
+  puts $line
+}
+
 # Extract the routed wires at each loaded corner
 #
 # Each corner takes the kit's rules for its RC, and the timer reads the
 # result back from one SPEF file a corner.
 proc extract_corners {folder} {
   foreach corner $::corners {
-    extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
     set spef [file join $folder $corner.spef]
-    write_spef $spef
+    extract_wires [dict get $::rcx_rules $corner] $spef
     read_spef -corner $corner $spef
   }
 }

@@ -29,7 +29,10 @@ CHECK_DIR := $(BLOCK_DIR)/check
 FLOW_SDC ?= $(SDC_FUNC)
 NETLIST ?= $(SYNTH_NETLIST)
 
-export TECH_DIR THREADS TOP FLOORPLAN_OUTLINE KLAYOUT PNR_HOOKS
+# Every extraction runs in OpenROAD, as sign-off's does (extract.tcl)
+EXTRACT_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+export TECH_DIR THREADS TOP FLOORPLAN_OUTLINE KLAYOUT PNR_HOOKS EXTRACT_RUN
 export FLOW_SETTINGS FLOORPLAN_HOOK CLOCK_HOOK ECO_HOOK SIGNOFF_LIMITS
 
 # Technology setup, generated from the installed kit
@@ -41,7 +44,7 @@ TECH_OUTPUTS = $(TECH_SETUP) $(TECH_DIR)/tracks.tcl $(TECH_DIR)/routing.tcl $(TE
 TECH_INPUTS = $(FLOW_LIB)/tech.tcl
 TECH_CMD = $(TCLSH) $(FLOW_LIB)/tech.tcl $(TECH_DIR) $(TECH_MACROS) $(TECH_REFITS)
 
-LAYOUT_SCRIPTS := $(FLOW_LIB)/common.tcl $(FLOW_LIB)/scan.tcl $(FLOW_SETTINGS) $(CLOCK_HOOK)
+LAYOUT_SCRIPTS := $(FLOW_LIB)/common.tcl $(FLOW_LIB)/extract.tcl $(FLOW_LIB)/scan.tcl $(FLOW_SETTINGS) $(CLOCK_HOOK)
 FLOORPLAN_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/floorplan.tcl $(FLOW_LIB)/pdn.tcl $(FLOORPLAN_HOOK) $(PIN_FILE)
 PLACE_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/place.tcl $(FLOW_LIB)/spares.tcl $(FLOW_LIB)/picture.tcl
 CTS_SCRIPTS := $(LAYOUT_SCRIPTS) $(FLOW_LIB)/reports.tcl $(FLOW_LIB)/cts.tcl $(FLOW_LIB)/spares.tcl $(PNR_HOOKS)
@@ -245,7 +248,6 @@ KIT_FOLDER := $(PDK_ROOT)/sky130A
 CELL_MODELS := $(KIT_FOLDER)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(KIT_FOLDER)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 EXTRACTION_RULES := $(KIT_FOLDER)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-KIT_TECH_LEF := $(KIT_FOLDER)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # Databases of the later stages
 #
@@ -260,7 +262,7 @@ ROUTED_NETLIST := $(OWN_CHECK_DIR)/routed/$(TOP).v
 SCAN_NETLISTS ?= $(PLACE_DIR)/$(TOP).v $(if $(wildcard $(CHECK_SIGNOFF_DB)),$(ROUTED_NETLIST))
 
 SIM_SETTINGS = SIM_RUN="$(SIM_RUN)" CELL_MODELS="$(CELL_MODELS)" MACRO_MODELS="$(MACRO_MODELS)"
-EXTRACTION_SETTINGS = EXTRACTION_RULES=$(EXTRACTION_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) CORNERS=slow
+EXTRACTION_SETTINGS = EXTRACTION_RULES=$(EXTRACTION_RULES) CORNERS=slow
 
 # Run a check and end on its verdict
 #

@@ -68,6 +68,8 @@ set tech_lef [kit_file $platform lef sky130_fd_sc_hd.tlef]
 set cell_lef [kit_file $platform lef sky130_fd_sc_hd_merged.lef]
 set cell_gds [kit_file $platform gds sky130_fd_sc_hd.gds]
 set klayout_tech [kit_file $platform sky130hd.lyt]
+# The kit's nominal technology LEF gives the via resistance per cut, which the flow's LEF lacks
+set kit_tech_lef [kit_file $kit libs.ref $cells techlef ${cells}__nom.tlef]
 set lib_folder [file join $kit libs.ref $cells lib]
 set lib_slow [kit_file $lib_folder ${cells}__ss_100C_1v60.lib]
 set lib_typical [kit_file $lib_folder ${cells}__tt_025C_1v80.lib]
@@ -287,7 +289,7 @@ set neighbour_share [fitted neighbour_share 0.34]
 set resistance_factor [fitted resistance_factor 1.15]
 
 # Via resistance per cut in ohm, from the PDK's technology LEF
-set via_layers [lef_blocks [read_text [kit_file $kit libs.ref $cells techlef ${cells}__nom.tlef]] LAYER]
+set via_layers [lef_blocks [read_text $kit_tech_lef] LAYER]
 set text ""
 foreach layer $routing_layers {
     set metal [expr {[lsearch $routing_layers $layer] + 1}]
@@ -384,7 +386,7 @@ foreach name [dict keys $refits] {
 
 # Setup for the flow's Tcl and make
 set names {
-    tech_lef cell_lef cell_gds klayout_tech lib_slow lib_typical lib_fast macro_libs macro_lefs macro_gds
+    tech_lef kit_tech_lef cell_lef cell_gds klayout_tech lib_slow lib_typical lib_fast macro_libs macro_lefs macro_gds
     site tap_cell tie_cell antenna_cell port_buffer fill_cells decap_cells
     dont_use cts_buffers cts_inverters cts_root_buffer signal_layers clock_layers grid_layers
     margin_place margin_cts margin_grt rcx_rules

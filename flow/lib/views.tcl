@@ -9,11 +9,10 @@ set folder $::env(RESULTS_DIR)
 set parts $::env(VIEW_PARTS)
 set mode $::env(VIEW_MODE)
 
-# Extract the corner's wires with the kit's rules
+# Extract the corner's wires with the kit's rules and via resistance
 set spef [file join $folder $::env(TOP)_$corner.spef]
 if {"spef" in $parts} {
-  extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
-  write_spef $spef
+  extract_wires [dict get $rcx_rules $corner] $spef
 }
 read_spef $spef
 

@@ -34,7 +34,7 @@ switch $stage {
     estimate_from_global_routes $::env(RC_FILE)
   }
   signoff {
-    extract_for_signoff $::env(EXTRACTION_RULES) $::env(KIT_TECH_LEF) [file join $::env(RESULTS_DIR) signoff.spef]
+    extract_for_signoff $::env(EXTRACTION_RULES) [file join $::env(RESULTS_DIR) signoff.spef]
   }
   default {
     error "unknown stage $stage"

@@ -82,7 +82,7 @@ puts "$check: [dict size $estimates] nets estimated"
 
 # Extract with the kit's rules
 puts "$check: extracting with the kit's rules"
-extract_for_signoff $::env(EXTRACTION_RULES) $::env(KIT_TECH_LEF) [file join $results extraction.spef]
+extract_for_signoff $::env(EXTRACTION_RULES) [file join $results extraction.spef]
 set extractions [measure_nets [file join $results extraction.txt]]
 puts "$check: [dict size $extractions] nets extracted"
 

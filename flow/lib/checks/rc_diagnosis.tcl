@@ -442,7 +442,7 @@ puts "$check: [dict size $estimated_networks] estimated networks read"
 
 # Extract with the kit's rules
 puts "$check: extracting with the kit's rules"
-extract_for_signoff $::env(EXTRACTION_RULES) $::env(KIT_TECH_LEF) [file join $results extraction.spef]
+extract_for_signoff $::env(EXTRACTION_RULES) [file join $results extraction.spef]
 set extracted_timing [time_nets $long_nets]
 set extracted_networks [read_networks [file join $results extraction.spef] $long_nets]
 puts "$check: [dict size $extracted_networks] extracted networks read"
