@@ -148,9 +148,9 @@ latency budgets".
      - ``+test=choke`` (``choke_to_pick_cycles``, updates during long
        frames)
    * - DR-15
-     - A debit reaches the reach limit about six cycles after it is
-       registered, so up to five frames can cross a choke point whose bucket
-       has just emptied.
+     - A debit reaches the reach limit register two edges after it is
+       registered, at edge 5 of its pick, so up to five frames can cross a
+       choke point whose bucket has just emptied.
      - Minor
      - The bucket's negative range holds five maximum frames, and the
        specification states the overshoot.
@@ -455,10 +455,11 @@ The occupancy word uses 30 of its 32 bits, and the 11-bit counts, the 6-bit
        order of frames and those bytes do not depend on ready.
      - Minor
      - Text fixed. The specification and the interface claim that ready
-       leaves the frames and bytes unchanged only while the reach limits,
-       the enable bits and the frames in the queues are the same at each
-       frame boundary, and they name this case as one where the bytes
-       differ.
+       leaves each queue's bytes in a round unchanged only while the reach
+       limits, the enable bits, the frames in the queues and the candidate
+       register are the same at each frame boundary, say that the order of
+       queues in a round can depend on ready, and name this case as one
+       where the bytes differ.
      - Not covered: no phase closes position 5 in front of A at a fixed
        cycle with ready high and toggling
 
@@ -682,7 +683,8 @@ beyond the reach limit were recomputed (276, 348, 420 and 492, then 564).
        a refill is registered in cycle r. Hop 2 surely keeps credit for
        all 128 frames, and hop 3, credited, holds the candidate register,
        so the first frame start behind position 5 is picked after both
-       runs, near r + 374, and the reach limit closes near r + 383. The
+       runs, near r + 374, and the reach limit closes five edges after its
+       candidate edge. The
        share reach limit rises at edge r + 256, and about 64 decisions use
        S = L. Hops 6 to 19 fed in turn take seven more frames and hold 504
        blocks, and hop 2 then gets at most one 9,216-byte frame. The sizing
@@ -1077,9 +1079,13 @@ above 0 leave the count alone.
        nine in DR-35. ``voq_meter`` registers the reach limit two edges
        after the debit register, five after the candidate edge.
      - Minor
-     - Open. The texts should give one chain of cycles from the candidate
-       to the reach limit.
-     - Not covered
+     - Fixed in the texts: "Choke updates" in the interface and "Choke
+       update to pick" in the specification give one chain (debit
+       registered with the egress command at edge 3 of the pick, bucket at
+       edge 4, reach limit register at edge 5), and "Frames and queues"
+       and DR-35 count from it.
+     - Text only. The chain was read from ``voq_sched`` and ``voq_meter``;
+       no bench phase measures it.
    * - DR-50
      - An opening that a stall holds (egress ready low or the enable bit
        cleared) before the first pick behind the point, or after a first

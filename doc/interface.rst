@@ -430,18 +430,21 @@ every ringlet these rules hold:
 Each ringlet has an egress command FIFO of four commands whose output register
 drives the pins. While ``rN_egr_ready`` is low, commands wait there and the
 ringlet stops picking once the FIFO is full. A full FIFO pauses the queue's
-run, also between two frames, and the run goes on with the same decision
-when ready returns. The order of frames and the bytes that each queue sends
-in a round therefore do not depend on ``rN_egr_ready``, as long as the reach
-limits, the enable bits and the frames in the queues are the same at each
-frame boundary. A choke point that closes at a fixed cycle ends a run at its
-next boundary, and the frames that the run has sent by then, and so the
-bytes of that round, depend on ready. The other ringlet is not
-affected, but the held blocks of the stalled ringlet grow until they reach its
-block limit. With both limits at their reset value of 1,024, one stalled
-ringlet can take the whole pool and no share applies, so set
-``BLOCK_LIMIT0`` and ``BLOCK_LIMIT1`` lower when a ringlet may stall for
-long or a choke point may stay closed.
+run, also between two frames, and the run goes on with the same decision when
+ready returns. The candidate that follows a run is loaded at the slot edge
+after the run's take, from the queues eligible then. Which queue follows a
+run, and so the order of queues in a round, can therefore depend on
+``rN_egr_ready``. The frames of each queue keep their order. The bytes that
+each queue sends in a round are the same as long as the reach limits, the
+enable bits, the frames in the queues and the candidate register are the same
+at each frame boundary. A choke point that closes at a fixed cycle ends a run
+at its next boundary, and the frames that the run has sent by then, and so the
+bytes of that round, depend on ready. The other ringlet is not affected, but
+the held blocks of the stalled ringlet grow until its block limit stops them,
+or while ``BLOCK_LIMIT`` is below 1,024 the shares of its queues. With both
+limits at their reset value of 1,024, one stalled ringlet can take the whole
+pool and no share applies, so set ``BLOCK_LIMIT0`` and ``BLOCK_LIMIT1`` lower
+when a ringlet may stall for long or a choke point may stay closed.
 
 
 Choke updates
@@ -456,17 +459,19 @@ leave it, so the set itself neither opens nor closes the point. A
 set in place with rate 0 limits the bucket to zero after that cycle's refill
 and debit: a debt stays and any credit is dropped. Any other set, of a choke
 point that is not valid or at a new position, loads the bucket with zero. A
-clear makes the choke point not valid. Because a bucket of zero is empty, a
-set that loads zero blocks its choke point for at least one cycle, and a set
-with rate 0 blocks it until the next update.
+clear changes only the valid bit. ``CHOKEn_CFG[i]`` keeps the position and
+rate, and the bucket, after the refill and debit of the clear's own cycle,
+keeps its value, with no refill or debit, until the next set. Because a
+bucket of zero is empty, a set that loads zero blocks its choke point for at
+least one cycle, and a set with rate 0 blocks it until the next update.
 
 A new rate refills the bucket from the cycle after the set. Credit that
 the bucket holds at a set in place with a rate above 0 stays and can still
 be spent, but it is at most the cap, so after a lower rate the bytes that
 cross the point stay within the bound given below.
 
-Each bucket gains R / 2048 bytes every cycle, where R is its rate field, up to
-a cap of 18,432 bytes. A frame start of hop count h and length L takes L from
+Each valid bucket gains R / 2048 bytes every cycle, where R is its rate
+field, up to a cap of 18,432 bytes. A frame start of hop count h and length L takes L from
 every valid bucket whose position is below h, down to a floor of -46,080
 bytes. A bucket at or below zero is empty. The reach limit of a ringlet is
 the smallest position of its empty valid choke points, or 255 when it has
@@ -480,16 +485,28 @@ keeps ``rN_egr_ready`` high, every frame start that the egress pin register
 takes at edge u + 9 or later honors it. While ``rN_egr_ready`` is low,
 commands picked earlier wait in the egress FIFO: of the commands of that
 ringlet transferred at edge u + 7 or later, only the first four can fail to
-honor the update. A frame already started is not cut. A debit reaches the
-reach limit some cycles after its frame start, so up to five more frames can
-cross a choke point whose bucket has just emptied. Over any window of n cycles
-in which a choke point stays valid with rate R, the frame starts that cross it
-therefore carry at most n R / 2048 + 64,512 bytes, the cap plus the depth of
-the floor. The bound also holds over the n cycles that follow a set in place
-with rate R, whatever the rate before it. When a set in place with a rate
-above 0, sampled at edge u, gives a rate again to a point that a set with
-rate 0 holds empty, the point opens at the first refill of the new rate, so
-for a bucket at zero ``REACH0`` or ``REACH1`` rises at edge u + 3.
+honor the update. A frame already started is not cut.
+
+An update that opens queues, by a clear or by a set that moves a point, is
+honored by the frame starts picked from edge u + 5 or u + 6, by the
+ringlet's phase, which reach the egress pin register from edge u + 8 or
+u + 9 while ``rN_egr_ready`` is high. A set in place with a rate above 0
+that gives a rate again to a point that a set with rate 0 holds at zero
+opens it at the first refill of the new rate, one cycle later, because the
+refill of its own cycle is at the old rate: ``REACH0`` or ``REACH1`` rises
+at edge u + 3, and the frame starts behind the point are picked from u + 6
+or u + 7 and reach the pins from u + 9 or u + 10.
+
+A frame start's debit is registered with its egress command at edge 3 of
+its pick (edges as in "Pick pipeline and port schedule"), the bucket takes
+it at edge 4, and ``REACH0`` or ``REACH1`` shows it at edge 5. With
+``rN_egr_ready`` high that is one edge and two edges after the command
+reaches the pins. Up to five more frames can therefore cross a choke point
+whose bucket has just emptied. Over any window of n cycles in which a choke
+point stays valid with rate R, the frame starts that cross it therefore
+carry at most n R / 2048 + 64,512 bytes, the cap plus the depth of the
+floor. The bound also holds over the n cycles that follow a set in place
+with rate R, whatever the rate before it.
 
 
 Register port
@@ -676,13 +693,15 @@ Registers
      - RO
      - 0
      - [31] valid, [23:16] position, [15:0] rate of choke point i of
-       ringlet 0
+       ringlet 0. A clear changes only [31]: position and rate keep their
+       values until the next set.
    * - 0x210 + i
      - ``CHOKE0_BUCKET[i]``
      - RO
      - 0
      - Bucket of choke point i of ringlet 0, sign-extended, 11 fractional
-       bits
+       bits. After a clear it keeps its value, with no refill or debit, until
+       the next set.
    * - 0x220 + i
      - ``CHOKE1_CFG[i]``
      - RO
@@ -902,7 +921,10 @@ Requests that meet
    * - A ``CONTROL`` enable bit cleared
      - The ringlet starts no new frame, and a frame already started
        finishes. Its descriptors are still enqueued and its held count
-       grows. Picks resume when the bit is set again.
+       grows. Picks resume when the bit is set again. The write acts in one
+       cycle of the access, before ``csr_ack`` rises. Frame starts picked
+       before then still leave, at most the four commands that the egress
+       FIFO holds.
    * - An access in the first cycle after each reset
      - As given in "Reset behavior at the ports".
    * - Free of a block that the client still holds

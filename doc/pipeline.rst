@@ -737,8 +737,12 @@ Latencies
    * - Reach limit register (edge 2 after the choke update) to mask
      - 1, mask at edge 3
    * - Choke update at the north pins to the first frame start that honors it
-       at the egress output register
-     - 8 or 9 (candidate at edge 5 or 6, by the ringlet's phase)
+       at the egress output register, with egress ready high
+     - 8 or 9 for an update that closes, and for a clear or a move that
+       opens (candidate at edge 5 or 6, by the ringlet's phase). 9 or 10
+       for a set in place with a rate above 0 that opens a point at zero
+       (candidate at edge 6 or 7). ``choke_to_pick_cycles`` counts to this
+       register over sets with rate 0 that move a point nearer or farther.
    * - Continue decision to egress output register
      - 3, so a continuation decided on the old reach limit reaches the pins
        by edge 5

@@ -33,7 +33,14 @@ Targets
    * - Same queue picked again
      - Within 6 cycles (``repick_cycles``)
    * - Choke-point update to the first frame start that honors it
-     - At most 9 cycles (``choke_to_pick_cycles``)
+     - At most 9 cycles (``choke_to_pick_cycles``). The figure is counted
+       from the north pin register to the egress pin register with egress
+       ready high, over sets with rate 0 that move a point nearer (closing)
+       or farther (opening). Counted to the pick, as the requirement
+       counts, the picks honor a closing update from edge 6 after it, a
+       clear or a move that opens queues from edge 5 or 6, and a set in
+       place that opens a point at zero from edge 6 or 7 (see "Choke update
+       to pick").
    * - Setup
      - Every clock at ss, 1.60 V, 100 C, with 5% OCV
    * - Hold
@@ -132,8 +139,8 @@ checked are all accepted.
 The share follows the reach limit that holds for a sustained time, not the
 meter's reach limit of the moment. Behind a choke point with a low rate the
 reach limit opens at each refill of the bucket and closes again when the
-next frame start behind the point is debited, about 12 cycles later, and
-decisions in such openings must not give the queues behind the point the
+next frame start behind the point is debited, five edges after that frame
+start's candidate edge (see "Choke update to pick"), and decisions in such openings must not give the queues behind the point the
 whole limit. Each limit stage therefore keeps a share reach limit that
 follows the meter's reach limit down at once and up only after 256
 consecutive cycles above it (see "Choke update to pick" for the cycles).
@@ -421,10 +428,13 @@ boundary as within a frame, and the run goes on in the first slot with room.
 A run paused at a frame boundary keeps the continuation decided in its first
 slot at that boundary, and only the reach limit and the enable bit are
 checked again in each later slot. The transmitter's ready therefore delays
-picks, and while the reach limits, the enable bits and the frames in the
-queues stay the same, it never changes which frame is picked next. A change
-of these at a fixed cycle meets each run at a point that depends on how far
-ready has let it get, so the frames picked around that change can differ.
+picks within a run. The candidate that follows a run is loaded at the slot
+edge after the run's take, from the queues eligible then, so which queue
+follows a run, and so the order of queues in a round, can depend on ready.
+The frames of each queue keep their order. A change of the reach limits, the
+enable bits or the frames in the queues at a fixed cycle meets each run at a
+point that depends on how far ready has let it get, so the frames picked
+around that change can differ.
 
 Same-queue loop
 ---------------
@@ -482,6 +492,14 @@ which takes at most 70 cycles for 36 blocks. The bound also assumes that the
 transmitter takes each command as it comes. Commands that already wait in
 the egress command FIFO are sent unchanged.
 
+An update that opens queues, by a clear or by a set that moves a point, is
+honored by the frame starts picked from edge 5 or 6, by the ringlet's
+phase, which reach the egress pin register from edge 8 or 9 while egress
+ready is high. A set in place with a rate above 0 that gives a rate again to
+a point at zero opens it one cycle later, because the refill of its own
+cycle is at the old rate: picked from edge 6 or 7, at the pins from edge 9
+or 10.
+
 The limit stage uses the share reach limit, which the intake registers
 from the meter's reach limit at every edge by this rule, with m the meter's
 reach limit and s the share reach limit of the same cycle:
@@ -528,10 +546,13 @@ lowest m of the last 256 cycles only, an opening of a farther point with a
 low rate that lasts 257 cycles or more at the end of a lasting opening can
 carry s past that point (DR-55).
 
-A frame start debits the meters at edge 3 of its pick, and the debit reaches
-the reach limit about six cycles later. Up to five more frames can therefore
-cross a choke point whose bucket has just emptied. The bucket then goes
-negative, and later refills repay it.
+A frame start's debit is registered with its egress command at edge 3 of its
+pick (the pick's edges as in the table of "Pick pipeline and latency
+budgets"), the bucket takes it at edge 4, and the reach limit register, which
+``REACH0`` and ``REACH1`` read, shows it at edge 5. With egress ready high
+that is one edge and two edges after the command reaches the pins. Up to five
+more frames can therefore cross a choke point whose bucket has just emptied.
+The bucket then goes negative, and later refills repay it.
 
 
 Rate meters
@@ -570,8 +591,10 @@ these rules:
 
 A bucket of zero is empty, so a set that loads zero or closes its point
 with rate 0 blocks the choke point for at least one cycle, and until its
-rate has refilled the bucket. A clear makes the choke point not valid. The
-cap lets a ringlet send two maximum frames past a choke point after it was
+rate has refilled the bucket. A clear changes only the valid bit.
+``CHOKEn_CFG[i]`` keeps the position and rate, and the bucket, after the
+refill and debit of the clear's own cycle, keeps its value, with no refill
+or debit, until the next set. The cap lets a ringlet send two maximum frames past a choke point after it was
 idle, and the floor holds the overshoot described above.
 
 A lower rate takes effect at the first refill after the set. The credit
@@ -635,10 +658,12 @@ these:
 
 The egress FIFO's room enters none of these rules. It delays slots, but a
 full FIFO never ends a run, never changes a decision at a frame boundary and
-never changes the round to which a frame start is charged. The transmitter's
-ready therefore never changes the bytes that a queue sends in a round, as
-long as the reach limits, the enable bits and the frames in the queues are
-the same at each frame boundary. A choke point that closes at a fixed cycle
+never changes the round to which a frame start is charged. The bytes that
+a queue sends in a round are therefore the same under any ready as long as
+the reach limits, the enable bits, the frames in the queues and the
+candidate register are the same at each frame boundary. Which queue follows
+a run, and so the order of queues in a round, can depend on ready (see
+"Pick pipeline and latency budgets"). A choke point that closes at a fixed cycle
 ends a run at its next boundary, and how many frames the run has sent by
 then depends on ready. The credit that the queue has left is dropped at its
 next refresh, so its bytes in that round depend on ready too.
