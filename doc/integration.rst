@@ -13,8 +13,36 @@ Every figure below names the run that made it. Run r15 is the recorded
 sign-off of release 1.0, and run r16 read its hand-off views back. Run r11
 read back the views of the earlier layout, and describes the method. Run
 r19 is the recorded sign-off of release 1.1, run r23 that of release 2.0,
-whose views it read back in both modes, and run r26 that of release 2.1.
+whose views it read back in both modes, run r26 that of release 2.1, and
+run r27 that of release 2.2, whose views it read back in both modes.
 
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's block with its hand-off views written again.
+The layout is release 2.1's: its routed DEF is the same to the byte, its
+GDS has the same shapes on all 52 layers, and the abstract, netlist and
+spare list are the same files (r27). Only the SPEF files and the timing
+models written from them change:
+
+* Each SPEF equals sign-off's parasitics of its corner line for line, but
+  for its date. Release 2.1's SPEF files took every via at 0 ohm, and came
+  from another extraction, whose capacitance on the nets of 20 fF or more
+  lay from 12% below to 9% above sign-off's at the slow corner (5th to
+  95th percentile). On those nets the resistance is now 2.3% higher at
+  the median at the slow corner (0.6% to 3.9%), and 1.8% at the fast one.
+  Run r27 lists some long nets.
+* Flat timing with the netlist, a corner's SPEF and the functional SDC
+  gives sign-off's setup slack, +0.714 ns at the slow corner. Hold at the
+  fast corner reads +0.024 ns at a register behind a west input, where
+  sign-off reads +0.039 ns, because the SDC's port budgets count from a
+  reference register chosen at the slow corner (see "Hand-off views").
+* Read back in both modes, flat and as a chip top through the abstract and
+  the timing models, the worst port slack is +1.234 ns for setup at the
+  slow corner (+1.230 ns from release 2.1's views) and +0.024 ns for hold
+  at the fast corner, at the west inputs in the functional mode (+0.054 ns
+  from release 2.1's views).
 
 Release 2.1
 ===========
@@ -156,15 +184,24 @@ into ``build/share_eco/views``, with the same files.
      - The netlist with the scan chains stitched, without fill, taps or
        power connections.
    * - ``voq_slow.spef``, ``voq_typical.spef``, ``voq_fast.spef``
-     - Parasitics extracted with the kit's maximum, nominal and minimum
-       rules.
+     - Parasitics extracted as sign-off extracts them: the kit's maximum,
+       nominal and minimum rules, and at every corner the resistance per
+       via cut of the kit's nominal technology LEF (mcon 9.30, via 4.50,
+       via2 and via3 3.41, via4 0.38 ohm). Each file equals sign-off's
+       parasitics of its corner line for line, but for its date (r27).
    * - ``voq_func.sdc``, ``voq_shift.sdc``
      - The block's constraints of each mode as the timer read them. They
        source no file, and need only the netlist and the kit's libraries.
 
 You can time the block in two ways. Flat, with the netlist, the SPEF of the
-corner and the SDC of the mode, you get the block's own timing, the one
-that sign-off checks. For flat timing read the kit's SRAM views as well.
+corner and the SDC of the mode, you get the parasitics that sign-off
+extracts and the block's own timing. Inside the block it is the timing that
+sign-off checks (setup +0.714 ns at the slow corner in r27). The SDC's port
+budgets count from a register near the mean clock arrival at the slow
+corner, where sign-off takes one at each corner, so at the fast
+corner the hold of paths from ports can read some picoseconds apart from
+sign-off's: +0.024 ns at a west input against +0.039 ns in r27. For flat
+timing read the kit's SRAM views as well.
 Their 0.04 ns transition limit at the address and mask pins is below what
 any cell of the kit drives, so those pins are held to the design's own
 0.75 ns instead, and the limit violations that the kit's view reports there
@@ -188,7 +225,8 @@ given in "Port budgets". Note these points about the models:
   are constant 0 and have no arcs.
 
 Runs r11 and r16 read each view back in a small top and found the views as
-described here, with the port figures given under "Results".
+described here, with the port figures given under "Results". Run r27 read
+back release 2.2's views in both modes.
 
 
 Pins
@@ -739,19 +777,22 @@ Results
 Known weaknesses
 ================
 
-The long-net RC correlation is missed on wire delay. Of the nets over
-100 um, 35.1% fall within 15% in release 2.0 (r23) and 35.0% in releases
-1.0 and 1.1, against the target of 95%. The detailed router moves long nets
-between met1 and met2 and the layers above, away from the layers that
-global routing gave them, and adds vias and pin-access wire that the route
-guides do not show (r10). The wire delay that the flow estimates for those
-nets is therefore not reliable. Three attempts in r14 raised the figure to
-at most 75% (OpenROAD's detailed router) and 68% (layer pairs held in both
-routers), and each cost the stage margins or took 79 minutes of routing.
-The flow keeps the estimate priced by the extraction rules, which closed
-the capacitance target. The new layout of release 2.0 moved the figure by
-0.1 point, and no change of that release aimed at it. Sign-off times the
-extracted layout, so its slack does not depend on those estimates.
+The RC correlation is missed. Against sign-off's own extraction, with its
+via resistance, the flow's estimates after global routing put net
+capacitance +5.6% above it at the median (limit 5%), and of the nets over
+100 um 94.5% fall within 15% on capacitance and 33.0% on wire delay,
+against the target of 95% (release 2.2, r27; +5.9%, 94.5% and 33.0% on the
+ECO's block). The detailed router moves long nets between met1 and met2 and
+the layers above, away from the layers that global routing gave them, and
+adds vias and pin-access wire that the route guides do not show (r10). The
+wire delay that the flow estimates for those nets is therefore not
+reliable. Three attempts in r14 raised the figure to at most 75%
+(OpenROAD's detailed router) and 68% (layer pairs held in both routers),
+and each cost the stage margins or took 79 minutes of routing. The flow
+keeps the estimate priced by the extraction rules, fitted against the
+router's own extraction and not again against sign-off's. Sign-off times
+the extracted layout, so its slack does not depend on those estimates, and
+the stage margins, measured against sign-off's extraction, hold (r27).
 
 A set in place that lowers the rate of a choke point keeps the credit that
 the bucket holds, at most the cap of two maximum frames, so up to 18,432

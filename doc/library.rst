@@ -295,7 +295,14 @@ clock tree and global routing, and a share of 0.40 made repair after
 placement overshoot. The long-net target for wire delay is still missed
 (35.0% within 15%), because the detailed router puts long nets on other
 layers than global routing did and adds vias and pin access (runs r10 and
-r14).
+r14). These figures of runs r08 and r14 were measured against the router's
+own extraction. Against sign-off's extraction, which the checks use, the
+estimates of global routes on the ``voq`` block are 5.6% high in net
+capacitance at the median, so the median target and the long-net target
+for capacitance (94.5%) are missed as well, and wire delay reaches 33.0%
+(run r27).
+Neither the pricing of global routes nor any figure above has been fitted
+again to sign-off's extraction.
 
 You must refit when ``make rc-correlation`` or ``make stage-margins``
 fails on your block, and you should expect to when its routes differ from
@@ -360,6 +367,19 @@ corner as well, for hold.
      - ``views.tcl``
      - ``TOP.gds``, ``TOP.lef``, ``TOP.v``, ``TOP_CORNER.lib``,
        ``TOP_CORNER.spef`` and ``TOP_MODE.sdc``
+
+Every extraction, the stages' SPEF by corner, the views' and the own
+checks', goes through one procedure, ``extract_wires`` in ``common.tcl``.
+It writes the block as it stands to a DEF and extracts that in an OpenROAD
+session of its own (``extract.tcl``, run as ``EXTRACT_RUN`` from
+``flow.mk``), because the router's own extraction takes no resistance for
+the cut layers. That session gives each cut layer the resistance per cut
+of the kit's nominal technology LEF, which the setup names as
+``kit_tech_lef``, at every corner, as sign-off does, and stops when the LEF
+gives none. The stage then reads the SPEF back. On the ``voq`` block each
+SPEF so written equals sign-off's parasitics of its corner line for line
+but for its date (run r27), and an extraction takes about a minute a
+corner.
 
 The stage reports are ``STAGE_summary.txt``, ``STAGE_timing.rpt`` and
 ``STAGE_limits.rpt``. The summary holds setup and hold WNS and TNS, the

@@ -270,3 +270,16 @@ flow's estimated wires, so they are estimates.
      - 0 cells added, removed, moved or resized; 34 nets rerouted; 8 mask
        layers changed
 
+   * - r27-release-2.2-signoff
+     - 9c6c6cf, against a build of 3939031
+     - release 2.2: clean-clone sign-off with --record of the block and of
+       its ECO with every extraction carrying the kit's via resistance,
+       own checks, release bars of both, views against release 2.1's and
+       read back in both modes
+     - +0.714 (block and ECO; stages +0.714, were +0.771)
+     - 0
+     - +0.039 (block and ECO; stages +0.033, were +0.059)
+     - none
+     - DRC, LVS and routing checks passed on both
+     - layout of release 2.1, DEFs the same to the byte; each SPEF equal
+       to sign-off's
